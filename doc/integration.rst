@@ -1,0 +1,202 @@
+Betanzos-FVC integration notes
+==============================
+
+Betanzos-FVC is placed once per 800GbE port, eight times on the chip, as a square hard
+block of about 270 um a side. The parser feeds it from the west, the forward path and the
+inspection engine sit to the east, the fabric reaches its registers over AHB-Lite, and a
+neighbour's ingress-to-traffic-manager bus runs straight through it from south to north.
+These notes cover what the chip team must provide and may rely on. The port behaviour and
+the register map are in the interface specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 833 ps (1.2 GHz)
+     - 10 ns
+     - Core, slices, bus registers, counters and MBIST
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite slave only
+
+The two clocks are asynchronous and need no phase or frequency relation. Every crossing
+between them is inside the block, through two-flop synchronizers. The block's timing
+assumes 25 ps setup and 8 ps hold uncertainty on both clocks. The clock tree inside the
+block starts at the ``clk`` and ``hclk`` pins on the west edge. Its insertion delay is
+taken from the routed block and handed over with the Liberty view.
+
+Resets
+------
+
+Both resets are active low and synchronous, ``rst_n`` to ``clk`` and ``hresetn`` to
+``hclk``, so they must be released (and asserted) synchronously to their own clock within
+the port budget below. The clocks must run while a reset is held.
+
+* ``rst_n`` must be low for at least 16 ``clk`` cycles and ``hresetn`` for at least 4
+  ``hclk`` cycles.
+* The two may be asserted together or alone, in any order and at any time.
+* ``rst_n`` alone drops every packet inside the block. The parser and the inspection
+  engine must not wait for handles that were in flight, and the forward and inspection
+  partners must accept that ``fwd_valid`` and ``insp_valid`` fall without a transfer.
+* ``hresetn`` alone leaves traffic running. An AHB access in progress is lost and may or
+  may not have taken effect.
+
+At power-up we expect both resets to be held with the clocks running and released in any
+order. The block then initializes for about 260 ``clk`` cycles before it accepts traffic.
+
+Port timing
+-----------
+
+Budgets are the share of the cycle outside the block, given as input and output delay
+against the clock at the block's pins. The minimum delay is 0 on every port. The block's
+timing runs drive each input with a ``BUFx4_ASAP7_75t_L`` and load each output with the
+capacitance below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Budget
+     - Load
+     - Partner
+   * - Lookup
+     - ``lkp_*``
+     - west
+     - 290 ps
+     - 10 fF
+     - parser, placed next to the block
+   * - Forward
+     - ``fwd_*``
+     - east
+     - 330 ps
+     - 10 fF
+     - forward path
+   * - Inspection
+     - ``insp_*``
+     - east
+     - 415 ps
+     - 20 fF
+     - inspection engine, across the die
+   * - Install
+     - ``inst_*``
+     - east
+     - 415 ps
+     - 20 fF
+     - inspection engine, across the die
+   * - Bus
+     - ``nbr_in_*``, ``nbr_out_*``
+     - south, north
+     - 415 ps
+     - 10 fF
+     - neighbour, traffic manager
+   * - AHB-Lite
+     - ``h*`` (``hresetn`` included)
+     - west
+     - 1.25 ns on ``hclk``
+     - 10 fF
+     - fabric
+   * - Other
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - 415 ps
+     - 10 fF
+     - chip reset and test
+   * - All, in ``shift``
+     - every port
+     -
+     - 4 ns
+     - 10 fF
+     - tester
+
+Every output comes from a flop, and ``lkp_ready`` and ``inst_ready`` never depend on an
+input in the same cycle, so no path runs through the block from an input to an output.
+
+Pins and layers
+---------------
+
+* The west and east pins sit in the mouths of the block's horizontal arm, a band about
+  40 um tall at mid-height, on M4 and M6. The west edge has 493 pins (lookup, AHB, clocks,
+  resets and scan) and the east edge 310 (forward, inspection, install).
+* The bus pins are on M7, spread along the south (``nbr_in_*``) and north (``nbr_out_*``)
+  edges, with bit ``i`` at the same x on both edges. The neighbour's bus can therefore be
+  routed straight through the chip's column of blocks.
+* The block uses M1 to M7 for signals and M8 and M9 for power over its whole area, so the
+  chip routes nothing across it.
+
+The bus
+-------
+
+``nbr_out_*`` is ``nbr_in_*`` delayed by exactly two ``clk`` cycles. The two register
+stages sit in the centre of the block, are never reset or clock gated, and are unaffected
+by either reset or by MBIST. Inside the block the bus runs on M7 on reserved tracks between
+the power straps. In ``shift`` these registers are part of the scan chains, so the bus
+carries scan data then.
+
+Bumps and supply
+----------------
+
+Supply enters the block only through the package bumps above it. They form a 50 um square
+array centred on the block, 6 x 6 on 270 um, with VDD and VSS alternating as a
+checkerboard. The bump map is handed over with the GDS. The block meets its static IR
+limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
+the bumps themselves is outside that budget.
+
+Scan and MBIST
+--------------
+
+There are 21 scan chains, run at 100 MHz with ``scan_en`` high and both clocks at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - ``scan_in[3:0]`` to ``scan_in[15:12]``
+     - ``clk``
+     - four per slice, slice ``s`` on bits ``4s+3:4s``
+   * - ``scan_in[19:16]``
+     - ``clk``
+     - top, including the bus registers
+   * - ``scan_in[20]``
+     - ``hclk``
+     - AHB slave
+
+``scan_out`` uses the same numbering. The SRAMs are disabled while ``scan_en`` is high and
+are covered by MBIST, not by scan. Final chain lengths come from the scan netlist.
+
+MBIST runs at speed in ``func``, started from software.
+
+#. Stop the traffic, because every packet inside the block is dropped.
+#. Write 1 to ``CTRL`` (0x000).
+#. Poll ``STATUS`` (0x004) until ``MBIST_DONE`` is 1, which takes about 2,570 ``clk``
+   cycles.
+#. Read ``MBIST_PASS``. If it is 0, ``MBIST_FAIL`` (0x008) names the failing macros.
+#. Poll ``STATUS`` until ``READY`` is 1, then load the contexts again, because MBIST and
+   the initialization after it leave every table zero.
+
+Software start-up
+-----------------
+
+#. Release the resets and poll ``STATUS`` until ``READY`` is 1. Table accesses before
+   that get ERROR. ``ID`` (0x00C) reads 0x46564301 at any time the core is out of reset.
+#. Write each class's context, the low word at 0xC00 + 8c first and then the high word at
+   0xC04 + 8c. The high-word write stores all 64 bits at once.
+#. Read a counter with the low word first (0x400 + 8c for packets, 0x800 + 8c for bytes)
+   and then the high word at the next address. The low-word read samples all 64 bits.
+
+All accesses must be 32-bit words (``hsize`` 2) at word-aligned addresses. The 64-bit
+sequences share one holding and one sample register, so only one master may run them at a
+time. Each access takes wait states, and a counter access can take up to about 100
+``hclk`` cycles under full traffic. It costs the lookup port at most one cycle, and only
+when the port has been busy for 256 cycles in a row.
