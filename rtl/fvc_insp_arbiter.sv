@@ -1,0 +1,135 @@
+// Inspection port: one FIFO per slice, round-robin merge with the context read (T5) and the output register (T6).
+module fvc_insp_arbiter #(
+  parameter int CREDITS = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [3:0]        slice_valid,
+  input  logic [3:0][63:2]  slice_signature,
+  input  logic [3:0][23:0]  slice_handle,
+  input  logic [3:0][6:0]   slice_class,
+  output logic [3:0]        slice_credit,
+  output logic              context_read,
+  output logic [6:0]        context_class,
+  input  logic              context_busy,     // port taken by zeroing or a register access
+  input  logic [63:0]       context_data,
+  output logic              insp_valid,
+  input  logic              insp_ready,
+  output logic [23:0]       insp_handle,
+  output logic [63:0]       insp_signature,
+  output logic [63:0]       insp_context
+);
+
+  // SLICE FIFOS
+  logic [3:0]       request;
+  logic [3:0]       grant;
+  logic [3:0][92:0] head;
+
+  for (genvar s = 0; s < 4; s++) begin : gen_fifo
+    fvc_credit_fifo #(
+      .WIDTH (93),
+      .DEPTH (CREDITS)
+    ) u_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (slice_valid[s]),
+      .in_data   ({slice_signature[s], slice_handle[s], slice_class[s]}),
+      .pending   (request[s]),
+      .head      (head[s]),
+      .take      (grant[s])
+    );
+  end
+
+  // ROUND ROBIN
+  logic [1:0]  last_q;
+  logic [1:0]  winner;
+  logic [92:0] winner_head;
+
+  always_comb begin
+    winner = last_q;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (request[2'(last_q + 2'(offset))]) begin
+        winner = last_q + 2'(offset);
+      end
+    end
+  end
+
+  assign winner_head = head[winner];
+
+  // T5 CONTEXT READ
+  // The context word arrives a cycle after the read. A held request reads again in
+  // every cycle, and it leaves only in a cycle after a read that was its own (fresh).
+  logic        out_valid_q;
+  logic        t5_valid_q;
+  logic        t5_fresh_q;
+  logic [63:0] t5_signature_q;
+  logic [23:0] t5_handle_q;
+  logic [6:0]  t5_class_q;
+  logic        advance;
+  logic        t5_free;
+  logic        t5_valid_d;
+  logic [3:0]  credit_q;
+
+  assign advance = t5_valid_q & t5_fresh_q & (~out_valid_q | insp_ready);
+  assign t5_free = ~t5_valid_q | advance;
+  assign grant = (t5_free & (|request)) ? (4'b0001 << winner) : 4'b0000;
+  assign t5_valid_d = (|grant) | (t5_valid_q & ~advance);
+
+  assign context_read = t5_valid_d;
+  assign context_class = (|grant) ? winner_head[6:0] : t5_class_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t5_valid_q <= 1'b0;
+      t5_fresh_q <= 1'b0;
+      last_q <= '0;
+      credit_q <= '0;
+    end else begin
+      t5_valid_q <= t5_valid_d;
+      t5_fresh_q <= t5_valid_d & ~context_busy;
+      if (|grant) begin
+        last_q <= winner;
+      end
+      credit_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      t5_signature_q <= {winner_head[92:31], winner};
+      t5_handle_q <= winner_head[30:7];
+      t5_class_q <= winner_head[6:0];
+    end
+  end
+
+  assign slice_credit = credit_q;
+
+  // T6 OUTPUT REGISTER
+  logic [23:0] out_handle_q;
+  logic [63:0] out_signature_q;
+  logic [63:0] out_context_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else if (~out_valid_q | insp_ready) begin
+      out_valid_q <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_handle_q <= t5_handle_q;
+      out_signature_q <= t5_signature_q;
+      out_context_q <= context_data;
+    end
+  end
+
+  assign insp_valid = out_valid_q;
+  assign insp_handle = out_handle_q;
+  assign insp_signature = out_signature_q;
+  assign insp_context = out_context_q;
+
+endmodule
