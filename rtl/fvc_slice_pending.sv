@@ -1,0 +1,230 @@
+// Pending-flow table and the release engine that walks the draining entries' holding queues.
+module fvc_slice_pending #(
+  parameter int ENTRIES = 24
+) (
+  input  logic               clk,
+  input  logic               clear,
+  input  logic               scan_en,
+  // match, in S2
+  input  logic [63:2]        match_signature,
+  output logic [ENTRIES-1:0] match_live,
+  // allocate and drain, in S3
+  output logic [ENTRIES-1:0] free_first,
+  input  logic               allocate,
+  input  logic [63:2]        allocate_signature,
+  input  logic               drain,
+  input  logic [ENTRIES-1:0] drain_select,
+  input  logic [31:0]        drain_verdict,
+  input  logic [ENTRIES-1:0] hold_select,
+  // queue pointers, in S4
+  input  logic               link,
+  input  logic               append,
+  input  logic [ENTRIES-1:0] pointer_select,
+  input  logic [7:0]         new_tail,
+  output logic [7:0]         append_tail,
+  // release
+  input  logic               forward_ok,
+  output logic               release_read,
+  output logic [7:0]         release_address,
+  input  logic [31:0]        descriptor,
+  output logic               released,
+  output logic [23:0]        released_handle,
+  output logic [31:0]        released_verdict,
+  output logic               freed_descriptor,
+  output logic [7:0]         freed_descriptor_index,
+  output logic               freed_entry,
+  output logic [ENTRIES-1:0] freeing,
+  output logic [7:0]         freed_tail,
+  output logic               drain_backlog
+);
+
+  logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] draining;
+  logic [63:2]        signature [ENTRIES];
+  logic [31:0]        verdict [ENTRIES];
+  logic [7:0]         head [ENTRIES];
+  logic [7:0]         tail [ENTRIES];
+  logic [ENTRIES-1:0] queued;
+  logic [ENTRIES-1:0] start_drain;
+  logic [ENTRIES-1:0] update_head;
+
+  logic               current_valid;
+  logic [ENTRIES-1:0] current;
+  logic [ENTRIES-1:0] after_current;
+  logic [ENTRIES-1:0] next_candidates;
+  logic [ENTRIES-1:0] next_current;
+  logic               read_q;
+  logic [7:0]         read_address_q;
+  logic [7:0]         current_head;
+  logic [7:0]         current_tail;
+  logic [31:0]        current_verdict;
+  logic [7:0]         head_now;
+  logic               free_now;
+
+  // LOWEST FREE ENTRY
+  always_comb begin
+    free_first = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!live[e]) begin
+        free_first = '0;
+        free_first[e] = 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        load_signature;
+    logic        load_pointers;
+    logic        signature_clk;
+    logic        verdict_clk;
+    logic        pointer_clk;
+    logic [63:2] signature_q;
+    logic [31:0] verdict_q;
+    logic [7:0]  head_q;
+    logic [7:0]  tail_q;
+
+    assign match_live[e] = live[e] & (signature[e] == match_signature);
+    assign queued[e] = head[e] != tail[e];
+    assign load_signature = allocate & free_first[e];
+    assign start_drain[e] = drain & drain_select[e] & ~draining[e];
+    assign update_head[e] = read_q & current[e];
+    assign load_pointers = (pointer_select[e] & (link | append)) | update_head[e];
+
+    fvc_clock_gate u_signature_gate (
+      .clk     (clk),
+      .enable  (load_signature),
+      .scan_en (scan_en),
+      .gclk    (signature_clk)
+    );
+
+    fvc_clock_gate u_verdict_gate (
+      .clk     (clk),
+      .enable  (start_drain[e]),
+      .scan_en (scan_en),
+      .gclk    (verdict_clk)
+    );
+
+    fvc_clock_gate u_pointer_gate (
+      .clk     (clk),
+      .enable  (load_pointers),
+      .scan_en (scan_en),
+      .gclk    (pointer_clk)
+    );
+
+    always_ff @(posedge signature_clk) begin
+      signature_q <= allocate_signature;
+    end
+
+    always_ff @(posedge verdict_clk) begin
+      verdict_q <= drain_verdict;
+    end
+
+    // A release moves the head while an append may move the tail of the same entry.
+    always_ff @(posedge pointer_clk) begin
+      if (update_head[e]) begin
+        head_q <= descriptor[7:0];
+      end else if (pointer_select[e] & link) begin
+        head_q <= new_tail;
+      end
+      if (pointer_select[e] & (link | append)) begin
+        tail_q <= new_tail;
+      end
+    end
+
+    assign signature[e] = signature_q;
+    assign verdict[e] = verdict_q;
+    assign head[e] = head_q;
+    assign tail[e] = tail_q;
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        live[e] <= 1'b0;
+        draining[e] <= 1'b0;
+      end else if (freeing[e]) begin
+        live[e] <= 1'b0;
+        draining[e] <= 1'b0;
+      end else if (load_signature) begin
+        live[e] <= 1'b1;
+        draining[e] <= 1'b0;
+      end else if (start_drain[e]) begin
+        draining[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign drain_backlog = |(draining & queued);
+
+  // CURRENT ENTRY FIELDS
+  always_comb begin
+    current_head = '0;
+    current_tail = '0;
+    current_verdict = '0;
+    append_tail = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      current_head = current_head | ({8{current[e]}} & head[e]);
+      current_tail = current_tail | ({8{current[e]}} & tail[e]);
+      current_verdict = current_verdict | ({32{current[e]}} & verdict[e]);
+      append_tail = append_tail | ({8{pointer_select[e]}} & tail[e]);
+    end
+  end
+
+  // RELEASE READ
+  // Back-to-back reads take the next pointer straight from the macro output, because the head register is a cycle late.
+  assign head_now = read_q ? descriptor[7:0] : current_head;
+  assign release_read = current_valid & (head_now != current_tail) & ~append & forward_ok;
+  assign release_address = head_now;
+
+  assign released = read_q;
+  assign released_handle = descriptor[31:8];
+  assign released_verdict = current_verdict;
+  assign freed_descriptor = read_q;
+  assign freed_descriptor_index = read_address_q;
+
+  // FREE
+  // The entry stays while a lookup in S3 holds a match to it or S4 appends to it.
+  assign free_now = current_valid & ~read_q & (current_head == current_tail) & ~|(current & hold_select) & ~(append & |(current & pointer_select));
+  assign freeing = {ENTRIES{free_now}} & current;
+  assign freed_entry = free_now;
+  assign freed_tail = current_tail;
+
+  // NEXT ENTRY TO DRAIN
+  // Round robin from the entry last served, so a busy low entry cannot starve the others.
+  always_comb begin
+    after_current = '0;
+    for (int e = 1; e < ENTRIES; e++) begin
+      after_current[e] = after_current[e-1] | current[e-1];
+    end
+  end
+
+  assign next_candidates = |(draining & after_current) ? (draining & after_current) : draining;
+
+  always_comb begin
+    next_current = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (next_candidates[e]) begin
+        next_current = '0;
+        next_current[e] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      current_valid <= 1'b0;
+      current <= '0;
+      read_q <= 1'b0;
+      read_address_q <= 8'd0;
+    end else begin
+      read_q <= release_read;
+      read_address_q <= release_address;
+      if (free_now) begin
+        current_valid <= 1'b0;
+      end else if (!current_valid && draining != '0) begin
+        current_valid <= 1'b1;
+        current <= next_current;
+      end
+    end
+  end
+
+endmodule
