@@ -1,0 +1,31 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/../.."
+out=build/rtl_top/unit
+mkdir -p "$out"
+
+declare -A sources
+sources[hash]="rtl/fvc_hash.sv rtl/fvc_clock_gate.sv macros/icg_model.v"
+sources[counters]="rtl/fvc_counters.sv rtl/fvc_sram_counter.sv macros/fakeregfile_128x64.v"
+sources[ports]="rtl/fvc_fwd_arbiter.sv rtl/fvc_insp_arbiter.sv rtl/fvc_credit_fifo.sv rtl/fvc_context.sv rtl/fvc_sram_context.sv rtl/fvc_clock_gate.sv macros/icg_model.v macros/fakeram7_128x64.v"
+sources[latency]="$(ls rtl/*.sv macros/*.v | tr '\n' ' ')"
+
+benches=("$@")
+if [ ${#benches[@]} -eq 0 ]; then
+  benches=(hash counters ports latency)
+fi
+
+status=0
+for bench in "${benches[@]}"; do
+  top=fvc_top_${bench}_tb
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module "$top" \
+    -Mdir "$out/$bench" "tests/unit/$top.sv" ${sources[$bench]} > "$out/$bench.build.log" 2>&1
+  "$out/$bench/V$top" > "$out/$bench.log" 2>&1
+  if [ "$(grep -E '^BENCH (PASS|FAIL)' "$out/$bench.log" | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' "$out/$bench.log"; then
+    echo "$bench: PASS"
+  else
+    echo "$bench: FAIL (see $out/$bench.log)"
+    status=1
+  fi
+done
+exit $status
