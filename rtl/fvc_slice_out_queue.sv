@@ -35,8 +35,9 @@ module fvc_slice_out_queue #(
   logic                    write_second;
 
   // OUTPUT SELECTION
+  // A credit arriving in this cycle can be spent at once, which saves a cycle of the credit loop.
   // Queued entries go out before this cycle's pushes, and the first push before the second.
-  assign can_send = credits != '0;
+  assign can_send = (credits != '0) | credit;
   assign take_queue = can_send & (count != '0);
   assign take_first = can_send & (count == '0) & push_first;
   assign take_second = can_send & (count == '0) & ~push_first & push_second;

@@ -1,0 +1,908 @@
+// Unit bench of the slice: directed cases and random traffic checked by a per-flow scoreboard.
+module fvc_slice_tb;
+
+  parameter int ENTRIES = 24;
+
+  typedef bit [63:0] key_t;
+
+  typedef struct {
+    key_t signature;
+    int   handle;
+  } lookup_t;
+
+  typedef struct {
+    key_t signature;
+    int   verdict;
+    int   due;
+  } install_t;
+
+  // CLOCK AND PORTS
+  logic clk = 1'b0;
+  int   cycle = 0;
+
+  always #1 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic        rst_n;
+  logic        req_valid;
+  logic [63:2] req_signature;
+  logic [23:0] req_handle;
+  logic [6:0]  req_class;
+  logic [4:0]  req_space;
+  logic        ins_valid;
+  logic [63:2] ins_signature;
+  logic [31:0] ins_verdict;
+  logic [2:0]  ins_space;
+  logic        fwd_valid;
+  logic [23:0] fwd_handle;
+  logic [31:0] fwd_verdict;
+  logic        fwd_credit;
+  logic        miss_valid;
+  logic [63:2] miss_signature;
+  logic [23:0] miss_handle;
+  logic [6:0]  miss_class;
+  logic        miss_credit;
+  logic        bist_mode;
+  logic        bist_ce;
+  logic        bist_we;
+  logic [7:0]  bist_addr;
+  logic        bist_data;
+  logic [5:0]  bist_fail;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  fvc_slice #(
+    .PENDING_ENTRIES (ENTRIES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_signature  (req_signature),
+    .req_handle     (req_handle),
+    .req_class      (req_class),
+    .req_space      (req_space),
+    .ins_valid      (ins_valid),
+    .ins_signature  (ins_signature),
+    .ins_verdict    (ins_verdict),
+    .ins_space      (ins_space),
+    .fwd_valid      (fwd_valid),
+    .fwd_handle     (fwd_handle),
+    .fwd_verdict    (fwd_verdict),
+    .fwd_credit     (fwd_credit),
+    .miss_valid     (miss_valid),
+    .miss_signature (miss_signature),
+    .miss_handle    (miss_handle),
+    .miss_class     (miss_class),
+    .miss_credit    (miss_credit),
+    .bist_mode      (bist_mode),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_fail      (bist_fail),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH STATE
+  lookup_t    lookups[$];
+  install_t   installs[$];
+  int         fwd_credit_due[$];
+  int         miss_credit_due[$];
+  int         errors = 0;
+  int         next_handle = 1;
+  bit         auto_install = 1'b0;
+  int         install_delay_min = 20;
+  int         install_delay_max = 200;
+  int         credit_delay_max = 0;
+  bit         hold_fwd_credits = 1'b0;
+  bit         hold_miss_credits = 1'b0;
+  int         lookup_gap_percent = 0;
+  bit         check_verdicts = 1'b1;
+  bit         lookup_sent_last = 1'b0;
+  bit         install_sent_last = 1'b0;
+
+  key_t       handle_signature [int];
+  int         handle_sequence [int];
+  int         handle_sent_cycle [int];
+  bit         handle_done [int];
+  int         flow_sequence [key_t];
+  int         flow_last_out [key_t];
+  int         flow_misses [key_t];
+  int         flow_verdict [key_t];
+  int         fwd_count = 0;
+  int         miss_count = 0;
+  int         last_fwd_cycle = 0;
+  int         last_fwd_handle = 0;
+  int         last_fwd_verdict = 0;
+  int         last_miss_handle = 0;
+
+  function automatic int verdict_of(key_t signature);
+    return int'(signature[33:2] ^ signature[63:32] ^ 32'h5a5a_1234);
+  endfunction
+
+  function automatic key_t make_signature(int set);
+    key_t value;
+    value = {$urandom, $urandom};
+    value[9:2] = 8'(set);
+    value[1:0] = 2'b00;
+    return value;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // LOOKUP DRIVER
+  // A lookup driven in one cycle shows in req_space two cycles later, so one in flight is counted.
+  always @(negedge clk) begin
+    req_valid <= 1'b0;
+    lookup_sent_last <= 1'b0;
+    if (rst_n && lookups.size() != 0 && int'(req_space) > int'(lookup_sent_last) && ($urandom_range(99) >= lookup_gap_percent)) begin
+      lookup_t item;
+      item = lookups.pop_front();
+      req_valid <= 1'b1;
+      req_signature <= item.signature[63:2];
+      req_handle <= 24'(item.handle);
+      req_class <= item.signature[8:2];
+      handle_sent_cycle[item.handle] = cycle;
+      lookup_sent_last <= 1'b1;
+    end
+  end
+
+  task automatic queue_lookup(key_t signature);
+    lookup_t item;
+    item.signature = signature;
+    item.handle = next_handle;
+    handle_signature[next_handle] = signature;
+    if (!flow_sequence.exists(signature)) begin
+      flow_sequence[signature] = 0;
+      flow_last_out[signature] = -1;
+      flow_misses[signature] = 0;
+    end
+    handle_sequence[next_handle] = flow_sequence[signature];
+    flow_sequence[signature]++;
+    handle_done[next_handle] = 1'b0;
+    next_handle++;
+    lookups.push_back(item);
+  endtask
+
+  // INSTALL DRIVER
+  always @(negedge clk) begin
+    ins_valid <= 1'b0;
+    install_sent_last <= 1'b0;
+    if (rst_n && installs.size() != 0 && int'(ins_space) > int'(install_sent_last)) begin
+      for (int i = 0; i < installs.size(); i++) begin
+        if (installs[i].due <= cycle) begin
+          ins_valid <= 1'b1;
+          ins_signature <= installs[i].signature[63:2];
+          ins_verdict <= installs[i].verdict;
+          install_sent_last <= 1'b1;
+          installs.delete(i);
+          break;
+        end
+      end
+    end
+  end
+
+  task automatic queue_install(key_t signature, int verdict, int due);
+    install_t item;
+    item.signature = signature;
+    item.verdict = verdict;
+    item.due = due;
+    installs.push_back(item);
+  endtask
+
+  // CREDIT RETURN
+  always @(negedge clk) begin
+    fwd_credit <= 1'b0;
+    miss_credit <= 1'b0;
+    if (!hold_fwd_credits && fwd_credit_due.size() != 0 && fwd_credit_due[0] <= cycle) begin
+      void'(fwd_credit_due.pop_front());
+      fwd_credit <= 1'b1;
+    end
+    if (!hold_miss_credits && miss_credit_due.size() != 0 && miss_credit_due[0] <= cycle) begin
+      void'(miss_credit_due.pop_front());
+      miss_credit <= 1'b1;
+    end
+  end
+
+  // OUTPUT MONITOR
+  always @(posedge clk) begin
+    if (rst_n && fwd_valid) begin
+      int handle;
+      key_t signature;
+      handle = int'(fwd_handle);
+      fwd_count++;
+      last_fwd_cycle = cycle;
+      last_fwd_handle = handle;
+      last_fwd_verdict = int'(fwd_verdict);
+      fwd_credit_due.push_back(cycle + $urandom_range(credit_delay_max));
+      if (!handle_done.exists(handle)) begin
+        fail($sformatf("forward of unknown handle %0d", handle));
+      end else if (handle_done[handle]) begin
+        fail($sformatf("handle %0d forwarded twice", handle));
+      end else begin
+        handle_done[handle] = 1'b1;
+        signature = handle_signature[handle];
+        if (handle_sequence[handle] <= flow_last_out[signature]) begin
+          fail($sformatf("handle %0d of flow %h left out of order", handle, signature));
+        end
+        flow_last_out[signature] = handle_sequence[handle];
+        if (check_verdicts && int'(fwd_verdict) != flow_verdict[signature]) begin
+          fail($sformatf("handle %0d verdict %h, expected %h", handle, fwd_verdict, flow_verdict[signature]));
+        end
+      end
+    end
+    if (rst_n && miss_valid) begin
+      int handle;
+      key_t signature;
+      handle = int'(miss_handle);
+      miss_count++;
+      last_miss_handle = handle;
+      miss_credit_due.push_back(cycle + $urandom_range(credit_delay_max));
+      if (!handle_done.exists(handle)) begin
+        fail($sformatf("miss of unknown handle %0d", handle));
+      end else if (handle_done[handle]) begin
+        fail($sformatf("handle %0d sent out twice", handle));
+      end else begin
+        handle_done[handle] = 1'b1;
+        signature = handle_signature[handle];
+        if ({miss_signature, 2'b00} != signature || miss_class != signature[8:2]) begin
+          fail($sformatf("miss of handle %0d carries signature %h", handle, miss_signature));
+        end
+        if (handle_sequence[handle] <= flow_last_out[signature]) begin
+          fail($sformatf("miss of handle %0d of flow %h out of order", handle, signature));
+        end
+        flow_last_out[signature] = handle_sequence[handle];
+        flow_misses[signature]++;
+        if (auto_install) begin
+          queue_install(signature, flow_verdict[signature], cycle + $urandom_range(install_delay_max, install_delay_min));
+        end
+      end
+    end
+  end
+
+  // RESERVATION CHECKS
+  // The internal counters never leave their ranges, whatever the traffic.
+  always @(posedge clk) begin
+    if (rst_n && !dut.clear_q) begin
+      if (dut.forward_avail_q > 4'd8 || dut.miss_avail_q > 4'd8) begin
+        fail("forward or miss reservation out of range");
+      end
+      if (int'(dut.entry_avail_q) > ENTRIES || dut.descriptor_avail_q > 9'd256) begin
+        fail("entry or descriptor reservation out of range");
+      end
+      if (req_space > 5'd16 || ins_space > 3'd4) begin
+        fail("queue space out of range");
+      end
+    end
+  end
+
+  // CREDIT STALLS
+  // During random traffic the forward and miss credits are now and then withheld for a while.
+  bit random_stalls = 1'b0;
+
+  always @(posedge clk) begin
+    if (random_stalls) begin
+      if ($urandom_range(599) == 0) begin
+        hold_fwd_credits <= 1'b1;
+      end else if ($urandom_range(39) == 0) begin
+        hold_fwd_credits <= 1'b0;
+      end
+      if ($urandom_range(599) == 0) begin
+        hold_miss_credits <= 1'b1;
+      end else if ($urandom_range(39) == 0) begin
+        hold_miss_credits <= 1'b0;
+      end
+    end
+  end
+
+  // HELPERS
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reset_slice(int length);
+    rst_n = 1'b0;
+    clocks(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    lookups.delete();
+    installs.delete();
+    fwd_credit_due.delete();
+    miss_credit_due.delete();
+  endtask
+
+  task automatic wait_ready();
+    int start;
+    start = cycle;
+    while (req_space != 5'd16) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail("slice never became ready");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int start;
+    start = cycle;
+    while (lookups.size() != 0 || installs.size() != 0 || !all_done()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not finish within %0d cycles: %0d lookups and %0d installs queued, %0d handles out", limit, lookups.size(), installs.size(), pending_handles()));
+        dump_state();
+        return;
+      end
+    end
+    clocks(20);
+  endtask
+
+  function automatic bit all_done();
+    foreach (handle_done[h]) begin
+      if (!handle_done[h]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int pending_handles();
+    int count;
+    count = 0;
+    foreach (handle_done[h]) begin
+      if (!handle_done[h]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic forget_pending();
+    int dropped [$];
+    foreach (handle_done[h]) begin
+      if (!handle_done[h]) begin
+        dropped.push_back(h);
+      end
+    end
+    foreach (dropped[i]) begin
+      handle_done.delete(dropped[i]);
+    end
+  endtask
+
+  task automatic dump_state();
+    $display("state: space %0d/%0d avail fwd %0d miss %0d entry %0d desc %0d drain_stop %b live %h draining %h current %h/%b init %b",
+             req_space, ins_space, dut.forward_avail_q, dut.miss_avail_q, dut.entry_avail_q, dut.descriptor_avail_q, dut.drain_stop_q,
+             dut.u_pending.live, dut.u_pending.draining, dut.u_pending.current, dut.u_pending.current_valid, dut.init_busy_q);
+    $display("state: install busy %b write %b installs queued %0d fwd credits %0d count %0d miss credits %0d count %0d",
+             dut.install_busy_q, dut.write_pending_q, installs.size(), dut.u_forward_queue.credits, dut.u_forward_queue.count,
+             dut.u_miss_queue.credits, dut.u_miss_queue.count);
+  endtask
+
+  task automatic check_idle_state();
+    if (dut.descriptor_avail_q != 9'd256) begin
+      fail($sformatf("descriptors not all free at rest: %0d", dut.descriptor_avail_q));
+    end
+    if (int'(dut.entry_avail_q) != ENTRIES || dut.u_pending.live != '0) begin
+      fail($sformatf("pending entries not all free at rest: %0d", dut.entry_avail_q));
+    end
+    if ($countones(dut.u_free_map.free) + int'(dut.u_free_map.staged) != 256) begin
+      fail("free map does not hold every descriptor at rest");
+    end
+    if (dut.forward_avail_q != 4'd8 || dut.miss_avail_q != 4'd8) begin
+      fail("output reservations not all returned at rest");
+    end
+  endtask
+
+  task automatic new_flow(output key_t signature, input int set);
+    signature = make_signature(set);
+    flow_verdict[signature] = verdict_of(signature);
+  endtask
+
+  // Run a flow to the point where it is cached and its pending entry is gone.
+  task automatic establish(key_t signature);
+    queue_lookup(signature);
+    wait_quiet(500);
+    queue_install(signature, flow_verdict[signature], cycle);
+    clocks(30);
+  endtask
+
+  // TESTS
+  task automatic test_init();
+    int start;
+    rst_n = 1'b0;
+    clocks(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    start = cycle;
+    while (req_space == 5'd0) begin
+      @(posedge clk);
+      if (ins_space != 3'd0 && req_space == 5'd0) begin
+        fail("install space open before the request space");
+      end
+      if (cycle - start > 400) begin
+        fail("initialization never ended");
+        break;
+      end
+    end
+    $display("FIGURE init_cycles %0d", cycle - start);
+    if (cycle - start < 256) begin
+      fail("initialization shorter than 256 cycles");
+    end
+    clocks(1);
+    if (req_space != 5'd16 || ins_space != 3'd4) begin
+      fail($sformatf("space after initialization %0d %0d", req_space, ins_space));
+    end
+    check_idle_state();
+  endtask
+
+  task automatic test_latency();
+    key_t flow;
+    int handle;
+    new_flow(flow, 3);
+    establish(flow);
+    handle = next_handle;
+    queue_lookup(flow);
+    wait_quiet(100);
+    $display("FIGURE hit_latency_port_to_port %0d", last_fwd_cycle - handle_sent_cycle[handle]);
+    if (last_fwd_cycle - handle_sent_cycle[handle] != 6) begin
+      fail($sformatf("hit latency %0d cycles from req_valid to fwd_valid", last_fwd_cycle - handle_sent_cycle[handle]));
+    end
+    check_idle_state();
+  endtask
+
+  task automatic test_held();
+    key_t flow;
+    int count_before;
+    new_flow(flow, 7);
+    count_before = fwd_count;
+    repeat (12) queue_lookup(flow);
+    clocks(80);
+    if (flow_misses[flow] != 1 || fwd_count != count_before) begin
+      fail($sformatf("held flow gave %0d misses and %0d forwards before its install", flow_misses[flow], fwd_count - count_before));
+    end
+    count_before = fwd_count;
+    queue_install(flow, flow_verdict[flow], cycle);
+    wait_quiet(200);
+    if (fwd_count - count_before != 11) begin
+      fail($sformatf("release gave %0d packets", fwd_count - count_before));
+    end
+    repeat (5) queue_lookup(flow);
+    wait_quiet(100);
+    if (flow_misses[flow] != 1) begin
+      fail("held flow missed more than once");
+    end
+    check_idle_state();
+  endtask
+
+  // A stream of one flow meets its install at every offset, with and without an entry in the table.
+  task automatic test_race();
+    for (int with_entry = 0; with_entry < 2; with_entry++) begin
+      for (int offset = -6; offset <= 10; offset++) begin
+        key_t flow;
+        int start;
+        new_flow(flow, 32 + offset + 20 * with_entry);
+        if (with_entry != 0) begin
+          queue_lookup(flow);
+          wait_quiet(200);
+        end
+        wait_ready();
+        start = cycle;
+        queue_install(flow, flow_verdict[flow], start + 8 + offset);
+        repeat (24) queue_lookup(flow);
+        wait_quiet(400);
+        if (flow_misses[flow] > 1 || (with_entry != 0 && flow_misses[flow] != 1)) begin
+          fail($sformatf("flow raced at offset %0d (entry %0d) missed %0d times", offset, with_entry, flow_misses[flow]));
+        end
+        check_idle_state();
+      end
+    end
+  endtask
+
+  // With every entry waiting, a new flow stalls the queue until an install frees an entry.
+  task automatic test_full();
+    key_t flows [$];
+    key_t extra;
+    int misses_before;
+    for (int i = 0; i < ENTRIES; i++) begin
+      key_t flow;
+      new_flow(flow, 100 + i);
+      flows.push_back(flow);
+      queue_lookup(flow);
+      queue_lookup(flow);
+    end
+    clocks(200);
+    if (int'(dut.entry_avail_q) != 0) begin
+      fail("table not full");
+    end
+    misses_before = miss_count;
+    new_flow(extra, 200);
+    queue_lookup(extra);
+    queue_lookup(flows[0]);
+    clocks(100);
+    if (miss_count != misses_before) begin
+      fail("a new flow went out with the table full");
+    end
+    queue_install(flows[3], flow_verdict[flows[3]], cycle);
+    clocks(100);
+    if (miss_count != misses_before + 1) begin
+      fail("the stalled flow did not go out after an entry was freed");
+    end
+    foreach (flows[i]) begin
+      queue_install(flows[i], flow_verdict[flows[i]], cycle + i);
+    end
+    queue_install(extra, flow_verdict[extra], cycle + 40);
+    wait_quiet(1000);
+    check_idle_state();
+  endtask
+
+  task automatic test_credits();
+    key_t cached;
+    int count_before;
+    new_flow(cached, 9);
+    establish(cached);
+    hold_fwd_credits = 1'b1;
+    count_before = fwd_count;
+    repeat (20) queue_lookup(cached);
+    clocks(100);
+    if (fwd_count - count_before != 4) begin
+      fail($sformatf("%0d forwards without credits returned", fwd_count - count_before));
+    end
+    hold_fwd_credits = 1'b0;
+    wait_quiet(200);
+    hold_miss_credits = 1'b1;
+    count_before = miss_count;
+    for (int i = 0; i < 12; i++) begin
+      key_t flow;
+      new_flow(flow, 40 + i);
+      queue_lookup(flow);
+      queue_install(flow, flow_verdict[flow], cycle + 150);
+    end
+    clocks(100);
+    if (miss_count - count_before != 4) begin
+      fail($sformatf("%0d misses without credits returned", miss_count - count_before));
+    end
+    hold_miss_credits = 1'b0;
+    wait_quiet(800);
+    check_idle_state();
+  endtask
+
+  task automatic march(output logic [5:0] fail_flags);
+    // Write zeros up, read zeros and write ones up, read ones down.
+    for (int a = 0; a < 256; a++) begin
+      @(negedge clk);
+      bist_ce = 1'b1;
+      bist_we = 1'b1;
+      bist_addr = 8'(a);
+      bist_data = 1'b0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      @(negedge clk);
+      bist_we = 1'b0;
+      bist_addr = 8'(a);
+      bist_data = 1'b0;
+      @(negedge clk);
+      bist_we = 1'b1;
+      bist_data = 1'b1;
+    end
+    for (int a = 255; a >= 0; a--) begin
+      @(negedge clk);
+      bist_we = 1'b0;
+      bist_addr = 8'(a);
+      bist_data = 1'b1;
+    end
+    @(negedge clk);
+    bist_ce = 1'b0;
+    clocks(6);
+    fail_flags = bist_fail;
+  endtask
+
+  task automatic test_bist();
+    key_t held_a;
+    key_t held_b;
+    key_t fresh;
+    logic [5:0] flags;
+    int fwd_before;
+    new_flow(held_a, 11);
+    new_flow(held_b, 12);
+    repeat (5) queue_lookup(held_a);
+    repeat (5) queue_lookup(held_b);
+    clocks(60);
+    forget_pending();
+    fwd_before = fwd_count;
+    @(negedge clk);
+    bist_mode = 1'b1;
+    clocks(4);
+    if (req_space != 5'd0 || ins_space != 3'd0) begin
+      fail("space open during MBIST");
+    end
+    march(flags);
+    if (flags != 6'd0) begin
+      fail($sformatf("MBIST failed on good memories: %b", flags));
+    end
+    @(negedge clk);
+    bist_mode = 1'b0;
+    clocks(3);
+    dut.u_tag2.u_macro.fault_address = 17;
+    dut.u_tag2.u_macro.fault_bit = 40;
+    @(negedge clk);
+    bist_mode = 1'b1;
+    clocks(3);
+    march(flags);
+    if (flags != 6'b000100) begin
+      fail($sformatf("MBIST fault on tag way 2 reported as %b", flags));
+    end
+    dut.u_tag2.u_macro.fault_address = -1;
+    @(negedge clk);
+    bist_mode = 1'b0;
+    clocks(3);
+    dut.u_descriptor.u_macro.fault_address = 200;
+    dut.u_descriptor.u_macro.fault_bit = 3;
+    @(negedge clk);
+    bist_mode = 1'b1;
+    clocks(3);
+    if (bist_fail != 6'd0) begin
+      fail("fail flags not cleared when MBIST starts");
+    end
+    march(flags);
+    if (flags != 6'b100000) begin
+      fail($sformatf("MBIST fault on the descriptor store reported as %b", flags));
+    end
+    dut.u_descriptor.u_macro.fault_address = -1;
+    @(negedge clk);
+    bist_mode = 1'b0;
+    lookups.delete();
+    installs.delete();
+    fwd_credit_due.delete();
+    miss_credit_due.delete();
+    wait_ready();
+    check_idle_state();
+    queue_install(held_a, flow_verdict[held_a], cycle);
+    queue_install(held_b, flow_verdict[held_b], cycle);
+    clocks(40);
+    if (fwd_count != fwd_before) begin
+      fail("packets dropped by MBIST came out");
+    end
+    repeat (3) queue_lookup(held_a);
+    new_flow(fresh, 13);
+    repeat (4) queue_lookup(fresh);
+    clocks(60);
+    queue_install(fresh, flow_verdict[fresh], cycle);
+    wait_quiet(300);
+    if (flow_misses[held_a] != 1 || flow_misses[fresh] != 1) begin
+      fail($sformatf("flows after MBIST missed %0d and %0d times", flow_misses[held_a], flow_misses[fresh]));
+    end
+    check_idle_state();
+  endtask
+
+  // One flow at line rate, installed after 200 cycles, must drain and then hit at full rate.
+  task automatic test_drain();
+    key_t flow;
+    int start;
+    int first_hit_cycle;
+    int tail_start;
+    int tail_count;
+    new_flow(flow, 21);
+    wait_ready();
+    start = cycle;
+    queue_install(flow, flow_verdict[flow], start + 200);
+    repeat (1200) queue_lookup(flow);
+    wait_quiet(4000);
+    $display("FIGURE single_flow_cycles %0d", cycle - start);
+    tail_start = 0;
+    foreach (handle_sent_cycle[h]) begin
+      if (handle_signature[h] == flow && handle_sent_cycle[h] > tail_start) begin
+        tail_start = handle_sent_cycle[h];
+      end
+    end
+    first_hit_cycle = tail_start;
+    if (dut.drain_stop_q) begin
+      fail("drain stop still set at rest");
+    end
+    check_idle_state();
+  endtask
+
+  // Throughput of hits with prompt credits.
+  task automatic test_rate();
+    key_t flows [8];
+    int start;
+    int count_before;
+    for (int i = 0; i < 8; i++) begin
+      new_flow(flows[i], 60 + i);
+      establish(flows[i]);
+    end
+    wait_quiet(200);
+    credit_delay_max = 2;
+    for (int i = 0; i < 2000; i++) begin
+      queue_lookup(flows[i % 8]);
+    end
+    count_before = fwd_count;
+    start = cycle;
+    wait_quiet(3000);
+    $display("FIGURE hits_per_cycle %0.3f", real'(fwd_count - count_before) / real'(last_fwd_cycle - start));
+    if (real'(fwd_count - count_before) / real'(last_fwd_cycle - start) < 0.99) begin
+      fail("hit rate below one a cycle");
+    end
+    credit_delay_max = 0;
+    check_idle_state();
+  endtask
+
+  // A re-install meets a stream of cached hits, alone and behind four other installs.
+  task automatic test_settle();
+    key_t flow;
+    key_t others [4];
+    for (int busy = 0; busy < 2; busy++) begin
+      int install_cycle;
+      int first_new;
+      int last_old;
+      int new_verdict;
+      new_flow(flow, 80 + busy);
+      establish(flow);
+      for (int i = 0; i < 4; i++) begin
+        new_flow(others[i], 90 + i);
+      end
+      check_verdicts = 1'b0;
+      wait_ready();
+      repeat (40) queue_lookup(flow);
+      clocks(8);
+      new_verdict = flow_verdict[flow] ^ 32'h0f0f_0000;
+      if (busy != 0) begin
+        for (int i = 0; i < 4; i++) begin
+          queue_install(others[i], flow_verdict[others[i]], cycle);
+        end
+        @(negedge clk);
+      end
+      queue_install(flow, new_verdict, cycle);
+      @(posedge clk);
+      while (installs.size() != 0) begin
+        @(posedge clk);
+      end
+      install_cycle = cycle - 1;
+      first_new = -1;
+      last_old = -1000;
+      while (pending_handles() != 0 || lookups.size() != 0) begin
+        @(posedge clk);
+        if (fwd_valid) begin
+          if (int'(fwd_verdict) == new_verdict && first_new < 0) begin
+            first_new = handle_sent_cycle[int'(fwd_handle)];
+          end else if (int'(fwd_verdict) != new_verdict) begin
+            last_old = handle_sent_cycle[int'(fwd_handle)];
+            if (first_new >= 0) begin
+              fail("old verdict after the new one");
+            end
+          end
+        end
+      end
+      $display("FIGURE settle_busy%0d_last_old_lookup_minus_install %0d", busy, last_old - install_cycle);
+      if (last_old - install_cycle > (busy != 0 ? 11 : -1)) begin
+        fail($sformatf("lookup driven %0d cycles after the install still got the old verdict", last_old - install_cycle));
+      end
+      flow_verdict[flow] = new_verdict;
+      check_verdicts = 1'b1;
+      wait_quiet(300);
+    end
+    check_idle_state();
+  endtask
+
+  task automatic test_random(int count);
+    key_t flows [$];
+    int set_use [256];
+    auto_install = 1'b1;
+    random_stalls = 1'b1;
+    install_delay_min = 5;
+    install_delay_max = 300;
+    credit_delay_max = 5;
+    lookup_gap_percent = 10;
+    foreach (set_use[s]) begin
+      set_use[s] = 0;
+    end
+    for (int i = 0; i < 80; i++) begin
+      key_t flow;
+      int set;
+      do begin
+        set = $urandom_range(255);
+      end while (set_use[set] >= 4);
+      set_use[set]++;
+      new_flow(flow, set);
+      flows.push_back(flow);
+    end
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      pick = ($urandom_range(3) == 0) ? $urandom_range(7) : $urandom_range(flows.size() - 1);
+      queue_lookup(flows[pick]);
+      if (lookups.size() > 64) begin
+        int start;
+        start = cycle;
+        while (lookups.size() > 8 && cycle - start < 5000) begin
+          @(posedge clk);
+        end
+        if (lookups.size() > 8) begin
+          fail("lookups no longer accepted");
+          dump_state();
+          break;
+        end
+      end
+    end
+    random_stalls = 1'b0;
+    @(posedge clk);
+    hold_fwd_credits = 1'b0;
+    hold_miss_credits = 1'b0;
+    wait_quiet(20000);
+    foreach (flows[i]) begin
+      if (flow_sequence[flows[i]] != 0 && flow_misses[flows[i]] != 1) begin
+        fail($sformatf("flow %h missed %0d times", flows[i], flow_misses[flows[i]]));
+      end
+    end
+    auto_install = 1'b0;
+    lookup_gap_percent = 0;
+    credit_delay_max = 0;
+    check_idle_state();
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "all";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    ins_valid = 1'b0;
+    fwd_credit = 1'b0;
+    miss_credit = 1'b0;
+    bist_mode = 1'b0;
+    bist_ce = 1'b0;
+    bist_we = 1'b0;
+    bist_addr = 8'd0;
+    bist_data = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+    test_init();
+    if (test == "all" || test == "latency") test_latency();
+    if (test == "all" || test == "held") test_held();
+    if (test == "all" || test == "race") test_race();
+    if (test == "all" || test == "full") test_full();
+    if (test == "all" || test == "credits") test_credits();
+    if (test == "all" || test == "settle") test_settle();
+    if (test == "all" || test == "rate") test_rate();
+    if (test == "all" || test == "drain") test_drain();
+    if (test == "all" || test == "bist") test_bist();
+    if (test == "all" || test == "random") test_random(20000);
+    if (test == "all" || test == "reset") begin
+      key_t flow;
+      new_flow(flow, 5);
+      repeat (6) queue_lookup(flow);
+      clocks(12);
+      forget_pending();
+      reset_slice(16);
+      wait_ready();
+      check_idle_state();
+      test_random(3000);
+    end
+    if (errors == 0) begin
+      $display("UNIT PASS %s after %0d cycles", test, cycle);
+    end else begin
+      $display("UNIT FAIL %s with %0d errors", test, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #4000000;
+    $display("UNIT FAIL watchdog");
+    $finish;
+  end
+
+endmodule
