@@ -290,7 +290,7 @@ module fvc_ahb_slave_tb;
 
   // CORE SIDE MODEL
 
-  int   latency_mode;        // below 0: random, else a fixed number of clk cycles
+  int   latency_mode;        // clk cycles from creg_valid to creg_done, random below 0
   logic core_pending;
   int   core_id;
   xfer_t core_xfer;
@@ -326,8 +326,8 @@ module fvc_ahb_slave_tb;
         core_pending = 1'b1;
         core_id = last_id;
         core_xfer = last_xfer;
-        if (latency_mode >= 0) begin
-          core_delay = latency_mode;
+        if (latency_mode >= 2) begin
+          core_delay = latency_mode - 2;
         end else if ($urandom_range(9) == 0) begin
           core_delay = $urandom_range(400);
         end else begin
@@ -589,8 +589,9 @@ module fvc_ahb_slave_tb;
     join
     repeat (4) @(posedge hclk);
 
-    measure(2, "core answers 2 clk cycles after creg_valid");
-    measure(7, "core answers 7 clk cycles after creg_valid");
+    measure(2, "creg_done 2 clk cycles after creg_valid");
+    measure(9, "creg_done 9 clk cycles after creg_valid");
+    measure(40, "creg_done 40 clk cycles after creg_valid");
 
     latency_mode = -1;
     random_traffic(traffic, 0);

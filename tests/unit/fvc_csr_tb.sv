@@ -309,6 +309,10 @@ module fvc_csr_tb;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
+    if (creg_done || creg_error || creg_rdata != 0 || mbist_start || cnt_access || ctx_access) begin
+      $error("outputs active in reset");
+      errors++;
+    end
     rst_n = 1'b1;
     hold_ref = '0;
     sample_ref = '0;
@@ -424,6 +428,33 @@ module fvc_csr_tb;
       check_access(1'b0, {2'b01, 7'd5, 1'b1}, '0);
       table_pair(1'b0, 2'b10, 7'(k));
     end
+
+    // core reset in the cycle of an ERROR response
+    init_busy = 1'b1;
+    @(negedge clk);
+    creg_valid = 1'b1;
+    creg_write = 1'b0;
+    creg_addr = {2'b11, 7'd9, 1'b0};
+    @(negedge clk);
+    creg_valid = 1'b0;
+    while (!creg_done) begin
+      @(negedge clk);
+    end
+    if (!creg_error) begin
+      $error("no ERROR for a context read during initialization");
+      errors++;
+    end
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    if (creg_done || creg_error || creg_rdata != 0 || mbist_start || cnt_access || ctx_access) begin
+      $error("outputs active in reset");
+      errors++;
+    end
+    rst_n = 1'b1;
+    hold_ref = '0;
+    sample_ref = '0;
+    init_busy = 1'b0;
+    check_access(1'b0, 10'h001, '0);
 
     $display("%0d table accesses, %0d MBIST starts", table_accesses, starts_seen);
     repeat (5) @(negedge clk);

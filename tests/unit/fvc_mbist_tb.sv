@@ -323,8 +323,8 @@ module fvc_mbist_tb;
         start = 1'b0;
         waited++;
       end
-      if (waited == 2 && !busy) begin
-        $error("busy not raised by start");
+      if (waited == 2 && (!busy || done || pass || fail_map != 0)) begin
+        $error("start gave busy %0b done %0b pass %0b map %h", busy, done, pass, fail_map);
         errors++;
       end
     end
