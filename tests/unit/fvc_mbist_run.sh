@@ -1,5 +1,6 @@
 #!/bin/bash
 set -euo pipefail
+cd "$(dirname "$0")/../.."
 
 out=${BUILD:-build}/rtl_ctrl/unit/fvc_mbist
 mkdir -p "$out"
