@@ -2,6 +2,7 @@
 module fvc_dispatch (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              pin_rst_n,        // rst_n as it arrives at the pin
   input  logic              scan_en,
   input  logic              in_valid,         // T3
   input  logic [63:0]       in_signature,
@@ -122,8 +123,9 @@ module fvc_dispatch (
     assign space_ok[s] = ins_space[s] >= needed;
   end
 
+  // The raw pin also clears ready, so no install is accepted once rst_n has been low for a cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       inst_ready_q <= 1'b0;
     end else begin
       inst_ready_q <= accept_enable & (&space_ok);

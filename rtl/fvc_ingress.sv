@@ -2,6 +2,7 @@
 module fvc_ingress (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           pin_rst_n,       // rst_n as it arrives at the pin
   input  logic           scan_en,
   input  logic           lkp_valid,
   output logic           lkp_ready,
@@ -45,8 +46,9 @@ module fvc_ingress (
   end
 
   // READY
+  // The raw pin also clears ready, so no lookup is accepted once rst_n has been low for a cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= accept_enable & (&space_ok) & ~bubble_request;

@@ -10,10 +10,11 @@ module fvc_reset (
   logic core_rst_q;
   logic datapath_rst_q;
 
-  // A running MBIST holds the datapath in reset, as a core reset would.
+  // Both come straight from the pin, so the datapath clears at the second edge with
+  // rst_n low. A running MBIST holds the datapath in reset, as a core reset would.
   always_ff @(posedge clk) begin
     core_rst_q <= rst_n;
-    datapath_rst_q <= core_rst_q & ~bist_mode;
+    datapath_rst_q <= rst_n & ~bist_mode;
   end
 
   assign core_rst_n = core_rst_q;

@@ -120,6 +120,7 @@ module fvc_top (
   fvc_ingress u_ingress (
     .clk            (clk),
     .rst_n          (datapath_rst_n),
+    .pin_rst_n      (rst_n),
     .scan_en        (scan_en),
     .lkp_valid      (lkp_valid),
     .lkp_ready      (lkp_ready),
@@ -155,6 +156,7 @@ module fvc_top (
   fvc_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (datapath_rst_n),
+    .pin_rst_n      (rst_n),
     .scan_en        (scan_en),
     .in_valid       (t3_valid),
     .in_signature   (t3_signature),
