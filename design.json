@@ -1,0 +1,104 @@
+{
+  "top": "fvc_top",
+  "files": [
+    "rtl/fvc_ahb_slave.sv",
+    "rtl/fvc_clock_gate.sv",
+    "rtl/fvc_context.sv",
+    "rtl/fvc_counters.sv",
+    "rtl/fvc_credit_fifo.sv",
+    "rtl/fvc_csr.sv",
+    "rtl/fvc_dispatch.sv",
+    "rtl/fvc_fwd_arbiter.sv",
+    "rtl/fvc_hash.sv",
+    "rtl/fvc_ingress.sv",
+    "rtl/fvc_init.sv",
+    "rtl/fvc_insp_arbiter.sv",
+    "rtl/fvc_mbist.sv",
+    "rtl/fvc_nbr_bus.sv",
+    "rtl/fvc_reset.sv",
+    "rtl/fvc_slice.sv",
+    "rtl/fvc_slice_free_map.sv",
+    "rtl/fvc_slice_out_queue.sv",
+    "rtl/fvc_slice_pending.sv",
+    "rtl/fvc_slice_plru.sv",
+    "rtl/fvc_slice_queue.sv",
+    "rtl/fvc_sram_context.sv",
+    "rtl/fvc_sram_counter.sv",
+    "rtl/fvc_sram_desc.sv",
+    "rtl/fvc_sram_tag.sv",
+    "rtl/fvc_sram_verdict.sv",
+    "rtl/fvc_sync.sv",
+    "rtl/fvc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fvc_tb",
+    "files": [
+      "tb/fvc_model.sv",
+      "tb/fvc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=install_race",
+      "+test=single_flow",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=ahb",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/fvc_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fvc_top/config.mk",
+    "sdc": [
+      "flow/constraints/fvc_top_func.sdc",
+      "flow/constraints/fvc_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
