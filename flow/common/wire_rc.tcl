@@ -1,0 +1,5 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# M5 and above at about 19, so the estimate follows M5.
+set_wire_rc -clock -layer M5

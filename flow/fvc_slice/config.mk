@@ -1,0 +1,60 @@
+# DESIGN
+export FVC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FVC_FLOW := $(FVC_ROOT)/flow
+export DESIGN_NAME = fvc_slice
+export DESIGN_NICKNAME = fvc_slice
+export PLATFORM = asap7
+export NUM_CORES ?= 6
+
+# SOURCES
+FVC_SLICE_RTL ?= $(FVC_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(FVC_SLICE_RTL)/fvc_slice*.sv)) \
+                       $(addprefix $(FVC_SLICE_RTL)/, \
+                         fvc_sram_tag.sv fvc_sram_verdict.sv fvc_sram_desc.sv fvc_clock_gate.sv)
+export SDC_FILE = $(FVC_FLOW)/fvc_slice/flow.sdc
+
+# MACROS
+FVC_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(FVC_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(FVC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement repairs at both corners, and
+# the SRAMs' single view serves each of them.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT. ABC may use SLVT on
+# critical gates, and the share is counted after placement.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+# The stock adder map (FAx1, HAxp5) is slow at this clock.
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# The outline is derived in the run record of the first placement.
+export DIE_AREA = 0 0 152.01 137.97
+export CORE_AREA = 0.54 0.54 151.47 137.43
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(FVC_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FVC_FLOW)/fvc_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FVC_FLOW)/fvc_slice/pdn.tcl
+export POST_PDN_TCL = $(FVC_FLOW)/fvc_slice/pins.tcl
+export LAYER_PARASITICS_FILE = $(FVC_FLOW)/common/wire_rc.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export POST_RESIZE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl

@@ -1,0 +1,86 @@
+SLICE_WORK := $(abspath $(BUILD))/fvc_slice
+SLICE_OUT := $(SLICE_WORK)/out
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/fvc_slice/base
+SLICE_CONFIG := $(CURDIR)/flow/fvc_slice/config.mk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, so it is barred.
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command line.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SLICE_THREADS := 6
+ORFS_SLICE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+# INPUTS BY STAGE
+# Each stage hashes its own section of config.mk, so a placement setting
+# does not send synthesis round again.
+slice_section = awk '/^\# [A-Z ]+$$/ {keep = index(" $(1) ", " " $$2 " ")} keep' $(SLICE_CONFIG)
+SLICE_RTL = $(sort $(wildcard rtl/fvc_slice*.sv)) \
+  $(addprefix rtl/,fvc_sram_tag.sv fvc_sram_verdict.sv fvc_sram_desc.sv fvc_clock_gate.sv)
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/fvc_slice/flow.sdc flow/constraints/fvc_slice_func.sdc mk/flow_slice.mk
+SLICE_FLOORPLAN_INPUTS = $(SLICE_OUT)/synth.v flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
+  $(addprefix flow/fvc_slice/,macros.tcl pdn.tcl pins.tcl)
+SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb
+
+# A stage runs again only when the hash of its inputs changes. The stamp
+# holds that hash, and is removed first so that a failed run repeats.
+define slice_stage
+	@mkdir -p $(SLICE_STAMPS) $(SLICE_OUT)
+	@hash=$$( ( cat $(2); $(call slice_section,$(3)) ) | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(SLICE_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "slice-$(1): inputs unchanged"; \
+	else \
+	  rm -f $(SLICE_STAMPS)/$(1) && start=$$(date +%s) && $(4) && \
+	  echo $$hash > $(SLICE_STAMPS)/$(1) && \
+	  echo "slice-$(1): $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-check slice-ci flow-slice
+
+slice-synth:
+	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),DESIGN SOURCES MACROS CORNERS SYNTHESIS,\
+	  $(ORFS_SLICE) clean_synth && $(ORFS_SLICE) synth && \
+	  cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_OUT)/synth.v)
+
+slice-floorplan: slice-synth
+	$(call slice_stage,floorplan,$(SLICE_FLOORPLAN_INPUTS),FLOORPLAN,\
+	  $(ORFS_SLICE) do-floorplan && \
+	  cp $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_OUT)/floorplan.odb)
+
+# Global placement alone, for the checks in CI.
+slice-gp: slice-floorplan
+	$(call slice_stage,gp,$(SLICE_PLACE_INPUTS),PLACEMENT,\
+	  $(ORFS_SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+slice-place: slice-floorplan
+	$(call slice_stage,place,$(SLICE_PLACE_INPUTS),PLACEMENT,\
+	  $(ORFS_SLICE) do-place do-3_6_place_repair_timing && \
+	  cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_OUT)/placed.odb)
+
+# CHECKS
+# The constraints of both modes are read on the globally placed slice. Any
+# warning while reading them fails, and so does an unconstrained endpoint, an
+# illegal macro or a supply pin off the grid. The floorplan and scan targets
+# follow, for the top too once it is placed.
+SLICE_CHECK = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/checks.tcl
+slice-check:
+	$(SLICE_CHECK) CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	  CHECK_SDC=$(CURDIR)/flow/constraints/fvc_slice_func.sdc RUN_LOG_NAME_STEM=check_func
+	$(SLICE_CHECK) CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	  CHECK_SDC=$(CURDIR)/flow/constraints/fvc_slice_shift.sdc RUN_LOG_NAME_STEM=check_shift
+	openroad -python -exit scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_CONFIG)
+	@if [ -f $(abspath $(BUILD))/fvc_top/out/placed.odb ]; then \
+	  openroad -python -exit scripts/check_floorplan.py top $(abspath $(BUILD))/fvc_top/out/placed.odb \
+	    $(CURDIR)/flow/fvc_top/config.mk; \
+	else \
+	  echo "slice-check: the top is not placed yet, so only the slice was checked"; \
+	fi
+
+slice-ci:
+	@start=$$(date +%s); $(MAKE) --no-print-directory slice-gp && $(MAKE) --no-print-directory slice-check && \
+	  echo "slice-ci: $$(( $$(date +%s) - start )) s"
+
+flow-slice: slice-place
