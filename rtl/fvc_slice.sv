@@ -456,7 +456,7 @@ module fvc_slice #(
     s3_class <= s2_class;
     s3_verdict <= s2_write ? window_verdict_q : hit_verdict;
     s3_hit <= cache_hit;
-    s3_way <= hit_way;
+    s3_way <= s2_write ? write_way_q : hit_way;
     s3_match <= match_live & ~freeing;
     s3_same <= s2_signature == s3_signature;
   end
@@ -497,17 +497,14 @@ module fvc_slice #(
   end
 
   // REPLACEMENT STATE
+  // Hits and install writes touch their set in S3, so the updates follow the issue order.
   fvc_slice_plru u_plru (
-    .clk      (clk),
-    .clear    (clear_q),
-    .read_set (s2_signature[9:2]),
-    .lru_way  (lru_way),
-    .hit      (s3_lookup & s3_hit),
-    .hit_set  (s3_signature[9:2]),
-    .hit_way  (s3_way),
-    .fill     (issue_write),
-    .fill_set (window_signature_q[9:2]),
-    .fill_way (write_way_q)
+    .clk       (clk),
+    .read_set  (s2_signature[9:2]),
+    .lru_way   (lru_way),
+    .touch     ((s3_lookup & s3_hit) | s3_write),
+    .touch_set (s3_signature[9:2]),
+    .touch_way (s3_way)
   );
 
   // S4 REGISTERS

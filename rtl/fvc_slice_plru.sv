@@ -1,43 +1,39 @@
 // Tree pseudo-LRU state of the 256 cache sets.
 module fvc_slice_plru (
   input  logic       clk,
-  input  logic       clear,
   input  logic [7:0] read_set,
   output logic [1:0] lru_way,
-  input  logic       hit,
-  input  logic [7:0] hit_set,
-  input  logic [1:0] hit_way,
-  input  logic       fill,
-  input  logic [7:0] fill_set,
-  input  logic [1:0] fill_way
+  input  logic       touch,
+  input  logic [7:0] touch_set,
+  input  logic [1:0] touch_way
 );
 
   // Bit 0 points to the older half, bit 1 to the older of ways 0 and 1, bit 2 to the older of ways 2 and 3.
-  logic [2:0] tree [256];
-  logic [2:0] read_tree;
+  logic [2:0]   tree [256];
+  logic [2:0]   read_tree;
+  logic [255:0] touch_select;
 
   assign read_tree = tree[read_set];
   assign lru_way = read_tree[0] ? {1'b1, read_tree[2]} : {1'b0, read_tree[1]};
 
   // TOUCH
-  // A fill and a hit on one set in the same cycle leave the fill's way as the newest.
+  // The bits have no reset. A set fills its four invalid ways in order before its first LRU choice,
+  // and those fills write all three bits.
+  always_comb begin
+    touch_select = '0;
+    touch_select[touch_set] = touch;
+  end
+
   for (genvar s = 0; s < 256; s++) begin : g_set
-    logic       touch;
-    logic [1:0] way;
     logic [2:0] bits;
 
-    assign touch = (fill & (fill_set == 8'(s))) | (hit & (hit_set == 8'(s)));
-    assign way = (fill & (fill_set == 8'(s))) ? fill_way : hit_way;
-
     always_ff @(posedge clk) begin
-      if (clear) begin
-        bits <= 3'b000;
-      end else if (touch) begin
-        bits[0] <= ~way[1];
-        if (way[1]) begin
-          bits[2] <= ~way[0];
+      if (touch_select[s]) begin
+        bits[0] <= ~touch_way[1];
+        if (touch_way[1]) begin
+          bits[2] <= ~touch_way[0];
         end else begin
-          bits[1] <= ~way[0];
+          bits[1] <= ~touch_way[0];
         end
       end
     end

@@ -115,6 +115,8 @@ module fvc_slice_tb;
   int         flow_last_out [key_t];
   int         flow_misses [key_t];
   int         flow_verdict [key_t];
+  bit         flow_verdict_seen [key_t][int];
+  int         reinstall_percent = 0;
   int         fwd_count = 0;
   int         miss_count = 0;
   int         last_fwd_cycle = 0;
@@ -184,6 +186,7 @@ module fvc_slice_tb;
           ins_signature <= installs[i].signature[63:2];
           ins_verdict <= installs[i].verdict;
           install_sent_last <= 1'b1;
+          flow_verdict_seen[installs[i].signature][installs[i].verdict] = 1'b1;
           installs.delete(i);
           break;
         end
@@ -235,7 +238,11 @@ module fvc_slice_tb;
           fail($sformatf("handle %0d of flow %h left out of order", handle, signature));
         end
         flow_last_out[signature] = handle_sequence[handle];
-        if (check_verdicts && int'(fwd_verdict) != flow_verdict[signature]) begin
+        if (reinstall_percent != 0) begin
+          if (!flow_verdict_seen[signature].exists(int'(fwd_verdict))) begin
+            fail($sformatf("handle %0d verdict %h was never installed for its flow", handle, fwd_verdict));
+          end
+        end else if (check_verdicts && int'(fwd_verdict) != flow_verdict[signature]) begin
           fail($sformatf("handle %0d verdict %h, expected %h", handle, fwd_verdict, flow_verdict[signature]));
         end
       end
@@ -264,6 +271,9 @@ module fvc_slice_tb;
         flow_misses[signature]++;
         if (auto_install) begin
           queue_install(signature, flow_verdict[signature], cycle + $urandom_range(install_delay_max, install_delay_min));
+          if ($urandom_range(99) < reinstall_percent) begin
+            queue_install(signature, flow_verdict[signature] ^ 32'h0001_0000, cycle + $urandom_range(install_delay_max + 40, install_delay_min));
+          end
         end
       end
     end
@@ -301,6 +311,19 @@ module fvc_slice_tb;
       end else if ($urandom_range(39) == 0) begin
         hold_miss_credits <= 1'b0;
       end
+    end
+  end
+
+  // STALL STATISTICS
+  int table_full_cycles = 0;
+  int drain_stop_cycles = 0;
+  int descriptor_low_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !dut.clear_q && !dut.init_busy_q) begin
+      table_full_cycles += int'(dut.entry_avail_q == '0);
+      drain_stop_cycles += int'(dut.drain_stop_q);
+      descriptor_low_cycles += int'(dut.descriptor_avail_q < 9'd8);
     end
   end
 
@@ -541,6 +564,85 @@ module fvc_slice_tb;
     end
     queue_install(extra, flow_verdict[extra], cycle + 40);
     wait_quiet(1000);
+    check_idle_state();
+  endtask
+
+  // Held packets use up every descriptor, lookups stall, and the installs drain it all in order.
+  task automatic test_exhaust();
+    key_t flows [16];
+    for (int i = 0; i < 16; i++) begin
+      new_flow(flows[i], 150 + i);
+    end
+    for (int round = 0; round < 18; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        queue_lookup(flows[i]);
+      end
+    end
+    clocks(600);
+    if (dut.descriptor_avail_q != 9'd0 || lookups.size() == 0) begin
+      fail($sformatf("descriptors not exhausted: %0d free, %0d lookups waiting", dut.descriptor_avail_q, lookups.size()));
+    end
+    for (int i = 0; i < 16; i++) begin
+      queue_install(flows[i], flow_verdict[flows[i]], cycle + 3 * i);
+    end
+    wait_quiet(3000);
+    check_idle_state();
+  endtask
+
+  // A re-install waits behind four installs while single lookups take the free issue slots.
+  task automatic test_settle_worst();
+    key_t flow;
+    key_t others [4];
+    int worst;
+    worst = -100;
+    for (int phase = 0; phase < 6; phase++) begin
+      int install_cycle;
+      int last_old;
+      int new_verdict;
+      new_flow(flow, 170 + phase);
+      establish(flow);
+      wait_quiet(200);
+      for (int i = 0; i < 4; i++) begin
+        new_flow(others[i], 180 + 4 * phase + i);
+      end
+      check_verdicts = 1'b0;
+      new_verdict = flow_verdict[flow] ^ 32'h00f0_0000;
+      for (int i = 0; i < 4; i++) begin
+        queue_install(others[i], flow_verdict[others[i]], cycle);
+      end
+      queue_install(flow, new_verdict, cycle);
+      last_old = -1000;
+      install_cycle = -1;
+      for (int step = 0; step < 60; step++) begin
+        @(negedge clk);
+        if (install_cycle < 0 && installs.size() == 0) begin
+          install_cycle = cycle - 1;
+        end
+        if ((step + phase) % 3 == 0) begin
+          queue_lookup(flow);
+        end
+        @(posedge clk);
+        if (fwd_valid && int'(fwd_verdict) != new_verdict && handle_signature[int'(fwd_handle)] == flow) begin
+          last_old = handle_sent_cycle[int'(fwd_handle)];
+        end
+      end
+      while (pending_handles() != 0 || lookups.size() != 0) begin
+        @(posedge clk);
+        if (fwd_valid && int'(fwd_verdict) != new_verdict && handle_signature[int'(fwd_handle)] == flow) begin
+          last_old = handle_sent_cycle[int'(fwd_handle)];
+        end
+      end
+      if (last_old - install_cycle > worst) begin
+        worst = last_old - install_cycle;
+      end
+      flow_verdict[flow] = new_verdict;
+      check_verdicts = 1'b1;
+      wait_quiet(300);
+    end
+    $display("FIGURE settle_worst_last_old_lookup_minus_install %0d", worst);
+    if (worst > 9) begin
+      fail("a lookup ten or more cycles after the install got the old verdict");
+    end
     check_idle_state();
   endtask
 
@@ -792,9 +894,10 @@ module fvc_slice_tb;
     check_idle_state();
   endtask
 
-  task automatic test_random(int count);
+  task automatic test_random(int count, int flow_count, int reinstall);
     key_t flows [$];
     int set_use [256];
+    reinstall_percent = reinstall;
     auto_install = 1'b1;
     random_stalls = 1'b1;
     install_delay_min = 5;
@@ -804,7 +907,7 @@ module fvc_slice_tb;
     foreach (set_use[s]) begin
       set_use[s] = 0;
     end
-    for (int i = 0; i < 80; i++) begin
+    for (int i = 0; i < flow_count; i++) begin
       key_t flow;
       int set;
       do begin
@@ -844,6 +947,8 @@ module fvc_slice_tb;
     auto_install = 1'b0;
     lookup_gap_percent = 0;
     credit_delay_max = 0;
+    reinstall_percent = 0;
+    $display("FIGURE random_stalls table_full %0d drain_stop %0d descriptors_low %0d", table_full_cycles, drain_stop_cycles, descriptor_low_cycles);
     check_idle_state();
   endtask
 
@@ -876,10 +981,14 @@ module fvc_slice_tb;
     if (test == "all" || test == "full") test_full();
     if (test == "all" || test == "credits") test_credits();
     if (test == "all" || test == "settle") test_settle();
+    if (test == "all" || test == "settle_worst") test_settle_worst();
+    if (test == "all" || test == "exhaust") test_exhaust();
     if (test == "all" || test == "rate") test_rate();
     if (test == "all" || test == "drain") test_drain();
     if (test == "all" || test == "bist") test_bist();
-    if (test == "all" || test == "random") test_random(20000);
+    if (test == "all" || test == "random") test_random(20000, 80, 0);
+    if (test == "all" || test == "hot") test_random(20000, 12, 0);
+    if (test == "all" || test == "reinstall") test_random(10000, 40, 30);
     if (test == "all" || test == "reset") begin
       key_t flow;
       new_flow(flow, 5);
@@ -889,7 +998,7 @@ module fvc_slice_tb;
       reset_slice(16);
       wait_ready();
       check_idle_state();
-      test_random(3000);
+      test_random(3000, 80, 0);
     end
     if (errors == 0) begin
       $display("UNIT PASS %s after %0d cycles", test, cycle);
