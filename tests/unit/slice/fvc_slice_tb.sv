@@ -568,21 +568,25 @@ module fvc_slice_tb;
   endtask
 
   // Held packets use up every descriptor, lookups stall, and the installs drain it all in order.
+  // One entry stays free, because a full table stops every lookup before the descriptors run out.
   task automatic test_exhaust();
-    key_t flows [16];
-    for (int i = 0; i < 16; i++) begin
+    key_t flows [15];
+    for (int i = 0; i < 15; i++) begin
       new_flow(flows[i], 150 + i);
     end
-    for (int round = 0; round < 18; round++) begin
-      for (int i = 0; i < 16; i++) begin
+    for (int round = 0; round < 19; round++) begin
+      for (int i = 0; i < 15; i++) begin
         queue_lookup(flows[i]);
       end
     end
-    clocks(600);
+    for (int wait_cycles = 0; wait_cycles < 3000 && dut.descriptor_avail_q != 9'd0; wait_cycles++) begin
+      @(posedge clk);
+    end
+    clocks(50);
     if (dut.descriptor_avail_q != 9'd0 || lookups.size() == 0) begin
       fail($sformatf("descriptors not exhausted: %0d free, %0d lookups waiting", dut.descriptor_avail_q, lookups.size()));
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 15; i++) begin
       queue_install(flows[i], flow_verdict[flows[i]], cycle + 3 * i);
     end
     wait_quiet(3000);
