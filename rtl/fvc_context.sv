@@ -15,6 +15,7 @@ module fvc_context (
   input  logic        read_request,
   input  logic [6:0]  read_class,
   output logic        port_busy,
+  output logic        port_written,
   output logic [63:0] read_data,
   input  logic        bist_mode,
   input  logic        bist_ce,
@@ -39,6 +40,7 @@ module fvc_context (
 
   assign access_issue = ctx_access & ~busy_q & ~clear_valid;
   assign port_busy = clear_valid | access_issue;
+  assign port_written = access_issue & ctx_write;
   assign enable = port_busy | read_request;
   assign write = clear_valid | (access_issue & ctx_write);
   assign addr = clear_valid ? clear_index : (access_issue ? ctx_index : read_class);

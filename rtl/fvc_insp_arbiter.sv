@@ -13,6 +13,7 @@ module fvc_insp_arbiter #(
   output logic              context_read,
   output logic [6:0]        context_class,
   input  logic              context_busy,     // port taken by zeroing or a register access
+  input  logic              context_written,  // a register write takes the port
   input  logic [63:0]       context_data,
   output logic              insp_valid,
   input  logic              insp_ready,
@@ -59,37 +60,55 @@ module fvc_insp_arbiter #(
   assign winner_head = head[winner];
 
   // T5 CONTEXT READ
-  // The context word arrives a cycle after the read. A held request reads again in
-  // every cycle, and it leaves only in a cycle after a read that was its own (fresh).
+  // The context of the round-robin winner is read in every cycle, whether or not T5
+  // takes it, so insp_ready never reaches the SRAM pins. The word arrives a cycle later
+  // and is kept in T5 while the request waits. A request that lost its read to zeroing
+  // or a register access, or whose kept word a register write may have changed, reads
+  // again before it leaves.
   logic        out_valid_q;
   logic        t5_valid_q;
-  logic        t5_fresh_q;
+  logic        t5_arriving_q;    // its context word is on the SRAM output now
+  logic        t5_kept_q;        // its context word is in t5_context_q
+  logic [63:0] t5_context_q;
   logic [63:0] t5_signature_q;
   logic [23:0] t5_handle_q;
   logic [6:0]  t5_class_q;
+  logic [63:0] t5_context;
+  logic        reread;
   logic        advance;
-  logic        t5_free;
-  logic        t5_valid_d;
+  logic        load;
   logic [3:0]  credit_q;
 
-  assign advance = t5_valid_q & t5_fresh_q & (~out_valid_q | insp_ready);
-  assign t5_free = ~t5_valid_q | advance;
-  assign grant = (t5_free & (|request)) ? (4'b0001 << winner) : 4'b0000;
-  assign t5_valid_d = (|grant) | (t5_valid_q & ~advance);
+  assign reread = t5_valid_q & ~t5_arriving_q & ~t5_kept_q;
+  assign advance = t5_valid_q & (t5_arriving_q | t5_kept_q) & (~out_valid_q | insp_ready);
+  assign load = (~t5_valid_q | advance) & (|request);
+  assign grant = load ? (4'b0001 << winner) : 4'b0000;
+  assign t5_context = t5_kept_q ? t5_context_q : context_data;
 
-  assign context_read = t5_valid_d;
-  assign context_class = (|grant) ? winner_head[6:0] : t5_class_q;
+  assign context_read = reread | (|request);
+  assign context_class = reread ? t5_class_q : winner_head[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t5_valid_q <= 1'b0;
-      t5_fresh_q <= 1'b0;
+      t5_arriving_q <= 1'b0;
+      t5_kept_q <= 1'b0;
       last_q <= '0;
       credit_q <= '0;
     end else begin
-      t5_valid_q <= t5_valid_d;
-      t5_fresh_q <= t5_valid_d & ~context_busy;
-      if (|grant) begin
+      if (load) begin
+        t5_valid_q <= 1'b1;
+        t5_arriving_q <= ~context_busy;
+        t5_kept_q <= 1'b0;
+      end else if (advance) begin
+        t5_valid_q <= 1'b0;
+        t5_arriving_q <= 1'b0;
+        t5_kept_q <= 1'b0;
+      end else begin
+        t5_arriving_q <= reread & ~context_busy;
+        t5_kept_q <= (t5_kept_q | t5_arriving_q) & ~context_written;
+      end
+      if (load) begin
         last_q <= winner;
       end
       credit_q <= grant;
@@ -97,10 +116,13 @@ module fvc_insp_arbiter #(
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
+    if (load) begin
       t5_signature_q <= {winner_head[92:31], winner};
       t5_handle_q <= winner_head[30:7];
       t5_class_q <= winner_head[6:0];
+    end
+    if (t5_arriving_q) begin
+      t5_context_q <= context_data;
     end
   end
 
@@ -123,7 +145,7 @@ module fvc_insp_arbiter #(
     if (advance) begin
       out_handle_q <= t5_handle_q;
       out_signature_q <= t5_signature_q;
-      out_context_q <= context_data;
+      out_context_q <= t5_context;
     end
   end
 

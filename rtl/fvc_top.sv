@@ -475,6 +475,7 @@ module fvc_top (
   logic        context_read;
   logic [6:0]  context_class;
   logic        context_busy;
+  logic        context_written;
   logic [63:0] context_data;
 
   fvc_context u_context (
@@ -493,6 +494,7 @@ module fvc_top (
     .read_request (context_read),
     .read_class   (context_class),
     .port_busy    (context_busy),
+    .port_written (context_written),
     .read_data    (context_data),
     .bist_mode    (bist_mode),
     .bist_ce      (bist_ce),
@@ -516,6 +518,7 @@ module fvc_top (
     .context_read    (context_read),
     .context_class   (context_class),
     .context_busy    (context_busy),
+    .context_written (context_written),
     .context_data    (context_data),
     .insp_valid      (insp_valid),
     .insp_ready      (insp_ready),

@@ -71,7 +71,7 @@ module fvc_top_ports_tb;
           miss_slice_valid[s] <= 1'b1;
           miss_slice_handle[s] <= {2'(s), 2'b00, miss_sequence[s]};
           miss_slice_signature[s] <= {$urandom(), 30'($urandom())};
-          miss_slice_class[s] <= 7'($urandom());
+          miss_slice_class[s] <= 7'($urandom_range(7));
           miss_sequence[s]++;
         end
       end
@@ -91,6 +91,7 @@ module fvc_top_ports_tb;
   logic        context_read;
   logic [6:0]  context_class;
   logic        context_busy;
+  logic        context_written;
   logic [63:0] context_data;
   logic        clear_valid = 1'b0;
   logic [6:0]  clear_index = '0;
@@ -132,6 +133,7 @@ module fvc_top_ports_tb;
     .context_read    (context_read),
     .context_class   (context_class),
     .context_busy    (context_busy),
+    .context_written (context_written),
     .context_data    (context_data),
     .insp_valid      (insp_valid),
     .insp_ready      (insp_ready),
@@ -156,6 +158,7 @@ module fvc_top_ports_tb;
     .read_request (context_read),
     .read_class   (context_class),
     .port_busy    (context_busy),
+    .port_written (context_written),
     .read_data    (context_data),
     .bist_mode    (1'b0),
     .bist_ce      (1'b0),
@@ -175,6 +178,10 @@ module fvc_top_ports_tb;
   logic [63:0] miss_signature_sent [4][$];
   logic [6:0]  miss_class_sent [4][$];
   logic [63:0] context_model [128];
+  logic [63:0] context_before [128];
+  int          context_written_cycle [128];
+  int          insp_start = 0;
+  logic        insp_shown = 1'b0;
   int          fwd_count [4];
   int          miss_count = 0;
   int          fwd_total = 0;
@@ -235,6 +242,10 @@ module fvc_top_ports_tb;
         fwd_count[s]++;
         fwd_total++;
       end
+      if (insp_valid && !insp_shown) begin
+        insp_start = cycle;
+      end
+      insp_shown = insp_valid && !insp_ready;
       if (insp_valid && insp_ready) begin
         int s;
         s = int'(insp_handle[23:22]);
@@ -242,7 +253,9 @@ module fvc_top_ports_tb;
           $error("inspection request %h out of order or unknown", insp_handle);
           errors++;
         end else begin
-          if (insp_context != context_model[miss_class_sent[s][0]]) begin
+          // A request that became valid after the write ended must carry the new word.
+          if (insp_context != context_model[miss_class_sent[s][0]] &&
+              !(insp_start <= context_written_cycle[miss_class_sent[s][0]] && insp_context == context_before[miss_class_sent[s][0]])) begin
             $error("context %h for class %0d, expected %h", insp_context, miss_class_sent[s][0], context_model[miss_class_sent[s][0]]);
             errors++;
           end
@@ -264,6 +277,11 @@ module fvc_top_ports_tb;
     do begin
       @(posedge clk);
     end while (!ctx_done);
+    if (write) begin
+      context_before[index] = context_model[index];
+      context_model[index] = value;
+      context_written_cycle[index] = cycle;
+    end
     if (!write && ctx_rdata != context_model[index]) begin
       $error("context read of %0d gave %h", index, ctx_rdata);
       errors++;
@@ -297,24 +315,25 @@ module fvc_top_ports_tb;
     for (int i = 0; i < 128; i++) begin
       clear_index = 7'(i);
       context_model[i] = 64'd0;
+      context_before[i] = 64'd0;
+      context_written_cycle[i] = 0;
       @(posedge clk);
       #0.1;
     end
     clear_valid = 1'b0;
     for (int i = 0; i < 128; i++) begin
-      context_model[i] = {$urandom(), $urandom()};
-      context_access(1'b1, 7'(i), context_model[i]);
+      context_access(1'b1, 7'(i), {$urandom(), $urandom()});
     end
 
-    // Random traffic with random back-pressure and context accesses, which leave the table unchanged
+    // Random traffic with random back-pressure and context reads and writes
     set_rates(30, 20, 40, 10, 25);
     fork
       run(6000, 70, 60);
       begin
         for (int n = 0; n < 300; n++) begin
           logic [6:0] index;
-          index = 7'($urandom());
-          context_access($urandom_range(1) == 0, index, context_model[index]);
+          index = 7'($urandom_range(7));
+          context_access($urandom_range(1) == 0, index, {$urandom(), $urandom()});
           repeat ($urandom_range(12)) @(posedge clk);
           #0.1;
         end
