@@ -151,6 +151,10 @@ module fvc_top_latency_tb;
     logic [319:0] key;
     logic [63:0]  signature;
     repeat (20) @(posedge clk);
+    if ((^{lkp_ready, inst_ready, fwd_valid, insp_valid, hreadyout, hresp}) === 1'bx) begin
+      $error("control output unknown in reset");
+      errors++;
+    end
     #0.1;
     rst_n = 1'b1;
     hresetn = 1'b1;

@@ -12,16 +12,23 @@ sources[latency]="$(ls rtl/*.sv macros/*.v | tr '\n' ' ')"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(hash counters ports latency)
+  benches=(hash counters ports latency latency_icarus)
 fi
 
 status=0
 for bench in "${benches[@]}"; do
-  top=fvc_top_${bench}_tb
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module "$top" \
-    -Mdir "$out/$bench" "tests/unit/$top.sv" ${sources[$bench]} > "$out/$bench.build.log" 2>&1
-  "$out/$bench/V$top" > "$out/$bench.log" 2>&1
-  if [ "$(grep -E '^BENCH (PASS|FAIL)' "$out/$bench.log" | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' "$out/$bench.log"; then
+  # The top bench also runs in Icarus, so that unknown values after reset show.
+  if [ "$bench" = latency_icarus ]; then
+    top=fvc_top_latency_tb
+    iverilog -g2012 -s "$top" -o "$out/$bench.vvp" "tests/unit/$top.sv" ${sources[latency]} > "$out/$bench.build.log" 2>&1
+    vvp -n "$out/$bench.vvp" > "$out/$bench.log" 2>&1
+  else
+    top=fvc_top_${bench}_tb
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module "$top" \
+      -Mdir "$out/$bench" "tests/unit/$top.sv" ${sources[$bench]} > "$out/$bench.build.log" 2>&1
+    "$out/$bench/V$top" > "$out/$bench.log" 2>&1
+  fi
+  if [ "$(grep -E '^BENCH (PASS|FAIL)' "$out/$bench.log" | tail -1)" = "BENCH PASS" ] && ! grep -q -E '%Error|^ERROR' "$out/$bench.log"; then
     echo "$bench: PASS"
   else
     echo "$bench: FAIL (see $out/$bench.log)"
