@@ -118,18 +118,14 @@ module fvc_ahb_slave (
         end
       end
       WDATA: begin
-        if (!core_ready_h) begin
-          state_next = ERROR;
-        end else if (ack_h) begin
+        if (ack_h) begin
           state_next = LAUNCH;
         end else begin
           state_next = WAIT;
         end
       end
       LAUNCH: begin
-        if (!core_ready_h) begin
-          state_next = ERROR;
-        end else if (!ack_h) begin
+        if (!ack_h) begin
           state_next = WAIT;
         end
       end
@@ -195,8 +191,8 @@ module fvc_ahb_slave (
 
   // CORE SIDE HANDSHAKE
 
-  assign issue = req_c && hresetn_c && !stale_q && !pending_q && !ack_q;
-  assign accept_result = creg_done && pending_q && !discard_q && req_c && hresetn_c;
+  assign issue = req_c && !stale_q && !pending_q && !ack_q;
+  assign accept_result = creg_done && !discard_q && req_c;
 
   // A request still up when either reset ends belongs to an access that was cut short, so it is not
   // issued again until the request has been seen low.
@@ -230,7 +226,7 @@ module fvc_ahb_slave (
 
       if (accept_result) begin
         ack_q <= 1'b1;
-      end else if (!req_c || !hresetn_c) begin
+      end else if (!req_c) begin
         ack_q <= 1'b0;
       end
     end

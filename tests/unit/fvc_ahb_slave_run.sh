@@ -10,7 +10,7 @@ verilator --binary --timing -j 2 -Wno-fatal --timescale 1ps/1ps --x-assign uniqu
 
 # Nominal clocks first, then a fast and a slow clk to stress the handshake margins
 status=0
-for run in "1 833" "2 833" "3 833" "4 450" "5 600" "6 2900" "7 3700"; do
+for run in "1 833" "2 833" "3 833" "4 450" "5 600" "6 2900" "7 3700" "8 5000"; do
   read -r seed period <<< "$run"
   log="$out/seed$seed-clk$period.log"
   "$out/sim" +seed="$seed" +clk_ps="$period" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1 || true

@@ -601,8 +601,9 @@ module fvc_ahb_slave_tb;
     for (int latency = 2; latency <= 30; latency += 28) begin
       latency_mode = latency;
       for (int kind = 0; kind < 3; kind++) begin
-        for (int offset = 0; offset < 48; offset++) begin
-          reset_in_transfer(kind, offset, 1'(offset % 2));
+        for (int offset = 0; offset < 90; offset++) begin
+          reset_in_transfer(kind, offset, 1'b0);
+          reset_in_transfer(kind, offset, 1'b1);
         end
       end
     end
@@ -624,7 +625,7 @@ module fvc_ahb_slave_tb;
   end
 
   initial begin
-    #2000000000;
+    #20000000000;
     $display("BENCH FAIL (watchdog)");
     $finish;
   end
