@@ -8,11 +8,12 @@ declare -A sources
 sources[hash]="rtl/fvc_hash.sv rtl/fvc_clock_gate.sv macros/icg_model.v"
 sources[counters]="rtl/fvc_counters.sv rtl/fvc_sram_counter.sv macros/fakeregfile_128x64.v"
 sources[ports]="rtl/fvc_fwd_arbiter.sv rtl/fvc_insp_arbiter.sv rtl/fvc_credit_fifo.sv rtl/fvc_context.sv rtl/fvc_sram_context.sv rtl/fvc_clock_gate.sv macros/icg_model.v macros/fakeram7_128x64.v"
+sources[sram]="rtl/fvc_sram_counter.sv rtl/fvc_sram_context.sv macros/fakeregfile_128x64.v macros/fakeram7_128x64.v"
 sources[latency]="$(ls rtl/*.sv macros/*.v | tr '\n' ' ')"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(hash counters ports latency latency_icarus)
+  benches=(hash counters ports sram latency latency_icarus)
 fi
 
 status=0
