@@ -232,6 +232,52 @@ module fvc_top_latency_tb;
       $error("%0d lookups accepted, %0d results", accepted, forwarded);
       errors++;
     end
+    // Installs back to back into one slice, each to its own set, then a lookup of each
+    // must hit. A lost install would send its lookup to inspection.
+    begin
+      logic [319:0] keys [$];
+      logic [63:0]  sig;
+      logic [255:0] sets_used;
+      int           installed;
+      int           hits;
+      int           start_forwarded;
+      sets_used = '0;
+      while (keys.size() < 64) begin
+        key = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+        sig = {serial_crc(key, 32'h1EDC6F41), serial_crc(key, 32'h04C11DB7)};
+        if (sig[1:0] == 2'd0 && !sets_used[sig[9:2]]) begin
+          sets_used[sig[9:2]] = 1'b1;
+          keys.push_back(key);
+        end
+      end
+      installed = 0;
+      @(posedge clk);
+      #0.1;
+      while (installed < 64) begin
+        inst_valid = 1'b1;
+        inst_signature = {serial_crc(keys[installed], 32'h1EDC6F41), serial_crc(keys[installed], 32'h04C11DB7)};
+        inst_verdict = 32'hA0000000 + installed;
+        @(posedge clk);
+        if (inst_ready) begin
+          installed++;
+        end
+        #0.1;
+      end
+      inst_valid = 1'b0;
+      repeat (40) @(posedge clk);
+      hits = 0;
+      start_forwarded = forwarded;
+      insp_cycle = 0;
+      for (int i = 0; i < 64; i++) begin
+        lookup(keys[i], 24'h300000 + i);
+      end
+      repeat (40) @(posedge clk);
+      if (forwarded - start_forwarded != 64 || insp_cycle != 0) begin
+        $error("%0d of 64 installed flows hit", forwarded - start_forwarded);
+        errors++;
+      end
+    end
+
     if (bus_errors != 0) begin
       $error("bus latency wrong in %0d cycles", bus_errors);
       errors++;
@@ -246,7 +292,7 @@ module fvc_top_latency_tb;
   end
 
   initial begin
-    #10000;
+    #20000;
     $error("watchdog");
     $display("BENCH FAIL");
     $finish;
