@@ -51,8 +51,8 @@ module fvc_counters (
   assign access_issue = cnt_access & ~access_busy_q & ~clear_valid & ~packet_valid;
   assign access_waiting = cnt_access & ~access_busy_q & ~access_issue;
 
-  // A waiting access asks for one lookup bubble after 256 cycles. The bubble reaches
-  // this pipeline four cycles later, well before the count could ask again.
+  // A waiting access asks for one lookup bubble after 256 cycles. The empty slot shows
+  // on packet_valid three cycles after the request, long before the count could ask again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_busy_q <= 1'b0;
