@@ -1,0 +1,1817 @@
+`timescale 1ns / 1ps
+
+module fvc_tb;
+
+  import fvc_model_pkg::*;
+
+  // CLOCKS
+  real period_ns = 0.8333;
+  localparam real HCLK_PERIOD = 2.5;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  // PORTS
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic [20:0] scan_in = '0;
+  wire [20:0] scan_out;
+
+  logic lkp_valid = 1'b0;
+  wire lkp_ready;
+  logic [319:0] lkp_key = '0;
+  logic [23:0] lkp_handle = '0;
+  logic [13:0] lkp_length = '0;
+
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire hreadyout;
+  wire [31:0] hrdata;
+  wire hresp;
+
+  wire fwd_valid;
+  logic fwd_ready = 1'b0;
+  wire [23:0] fwd_handle;
+  wire [31:0] fwd_verdict;
+
+  wire insp_valid;
+  logic insp_ready = 1'b0;
+  wire [23:0] insp_handle;
+  wire [63:0] insp_signature;
+  wire [63:0] insp_context;
+
+  logic inst_valid = 1'b0;
+  wire inst_ready;
+  logic [63:0] inst_signature = '0;
+  logic [31:0] inst_verdict = '0;
+
+  logic [511:0] nbr_in_data = '0;
+  logic [63:0] nbr_in_side = '0;
+  wire [511:0] nbr_out_data;
+  wire [63:0] nbr_out_side;
+
+  fvc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .lkp_valid      (lkp_valid),
+    .lkp_ready      (lkp_ready),
+    .lkp_key        (lkp_key),
+    .lkp_handle     (lkp_handle),
+    .lkp_length     (lkp_length),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hready         (hreadyout),
+    .hreadyout      (hreadyout),
+    .hrdata         (hrdata),
+    .hresp          (hresp),
+    .fwd_valid      (fwd_valid),
+    .fwd_ready      (fwd_ready),
+    .fwd_handle     (fwd_handle),
+    .fwd_verdict    (fwd_verdict),
+    .insp_valid     (insp_valid),
+    .insp_ready     (insp_ready),
+    .insp_handle    (insp_handle),
+    .insp_signature (insp_signature),
+    .insp_context   (insp_context),
+    .inst_valid     (inst_valid),
+    .inst_ready     (inst_ready),
+    .inst_signature (inst_signature),
+    .inst_verdict   (inst_verdict),
+    .nbr_in_data    (nbr_in_data),
+    .nbr_in_side    (nbr_in_side),
+    .nbr_out_data   (nbr_out_data),
+    .nbr_out_side   (nbr_out_side)
+  );
+
+  fvc_model model = new();
+  string test_name = "workload";
+  int seed = 1;
+
+  // RUN CONTROL
+  int errors = 0;
+  bit finishing = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("CHECK FAILED at cycle %0d: %s", cycle, text);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The AHB clock starts with a random phase against the core clock.
+  initial begin
+    #(($urandom() % 2500) * 0.001);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // LOOKUP SOURCE
+  typedef struct {
+    logic [319:0] key;
+    logic [13:0] length;
+    longint not_before;
+  } lookup_t;
+
+  lookup_t lookup_queue[$];
+  int unsigned next_handle;
+  bit lookup_presented = 0;
+  int lookup_rate = 100;       // percent of cycles with a lookup offered
+  int idle_every = 0;          // one idle cycle in this many
+  bit lookup_pause = 0;
+  longint lookups_accepted = 0;
+  longint lookup_accept_cycle[int unsigned];
+  logic [319:0] accepted_key[int unsigned];
+  int unsigned last_accepted_handle;
+  longint last_lookup_accept = 0;
+  int lookup_stall_run = 0;
+  longint stall_cycles = 0;
+  int longest_lookup_stall = 0;
+
+  // INSPECTION ENGINE
+  typedef struct {
+    longint due;
+    logic [63:0] signature;
+    logic [31:0] verdict;
+  } install_t;
+
+  install_t install_queue[$];
+  bit install_presented = 0;
+  int engine_latency_min = 20;
+  int engine_latency_max = 60;
+  bit engine_hold = 0;          // keep installs back
+  bit engine_once = 0;          // answer only the first request of a flow
+  bit engine_silent = 0;        // answer nothing
+  int insp_ready_rate = 100;
+  longint insp_block_until = 0;
+  logic [31:0] verdict_override[logic [63:0]];
+  bit engine_seen[logic [63:0]];
+  bit hold_flows[logic [63:0]];
+  bit held_installs[logic [63:0]];
+  bit engine_ignore[logic [63:0]];
+  longint inspections = 0;
+  longint installs_done = 0;
+  longint last_install_accept = 0;
+
+  function automatic logic [31:0] verdict_of(input logic [63:0] signature);
+    if (verdict_override.exists(signature))
+      return verdict_override[signature];
+    return signature[31:0] ^ signature[63:32] ^ 32'h5EED_0001;
+  endfunction
+
+  function automatic void schedule_install(input logic [63:0] signature, input logic [31:0] verdict,
+                                           input longint due);
+    install_t item;
+    int position = install_queue.size();
+    item.due = due;
+    item.signature = signature;
+    item.verdict = verdict;
+    while (position > 0 && install_queue[position - 1].due > due)
+      position--;
+    if (install_presented && position == 0)
+      position = 1;
+    install_queue.insert(position, item);
+  endfunction
+
+  // FORWARD SINK
+  int fwd_ready_rate = 100;
+  longint fwd_block_until = 0;
+  longint forwarded = 0;
+  longint inspected_out = 0;
+  longint fwd_seen_cycle[int unsigned];
+  longint insp_seen_cycle[int unsigned];
+
+  // NEIGHBOUR BUS
+  logic [575:0] bus_history[4];
+  int bus_latency_seen = -1;
+  longint bus_checked = 0;
+
+  // AHB MASTER STATE
+  bit ahb_busy = 0;
+  bit ahb_is_mbist_start = 0;
+
+  // RESET TRACKING
+  longint core_reset_at = 0;
+  longint core_release_at = 0;
+  bit ready_confirmed = 0;
+  longint mbist_started_first = -1;
+  longint mbist_started_last = -1;
+  bit mbist_running = 0;
+  longint ahb_reset_at = -1000;
+  longint ahb_release_at = -1000;
+  localparam int RESET_LAG = 1;
+  bit judging = 0;              // outputs are judged once the first reset has acted
+  longint insp_rise = 0;
+
+  // SAMPLED PORT STATE
+  typedef struct packed {
+    logic lkp_ready;
+    logic inst_ready;
+    logic fwd_valid;
+    logic [23:0] fwd_handle;
+    logic [31:0] fwd_verdict;
+    logic insp_valid;
+    logic [23:0] insp_handle;
+    logic [63:0] insp_signature;
+    logic [63:0] insp_context;
+    logic [511:0] nbr_out_data;
+    logic [63:0] nbr_out_side;
+  } core_outputs_t;
+
+  core_outputs_t early;
+  core_outputs_t late;
+  core_outputs_t previous;
+  bit previous_valid = 0;
+  logic fwd_ready_prev = 0;
+  logic insp_ready_prev = 0;
+  bit clear_pending = 0;
+  bit previous_insp_valid = 0;
+  logic [23:0] previous_insp_handle = '0;
+  bit insp_fired_prev = 0;
+
+  function automatic core_outputs_t sample_outputs();
+    core_outputs_t value;
+    value.lkp_ready = lkp_ready;
+    value.inst_ready = inst_ready;
+    value.fwd_valid = fwd_valid;
+    value.fwd_handle = fwd_handle;
+    value.fwd_verdict = fwd_verdict;
+    value.insp_valid = insp_valid;
+    value.insp_handle = insp_handle;
+    value.insp_signature = insp_signature;
+    value.insp_context = insp_context;
+    value.nbr_out_data = nbr_out_data;
+    value.nbr_out_side = nbr_out_side;
+    return value;
+  endfunction
+
+  // NEXT INPUTS
+  logic next_lkp_valid = 0;
+  logic [319:0] next_lkp_key = '0;
+  logic [23:0] next_lkp_handle = '0;
+  logic [13:0] next_lkp_length = '0;
+  logic next_inst_valid = 0;
+  logic [63:0] next_inst_signature = '0;
+  logic [31:0] next_inst_verdict = '0;
+  logic next_fwd_ready = 0;
+  logic next_insp_ready = 0;
+  logic [511:0] next_nbr_data = '0;
+  logic [63:0] next_nbr_side = '0;
+
+  // CORE CYCLE
+  // Inputs change at 30% of the cycle and outputs are sampled at 10% and 70%. An output that
+  // moves between the two samples depends on an input without a flop in between.
+  initial begin
+    @(posedge clk);
+    forever begin
+      cycle++;
+      #(period_ns * 0.1);
+      early = sample_outputs();
+      #(period_ns * 0.2);
+      lkp_valid = next_lkp_valid;
+      lkp_key = next_lkp_key;
+      lkp_handle = next_lkp_handle;
+      lkp_length = next_lkp_length;
+      inst_valid = next_inst_valid;
+      inst_signature = next_inst_signature;
+      inst_verdict = next_inst_verdict;
+      fwd_ready = next_fwd_ready;
+      insp_ready = next_insp_ready;
+      nbr_in_data = next_nbr_data;
+      nbr_in_side = next_nbr_side;
+      #(period_ns * 0.4);
+      late = sample_outputs();
+      core_step();
+      @(posedge clk);
+    end
+  end
+
+  // MBIST may withdraw a result between the start write's address phase and its end.
+  function automatic bit mbist_withdraw();
+    return ahb_busy && ahb_is_mbist_start;
+  endfunction
+
+  function automatic bit core_in_reset_for(input int cycles);
+    return !rst_n && (cycle - core_reset_at >= cycles);
+  endfunction
+
+  task automatic core_step();
+    bit dropping;
+
+    if (late !== early)
+      fail($sformatf("a core-side output changed between 10%% and 70%% of the cycle (ready %b/%b fwd %b/%b insp %b/%b)",
+                     early.lkp_ready, late.lkp_ready, early.fwd_valid, late.fwd_valid, early.insp_valid,
+                     late.insp_valid));
+    if (^late === 1'bx && judging)
+      fail("a core-side output is unknown");
+
+    // neighbour bus
+    bus_history[3] = bus_history[2];
+    bus_history[2] = bus_history[1];
+    bus_history[1] = bus_history[0];
+    bus_history[0] = {nbr_in_side, nbr_in_data};
+    if (cycle > 4) begin
+      int found = -1;
+      for (int d = 1; d <= 3; d++)
+        if ({late.nbr_out_side, late.nbr_out_data} === bus_history[d]) begin
+          found = d;
+          break;
+        end
+      if (found != 2)
+        fail($sformatf("nbr_out is not nbr_in delayed by 2 cycles (matches delay %0d)", found));
+      if (bus_latency_seen < 0 || found != 2)
+        bus_latency_seen = found;
+      bus_checked++;
+    end
+
+    // reset rules for the ports
+    if (core_in_reset_for(RESET_LAG) || (rst_n && cycle - core_release_at < INIT_MIN)) begin
+      if (late.lkp_ready !== 1'b0)
+        fail("lkp_ready is high during core reset or initialization");
+      if (late.inst_ready !== 1'b0)
+        fail("inst_ready is high during core reset or initialization");
+    end
+    if (core_in_reset_for(2) && (late.fwd_valid !== 1'b0 || late.insp_valid !== 1'b0))
+      fail("fwd_valid or insp_valid is high during core reset");
+    if (rst_n && cycle == core_release_at + INIT_MAX + 8 && !mbist_running && lookup_queue.size() > 0 &&
+        (late.lkp_ready !== 1'b1 || late.inst_ready !== 1'b1))
+      fail($sformatf("ready still low %0d cycles after core reset", INIT_MAX + 8));
+    if (mbist_running && mbist_started_last >= 0 && cycle > mbist_started_last && cycle < mbist_started_first + 2560) begin
+      if (late.lkp_ready !== 1'b0)
+        fail("lkp_ready is high during MBIST");
+      if (late.inst_ready !== 1'b0)
+        fail("inst_ready is high during MBIST");
+      if (late.fwd_valid !== 1'b0 || late.insp_valid !== 1'b0)
+        fail("fwd_valid or insp_valid is high during MBIST");
+    end
+    if (!judging && core_in_reset_for(2))
+      judging = 1;
+
+    // held outputs
+    if (previous_valid && previous.fwd_valid && !fwd_ready_prev) begin
+      if (!late.fwd_valid || late.fwd_handle !== previous.fwd_handle || late.fwd_verdict !== previous.fwd_verdict)
+        if (judging && !core_in_reset_for(0) && !mbist_withdraw())
+          fail($sformatf("fwd output changed while stalled: handle %06h -> %b %06h", previous.fwd_handle,
+                         late.fwd_valid, late.fwd_handle));
+    end
+    if (previous_valid && previous.insp_valid && !insp_ready_prev) begin
+      if (!late.insp_valid || late.insp_handle !== previous.insp_handle ||
+          late.insp_signature !== previous.insp_signature || late.insp_context !== previous.insp_context)
+        if (judging && !core_in_reset_for(0) && !mbist_withdraw())
+          fail($sformatf("insp output changed while stalled: handle %06h -> %b %06h", previous.insp_handle,
+                         late.insp_valid, late.insp_handle));
+    end
+    previous = late;
+    previous_valid = 1;
+    fwd_ready_prev = fwd_ready;
+    insp_ready_prev = insp_ready;
+
+    dropping = !rst_n;
+    model.retire_dropped(cycle);
+    if (!rst_n && cycle == core_reset_at)
+      clear_pending = 1;
+
+    // lookups
+    if (lkp_valid && late.lkp_ready) begin
+      model.lookup(cycle, lkp_key, lkp_handle, lkp_length, dropping);
+      accepted_key[lkp_handle] = lkp_key;
+      lookup_accept_cycle[lkp_handle] = cycle;
+      last_accepted_handle = lkp_handle;
+      lookups_accepted++;
+      last_lookup_accept = cycle;
+      void'(lookup_queue.pop_front());
+      lookup_presented = 0;
+    end
+    if (lkp_valid && !late.lkp_ready) begin
+      stall_cycles++;
+      lookup_stall_run++;
+      if (lookup_stall_run > longest_lookup_stall)
+        longest_lookup_stall = lookup_stall_run;
+    end else begin
+      lookup_stall_run = 0;
+    end
+
+    // installs
+    if (inst_valid && late.inst_ready) begin
+      if (!dropping)
+        model.install(cycle, inst_signature, inst_verdict);
+      installs_done++;
+      last_install_accept = cycle;
+      void'(install_queue.pop_front());
+      install_presented = 0;
+    end
+
+    // results
+    if (late.insp_valid && (!previous_insp_valid || insp_fired_prev || late.insp_handle !== previous_insp_handle))
+      insp_rise = cycle;
+    previous_insp_valid = late.insp_valid;
+    previous_insp_handle = late.insp_handle;
+    insp_fired_prev = late.insp_valid && insp_ready;
+    if (!judging) begin
+      clear_pending = 0;
+      plan_next_inputs();
+      return;
+    end
+    if (late.fwd_valid && fwd_ready) begin
+      model.forward(cycle, late.fwd_handle, late.fwd_verdict);
+      fwd_seen_cycle[late.fwd_handle] = cycle;
+      forwarded++;
+    end
+    if (late.insp_valid && insp_ready) begin
+      model.inspect(cycle, late.insp_handle, late.insp_signature, late.insp_context, insp_rise);
+      inspected_out++;
+      insp_seen_cycle[late.insp_handle] = cycle;
+      if (engine_ignore.exists(late.insp_signature) || engine_silent ||
+          (engine_once && engine_seen.exists(late.insp_signature)))
+        ;
+      else if (hold_flows.exists(late.insp_signature))
+        held_installs[late.insp_signature] = 1;
+      else
+        schedule_install(late.insp_signature, verdict_of(late.insp_signature),
+                         cycle + engine_latency_min + $urandom_range(engine_latency_max - engine_latency_min));
+      engine_seen[late.insp_signature] = 1;
+    end
+
+    // a core reset drops everything inside once this cycle's results are counted
+    if (clear_pending) begin
+      model.clear_all(cycle);
+      clear_pending = 0;
+    end
+
+    plan_next_inputs();
+  endtask
+
+  function automatic void plan_next_inputs();
+    // lookup source
+    if (!lookup_presented) begin
+      next_lkp_valid = 0;
+      if (lookup_queue.size() > 0 && !lookup_pause && !(idle_every > 0 && (cycle % idle_every) == 0) &&
+          lookup_queue[0].not_before <= cycle + 1 && ($urandom_range(99) < lookup_rate)) begin
+        next_lkp_valid = 1;
+        next_lkp_key = lookup_queue[0].key;
+        next_lkp_length = lookup_queue[0].length;
+        next_lkp_handle = next_handle[23:0];
+        next_handle++;
+        lookup_presented = 1;
+      end
+    end
+
+    // install source
+    if (!install_presented) begin
+      next_inst_valid = 0;
+      if (install_queue.size() > 0 && !engine_hold && install_queue[0].due <= cycle) begin
+        next_inst_valid = 1;
+        next_inst_signature = install_queue[0].signature;
+        next_inst_verdict = install_queue[0].verdict;
+        install_presented = 1;
+      end
+    end
+
+    next_fwd_ready = (cycle >= fwd_block_until) && ($urandom_range(99) < fwd_ready_rate);
+    next_insp_ready = (cycle >= insp_block_until) && ($urandom_range(99) < insp_ready_rate);
+
+    for (int i = 0; i < 16; i++)
+      next_nbr_data[32 * i +: 32] = $urandom();
+    next_nbr_side = {$urandom(), $urandom()};
+  endfunction
+
+  // AHB CYCLE
+  typedef struct packed {
+    logic hreadyout;
+    logic [31:0] hrdata;
+    logic hresp;
+  } ahb_outputs_t;
+
+  ahb_outputs_t ahb_early;
+  ahb_outputs_t ahb_late;
+  longint ahb_reset_release_hcycle = 0;
+  int ahb_in_reset_cycles = 0;
+  bit last_access_error;
+
+  initial begin
+    @(posedge hclk);
+    forever begin
+      hcycle++;
+      #(HCLK_PERIOD * 0.1);
+      ahb_early = {hreadyout, hrdata, hresp};
+      #(HCLK_PERIOD * 0.6);
+      ahb_late = {hreadyout, hrdata, hresp};
+      if (ahb_late !== ahb_early)
+        fail("an AHB output changed between 10% and 70% of the hclk cycle");
+      if (ahb_in_reset_cycles >= 1 && (ahb_late.hreadyout !== 1'b1 || ahb_late.hresp !== 1'b0 ||
+                                       ahb_late.hrdata !== 32'd0))
+        fail($sformatf("AHB outputs %b/%b/%08h during hresetn, expected ready, OKAY and zero data",
+                       ahb_late.hreadyout, ahb_late.hresp, ahb_late.hrdata));
+      if (!hresetn)
+        ahb_in_reset_cycles++;
+      else
+        ahb_in_reset_cycles = 0;
+      @(posedge hclk);
+    end
+  end
+
+  // AHB MASTER
+  // One transfer at a time: address phase, then a data phase with the bus idle. The core-side
+  // window passed to the model runs from the address phase to the end of the data phase.
+  bit ahb_aborted;
+  longint ahb_first;
+  longint ahb_last;
+
+  task automatic ahb_transfer_locked(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output bit error_seen, output logic [31:0] rdata);
+    bit ready_now;
+    bit first_error = 0;
+    int waits = 0;
+    error_seen = 0;
+    rdata = '0;
+    ahb_aborted = 0;
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    do begin
+      #(HCLK_PERIOD * 0.4);
+      ready_now = hreadyout;
+      if (!hresetn) begin
+        ahb_aborted = 1;
+        hsel = 0;
+        htrans = 2'b00;
+        return;
+      end
+      @(posedge hclk);
+      #(HCLK_PERIOD * 0.3);
+      if (++waits > 400) begin
+        fail("AHB address phase never ends");
+        ahb_aborted = 1;
+        return;
+      end
+    end while (!ready_now);
+    ahb_first = cycle;
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = wdata;
+    waits = 0;
+    forever begin
+      #(HCLK_PERIOD * 0.4);
+      if (!hresetn) begin
+        ahb_aborted = 1;
+        return;
+      end
+      if (hreadyout) begin
+        rdata = hrdata;
+        error_seen = hresp;
+        if (hresp && !first_error)
+          fail($sformatf("AHB ERROR response to %03h without its first cycle", address));
+        if (!hresp && first_error)
+          fail($sformatf("AHB ERROR response to %03h ended with OKAY", address));
+        break;
+      end
+      if (first_error && !hreadyout)
+        fail($sformatf("AHB ERROR response to %03h longer than two cycles", address));
+      first_error = hresp;
+      @(posedge hclk);
+      #(HCLK_PERIOD * 0.3);
+      if (waits == 128)
+        fail($sformatf("AHB transfer to %03h takes more than 128 hclk cycles", address));
+      if (++waits > 2000) begin
+        fail($sformatf("AHB transfer to %03h hangs", address));
+        ahb_aborted = 1;
+        return;
+      end
+    end
+    ahb_last = cycle;
+  endtask
+
+  // One transfer at a time between the processes of a test.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output bit error_seen, output logic [31:0] rdata);
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+    ahb_transfer_locked(write, address, size, wdata, error_seen, rdata);
+    ahb_busy = 0;
+  endtask
+
+  // One access judged by the model.
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input logic [2:0] size = 3'd2);
+    bit error_seen;
+    bit in_reset;
+    bit blocked;
+    bit uncertain;
+    ahb_transfer(write, address, size, wdata, error_seen, rdata);
+    if (ahb_aborted) begin
+      model.access_lost(write, address);
+      return;
+    end
+    judge_window(ahb_first, ahb_last, in_reset, blocked, uncertain);
+    model.register_access(ahb_first, ahb_last, write, address, size, wdata, error_seen, rdata, in_reset, blocked,
+                          uncertain);
+    last_access_error = error_seen;
+    if (!write && address == ADDR_STATUS && !error_seen && !uncertain)
+      judge_status(rdata, blocked);
+  endtask
+
+  // Whether the core side is surely in reset, surely blocked (reset, initialization or MBIST),
+  // or in a state that allows either answer.
+  function automatic void judge_window(input longint first, input longint last, output bit in_reset,
+                                       output bit blocked, output bit uncertain);
+    longint margin = 24;
+    in_reset = 0;
+    blocked = 0;
+    uncertain = 0;
+    if (!rst_n) begin
+      if (core_reset_at + margin <= first) begin
+        in_reset = 1;
+        blocked = 1;
+      end else
+        uncertain = 1;
+      return;
+    end
+    if (last + margin >= core_reset_at && first <= core_release_at + margin) begin
+      uncertain = 1;
+      return;
+    end
+    if (last < core_release_at + INIT_MIN) begin
+      blocked = 1;
+      return;
+    end
+    if (mbist_running) begin
+      if (first_sure_mbist(first, last))
+        blocked = 1;
+      else
+        uncertain = 1;
+      return;
+    end
+    if (!ready_confirmed)
+      uncertain = 1;
+  endfunction
+
+  function automatic void judge_status(input logic [31:0] value, input bit blocked);
+    if (value[31:4] != 0)
+      fail($sformatf("STATUS reads %08h, reserved bits set", value));
+    if (blocked && value[0])
+      fail($sformatf("STATUS reads %08h: READY during initialization or MBIST", value));
+    if (mbist_running && first_sure_mbist(ahb_first, ahb_last) && !value[1])
+      fail($sformatf("STATUS reads %08h: MBIST_BUSY low while MBIST runs", value));
+  endfunction
+
+  function automatic bit first_sure_mbist(input longint first, input longint last);
+    return first > mbist_started_last && last < mbist_started_first + 2560;
+  endfunction
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+    ahb_access(0, address, 32'd0, rdata);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    ahb_access(1, address, wdata, unused);
+  endtask
+
+  // Waits for READY after a reset or MBIST, then lets the model judge counters strictly.
+  task automatic wait_ready(input int limit_cycles = 6000);
+    logic [31:0] status;
+    longint start = cycle;
+    forever begin
+      ahb_read(ADDR_STATUS, status);
+      if (!last_access_error && status[0] && !status[1]) begin
+        ready_confirmed = 1;
+        mbist_running = 0;
+        return;
+      end
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("READY never set after reset or MBIST (STATUS %08h)", status));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int length = 16);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    core_reset_at = cycle;
+    ready_confirmed = 0;
+    mbist_running = 0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    core_release_at = cycle;
+    model.core_released(cycle);
+  endtask
+
+  task automatic ahb_reset(input int length = 4);
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hresetn = 0;
+    hsel = 0;
+    htrans = 2'b00;
+    ahb_reset_at = cycle;
+    repeat (length) @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hresetn = 1;
+    ahb_release_at = cycle;
+    ahb_reset_release_hcycle = hcycle;
+  endtask
+
+  // Both resets together at their minimum lengths.
+  task automatic reset_both();
+    fork
+      core_reset(16);
+      ahb_reset(4);
+    join
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Waits until every accepted packet has left and no install is queued.
+  task automatic drain(input int limit_cycles = 20000);
+    longint start = cycle;
+    while (lookup_queue.size() > 0 || lookup_presented || install_queue.size() > 0 || install_presented ||
+           model.live_packets > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d packets never left (%0d lookups and %0d installs still queued in the bench)",
+                       model.live_packets, lookup_queue.size(), install_queue.size()));
+        model.report_live(8);
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // FLOWS
+  function automatic logic [319:0] random_key(input int slice = -1, input int set = -1, input int class_index = -1);
+    logic [319:0] key;
+    logic [63:0] signature;
+    forever begin
+      for (int i = 0; i < 10; i++)
+        key[32 * i +: 32] = $urandom();
+      key[7:0] = 8'd0;
+      if (class_index >= 0)
+        key[310:304] = 7'(class_index);
+      signature = signature_of(key);
+      if ((slice < 0 || slice_of(signature) == slice) && (set < 0 || set_of(signature) == set))
+        return key;
+    end
+  endfunction
+
+  // A lookup offered no earlier than cycle not_before, so that it is accepted there when ready.
+  function automatic void send(input logic [319:0] key, input int length = 64, input longint not_before = 0);
+    lookup_t item;
+    item.key = key;
+    item.length = 14'(length);
+    item.not_before = not_before;
+    lookup_queue.push_back(item);
+  endfunction
+
+  function automatic int random_length();
+    return 64 + $urandom_range(1454);
+  endfunction
+
+  task automatic wait_lookups_sent(input int limit_cycles = 20000);
+    longint start = cycle;
+    while (lookup_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("lookups stopped being accepted (%0d queued)", lookup_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Handle of the lookup most recently accepted, and the cycle it was accepted in.
+  task automatic send_and_wait(input logic [319:0] key, output int unsigned handle, input int length = 64);
+    send(key, length);
+    wait_lookups_sent();
+    wait_cycles(1);
+    handle = last_accepted_handle;
+  endtask
+
+  // Creates a flow and waits for its install.
+  task automatic install_flow(input logic [319:0] key);
+    send(key, random_length());
+    drain();
+  endtask
+
+  // COUNTER CHECKS
+  task automatic check_counters_exact(input int first_class, input int count);
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int c = first_class; c < first_class + count; c++) begin
+      for (int byte_table = 0; byte_table < 2; byte_table++) begin
+        logic [11:0] address = 12'(byte_table ? 12'h800 + 8 * c : 12'h400 + 8 * c);
+        logic [63:0] expected = model.counter_value(byte_table, c);
+        ahb_read(address, low);
+        ahb_read(address + 12'h4, high);
+        if ({high, low} !== expected)
+          fail($sformatf("%s counter of class %0d reads %016h, expected %016h", byte_table ? "byte" : "packet", c,
+                         {high, low}, expected));
+      end
+    end
+  endtask
+
+  // Polls every counter word while traffic runs; the model judges each value by its window.
+  bit polling = 0;
+  bit poller_active = 0;
+
+  task automatic poll_counters();
+    logic [31:0] value;
+    poller_active = 1;
+    while (polling) begin
+      for (int c = 0; c < CLASSES && polling; c++) begin
+        ahb_read(12'h400 + 12'(8 * c), value);
+        ahb_read(12'h404 + 12'(8 * c), value);
+        ahb_read(12'h800 + 12'(8 * c), value);
+        ahb_read(12'h804 + 12'(8 * c), value);
+      end
+    end
+    poller_active = 0;
+  endtask
+
+  // HELPERS FOR DIRECTED TESTS
+  function automatic bit went_to_inspection(input int unsigned handle);
+    return insp_seen_cycle.exists(handle);
+  endfunction
+
+  function automatic bit went_forward(input int unsigned handle);
+    return fwd_seen_cycle.exists(handle);
+  endfunction
+
+  // Sends the first packet of a new flow whose install the engine keeps back.
+  task automatic open_held_flow(input logic [319:0] key, input int extra_packets = 0);
+    logic [63:0] signature = signature_of(key);
+    hold_flows[signature] = 1;
+    send(key, random_length());
+    for (int i = 0; i < extra_packets; i++)
+      send(key, random_length());
+  endtask
+
+  task automatic wait_held(input logic [63:0] signature, input int limit_cycles = 2000);
+    longint start = cycle;
+    while (!held_installs.exists(signature)) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("no inspection request for flow %016h", signature));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void release_flow(input logic [63:0] signature, input longint due);
+    hold_flows.delete(signature);
+    held_installs.delete(signature);
+    schedule_install(signature, verdict_of(signature), due);
+  endfunction
+
+  // Random traffic with one new flow in eight over a pool of recent flows.
+  logic [319:0] flow_pool[$];
+  int pool_limit = 96;
+
+  function automatic logic [319:0] traffic_key(input int new_one_in = 8);
+    logic [319:0] key;
+    if (flow_pool.size() == 0 || $urandom_range(new_one_in - 1) == 0) begin
+      key = random_key();
+      flow_pool.push_back(key);
+      if (flow_pool.size() > pool_limit)
+        void'(flow_pool.pop_front());
+      return key;
+    end
+    return flow_pool[$urandom_range(flow_pool.size() - 1)];
+  endfunction
+
+  task automatic random_traffic(input int count, input int new_one_in = 8, input int length = 0,
+                                input int queue_depth = 4);
+    for (int i = 0; i < count; i++) begin
+      while (lookup_queue.size() >= queue_depth)
+        @(posedge clk);
+      send(traffic_key(new_one_in), length > 0 ? length : random_length());
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int total = 24000;
+    int warmup = 2000;
+    longint window_start;
+    longint window_end;
+    longint lookups_start;
+    longint results_start;
+    real lookups_per_cycle;
+    real results_per_cycle;
+    void'($value$plusargs("lookups=%d", total));
+    idle_every = 126;
+    engine_latency_min = 16;
+    engine_latency_max = 48;
+    fwd_ready_rate = 100;
+    insp_ready_rate = 100;
+    polling = 1;
+    fork
+      poll_counters();
+    join_none
+    for (int i = 0; i < total; i++) begin
+      while (lookup_queue.size() >= 4)
+        @(posedge clk);
+      if (i == warmup) begin
+        window_start = cycle;
+        lookups_start = lookups_accepted;
+        results_start = forwarded + inspected_out;
+      end
+      send(traffic_key(8), 64);
+    end
+    window_end = cycle;
+    lookups_per_cycle = real'(lookups_accepted - lookups_start) / real'(window_end - window_start);
+    results_per_cycle = real'(forwarded + inspected_out - results_start) / real'(window_end - window_start);
+    polling = 0;
+    wait_lookups_sent();
+    drain();
+    idle_every = 0;
+    wait (!poller_active);
+    check_counters_exact(0, 4);
+    $display("workload: %0d cycles measured, offered one idle cycle in 126", window_end - window_start);
+    $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
+    $display("FIGURE results_per_cycle %0.4f", results_per_cycle);
+    if (bus_latency_seen > 0 && bus_checked > 1000)
+      $display("FIGURE bus_latency_cycles %0d", bus_latency_seen);
+    else
+      fail("the neighbour bus was not checked");
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int worst = 0;
+    int best = 1000;
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        logic [319:0] key = random_key(s);
+        int unsigned handle;
+        int latency;
+        install_flow(key);
+        wait_cycles(60);
+        send_and_wait(key, handle);
+        drain();
+        if (!went_forward(handle)) begin
+          fail($sformatf("hit lookup %06h in slice %0d did not reach fwd", handle, s));
+          continue;
+        end
+        latency = int'(fwd_seen_cycle[handle] - lookup_accept_cycle[handle]);
+        $display("slice %0d hit latency %0d cycles", s, latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency < best)
+          best = latency;
+      end
+    end
+    if (worst != 11 || best != 11)
+      fail($sformatf("hit latency without contention is %0d to %0d cycles, the specification gives exactly 11", best,
+                     worst));
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // INSTALL RACES
+  // R2: one more packet of a draining flow at every offset around the release of its last
+  // held packet.
+  task automatic race_last_release();
+    for (int offset = -8; offset <= 40; offset++) begin
+      int s = (offset + 8) % SLICES;
+      logic [319:0] key = random_key(s);
+      logic [63:0] signature = signature_of(key);
+      longint target;
+      open_held_flow(key, 6);
+      wait_lookups_sent();
+      wait_held(signature);
+      wait_cycles(20);
+      target = cycle + 10;
+      release_flow(signature, target);
+      send(key, 64, target + offset);
+      send(key, 64, target + offset + 3);
+      drain();
+    end
+  endtask
+
+  // R3: an install with no live entry slid around the first lookup of its flow. The engine
+  // answers no request for the flow, so a lookup that misses the install and allocates an
+  // entry would leave its flow stuck.
+  task automatic race_install_first_lookup(input bit table_full, input bit after_reset);
+    for (int offset = -6; offset <= 6; offset++) begin
+      int s = (offset + 6) % SLICES;
+      logic [319:0] key = random_key(s);
+      logic [63:0] signature = signature_of(key);
+      logic [319:0] fillers[$];
+      longint target;
+      if (after_reset) begin
+        open_held_flow(key);
+        wait_lookups_sent();
+        wait_held(signature);
+        core_reset(16);
+        hold_flows.delete(signature);
+        held_installs.delete(signature);
+        wait_ready();
+      end
+      if (table_full) begin
+        for (int i = 0; i < PENDING_ENTRIES - 1; i++) begin
+          fillers.push_back(random_key(s));
+          open_held_flow(fillers[$]);
+        end
+        wait_lookups_sent();
+        foreach (fillers[i])
+          wait_held(signature_of(fillers[i]));
+      end
+      engine_ignore[signature] = 1;
+      wait_cycles(10);
+      target = cycle + 12;
+      schedule_install(signature, verdict_of(signature), target);
+      send(key, 64, target + offset);
+      for (int i = 1; i <= 4; i++)
+        send(key, 64, target + offset + i);
+      wait_lookups_sent();
+      wait_cycles(40);
+      foreach (fillers[i])
+        release_flow(signature_of(fillers[i]), cycle + 1 + i);
+      drain();
+      engine_ignore.delete(signature);
+    end
+  endtask
+
+  // S1: two installs to one set in consecutive cycles, a re-install from allow to deny, then
+  // another flow in the same set.
+  task automatic race_same_set();
+    for (int s = 0; s < SLICES; s++) begin
+      int set = $urandom_range(SETS - 1);
+      logic [319:0] first = random_key(s, set);
+      logic [319:0] second = random_key(s, set);
+      logic [319:0] third = random_key(s, set);
+      logic [63:0] first_signature = signature_of(first);
+      logic [63:0] second_signature = signature_of(second);
+      longint target;
+      open_held_flow(first, 2);
+      open_held_flow(second, 2);
+      wait_lookups_sent();
+      wait_held(first_signature);
+      wait_held(second_signature);
+      target = cycle + 5;
+      release_flow(first_signature, target);
+      release_flow(second_signature, target);
+      for (int i = 0; i < 6; i++) begin
+        send(first, 64, target + i);
+        send(second, 64, target + i);
+      end
+      drain();
+
+      verdict_override[first_signature] = 32'hDE_000000 | s;
+      target = cycle + 5;
+      schedule_install(first_signature, verdict_of(first_signature), target);
+      for (int i = 0; i < 40; i++)
+        send(first, 64, target - 4 + i);
+      drain();
+
+      send(third, 64);
+      for (int i = 0; i < 8; i++) begin
+        send(third, 64);
+        send(first, 64);
+      end
+      drain();
+    end
+  endtask
+
+  task automatic test_install_race();
+    longint baseline[SLICES];
+    longint after;
+    engine_latency_min = 30;
+    engine_latency_max = 30;
+    for (int s = 0; s < SLICES; s++)
+      fill_descriptors(s, baseline[s]);
+    race_last_release();
+    race_install_first_lookup(0, 0);
+    race_install_first_lookup(1, 0);
+    race_same_set();
+    murphi_cases();
+
+    // a descriptor lost in a race shows as a smaller fill; reset races are done last
+    for (int s = 0; s < SLICES; s++) begin
+      fill_descriptors(s, after);
+      if (after != baseline[s])
+        fail($sformatf("slice %0d holds %0d packets after the races, %0d before: descriptors leak", s, after,
+                       baseline[s]));
+    end
+    race_install_first_lookup(0, 1);
+  endtask
+
+  // Sequences from the Murphi counterexamples.
+  task automatic murphi_cases();
+  endtask
+
+  // SINGLE FLOW AT LINE RATE
+  task automatic test_single_flow();
+    engine_latency_min = 200;
+    engine_latency_max = 200;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [319:0] key = random_key(s);
+      longint install_at = -1;
+      longint installs_before = installs_done;
+      longint window_start = -1;
+      longint accepted_start;
+      real rate;
+      int sent = 0;
+      while (1) begin
+        while (lookup_queue.size() >= 4)
+          @(posedge clk);
+        send(key, 64);
+        sent++;
+        if (install_at < 0 && installs_done > installs_before)
+          install_at = last_install_accept;
+        if (install_at >= 0 && window_start < 0 && cycle >= install_at + 900) begin
+          window_start = cycle;
+          accepted_start = lookups_accepted;
+        end
+        if (window_start >= 0 && cycle >= window_start + 500)
+          break;
+        if (sent > 5000) begin
+          fail($sformatf("slice %0d: the single flow never got its install", s));
+          break;
+        end
+      end
+      if (window_start >= 0) begin
+        rate = real'(lookups_accepted - accepted_start) / real'(cycle - window_start);
+        $display("slice %0d single flow: %0.4f lookups per cycle from %0d cycles after the install", s, rate, 900);
+        if (rate < 0.99)
+          fail($sformatf("slice %0d: single flow runs at %0.4f lookups per cycle after the drain", s, rate));
+      end
+      drain();
+    end
+  endtask
+
+  // PENDING TABLE AND DESCRIPTOR STORE
+  task automatic wait_for_stall(input int quiet_cycles, output longint accepted);
+    longint last = lookups_accepted;
+    longint quiet = 0;
+    while (quiet < quiet_cycles && lookup_queue.size() > 0) begin
+      @(posedge clk);
+      if (lookups_accepted != last) begin
+        last = lookups_accepted;
+        quiet = 0;
+      end else
+        quiet++;
+    end
+    accepted = lookups_accepted;
+  endtask
+
+  task automatic fill_pending_table(input int s);
+    logic [319:0] keys[$];
+    longint before_inspections = inspected_out;
+    longint start_accepted = lookups_accepted;
+    longint accepted;
+    for (int i = 0; i < PENDING_ENTRIES + 6; i++) begin
+      keys.push_back(random_key(s));
+      open_held_flow(keys[$]);
+    end
+    // a second packet of each flow behind the ones that cannot allocate
+    foreach (keys[i])
+      send(keys[i], 64);
+    wait_for_stall(300, accepted);
+    if (inspected_out - before_inspections != PENDING_ENTRIES)
+      fail($sformatf("slice %0d sent %0d flows to inspection with the table full, expected %0d", s,
+                     inspected_out - before_inspections, PENDING_ENTRIES));
+    if (lookup_queue.size() == 0)
+      fail($sformatf("slice %0d accepted every lookup with its pending table full", s));
+    foreach (keys[i])
+      if (held_installs.exists(signature_of(keys[i])))
+        release_flow(signature_of(keys[i]), cycle + 4 * i);
+    // flows that could not allocate get their requests once entries free
+    foreach (keys[i])
+      hold_flows.delete(signature_of(keys[i]));
+    drain();
+  endtask
+
+  task automatic fill_descriptors(input int s, output longint accepted_before_stall);
+    logic [319:0] key = random_key(s);
+    logic [63:0] signature = signature_of(key);
+    longint start = lookups_accepted;
+    longint accepted;
+    open_held_flow(key, DESCRIPTORS + 40);
+    wait_for_stall(400, accepted);
+    accepted_before_stall = accepted - start;
+    release_flow(signature, cycle + 1);
+    drain();
+  endtask
+
+  task automatic test_overflow();
+    for (int s = 0; s < SLICES; s++) begin
+      longint first_fill;
+      longint second_fill;
+      fill_pending_table(s);
+      fill_descriptors(s, first_fill);
+      fill_descriptors(s, second_fill);
+      $display("slice %0d: %0d and %0d packets of one held flow accepted before the stall", s, first_fill,
+               second_fill);
+      if (first_fill < DESCRIPTORS)
+        fail($sformatf("slice %0d holds only %0d packets of one flow, expected at least %0d", s, first_fill,
+                       DESCRIPTORS));
+      if (second_fill != first_fill)
+        fail($sformatf("slice %0d holds %0d packets after a drain, %0d before: descriptors leak", s, second_fill,
+                       first_fill));
+    end
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    logic [319:0] cached = random_key(0);
+    logic [319:0] draining[3];
+    int longest;
+
+    // R5: three slices release long queues while a burst hits the fourth
+    install_flow(cached);
+    for (int s = 1; s < SLICES; s++) begin
+      draining[s - 1] = random_key(s);
+      open_held_flow(draining[s - 1], 40);
+    end
+    wait_lookups_sent();
+    for (int s = 1; s < SLICES; s++)
+      wait_held(signature_of(draining[s - 1]));
+    wait_cycles(20);
+    fwd_ready_rate = 50;
+    for (int s = 1; s < SLICES; s++)
+      release_flow(signature_of(draining[s - 1]), cycle + 2);
+    for (int i = 0; i < 32; i++)
+      send(cached, 64, cycle + 6);
+    drain();
+
+    // outputs must not wait for ready
+    install_flow(cached);
+    fwd_block_until = cycle + 60;
+    for (int i = 0; i < 4; i++)
+      send(cached, 64);
+    wait_cycles(50);
+    if (!fwd_valid)
+      fail("fwd_valid stays low with hits waiting and fwd_ready low");
+    insp_block_until = cycle + 60;
+    send(random_key(), 64);
+    wait_cycles(50);
+    if (!insp_valid)
+      fail("insp_valid stays low with a new flow waiting and insp_ready low");
+    drain();
+
+    // inspection port blocked for 64 cycles at a time
+    fwd_ready_rate = 70;
+    fork
+      random_traffic(3000, 8);
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(300);
+        insp_block_until = cycle + 64;
+      end
+    join
+    drain();
+    fwd_ready_rate = 100;
+
+    // S3: a queue drains while lookups arrive at a quarter of line rate, with enough free
+    // descriptors that the drain mark is never reached
+    for (int s = 0; s < SLICES; s++) begin
+      logic [319:0] key = random_key(s);
+      open_held_flow(key, 100);
+      wait_lookups_sent();
+      wait_held(signature_of(key));
+      lookup_rate = 25;
+      longest_lookup_stall = 0;
+      release_flow(signature_of(key), cycle + 2);
+      fork
+        random_traffic(400, 8, 64);
+        for (int i = 0; i < 60; i++)
+          send(key, 64);
+      join
+      wait_lookups_sent();
+      lookup_rate = 100;
+      drain();
+      $display("slice %0d: longest lookup stall %0d cycles while draining at a quarter of line rate", s,
+               longest_lookup_stall);
+      if (longest_lookup_stall > DRAIN_STALL_LIMIT)
+        fail($sformatf("slice %0d: lkp_ready low for %0d cycles while draining at a quarter of line rate", s,
+                       longest_lookup_stall));
+    end
+  endtask
+
+  localparam int DRAIN_STALL_LIMIT = 8;
+
+  // RESETS
+  // An access to the counters that starts in the first cycle after a reset must not find
+  // the core ready.
+  task automatic access_after_core_reset();
+    logic [31:0] value;
+    ahb_read(12'h400, value);
+    if (!last_access_error)
+      fail("a counter read in the first cycle after core reset got OKAY");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    engine_latency_min = 10;
+    engine_latency_max = 80;
+
+    // core reset alone in mid-traffic
+    for (int round = 0; round < 4; round++) begin
+      fork
+        random_traffic(400 + $urandom_range(400), 8);
+        begin
+          wait_cycles(200 + $urandom_range(300));
+          core_reset(16);
+          access_after_core_reset();
+        end
+      join
+      wait_ready();
+      random_traffic(200, 8);
+      drain();
+      check_counters_exact($urandom_range(CLASSES - 4), 2);
+    end
+
+    // AHB reset alone in mid-traffic, then an access in its first cycle
+    for (int round = 0; round < 4; round++) begin
+      fork
+        random_traffic(600, 8);
+        begin
+          wait_cycles(100 + $urandom_range(300));
+          ahb_reset(4);
+          ahb_read(ADDR_ID, value);
+        end
+      join
+      drain();
+    end
+
+    // both together
+    for (int round = 0; round < 2; round++) begin
+      fork
+        random_traffic(600, 8);
+        begin
+          wait_cycles(100 + $urandom_range(300));
+          reset_both();
+          access_after_core_reset();
+        end
+      join
+      wait_ready();
+      drain();
+    end
+
+    // core reset in each cycle of a counter access crossing the clocks
+    for (int offset = 0; offset < 40; offset++) begin
+      longint start;
+      fork
+        begin
+          start = cycle;
+          ahb_read(12'h400 + 12'(8 * (offset % CLASSES)), value);
+        end
+        begin
+          wait_cycles(offset);
+          core_reset(16);
+        end
+      join
+      access_after_core_reset();
+      wait_ready();
+      ahb_read(ADDR_ID, value);
+    end
+
+    // AHB reset in each hclk cycle of an access
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        ahb_read(12'h800 + 12'(8 * offset), value);
+        begin
+          repeat (offset) @(posedge hclk);
+          ahb_reset(4);
+        end
+      join
+      ahb_read(ADDR_ID, value);
+      random_traffic(40, 8);
+      check_counters_exact(0, 1);
+    end
+  endtask
+
+  // AHB REGISTERS
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    int c;
+    logic [319:0] key;
+
+    // fixed registers and unused offsets
+    ahb_read(ADDR_ID, value);
+    ahb_read(ADDR_STATUS, value);
+    ahb_read(ADDR_MBIST_FAIL, value);
+    ahb_write(ADDR_ID, 32'hFFFF_FFFF);
+    ahb_read(ADDR_ID, value);
+    ahb_write(ADDR_CTRL, 32'h0000_0000);
+    foreach (unused_offsets[i]) begin
+      ahb_write(unused_offsets[i], $urandom());
+      ahb_read(unused_offsets[i], value);
+    end
+
+    // hsize other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(0, ADDR_ID, 32'd0, value, 3'(size));
+      ahb_access(1, 12'h400, 32'h1234_5678, value, 3'(size));
+      ahb_access(0, 12'hC08, 32'd0, value, 3'(size));
+    end
+
+    // every counter and context word written and read back
+    for (int i = 0; i < CLASSES; i++) begin
+      ahb_write(12'h400 + 12'(8 * i), $urandom());
+      ahb_write(12'h404 + 12'(8 * i), $urandom());
+      ahb_write(12'h800 + 12'(8 * i), $urandom());
+      ahb_write(12'h804 + 12'(8 * i), $urandom());
+      ahb_write(12'hC00 + 12'(8 * i), $urandom());
+      ahb_write(12'hC04 + 12'(8 * i), $urandom());
+    end
+    check_counters_exact(0, CLASSES);
+    for (int i = 0; i < CLASSES; i++) begin
+      ahb_read(12'hC00 + 12'(8 * i), low);
+      ahb_read(12'hC04 + 12'(8 * i), high);
+    end
+
+    // contexts seen on the inspection port
+    for (int i = 0; i < 8; i++) begin
+      key = random_key(-1, -1, $urandom_range(CLASSES - 1));
+      send(key, random_length());
+      drain();
+    end
+
+    // R10: a byte counter read across a 32-bit carry
+    c = $urandom_range(CLASSES - 1);
+    ahb_write(12'h800 + 12'(8 * c), 32'hFFFF_FFC0);
+    ahb_write(12'h804 + 12'(8 * c), 32'h0000_0002);
+    ahb_read(12'h800 + 12'(8 * c), low);
+    key = random_key(-1, -1, c);
+    send(key, 64);
+    drain();
+    ahb_read(12'h804 + 12'(8 * c), high);
+    if ({high, low} !== 64'h0000_0002_FFFF_FFC0)
+      fail($sformatf("byte counter read across a carry gives %08h_%08h, expected 00000002_ffffffc0", high, low));
+    check_counters_exact(c, 1);
+
+    // S5: low word, traffic of the same class, high word
+    c = $urandom_range(CLASSES - 1);
+    key = random_key(-1, -1, c);
+    ahb_write(12'h400 + 12'(8 * c), 32'h8000_0000);
+    for (int i = 0; i < 5; i++)
+      send(key, 64);
+    drain();
+    ahb_write(12'h404 + 12'(8 * c), 32'h0000_0007);
+    check_counters_exact(c, 1);
+    for (int i = 0; i < 3; i++)
+      send(key, 64);
+    drain();
+    check_counters_exact(c, 1);
+
+    // the holding register is shared by every table
+    ahb_write(12'h400 + 12'(8 * 3), 32'hAAAA_5555);
+    ahb_write(12'hC04 + 12'(8 * 9), 32'h1234_0000);
+    ahb_read(12'hC00 + 12'(8 * 9), low);
+    ahb_read(12'hC04 + 12'(8 * 9), high);
+    if ({high, low} !== 64'h1234_0000_AAAA_5555)
+      fail($sformatf("context 9 reads %08h_%08h after a low write to a counter, expected 12340000_aaaa5555", high,
+                     low));
+
+    // a high read returns the sample of the last low read, whatever table it came from
+    ahb_read(12'hC00 + 12'(8 * 9), low);
+    ahb_read(12'h404 + 12'(8 * 5), high);
+    if (high !== 32'h1234_0000)
+      fail($sformatf("high read after a context low read gives %08h, expected the sample's 12340000", high));
+
+    // S4: accesses during initialization answer ERROR
+    fork
+      core_reset(16);
+    join
+    ahb_read(12'h400, value);
+    ahb_write(12'h408, 32'h1);
+    ahb_read(12'hC00, value);
+    ahb_read(ADDR_STATUS, value);
+    ahb_read(ADDR_ID, value);
+    wait_ready();
+    check_counters_exact(0, 2);
+
+    // IDLE and BUSY get a zero-wait OKAY
+    idle_transfers();
+
+    // forced bubbles: hits only at full rate while the counters are polled
+    begin
+      logic [319:0] cached[$];
+      longint stalls_before;
+      int low_reads = 0;
+      for (int i = 0; i < 16; i++) begin
+        cached.push_back(random_key(i % SLICES));
+        send(cached[$], 64);
+      end
+      drain();
+      longest_lookup_stall = 0;
+      stall_cycles = 0;
+      fork
+        for (int i = 0; i < 6000; i++) begin
+          while (lookup_queue.size() >= 4)
+            @(posedge clk);
+          send(cached[$urandom_range(cached.size() - 1)], 64);
+        end
+        begin
+          wait_cycles(200);
+          for (int i = 0; i < 24; i++) begin
+            ahb_read(12'h400 + 12'(8 * i), value);
+            ahb_read(12'h404 + 12'(8 * i), value);
+            low_reads++;
+          end
+        end
+      join
+      drain();
+      $display("%0d lookup stall cycles with %0d counter reads, longest %0d", stall_cycles, low_reads,
+               longest_lookup_stall);
+      if (longest_lookup_stall > 1 || stall_cycles > low_reads)
+        fail($sformatf("counter reads forced %0d stall cycles (longest %0d) for %0d reads", stall_cycles,
+                       longest_lookup_stall, low_reads));
+    end
+
+    // traffic with reads of live counters
+    polling = 1;
+    fork
+      random_traffic(2000, 8);
+      poll_counters();
+      begin
+        wait_cycles(2500);
+        polling = 0;
+      end
+    join
+    drain();
+  endtask
+
+  logic [11:0] unused_offsets[] = '{12'h010, 12'h014, 12'h100, 12'h3FC};
+
+  task automatic idle_transfers();
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    for (int i = 0; i < 4; i++) begin
+      hsel = 1;
+      haddr = ADDR_ID;
+      htrans = (i % 2) ? 2'b01 : 2'b00;
+      hwrite = i[1];
+      hsize = 3'd2;
+      @(posedge hclk);
+      #(HCLK_PERIOD * 0.4);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("%s transfer answered with ready %b and response %b", (i % 2) ? "BUSY" : "IDLE", hreadyout,
+                       hresp));
+      #(HCLK_PERIOD * 0.3);
+    end
+    hsel = 0;
+    htrans = 2'b00;
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.4);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("an IDLE transfer left the slave waiting or in error");
+    ahb_busy = 0;
+  endtask
+
+  // MBIST
+  task automatic run_mbist(input int limit_cycles = 20000);
+    logic [31:0] status;
+    logic [31:0] fail_map;
+    longint start;
+    ahb_is_mbist_start = 1;
+    ahb_write(ADDR_CTRL, 32'h1);
+    ahb_is_mbist_start = 0;
+    mbist_started_first = ahb_first;
+    mbist_started_last = ahb_last;
+    mbist_running = 1;
+    ready_confirmed = 0;
+    model.clear_all(ahb_last, 0, 0);
+    start = cycle;
+    forever begin
+      ahb_read(ADDR_STATUS, status);
+      if (!last_access_error && status[2] && !status[1])
+        break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("MBIST never finished (STATUS %08h)", status));
+        break;
+      end
+    end
+    if (!status[3])
+      fail($sformatf("MBIST failed (STATUS %08h)", status));
+    ahb_read(ADDR_MBIST_FAIL, fail_map);
+    if (fail_map !== 32'd0)
+      fail($sformatf("MBIST fail map %08h, expected 0", fail_map));
+    $display("MBIST finished in about %0d cycles, STATUS %08h, fail map %08h", cycle - start, status, fail_map);
+    wait_ready();
+  endtask
+
+  task automatic test_mbist();
+    logic [319:0] first = random_key(0);
+    logic [319:0] second = random_key(3);
+    logic [319:0] later;
+    logic [31:0] value;
+
+    // R4: two flows held, MBIST, both installs, then a new flow
+    open_held_flow(first, 20);
+    open_held_flow(second, 5);
+    wait_lookups_sent();
+    wait_held(signature_of(first));
+    wait_held(signature_of(second));
+    wait_cycles(20);
+    fork
+      run_mbist();
+      begin
+        // S4: accesses while MBIST runs
+        wait_cycles(400);
+        ahb_read(12'h400, value);
+        ahb_write(12'hC00, 32'h5);
+        ahb_read(ADDR_STATUS, value);
+        ahb_read(ADDR_ID, value);
+      end
+    join
+    release_flow(signature_of(first), cycle + 2);
+    release_flow(signature_of(second), cycle + 2);
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      send(first, 64);
+      send(second, 64);
+    end
+    later = random_key(1);
+    open_held_flow(later, 6);
+    wait_lookups_sent();
+    wait_held(signature_of(later));
+    wait_cycles(30);
+    release_flow(signature_of(later), cycle + 2);
+    drain();
+    check_counters_exact(0, 4);
+
+    // traffic after MBIST in every slice
+    random_traffic(800, 8);
+    drain();
+
+    // MBIST started during initialization
+    core_reset(16);
+    wait_cycles(40);
+    run_mbist();
+    random_traffic(400, 8);
+    drain();
+    check_counters_exact(0, 2);
+  endtask
+
+  // CACHE REPLACEMENT
+  // Six flows share one set. With the bench quiet between lookups the model knows which
+  // flows are resident, so every lookup must hit or miss exactly as it predicts.
+  task automatic test_cache();
+    engine_latency_min = INSTALL_SETTLE + 8;
+    engine_latency_max = INSTALL_SETTLE + 8;
+    for (int s = 0; s < SLICES; s++) begin
+      int set = $urandom_range(SETS - 1);
+      logic [319:0] keys[6];
+      foreach (keys[i])
+        keys[i] = random_key(s, set);
+      for (int step = 0; step < 40; step++) begin
+        int pick = $urandom_range(5);
+        bit resident = model.resident(signature_of(keys[pick]));
+        int unsigned handle;
+        send_and_wait(keys[pick], handle);
+        drain();
+        if (resident && !went_forward(handle))
+          fail($sformatf("slice %0d set %0d: resident flow %0d missed", s, set, pick));
+        if (!resident && !went_to_inspection(handle))
+          fail($sformatf("slice %0d set %0d: flow %0d hit although the model evicted it", s, set, pick));
+        wait_cycles(INSTALL_SETTLE);
+      end
+    end
+
+    // D8: an install of a cached signature overwrites its way
+    for (int s = 0; s < SLICES; s++) begin
+      logic [319:0] key = random_key(s);
+      logic [63:0] signature = signature_of(key);
+      install_flow(key);
+      verdict_override[signature] = 32'h0BAD_0000 | s;
+      schedule_install(signature, verdict_of(signature), cycle + 1);
+      wait_cycles(INSTALL_SETTLE + 4);
+      for (int i = 0; i < 4; i++)
+        send(key, 64);
+      drain();
+    end
+
+    // rule 6: an install with no entry only writes the cache
+    for (int s = 0; s < SLICES; s++) begin
+      logic [319:0] key = random_key(s);
+      logic [63:0] signature = signature_of(key);
+      engine_ignore[signature] = 1;
+      schedule_install(signature, verdict_of(signature), cycle + 1);
+      wait_cycles(INSTALL_SETTLE + 4);
+      for (int i = 0; i < 4; i++)
+        send(key, 64);
+      drain();
+      if (model.inspected_count > 0 && insp_for_flow(signature))
+        fail($sformatf("slice %0d: a flow installed ahead of its first packet went to inspection", s));
+      engine_ignore.delete(signature);
+    end
+  endtask
+
+  function automatic bit insp_for_flow(input logic [63:0] signature);
+    foreach (insp_seen_cycle[handle])
+      if (accepted_key.exists(handle) && signature_of(accepted_key[handle]) == signature)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "install_race": test_install_race();
+      "single_flow": test_single_flow();
+      "overflow": test_overflow();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "mbist": test_mbist();
+      "cache": test_cache();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // The specification's check values keep the model's CRC honest.
+  function automatic void check_signature_model();
+    logic [319:0] key;
+    key = '0;
+    if (signature_of(key) !== 64'h4412_0565_7243_C868)
+      fail($sformatf("model signature of the zero key is %016h", signature_of(key)));
+    key = '1;
+    if (signature_of(key) !== 64'h2322_07B7_31CD_F4CE)
+      fail($sformatf("model signature of the all-ones key is %016h", signature_of(key)));
+    key = {16'd5, 128'h2001_0DB8_0000_0000_0000_0000_0000_0001, 128'h2001_0DB8_0000_0000_0000_0000_0000_0002,
+           16'd1234, 16'd80, 8'd6, 8'd0};
+    if (signature_of(key) !== 64'hF024_39BF_A2E4_6042)
+      fail($sformatf("model signature of the example key is %016h", signature_of(key)));
+  endfunction
+
+  // MAIN
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    next_handle = $urandom() & 32'h00FF_FFFF;
+    check_signature_model();
+    scan_en = 0;
+    scan_in = '0;
+    case (test_name)
+      "workload": watchdog_cycles = 120000;
+      "resets": watchdog_cycles = 200000;
+      default: watchdog_cycles = 150000;
+    endcase
+    reset_both();
+    wait_ready();
+    run_test(test_name);
+    drain();
+    if (model.errors > 0 || errors > 0)
+      $display("BENCH FAIL %s: %0d bench and %0d model check failures", test_name, errors, model.errors);
+    else begin
+      $display("test %s: %0d lookups, %0d forwarded, %0d inspected, %0d installs, %0d cycles, longest lookup stall %0d",
+               test_name, lookups_accepted, forwarded, inspected_out, installs_done, cycle, longest_lookup_stall);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (cycle > 0);
+    wait (cycle >= watchdog_cycles);
+    $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
+    model.report_live(8);
+    $finish;
+  end
+
+endmodule
