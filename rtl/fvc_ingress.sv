@@ -34,11 +34,7 @@ module fvc_ingress (
   logic            ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      space_q <= '0;
-    end else begin
-      space_q <= req_space;
-    end
+    space_q <= req_space;
   end
 
   for (genvar s = 0; s < 4; s++) begin : gen_space
