@@ -97,13 +97,13 @@ module fvc_slice #(
   // REQUEST AND INSTALL QUEUES
   logic        request_ready;
   logic [92:0] request_head;
-  logic [4:0]  request_space_next;
+  logic [4:0]  request_space;
   logic [63:2] request_signature;
   logic [23:0] request_handle;
   logic [6:0]  request_class;
   logic        install_ready;
   logic [93:0] install_head;
-  logic [2:0]  install_space_next;
+  logic [2:0]  install_space;
   logic [63:2] install_signature;
   logic [31:0] install_verdict;
   logic        issue_lookup;
@@ -121,7 +121,7 @@ module fvc_slice #(
     .pop        (issue_lookup),
     .head_valid (request_ready),
     .head_data  (request_head),
-    .space_next (request_space_next)
+    .space      (request_space)
   );
 
   assign request_signature = request_head[92:31];
@@ -140,7 +140,7 @@ module fvc_slice #(
     .pop        (issue_read),
     .head_valid (install_ready),
     .head_data  (install_head),
-    .space_next (install_space_next)
+    .space      (install_space)
   );
 
   assign install_signature = install_head[93:32];
@@ -151,8 +151,8 @@ module fvc_slice #(
       req_space <= 5'd0;
       ins_space <= 3'd0;
     end else begin
-      req_space <= request_space_next;
-      ins_space <= install_space_next;
+      req_space <= request_space;
+      ins_space <= install_space;
     end
   end
 
@@ -164,9 +164,6 @@ module fvc_slice #(
   logic                  read_waiting;
   logic                  lookup_allowed;
   logic                  install_busy_q;
-  logic                  write_pending_q;
-  logic [1:0]            write_way_q;
-  logic [127:0]          write_row_q;
   logic                  window_valid_q;
   logic [63:2]           window_signature_q;
   logic [31:0]           window_verdict_q;
@@ -177,22 +174,26 @@ module fvc_slice #(
   logic [8:0]            descriptor_avail_q;
   logic [7:0]            cache_set;
   logic [63:0]           tag_wdata;
+  logic [127:0]          verdict_wdata;
   logic [3:0]            tag_ce;
   logic [3:0]            tag_we;
   logic                  verdict_ce;
+  logic                  s3_read;
+  logic [1:0]            fill_way;
+  logic [127:0]          fill_row;
 
   assign running = ~clear_q & ~init_busy_q;
   assign issue_init = ~clear_q & init_busy_q;
-  assign issue_write = running & write_pending_q;
+  assign issue_write = running & s3_read;
   assign read_waiting = ~install_busy_q & install_ready;
   assign issue_read = running & read_waiting;
   assign lookup_allowed = request_ready & ~drain_stop_q & (forward_avail_q != 4'd0) & (miss_avail_q != 4'd0) & (entry_avail_q != '0) & (descriptor_avail_q != 9'd0);
-  assign issue_lookup = running & ~write_pending_q & ~read_waiting & lookup_allowed;
+  assign issue_lookup = running & ~s3_read & ~read_waiting & lookup_allowed;
 
   always_comb begin
     if (init_busy_q) begin
       cache_set = init_set_q;
-    end else if (write_pending_q) begin
+    end else if (s3_read) begin
       cache_set = window_signature_q[9:2];
     end else if (read_waiting) begin
       cache_set = install_signature[9:2];
@@ -202,10 +203,11 @@ module fvc_slice #(
   end
 
   assign tag_wdata = init_busy_q ? 64'd0 : {1'b1, 9'd0, window_signature_q[63:10]};
+  assign verdict_wdata = fill_row;
   assign verdict_ce = issue_lookup | issue_read | issue_write;
 
   for (genvar w = 0; w < 4; w++) begin : g_way_enable
-    assign tag_we[w] = issue_init | (issue_write & (write_way_q == 2'(w)));
+    assign tag_we[w] = issue_init | (issue_write & (fill_way == 2'(w)));
     assign tag_ce[w] = tag_we[w] | issue_lookup | issue_read;
   end
 
@@ -283,7 +285,7 @@ module fvc_slice #(
     .ce        (verdict_ce),
     .we        (issue_write),
     .addr      (cache_set),
-    .wdata     (write_row_q),
+    .wdata     (verdict_wdata),
     .rdata     (verdict_rdata),
     .bist_mode (bist_mode_q),
     .bist_ce   (bist_ce_q),
@@ -314,7 +316,7 @@ module fvc_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (write_pending_q) begin
+    if (s3_read) begin
       s2_signature <= window_signature_q;
     end else if (read_waiting) begin
       s2_signature <= install_signature;
@@ -326,73 +328,31 @@ module fvc_slice #(
   end
 
   // S2 WAY COMPARE
-  logic [3:0]   tag_match;
-  logic [3:0]   tag_valid;
-  logic         cache_hit;
-  logic [1:0]   hit_way;
-  logic [31:0]  hit_verdict;
-  logic [1:0]   lru_way;
-  logic [1:0]   fill_way;
-  logic [127:0] fill_row;
+  // Only the compare sits behind the macro read. The verdict select and the install way wait for S3.
+  logic [3:0] tag_match;
+  logic [3:0] tag_valid;
+  logic [1:0] lru_way;
+  logic       plru_touch;
+  logic [1:0] plru_way;
 
-  always_comb begin
-    hit_verdict = 32'd0;
-    for (int w = 0; w < 4; w++) begin
-      tag_match[w] = tag_rdata[w] == {1'b1, 9'd0, s2_signature[63:10]};
-      tag_valid[w] = tag_rdata[w][63];
-      hit_verdict = hit_verdict | ({32{tag_match[w]}} & verdict_rdata[32*w +: 32]);
-    end
-  end
-
-  assign cache_hit = |tag_match;
-  assign hit_way = {tag_match[2] | tag_match[3], tag_match[1] | tag_match[3]};
-
-  // INSTALL WAY
-  // A signature already cached keeps its way, otherwise the lowest invalid way, otherwise the LRU way.
-  always_comb begin
-    if (cache_hit) begin
-      fill_way = hit_way;
-    end else if (!tag_valid[0]) begin
-      fill_way = 2'd0;
-    end else if (!tag_valid[1]) begin
-      fill_way = 2'd1;
-    end else if (!tag_valid[2]) begin
-      fill_way = 2'd2;
-    end else if (!tag_valid[3]) begin
-      fill_way = 2'd3;
-    end else begin
-      fill_way = lru_way;
-    end
-  end
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      fill_row[32*w +: 32] = (fill_way == 2'(w)) ? window_verdict_q : verdict_rdata[32*w +: 32];
-    end
+  for (genvar w = 0; w < 4; w++) begin : g_way_compare
+    assign tag_valid[w] = tag_rdata[w][63];
+    assign tag_match[w] = tag_valid[w] & (tag_rdata[w][53:0] == s2_signature[63:10]);
   end
 
   // INSTALL SLOTS
   // The window keeps the install in service visible to S3 until its write has passed S2.
   logic window_clk;
-  logic row_clk;
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
       install_busy_q <= 1'b0;
-      write_pending_q <= 1'b0;
       window_valid_q <= 1'b0;
-      write_way_q <= 2'd0;
     end else begin
       if (issue_read) begin
         install_busy_q <= 1'b1;
       end else if (issue_write) begin
         install_busy_q <= 1'b0;
-      end
-      if (s2_read) begin
-        write_pending_q <= 1'b1;
-        write_way_q <= fill_way;
-      end else if (issue_write) begin
-        write_pending_q <= 1'b0;
       end
       if (issue_read) begin
         window_valid_q <= 1'b1;
@@ -414,17 +374,6 @@ module fvc_slice #(
     window_verdict_q <= install_verdict;
   end
 
-  fvc_clock_gate u_row_gate (
-    .clk     (clk),
-    .enable  (s2_read),
-    .scan_en (scan_en),
-    .gclk    (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    write_row_q <= fill_row;
-  end
-
   // S3 REGISTERS
   logic [PENDING_ENTRIES-1:0] match_live;
   logic [PENDING_ENTRIES-1:0] freeing;
@@ -433,18 +382,23 @@ module fvc_slice #(
   logic [63:2]                s3_signature;
   logic [23:0]                s3_handle;
   logic [6:0]                 s3_class;
-  logic [31:0]                s3_verdict;
-  logic                       s3_hit;
-  logic [1:0]                 s3_way;
+  logic [127:0]               s3_row;
+  logic [3:0]                 s3_way_match;
+  logic [3:0]                 s3_way_valid;
+  logic [1:0]                 s3_lru_way;
+  logic [31:0]                s3_install_verdict;
   logic [PENDING_ENTRIES-1:0] s3_match;
   logic                       s3_same;
+  logic                       row_clk;
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
       s3_lookup <= 1'b0;
+      s3_read <= 1'b0;
       s3_write <= 1'b0;
     end else begin
       s3_lookup <= s2_lookup;
+      s3_read <= s2_read;
       s3_write <= s2_write;
     end
   end
@@ -454,12 +408,77 @@ module fvc_slice #(
     s3_signature <= s2_signature;
     s3_handle <= s2_handle;
     s3_class <= s2_class;
-    s3_verdict <= s2_write ? window_verdict_q : hit_verdict;
-    s3_hit <= cache_hit;
-    s3_way <= s2_write ? write_way_q : hit_way;
+    s3_way_match <= tag_match;
+    s3_way_valid <= tag_valid;
+    s3_lru_way <= lru_way;
+    s3_install_verdict <= window_verdict_q;
     s3_match <= match_live & ~freeing;
     s3_same <= s2_signature == s3_signature;
   end
+
+  fvc_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (s2_lookup | s2_read),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    s3_row <= verdict_rdata;
+  end
+
+  // S3 CACHE RESULT
+  logic        s3_hit;
+  logic [1:0]  hit_way;
+  logic [31:0] hit_verdict;
+
+  assign s3_hit = |s3_way_match;
+  assign hit_way = {s3_way_match[2] | s3_way_match[3], s3_way_match[1] | s3_way_match[3]};
+
+  always_comb begin
+    hit_verdict = 32'd0;
+    for (int w = 0; w < 4; w++) begin
+      hit_verdict = hit_verdict | ({32{s3_way_match[w]}} & s3_row[32*w +: 32]);
+    end
+  end
+
+  // INSTALL WAY
+  // A signature already cached keeps its way, otherwise the lowest invalid way, otherwise the LRU way.
+  always_comb begin
+    if (s3_hit) begin
+      fill_way = hit_way;
+    end else if (!s3_way_valid[0]) begin
+      fill_way = 2'd0;
+    end else if (!s3_way_valid[1]) begin
+      fill_way = 2'd1;
+    end else if (!s3_way_valid[2]) begin
+      fill_way = 2'd2;
+    end else if (!s3_way_valid[3]) begin
+      fill_way = 2'd3;
+    end else begin
+      fill_way = s3_lru_way;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      fill_row[32*w +: 32] = (fill_way == 2'(w)) ? window_verdict_q : s3_row[32*w +: 32];
+    end
+  end
+
+  assign plru_touch = (s3_lookup & s3_hit) | s3_read;
+  assign plru_way = s3_read ? fill_way : hit_way;
+
+  // REPLACEMENT STATE
+  // Hits and install writes touch their set from S3, so the updates follow the issue order.
+  fvc_slice_plru u_plru (
+    .clk       (clk),
+    .read_set  (s2_signature[9:2]),
+    .lru_way   (lru_way),
+    .touch     (plru_touch),
+    .touch_set (s3_signature[9:2]),
+    .touch_way (plru_way)
+  );
 
   // S3 DECISION
   // The table match from S2 cannot see the entry allocated by the lookup one ahead, so that case
@@ -485,7 +504,7 @@ module fvc_slice #(
   assign forward = s3_lookup & ~live_match & (window_hit | s3_hit);
   assign allocate = s3_lookup & ~live_match & ~window_hit & ~s3_hit;
   assign drain = s3_write & live_match;
-  assign forward_verdict = window_hit ? window_verdict_q : s3_verdict;
+  assign forward_verdict = window_hit ? window_verdict_q : hit_verdict;
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
@@ -495,17 +514,6 @@ module fvc_slice #(
     end
     allocated_select_q <= free_first;
   end
-
-  // REPLACEMENT STATE
-  // Hits and install writes touch their set in S3, so the updates follow the issue order.
-  fvc_slice_plru u_plru (
-    .clk       (clk),
-    .read_set  (s2_signature[9:2]),
-    .lru_way   (lru_way),
-    .touch     ((s3_lookup & s3_hit) | s3_write),
-    .touch_set (s3_signature[9:2]),
-    .touch_way (s3_way)
-  );
 
   // S4 REGISTERS
   logic                       s4_forward;
@@ -569,7 +577,7 @@ module fvc_slice #(
     .allocate_signature     (s3_signature),
     .drain                  (drain),
     .drain_select           (match_select),
-    .drain_verdict          (s3_verdict),
+    .drain_verdict          (s3_install_verdict),
     .hold_select            ({PENDING_ENTRIES{s3_lookup}} & s3_match),
     .link                   (s4_allocate),
     .append                 (s4_held),
@@ -662,7 +670,34 @@ module fvc_slice #(
 
   // RESERVATIONS
   // Every lookup from S1 to S4 holds a forward place, a miss place, a pending entry and a descriptor,
-  // and gives back at S4 those that its outcome does not use.
+  // and gives back at S4 those that its outcome does not use. Returns are summed first, and the late
+  // issue and release decisions only pick among precomputed results.
+  logic [3:0]            forward_base;
+  logic [3:0]            miss_base;
+  logic [ENTRY_BITS-1:0] entry_base;
+  logic [8:0]            descriptor_base;
+  logic [3:0]            forward_next;
+  logic [3:0]            miss_next;
+  logic [ENTRY_BITS-1:0] entry_next;
+  logic [8:0]            descriptor_next;
+
+  assign forward_base = forward_avail_q + 4'(s4_held | s4_allocate) + 4'(forward_sent);
+  assign miss_base = miss_avail_q + 4'(s4_held | s4_forward) + 4'(miss_sent);
+  assign entry_base = entry_avail_q + ENTRY_BITS'(s4_held | s4_forward) + ENTRY_BITS'(freed_entry);
+  assign descriptor_base = descriptor_avail_q + 9'(s4_forward) + 9'(freed_descriptor) + 9'(freed_entry);
+
+  always_comb begin
+    case ({issue_lookup, release_read})
+      2'b00: forward_next = forward_base;
+      2'b11: forward_next = forward_base - 4'd2;
+      default: forward_next = forward_base - 4'd1;
+    endcase
+  end
+
+  assign miss_next = issue_lookup ? miss_base - 4'd1 : miss_base;
+  assign entry_next = issue_lookup ? entry_base - ENTRY_BITS'(1) : entry_base;
+  assign descriptor_next = issue_lookup ? descriptor_base - 9'd1 : descriptor_base;
+
   always_ff @(posedge clk) begin
     if (clear_q) begin
       forward_avail_q <= 4'(FORWARD_DEPTH);
@@ -671,10 +706,10 @@ module fvc_slice #(
       descriptor_avail_q <= 9'd256;
       drain_stop_q <= 1'b0;
     end else begin
-      forward_avail_q <= forward_avail_q - 4'(issue_lookup) - 4'(release_read) + 4'(s4_held | s4_allocate) + 4'(forward_sent);
-      miss_avail_q <= miss_avail_q - 4'(issue_lookup) + 4'(s4_held | s4_forward) + 4'(miss_sent);
-      entry_avail_q <= entry_avail_q - ENTRY_BITS'(issue_lookup) + ENTRY_BITS'(s4_held | s4_forward) + ENTRY_BITS'(freed_entry);
-      descriptor_avail_q <= descriptor_avail_q - 9'(issue_lookup) + 9'(s4_forward) + 9'(freed_descriptor) + 9'(freed_entry);
+      forward_avail_q <= forward_next;
+      miss_avail_q <= miss_next;
+      entry_avail_q <= entry_next;
+      descriptor_avail_q <= descriptor_next;
       drain_stop_q <= drain_backlog & (drain_stop_q | (descriptor_avail_q < 9'(DRAIN_MARK)));
     end
   end

@@ -12,39 +12,51 @@ module fvc_slice_free_map (
 
   logic [255:0] free;
   logic [15:0]  group_any;
-  logic [3:0]   group_first [16];
+  logic [15:0]  group_lowest [16];
+  logic [3:0]   group_index [16];
+  logic [15:0]  group_pick;
   logic [3:0]   first_group;
+  logic [3:0]   first_index;
   logic [7:0]   first;
+  logic [255:0] first_select;
   logic         any_free;
   logic         staged;
   logic         refill;
 
   // LOWEST FREE DESCRIPTOR
-  // Two levels of sixteen keep the search to about a dozen gates.
+  // Two levels of sixteen, each bit looking at all lower bits at once, keep the search short.
+  function automatic logic [15:0] lowest(input logic [15:0] bits);
+    for (int i = 0; i < 16; i++) begin
+      lowest[i] = bits[i] & ~|(bits & ((16'd1 << i) - 16'd1));
+    end
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    encode = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      encode = encode | ({4{one_hot[i]}} & 4'(i));
+    end
+  endfunction
+
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign group_any[g] = |free[16*g +: 16];
-
-    always_comb begin
-      group_first[g] = 4'd0;
-      for (int i = 15; i >= 0; i--) begin
-        if (free[16*g + i]) begin
-          group_first[g] = 4'(i);
-        end
-      end
-    end
+    assign group_lowest[g] = lowest(free[16*g +: 16]);
+    assign group_index[g] = encode(group_lowest[g]);
+    assign first_select[16*g +: 16] = {16{group_pick[g]}} & group_lowest[g];
   end
 
+  assign group_pick = lowest(group_any);
+  assign first_group = encode(group_pick);
+
   always_comb begin
-    first_group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        first_group = 4'(g);
-      end
+    first_index = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      first_index = first_index | ({4{group_pick[g]}} & group_index[g]);
     end
   end
 
   assign any_free = |group_any;
-  assign first = {first_group, group_first[first_group]};
+  assign first = {first_group, first_index};
 
   // STAGING
   // The staged descriptor is taken out of the map when it is staged, so the search never returns it twice.
@@ -67,7 +79,7 @@ module fvc_slice_free_map (
         free[i] <= 1'b1;
       end else if ((return_read & (return_read_index == 8'(i))) | (return_tail & (return_tail_index == 8'(i)))) begin
         free[i] <= 1'b1;
-      end else if (refill & any_free & (first == 8'(i))) begin
+      end else if (refill & first_select[i]) begin
         free[i] <= 1'b0;
       end
     end

@@ -50,8 +50,6 @@ module fvc_slice_pending #(
 
   logic               current_valid;
   logic [ENTRIES-1:0] current;
-  logic [ENTRIES-1:0] after_current;
-  logic [ENTRIES-1:0] next_candidates;
   logic [ENTRIES-1:0] next_current;
   logic               read_q;
   logic [7:0]         read_address_q;
@@ -61,16 +59,15 @@ module fvc_slice_pending #(
   logic [7:0]         head_now;
   logic               free_now;
 
-  // LOWEST FREE ENTRY
-  always_comb begin
-    free_first = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!live[e]) begin
-        free_first = '0;
-        free_first[e] = 1'b1;
-      end
+  // PRIORITY PICK
+  // Each bit looks at all lower bits at once, which keeps the pick to a few levels instead of a ripple.
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    for (int e = 0; e < ENTRIES; e++) begin
+      lowest[e] = bits[e] & ~|(bits & ((ENTRIES'(1) << e) - ENTRIES'(1)));
     end
-  end
+  endfunction
+
+  assign free_first = lowest(~live);
 
   // ENTRIES
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -185,28 +182,20 @@ module fvc_slice_pending #(
   // The entry stays while a lookup in S3 holds a match to it or S4 appends to it.
   assign free_now = current_valid & ~read_q & (current_head == current_tail) & ~|(current & hold_select) & ~(append & |(current & pointer_select));
   assign freeing = {ENTRIES{free_now}} & current;
-  assign freed_entry = free_now;
-  assign freed_tail = current_tail;
 
   // NEXT ENTRY TO DRAIN
-  // Round robin from the entry last served, so a busy low entry cannot starve the others.
-  always_comb begin
-    after_current = '0;
-    for (int e = 1; e < ENTRIES; e++) begin
-      after_current[e] = after_current[e-1] | current[e-1];
-    end
-  end
+  // The lowest draining entry goes first. A higher one cannot wait for long, because every drain
+  // needs an install for a waiting entry and no new entry is allocated while the drain stop holds.
+  assign next_current = lowest(draining);
 
-  assign next_candidates = |(draining & after_current) ? (draining & after_current) : draining;
-
-  always_comb begin
-    next_current = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (next_candidates[e]) begin
-        next_current = '0;
-        next_current[e] = 1'b1;
-      end
+  // The freed entry and its tail are counted a cycle late, which keeps the free logic off the counters.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      freed_entry <= 1'b0;
+    end else begin
+      freed_entry <= free_now;
     end
+    freed_tail <= current_tail;
   end
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module fvc_slice_queue #(
   input  logic                       pop,
   output logic                       head_valid,
   output logic [WIDTH-1:0]           head_data,
-  output logic [$clog2(DEPTH+1)-1:0] space_next
+  output logic [$clog2(DEPTH+1)-1:0] space
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -20,7 +20,6 @@ module fvc_slice_queue #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
-  logic [COUNT_BITS-1:0]   count_next;
   logic [WIDTH-1:0]        place [DEPTH];
 
   // PLACES
@@ -49,8 +48,9 @@ module fvc_slice_queue #(
   assign head_data = place[read_pointer];
 
   // POINTERS
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-  assign space_next = COUNT_BITS'(DEPTH) - count_next;
+  // The space counts this cycle's push but not its pop, so it never runs ahead of the queue and
+  // stays off the issue path.
+  assign space = COUNT_BITS'(DEPTH) - count - COUNT_BITS'(push);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -60,7 +60,7 @@ module fvc_slice_queue #(
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push);
       read_pointer <= read_pointer + POINTER_BITS'(pop);
-      count <= count_next;
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 

@@ -405,8 +405,8 @@ module fvc_slice_tb;
     $display("state: space %0d/%0d avail fwd %0d miss %0d entry %0d desc %0d drain_stop %b live %h draining %h current %h/%b init %b",
              req_space, ins_space, dut.forward_avail_q, dut.miss_avail_q, dut.entry_avail_q, dut.descriptor_avail_q, dut.drain_stop_q,
              dut.u_pending.live, dut.u_pending.draining, dut.u_pending.current, dut.u_pending.current_valid, dut.init_busy_q);
-    $display("state: install busy %b write %b installs queued %0d fwd credits %0d count %0d miss credits %0d count %0d",
-             dut.install_busy_q, dut.write_pending_q, installs.size(), dut.u_forward_queue.credits, dut.u_forward_queue.count,
+    $display("state: install busy %b read in S3 %b installs queued %0d fwd credits %0d count %0d miss credits %0d count %0d",
+             dut.install_busy_q, dut.s3_read, installs.size(), dut.u_forward_queue.credits, dut.u_forward_queue.count,
              dut.u_miss_queue.credits, dut.u_miss_queue.count);
   endtask
 
