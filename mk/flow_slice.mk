@@ -38,7 +38,7 @@ define slice_stage
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-check slice-ci flow-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-check slice-check-bad slice-ci flow-slice
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),DESIGN SOURCES MACROS CORNERS SYNTHESIS,\
@@ -84,3 +84,18 @@ slice-ci:
 	  echo "slice-ci: $$(( $$(date +%s) - start )) s"
 
 flow-slice: slice-place
+
+# Each check is seen to fail on a bad input: a copy of the placed slice with
+# one SRAM turned round, and the functional constraints with a port added
+# that the slice does not have.
+slice-check-bad:
+	@mkdir -p $(SLICE_WORK)/bad
+	openroad -python -exit flow/common/rotate_sram.py $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_WORK)/bad/rotated.odb
+	@if openroad -python -exit scripts/check_floorplan.py slice $(SLICE_WORK)/bad/rotated.odb $(SLICE_CONFIG); then \
+	  echo "slice-check-bad: check_floorplan.py passed a rotated SRAM"; exit 1; fi
+	@( echo "source $(CURDIR)/flow/constraints/fvc_slice_func.sdc"; \
+	   echo "set_input_delay -clock clk -max 400 [get_ports req_key]" ) > $(SLICE_WORK)/bad/unmatched.sdc
+	@if $(SLICE_CHECK) CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	    CHECK_SDC=$(SLICE_WORK)/bad/unmatched.sdc RUN_LOG_NAME_STEM=check_bad; then \
+	  echo "slice-check-bad: checks.tcl passed a missing port"; exit 1; fi
+	@echo "slice-check-bad: both checks refuse their bad inputs"
