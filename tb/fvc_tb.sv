@@ -775,6 +775,8 @@ module fvc_tb;
   endtask
 
   // FLOWS
+  localparam int TRAFFIC_CLASSES = 16;
+
   function automatic logic [319:0] random_key(input int slice = -1, input int set = -1, input int class_index = -1);
     logic [319:0] key;
     logic [63:0] signature;
@@ -782,8 +784,8 @@ module fvc_tb;
       for (int i = 0; i < 10; i++)
         key[32 * i +: 32] = $urandom();
       key[7:0] = 8'd0;
-      if (class_index >= 0)
-        key[310:304] = 7'(class_index);
+      // traffic stays in the first classes, so that the final read of their counters covers it
+      key[310:304] = class_index >= 0 ? 7'(class_index) : 7'($urandom_range(TRAFFIC_CLASSES - 1));
       signature = signature_of(key);
       if ((slice < 0 || slice_of(signature) == slice) && (set < 0 || set_of(signature) == set))
         return key;
@@ -848,6 +850,7 @@ module fvc_tb;
   // Polls every counter word while traffic runs; the model judges each value by its window.
   bit polling = 0;
   bit poller_active = 0;
+  int counter_words_polled = 0;
 
   task automatic poll_counters();
     logic [31:0] value;
@@ -858,6 +861,7 @@ module fvc_tb;
         ahb_read(12'h404 + 12'(8 * c), value);
         ahb_read(12'h800 + 12'(8 * c), value);
         ahb_read(12'h804 + 12'(8 * c), value);
+        counter_words_polled += 4;
       end
     end
     poller_active = 0;
@@ -925,7 +929,7 @@ module fvc_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    int total = 24000;
+    int total = 34000;
     int warmup = 2000;
     longint window_start;
     longint window_end;
@@ -961,8 +965,8 @@ module fvc_tb;
     drain();
     idle_every = 0;
     wait (!poller_active);
-    check_counters_exact(0, 4);
-    $display("workload: %0d cycles measured, offered one idle cycle in 126", window_end - window_start);
+    $display("workload: %0d cycles measured, offered one idle cycle in 126, %0d counter words read", window_end - window_start,
+             counter_words_polled);
     $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
     $display("FIGURE results_per_cycle %0.4f", results_per_cycle);
     if (bus_latency_seen > 0 && bus_checked > 1000)
@@ -1353,7 +1357,7 @@ module fvc_tb;
       wait_ready();
       random_traffic(200, 8);
       drain();
-      check_counters_exact($urandom_range(CLASSES - 4), 2);
+      check_counters_exact($urandom_range(TRAFFIC_CLASSES - 2), 2);
     end
 
     // AHB reset alone in mid-traffic, then an access in its first cycle
@@ -1401,6 +1405,36 @@ module fvc_tb;
       ahb_read(ADDR_ID, value);
     end
 
+    // a transfer offered while hresetn is low is ignored
+    begin
+      logic [31:0] status;
+      while (ahb_busy)
+        @(posedge hclk);
+      ahb_busy = 1;
+      @(posedge hclk);
+      #(HCLK_PERIOD * 0.3);
+      hresetn = 0;
+      ahb_reset_at = cycle;
+      hsel = 1;
+      htrans = 2'b10;
+      haddr = ADDR_CTRL;
+      hwrite = 1;
+      hsize = 3'd2;
+      @(posedge hclk);
+      #(HCLK_PERIOD * 0.3);
+      hsel = 0;
+      htrans = 2'b00;
+      hwdata = 32'h1;
+      repeat (4) @(posedge hclk);
+      #(HCLK_PERIOD * 0.3);
+      hresetn = 1;
+      ahb_release_at = cycle;
+      ahb_busy = 0;
+      ahb_read(ADDR_STATUS, status);
+      if (status[1] || status[2])
+        fail($sformatf("a CTRL write offered during hresetn started MBIST (STATUS %08h)", status));
+    end
+
     // AHB reset in each hclk cycle of an access
     for (int offset = 0; offset < 16; offset++) begin
       fork
@@ -1412,6 +1446,7 @@ module fvc_tb;
       join
       ahb_read(ADDR_ID, value);
       random_traffic(40, 8);
+      drain();
       check_counters_exact(0, 1);
     end
   endtask
@@ -1796,6 +1831,9 @@ module fvc_tb;
     wait_ready();
     run_test(test_name);
     drain();
+    if (!ready_confirmed)
+      wait_ready();
+    check_counters_exact(0, TRAFFIC_CLASSES);
     if (model.errors > 0 || errors > 0)
       $display("BENCH FAIL %s: %0d bench and %0d model check failures", test_name, errors, model.errors);
     else begin
