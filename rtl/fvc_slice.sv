@@ -470,10 +470,12 @@ module fvc_slice #(
   assign plru_way = s3_read ? fill_way : hit_way;
 
   // REPLACEMENT STATE
-  // Hits and install writes touch their set from S3, so the updates follow the issue order.
+  // Hits and install writes touch their set from S3, so the updates follow the issue order. Only an
+  // install needs the LRU way, so the read takes its set from the window register, away from the
+  // heavily loaded S2 signature.
   fvc_slice_plru u_plru (
     .clk       (clk),
-    .read_set  (s2_signature[9:2]),
+    .read_set  (window_signature_q[9:2]),
     .lru_way   (lru_way),
     .touch     (plru_touch),
     .touch_set (s3_signature[9:2]),

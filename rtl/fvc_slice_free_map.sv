@@ -24,11 +24,14 @@ module fvc_slice_free_map (
   logic         refill;
 
   // LOWEST FREE DESCRIPTOR
-  // Two levels of sixteen, each bit looking at all lower bits at once, keep the search short.
+  // Two levels of sixteen, each with a prefix OR in doubling steps, keep the search short.
   function automatic logic [15:0] lowest(input logic [15:0] bits);
-    for (int i = 0; i < 16; i++) begin
-      lowest[i] = bits[i] & ~|(bits & ((16'd1 << i) - 16'd1));
+    logic [15:0] below;
+    below = bits << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      below = below | (below << step);
     end
+    lowest = bits & ~below;
   endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] one_hot);

@@ -50,7 +50,7 @@ module fvc_slice_pending #(
 
   logic               current_valid;
   logic [ENTRIES-1:0] current;
-  logic [ENTRIES-1:0] next_current;
+  logic [ENTRIES-1:0] pick_q;
   logic               read_q;
   logic [7:0]         read_address_q;
   logic [7:0]         current_head;
@@ -60,11 +60,14 @@ module fvc_slice_pending #(
   logic               free_now;
 
   // PRIORITY PICK
-  // Each bit looks at all lower bits at once, which keeps the pick to a few levels instead of a ripple.
+  // A prefix OR in doubling steps keeps the pick to a few levels instead of a ripple.
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
-    for (int e = 0; e < ENTRIES; e++) begin
-      lowest[e] = bits[e] & ~|(bits & ((ENTRIES'(1) << e) - ENTRIES'(1)));
+    logic [ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      below = below | (below << step);
     end
+    lowest = bits & ~below;
   endfunction
 
   assign free_first = lowest(~live);
@@ -186,7 +189,15 @@ module fvc_slice_pending #(
   // NEXT ENTRY TO DRAIN
   // The lowest draining entry goes first. A higher one cannot wait for long, because every drain
   // needs an install for a waiting entry and no new entry is allocated while the drain stop holds.
-  assign next_current = lowest(draining);
+  // The pick is registered and taken only if its entry is still draining, which costs an idle
+  // cycle after each free but keeps the search off the engine's own loop.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pick_q <= '0;
+    end else begin
+      pick_q <= lowest(draining);
+    end
+  end
 
   // The freed entry and its tail are counted a cycle late, which keeps the free logic off the counters.
   always_ff @(posedge clk) begin
@@ -209,9 +220,9 @@ module fvc_slice_pending #(
       read_address_q <= release_address;
       if (free_now) begin
         current_valid <= 1'b0;
-      end else if (!current_valid && draining != '0) begin
+      end else if (!current_valid && (draining & pick_q) != '0) begin
         current_valid <= 1'b1;
-        current <= next_current;
+        current <= pick_q;
       end
     end
   end

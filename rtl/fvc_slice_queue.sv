@@ -1,4 +1,4 @@
-// First-in first-out queue with one clock gate per place.
+// First-in first-out queue whose oldest entry sits in its own register, with one clock gate per place.
 module fvc_slice_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -14,21 +14,33 @@ module fvc_slice_queue #(
   output logic [$clog2(DEPTH+1)-1:0] space
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // The head register is one of the DEPTH places, and the others form a ring behind it.
+  localparam int RING = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(RING);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   count;
-  logic [WIDTH-1:0]        place [DEPTH];
+  logic [COUNT_BITS-1:0]   stored;
+  logic [WIDTH-1:0]        place [RING];
+  logic                    head_open;
+  logic                    head_from_ring;
+  logic                    head_from_push;
+  logic                    push_to_ring;
+  logic                    head_clk;
 
-  // PLACES
-  for (genvar i = 0; i < DEPTH; i++) begin : g_place
+  assign head_open = ~head_valid | pop;
+  assign head_from_ring = head_open & (stored != '0);
+  assign head_from_push = head_open & (stored == '0) & push;
+  assign push_to_ring = push & ~head_from_push;
+
+  // RING PLACES
+  for (genvar i = 0; i < RING; i++) begin : g_place
     logic             load;
     logic             place_clk;
     logic [WIDTH-1:0] data;
 
-    assign load = push & (write_pointer == POINTER_BITS'(i));
+    assign load = push_to_ring & (write_pointer == POINTER_BITS'(i));
 
     fvc_clock_gate u_gate (
       .clk     (clk),
@@ -44,23 +56,38 @@ module fvc_slice_queue #(
     assign place[i] = data;
   end
 
-  assign head_valid = count != '0;
-  assign head_data = place[read_pointer];
+  // HEAD
+  fvc_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_from_ring | head_from_push),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_from_ring ? place[read_pointer] : push_data;
+  end
 
   // POINTERS
   // The space counts this cycle's push but not its pop, so it never runs ahead of the queue and
   // stays off the issue path.
-  assign space = COUNT_BITS'(DEPTH) - count - COUNT_BITS'(push);
+  assign space = COUNT_BITS'(DEPTH) - stored - COUNT_BITS'(head_valid) - COUNT_BITS'(push);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      stored <= '0;
+      head_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer <= read_pointer + POINTER_BITS'(pop);
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push_to_ring) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(RING - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
+      end
+      if (head_from_ring) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(RING - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
+      end
+      stored <= stored + COUNT_BITS'(push_to_ring) - COUNT_BITS'(head_from_ring);
+      head_valid <= (head_valid & ~pop) | head_from_ring | head_from_push;
     end
   end
 
