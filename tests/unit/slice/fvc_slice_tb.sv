@@ -279,6 +279,21 @@ module fvc_slice_tb;
     end
   end
 
+  // QUIET OUTPUTS
+  // Nothing leaves the slice from two cycles after a reset or MBIST starts until traffic comes again.
+  int quiet_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || bist_mode) begin
+      quiet_cycles <= quiet_cycles + 1;
+    end else begin
+      quiet_cycles <= 0;
+    end
+    if (quiet_cycles > 3 && (fwd_valid || miss_valid || req_space != 5'd0 || ins_space != 3'd0)) begin
+      fail("output active during reset or MBIST");
+    end
+  end
+
   // RESERVATION CHECKS
   // The internal counters never leave their ranges, whatever the traffic.
   always @(posedge clk) begin
@@ -956,6 +971,67 @@ module fvc_slice_tb;
     check_idle_state();
   endtask
 
+  // Random traffic broken by core resets and MBIST runs at random points.
+  task automatic test_interrupts();
+    key_t flows [$];
+    auto_install = 1'b1;
+    random_stalls = 1'b1;
+    install_delay_min = 2;
+    install_delay_max = 120;
+    credit_delay_max = 4;
+    for (int i = 0; i < 30; i++) begin
+      key_t flow;
+      new_flow(flow, 8 * i + 3);
+      flows.push_back(flow);
+    end
+    for (int round = 0; round < 6; round++) begin
+      int length;
+      length = $urandom_range(600, 50);
+      for (int i = 0; i < length; i++) begin
+        queue_lookup(flows[$urandom_range(flows.size() - 1)]);
+      end
+      clocks($urandom_range(length, 1));
+      @(negedge clk);
+      if (round % 2 == 0) begin
+        rst_n = 1'b0;
+        clocks(16);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end else begin
+        bist_mode = 1'b1;
+        clocks(20);
+        @(negedge clk);
+        bist_mode = 1'b0;
+      end
+      // Installs still owed by the inspection side arrive after the reset, for flows with no entry.
+      lookups.delete();
+      fwd_credit_due.delete();
+      miss_credit_due.delete();
+      forget_pending();
+      foreach (flows[i]) begin
+        flow_misses[flows[i]] = 0;
+      end
+      wait_ready();
+      check_idle_state();
+    end
+    for (int i = 0; i < 2000; i++) begin
+      queue_lookup(flows[$urandom_range(flows.size() - 1)]);
+    end
+    random_stalls = 1'b0;
+    @(posedge clk);
+    hold_fwd_credits = 1'b0;
+    hold_miss_credits = 1'b0;
+    wait_quiet(20000);
+    foreach (flows[i]) begin
+      if (flow_misses[flows[i]] > 1) begin
+        fail($sformatf("flow %h missed %0d times after the last reset", flows[i], flow_misses[flows[i]]));
+      end
+    end
+    auto_install = 1'b0;
+    credit_delay_max = 0;
+    check_idle_state();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -993,6 +1069,7 @@ module fvc_slice_tb;
     if (test == "all" || test == "random") test_random(20000, 80, 0);
     if (test == "all" || test == "hot") test_random(20000, 12, 0);
     if (test == "all" || test == "reinstall") test_random(10000, 40, 30);
+    if (test == "all" || test == "interrupts") test_interrupts();
     if (test == "all" || test == "reset") begin
       key_t flow;
       new_flow(flow, 5);
