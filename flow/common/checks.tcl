@@ -31,31 +31,60 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # ENDPOINTS
+proc unconstrained_endpoints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+        -multiple_clock -loops -generated_clocks
+    set names {}
+    foreach line [split [utl::teeStringEnd] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![regexp {unconstrained endpoints\.$} $line]} {
+            lappend names $line
+        }
+    }
+    return $names
+}
+
+estimate_parasitics -placement
+set endpoints [unconstrained_endpoints]
+
 # Until the chains are stitched, the scan inputs of the scan flops are open
 # and count as unconstrained endpoints. Only those are excused.
-estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
         set open_scan_input([string map {\\ {}} [$inst getName]]/SI) 1
     }
 }
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
-    -multiple_clock -loops -generated_clocks
-set setup_log [utl::teeStringEnd]
-set excused 0
-foreach line [split $setup_log "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {unconstrained endpoints\.$} $line]} {
-        continue
-    }
-    if {[info exists open_scan_input($line)]} {
-        incr excused
-    } else {
-        check_failed check_setup $line
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as in
+# shift mode, so the registers behind it lose their timing in this tool
+# alone. An endpoint that is timed once the gates' SE pins are released is
+# excused, and the rest fail.
+set gate_pins [get_pins -quiet -filter "lib_pin_name == SE" \
+    -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+if {[llength $endpoints] > 0 && [llength $gate_pins] > 0} {
+    set_case_analysis 0 $gate_pins
+    set released [unconstrained_endpoints]
+    unset_case_analysis $gate_pins
+    foreach name $endpoints {
+        if {[lsearch -exact $released $name] < 0} {
+            set held_gate_endpoint($name) 1
+        }
     }
 }
-utl::info FLW 933 "checks: $excused open scan inputs excused"
+
+set excused_scan 0
+set excused_gate 0
+foreach name $endpoints {
+    if {[info exists open_scan_input($name)]} {
+        incr excused_scan
+    } elseif {[info exists held_gate_endpoint($name)]} {
+        incr excused_gate
+    } else {
+        check_failed check_setup $name
+    }
+}
+utl::info FLW 933 "checks: $excused_scan open scan inputs and $excused_gate endpoints behind held clock gates excused"
 
 # SUPPLY PINS
 foreach inst [$block getInsts] {
