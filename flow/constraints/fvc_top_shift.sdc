@@ -1,0 +1,58 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so their own delays are derated by 10% in place of a slow and a fast view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set bus_edge [at_mean_arrival hclk]
+
+# CORE DOMAIN PORTS
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend core_scan_in scan_in[$bit]
+  lappend core_scan_out scan_out[$bit]
+}
+set core_inputs [get_ports [concat rst_n scan_en lkp_valid lkp_key* lkp_handle* lkp_length* fwd_ready insp_ready \
+  inst_valid inst_signature* inst_verdict* nbr_in_* $core_scan_in]]
+set core_outputs [get_ports [concat lkp_ready fwd_valid fwd_handle* fwd_verdict* insp_valid insp_handle* \
+  insp_signature* insp_context* inst_ready nbr_out_* $core_scan_out]]
+set_input_delay {*}$core_edge -max 4000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 4000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# AHB DOMAIN PORTS
+set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[20]}]
+set bus_outputs [get_ports {hreadyout hrdata* hresp scan_out[20]}]
+set_input_delay {*}$bus_edge -max 4000 $bus_inputs
+set_input_delay {*}$bus_edge -min 0 $bus_inputs
+set_output_delay {*}$bus_edge -max 4000 $bus_outputs
+set_output_delay {*}$bus_edge -min 0 $bus_outputs
+
+# CLOCK CROSSINGS
+# The two clocks stay asynchronous in shift. Paths into the synchronizers keep the bound of the functional mode,
+# and their hold check is dropped because the synchronizer resolves any arrival.
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

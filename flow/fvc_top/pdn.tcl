@@ -1,0 +1,54 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Followpins and the M5/M6 straps serve the cells of the arm and the channel.
+# The slices' outlines block them on M1 to M6, so over a slice only M7 and up remain.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps cross the whole die at 5.12 um, VSS and VDD in turn, so each net
+# repeats every 10.24 um (160 tracks). The 70 or so tracks between two straps
+# carry the neighbour bus and the top's own wires. pdngen measures the offset
+# from the core edge to the first strap's centre, which is put on a track.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set m7_track [lindex [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX] 0]
+set m7_offset [expr {(2000 + ($m7_track - [$core xMin]) % 64 + 64) / double($dbu)}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset $m7_offset
+
+# M8 and M9 carry power only. M9 pairs repeat every 10 um, with a pair centred
+# under every column of the 50 um bump array, which is centred on the die.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set columns [expr {int(floor(($die_width - 20.0) / 50.0)) + 1}]
+set first_column [expr {[$die xMin] / double($dbu) + ($die_width - 50.0 * ($columns - 1)) / 2}]
+set m9_offset [expr {fmod($first_column + 2.5 - [$core xMin] / double($dbu) + 100.0, 10.0)}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset
+
+# Vias between M6 and up stand 80 nm apart, because the deck's cut spacing of
+# 45 nm on V6 and V7 is wider than pdngen's default arrays. V8 needs 114 nm.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+# A slice's supply pins are its M6 straps. Every M7 strap drops a via onto each
+# slice strap of its own net that it crosses.
+define_pdn_grid -name slices -macro -cells fvc_slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# SRAMS
+define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeram7_128x64} -voltage_domains CORE \
+  -halo {1 1 1 1}
+add_pdn_connect -grid srams -layers {M4 M5}
