@@ -23,6 +23,8 @@ module fvc_insp_arbiter #(
 );
 
   // SLICE FIFOS
+  // Misses are queued before they compete, so the late slice outputs never reach the
+  // context SRAM address. The slice's credits then cover 4 misses in 5 cycles.
   logic [3:0]       request;
   logic [3:0]       grant;
   logic [3:0][92:0] head;
@@ -32,14 +34,15 @@ module fvc_insp_arbiter #(
       .WIDTH (93),
       .DEPTH (CREDITS)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (slice_valid[s]),
-      .in_data   ({slice_signature[s], slice_handle[s], slice_class[s]}),
-      .pending   (request[s]),
-      .head      (head[s]),
-      .take      (grant[s])
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .in_valid (slice_valid[s]),
+      .in_data  ({slice_signature[s], slice_handle[s], slice_class[s]}),
+      .bypass   (1'b0),
+      .queued   (request[s]),
+      .head     (head[s]),
+      .pop      (grant[s])
     );
   end
 
@@ -141,8 +144,9 @@ module fvc_insp_arbiter #(
     end
   end
 
+  // The payload loads whenever the register is free, to keep insp_ready off its enable.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (~out_valid_q | insp_ready) begin
       out_handle_q <= t5_handle_q;
       out_signature_q <= t5_signature_q;
       out_context_q <= t5_context;

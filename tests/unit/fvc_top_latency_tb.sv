@@ -95,6 +95,8 @@ module fvc_top_latency_tb;
   int bus_errors = 0;
   int accepted = 0;
   int forwarded = 0;
+  logic [23:0] last_handle;
+  logic [31:0] last_verdict;
   logic [575:0] bus_history [$];
 
   always @(posedge clk) begin
@@ -105,6 +107,8 @@ module fvc_top_latency_tb;
     end
     if (fwd_valid && fwd_ready) begin
       forwarded++;
+      last_handle = fwd_handle;
+      last_verdict = fwd_verdict;
     end
     if (insp_valid) begin
       insp_cycle = cycle;
@@ -194,7 +198,7 @@ module fvc_top_latency_tb;
     fwd_cycle = 0;
     lookup(key, 24'h000202);
     repeat (30) @(posedge clk);
-    if (fwd_cycle == 0 || fwd_handle != 24'h000202 || fwd_verdict != 32'hC0FFEE01) begin
+    if (fwd_cycle == 0 || last_handle != 24'h000202 || last_verdict != 32'hC0FFEE01) begin
       $error("no hit for the installed flow");
       errors++;
     end

@@ -352,6 +352,17 @@ module fvc_top_ports_tb;
       errors++;
     end
 
+    // One slice's misses are queued before they compete, so its 4 credits give 4 in 5 cycles
+    set_rates(0, 0, 0, 0, 0);
+    miss_rate = '{0, 0, 100, 0};
+    run(20, 100, 100);
+    start_count = miss_count;
+    run(1000, 100, 100);
+    if (miss_count - start_count < 795) begin
+      $error("single slice gave %0d inspection requests in 1000 cycles", miss_count - start_count);
+      errors++;
+    end
+
     // All slices at line rate share the port evenly
     set_rates(100, 100, 100, 100, 100);
     run(50, 100, 100);
