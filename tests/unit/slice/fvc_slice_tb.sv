@@ -113,6 +113,7 @@ module fvc_slice_tb;
   bit         handle_done [int];
   int         flow_sequence [key_t];
   int         flow_last_out [key_t];
+  int         flow_last_miss [key_t];
   int         flow_misses [key_t];
   int         flow_verdict [key_t];
   bit         flow_verdict_seen [key_t][int];
@@ -166,6 +167,7 @@ module fvc_slice_tb;
     if (!flow_sequence.exists(signature)) begin
       flow_sequence[signature] = 0;
       flow_last_out[signature] = -1;
+      flow_last_miss[signature] = -1;
       flow_misses[signature] = 0;
     end
     handle_sequence[next_handle] = flow_sequence[signature];
@@ -264,10 +266,12 @@ module fvc_slice_tb;
         if ({miss_signature, 2'b00} != signature || miss_class != signature[8:2]) begin
           fail($sformatf("miss of handle %0d carries signature %h", handle, miss_signature));
         end
-        if (handle_sequence[handle] <= flow_last_out[signature]) begin
+        // Order is kept on each port. A miss may leave before an older hit of its flow that waits for
+        // a forward credit.
+        if (handle_sequence[handle] <= flow_last_miss[signature]) begin
           fail($sformatf("miss of handle %0d of flow %h out of order", handle, signature));
         end
-        flow_last_out[signature] = handle_sequence[handle];
+        flow_last_miss[signature] = handle_sequence[handle];
         flow_misses[signature]++;
         if (auto_install) begin
           queue_install(signature, flow_verdict[signature], cycle + $urandom_range(install_delay_max, install_delay_min));
@@ -971,6 +975,60 @@ module fvc_slice_tb;
     check_idle_state();
   endtask
 
+  // Four flows fill a set in way order, a hit on way 0 makes way 2 the oldest, and a fifth install replaces it.
+  task automatic test_replace();
+    key_t flows [5];
+    int misses_before [5];
+    reset_slice(16);
+    wait_ready();
+    for (int i = 0; i < 5; i++) begin
+      new_flow(flows[i], 77);
+    end
+    for (int i = 0; i < 4; i++) begin
+      establish(flows[i]);
+    end
+    wait_quiet(200);
+    queue_lookup(flows[0]);
+    wait_quiet(200);
+    establish(flows[4]);
+    wait_quiet(200);
+    for (int i = 0; i < 5; i++) begin
+      misses_before[i] = flow_misses[flows[i]];
+      queue_lookup(flows[i]);
+    end
+    wait_quiet(200);
+    for (int i = 0; i < 5; i++) begin
+      if (flow_misses[flows[i]] - misses_before[i] != int'(i == 2)) begin
+        fail($sformatf("after the fifth install, flow %0d missed %0d times", i, flow_misses[flows[i]] - misses_before[i]));
+      end
+    end
+    queue_install(flows[2], flow_verdict[flows[2]], cycle);
+    wait_quiet(200);
+    check_idle_state();
+  endtask
+
+  // Twelve flows share two sets, so installs keep replacing one another.
+  task automatic test_evict();
+    key_t flows [12];
+    auto_install = 1'b1;
+    install_delay_min = 2;
+    install_delay_max = 60;
+    credit_delay_max = 3;
+    for (int i = 0; i < 12; i++) begin
+      new_flow(flows[i], 200 + (i % 2));
+    end
+    for (int i = 0; i < 6000; i++) begin
+      queue_lookup(flows[$urandom_range(11)]);
+      if (lookups.size() > 32) begin
+        clocks(8);
+      end
+    end
+    wait_quiet(20000);
+    auto_install = 1'b0;
+    credit_delay_max = 0;
+    check_idle_state();
+  endtask
+
   // Random traffic broken by core resets and MBIST runs at random points.
   task automatic test_interrupts();
     key_t flows [$];
@@ -1069,6 +1127,8 @@ module fvc_slice_tb;
     if (test == "all" || test == "random") test_random(20000, 80, 0);
     if (test == "all" || test == "hot") test_random(20000, 12, 0);
     if (test == "all" || test == "reinstall") test_random(10000, 40, 30);
+    if (test == "all" || test == "replace") test_replace();
+    if (test == "all" || test == "evict") test_evict();
     if (test == "all" || test == "interrupts") test_interrupts();
     if (test == "all" || test == "reset") begin
       key_t flow;
