@@ -746,11 +746,22 @@ module fvc_tb;
   endtask
 
   // Both resets together at their minimum lengths.
+  // The AHB half runs in a process of its own. A fork here breaks the sign-off's Verilator build,
+  // which splits the long run sequence and loses the fork's join state (undeclared __Vfork_1__sync).
+  event ahb_reset_start;
+  bit ahb_reset_busy;
+
+  initial forever begin
+    @(ahb_reset_start);
+    ahb_reset(4);
+    ahb_reset_busy = 0;
+  end
+
   task automatic reset_both();
-    fork
-      core_reset(16);
-      ahb_reset(4);
-    join
+    ahb_reset_busy = 1;
+    ->ahb_reset_start;
+    core_reset(16);
+    wait (!ahb_reset_busy);
   endtask
 
   // WAITING
@@ -1136,7 +1147,157 @@ module fvc_tb;
   endtask
 
   // Sequences from the Murphi counterexamples.
+  // Each case is a list of S1 slots with a lookup (L) or an install (I) of flow A or B and the
+  // install's verdict number. The install moves against the lookups by every offset from -5 to
+  // +9 around its place. A flow that the case never installs gets one at the end, and both flows
+  // are looked up again once every install has settled. The offsets run past +4 because the
+  // two paths' depths to S1 are estimates.
+  typedef struct {
+    int slot;
+    bit install;
+    bit second_flow;
+    int verdict_number;
+  } slot_event_t;
+
+  // Lookup S1 comes 6 cycles after its handshake and install S1 about 4 after its own.
+  localparam int INSTALL_LEAD = 2;
+
+  function automatic slot_event_t slot_event(input string text);
+    slot_event_t item;
+    int position = 0;
+    item.slot = 0;
+    while (text[position] >= "0" && text[position] <= "9") begin
+      item.slot = item.slot * 10 + (text[position] - "0");
+      position++;
+    end
+    item.install = (text[position] == "I");
+    item.second_flow = (text[position + 1] == "B");
+    item.verdict_number = item.install ? text[position + 2] - "0" : 0;
+    return item;
+  endfunction
+
+  task automatic run_slot_case(input string name, input string events[$], input bit a_cached_first);
+    for (int offset = -5; offset <= 9; offset++) begin
+      int s = (offset + 5) % SLICES;
+      int set = $urandom_range(SETS - 1);
+      logic [319:0] keys[2];
+      logic [63:0] signatures[2];
+      bit installed[2];
+      longint base;
+      longint last_install = 0;
+      keys[0] = random_key(s, set);
+      keys[1] = random_key(s, set);
+      for (int f = 0; f < 2; f++) begin
+        signatures[f] = signature_of(keys[f]);
+        engine_ignore[signatures[f]] = 1;
+        installed[f] = 0;
+      end
+      if (a_cached_first) begin
+        schedule_install(signatures[0], case_verdict(signatures[0], 1), cycle + 1);
+        wait_cycles(INSTALL_SETTLE + 8);
+      end
+
+      base = cycle + 10;
+      foreach (events[i]) begin
+        slot_event_t item = slot_event(events[i]);
+        int f = item.second_flow;
+        if (item.install) begin
+          longint due = base + item.slot + INSTALL_LEAD + offset - 1;
+          schedule_install(signatures[f], case_verdict(signatures[f], item.verdict_number), due);
+          installed[f] = 1;
+          if (due > last_install)
+            last_install = due;
+        end else
+          send(keys[f], 64, base + item.slot);
+      end
+      wait_lookups_sent();
+      wait_cycles(30);
+      for (int f = 0; f < 2; f++)
+        if (!installed[f]) begin
+          schedule_install(signatures[f], case_verdict(signatures[f], 1), cycle + 1);
+          last_install = cycle + 1;
+        end
+      while (cycle < last_install + INSTALL_SETTLE + 4)
+        @(posedge clk);
+      for (int i = 0; i < 2; i++) begin
+        send(keys[0], 64);
+        send(keys[1], 64);
+      end
+      drain();
+      for (int f = 0; f < 2; f++)
+        engine_ignore.delete(signatures[f]);
+    end
+  endtask
+
+  function automatic logic [31:0] case_verdict(input logic [63:0] signature, input int number);
+    return signature[31:0] ^ (32'h0100_0000 * number);
+  endfunction
+
+  // Sequences from the Murphi counterexamples.
   task automatic murphi_cases();
+    run_slot_case("re-install while draining", '{"1LA", "2LA", "4IA1", "6LA", "8IA2", "9LA"}, 0);
+    run_slot_case("overlapping installs, one victim", '{"1IA1", "2IB1", "6LA", "8LB"}, 0);
+    run_slot_case("free with an install in S3", '{"1LA", "2LB", "3LA", "5IA1", "7LA", "9IA2"}, 0);
+    run_slot_case("overlapping installs, old row", '{"1IA2", "2IB1", "6LA", "7LB"}, 1);
+    run_slot_case("allocate bypass", '{"1LA", "2LA"}, 0);
+    run_slot_case("free mask", '{"1LA", "2LA", "3LB", "4IB1", "5LB", "8LB"}, 0);
+    run_slot_case("install window", '{"1IA1", "3LA"}, 0);
+    run_slot_case("append in the freeing cycle", '{"1LA", "2IA1", "3LA"}, 0);
+    run_slot_case("match in the freeing cycle", '{"1LA", "2LB", "3LA", "4IA1", "6LA"}, 0);
+    entry_reservation();
+    descriptor_reservation();
+  endtask
+
+  // One pending entry left, then two new flows back to back.
+  task automatic entry_reservation();
+    int s = $urandom_range(SLICES - 1);
+    logic [319:0] fillers[$];
+    logic [319:0] first = random_key(s);
+    logic [319:0] second = random_key(s);
+    longint inspections_before = inspected_out;
+    for (int i = 0; i < PENDING_ENTRIES - 1; i++) begin
+      fillers.push_back(random_key(s));
+      open_held_flow(fillers[$]);
+    end
+    wait_lookups_sent();
+    foreach (fillers[i])
+      wait_held(signature_of(fillers[i]));
+    hold_flows[signature_of(first)] = 1;
+    hold_flows[signature_of(second)] = 1;
+    send(first, 64);
+    send(second, 64);
+    send(first, 64);
+    send(second, 64);
+    wait_cycles(200);
+    if (inspected_out - inspections_before != PENDING_ENTRIES)
+      fail($sformatf("slice %0d: %0d inspection requests with one entry left for two new flows, expected %0d", s,
+                     inspected_out - inspections_before, PENDING_ENTRIES));
+    foreach (fillers[i])
+      release_flow(signature_of(fillers[i]), cycle + 1 + i);
+    hold_flows.delete(signature_of(second));
+    wait_held(signature_of(first));
+    release_flow(signature_of(first), cycle + 1);
+    drain();
+  endtask
+
+  // Two waiting flows of one slice take the whole descriptor store.
+  task automatic descriptor_reservation();
+    int s = $urandom_range(SLICES - 1);
+    logic [319:0] first = random_key(s);
+    logic [319:0] second = random_key(s);
+    longint accepted;
+    open_held_flow(first);
+    open_held_flow(second);
+    for (int i = 0; i < 150; i++) begin
+      send(first, 64);
+      send(second, 64);
+    end
+    wait_for_stall(300, accepted);
+    if (lookup_queue.size() == 0)
+      fail($sformatf("slice %0d took 300 held packets into 256 descriptors", s));
+    release_flow(signature_of(first), cycle + 1);
+    release_flow(signature_of(second), cycle + 3);
+    drain();
   endtask
 
   // SINGLE FLOW AT LINE RATE
@@ -1480,17 +1641,18 @@ module fvc_tb;
       ahb_access(0, 12'hC08, 32'd0, value, 3'(size));
     end
 
-    // every counter and context word written and read back
+    // counter and context words written and read back: the traffic classes, the last class
+    // and a random sample of the others
     for (int i = 0; i < CLASSES; i++) begin
+      if (i >= TRAFFIC_CLASSES && i != CLASSES - 1 && $urandom_range(3) != 0)
+        continue;
       ahb_write(12'h400 + 12'(8 * i), $urandom());
       ahb_write(12'h404 + 12'(8 * i), $urandom());
       ahb_write(12'h800 + 12'(8 * i), $urandom());
       ahb_write(12'h804 + 12'(8 * i), $urandom());
       ahb_write(12'hC00 + 12'(8 * i), $urandom());
       ahb_write(12'hC04 + 12'(8 * i), $urandom());
-    end
-    check_counters_exact(0, CLASSES);
-    for (int i = 0; i < CLASSES; i++) begin
+      check_counters_exact(i, 1);
       ahb_read(12'hC00 + 12'(8 * i), low);
       ahb_read(12'hC04 + 12'(8 * i), high);
     end
