@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=ahb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=cache"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=ahb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=cache"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,15 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.v"]
 
+# The bench runs the slice inside the top, so the top's own macros need their models here.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
 # PORT BUDGETS
 # Every slice port is registered inside the slice, and the top registers its side too, so the
 # outside share covers one flop and the wire across the arm.

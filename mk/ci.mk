@@ -1,0 +1,3 @@
+.PHONY: ci
+ci:
+	scripts/ci.sh
