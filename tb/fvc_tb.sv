@@ -1450,6 +1450,41 @@ module fvc_tb;
       fail("insp_valid stays low with a new flow waiting and insp_ready low");
     drain();
 
+    // releases against hits at line rate into the same slice, which take every forward place;
+    // the specification sets no bound, so the wait is reported and only the drain is judged
+    begin
+      logic [319:0] hot = random_key(2);
+      logic [319:0] held = random_key(2);
+      longint released_at;
+      longint first_out = -1;
+      install_flow(hot);
+      open_held_flow(held, 12);
+      wait_lookups_sent();
+      wait_held(signature_of(held));
+      for (int i = 0; i < 600; i++)
+        send(hot, 64);
+      wait_cycles(40);
+      released_at = cycle + 1;
+      release_flow(signature_of(held), released_at);
+      fork
+        wait_lookups_sent();
+        while (first_out < 0 && lookup_queue.size() > 0) begin
+          @(posedge clk);
+          foreach (fwd_seen_cycle[handle])
+            if (accepted_key.exists(handle) && accepted_key[handle] == held && fwd_seen_cycle[handle] >= released_at) begin
+              first_out = fwd_seen_cycle[handle];
+              break;
+            end
+        end
+      join
+      drain();
+      if (first_out < 0)
+        $display("held packets of slice 2 waited for the whole hit stream of %0d lookups after their install", 600);
+      else
+        $display("first held packet of slice 2 left %0d cycles after its install under hits at line rate",
+                 first_out - released_at);
+    end
+
     // inspection port blocked for 64 cycles at a time
     fwd_ready_rate = 70;
     fork
