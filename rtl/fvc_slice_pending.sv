@@ -50,6 +50,7 @@ module fvc_slice_pending #(
 
   logic               current_valid;
   logic [ENTRIES-1:0] current;
+  logic [ENTRIES-1:0] after_q;
   logic [ENTRIES-1:0] pick_q;
   logic               read_q;
   logic [7:0]         read_address_q;
@@ -61,13 +62,15 @@ module fvc_slice_pending #(
 
   // PRIORITY PICK
   // A prefix OR in doubling steps keeps the pick to a few levels instead of a ripple.
-  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
-    logic [ENTRIES-1:0] below;
-    below = bits << 1;
+  function automatic logic [ENTRIES-1:0] any_below(input logic [ENTRIES-1:0] bits);
+    any_below = bits << 1;
     for (int step = 1; step < ENTRIES; step = step * 2) begin
-      below = below | (below << step);
+      any_below = any_below | (any_below << step);
     end
-    lowest = bits & ~below;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    lowest = bits & ~any_below(bits);
   endfunction
 
   assign free_first = lowest(~live);
@@ -187,15 +190,16 @@ module fvc_slice_pending #(
   assign freeing = {ENTRIES{free_now}} & current;
 
   // NEXT ENTRY TO DRAIN
-  // The lowest draining entry goes first. A higher one cannot wait for long, because every drain
-  // needs an install for a waiting entry and no new entry is allocated while the drain stop holds.
-  // The pick is registered and taken only if its entry is still draining, which costs an idle
-  // cycle after each free but keeps the search off the engine's own loop.
+  // Round robin from the entry last served, so that installs to low entries cannot starve a high one.
+  // The mask and the pick are registered, and a pick is taken only if its entry is still draining.
+  // That costs an idle cycle after each free but keeps the search off the engine's own loop.
   always_ff @(posedge clk) begin
     if (clear) begin
+      after_q <= '0;
       pick_q <= '0;
     end else begin
-      pick_q <= lowest(draining);
+      after_q <= any_below(current);
+      pick_q <= |(draining & after_q) ? lowest(draining & after_q) : lowest(draining);
     end
   end
 
