@@ -482,11 +482,20 @@ module fvc_slice #(
     .touch_way (plru_way)
   );
 
+  // S4 REGISTERS
+  logic                       s4_forward;
+  logic                       s4_held;
+  logic                       s4_allocate;
+  logic [63:2]                s4_signature;
+  logic [23:0]                s4_handle;
+  logic [6:0]                 s4_class;
+  logic [31:0]                s4_verdict;
+  logic [PENDING_ENTRIES-1:0] s4_select;
+
   // S3 DECISION
   // The table match from S2 cannot see the entry allocated by the lookup one ahead, so that case
-  // comes from the S2 signature compare and the registered allocate bit. This loop is kept to a few gates.
-  logic                       allocated_q;
-  logic [PENDING_ENTRIES-1:0] allocated_select_q;
+  // comes from the S2 signature compare and the allocate bit in S4. The loop from s4_allocate back
+  // to itself is three gates.
   logic [PENDING_ENTRIES-1:0] free_first;
   logic                       bypass;
   logic                       live_match;
@@ -498,34 +507,15 @@ module fvc_slice #(
   logic                       drain;
   logic [31:0]                forward_verdict;
 
-  assign bypass = s3_same & allocated_q;
+  assign bypass = s3_same & s4_allocate;
   assign live_match = (|s3_match) | bypass;
-  assign match_select = s3_match | ({PENDING_ENTRIES{bypass}} & allocated_select_q);
+  assign match_select = s3_match | ({PENDING_ENTRIES{bypass}} & s4_select);
   assign window_hit = window_valid_q & (s3_signature == window_signature_q);
   assign held = s3_lookup & live_match;
   assign forward = s3_lookup & ~live_match & (window_hit | s3_hit);
   assign allocate = s3_lookup & ~live_match & ~window_hit & ~s3_hit;
   assign drain = s3_write & live_match;
   assign forward_verdict = window_hit ? window_verdict_q : hit_verdict;
-
-  always_ff @(posedge clk) begin
-    if (clear_q) begin
-      allocated_q <= 1'b0;
-    end else begin
-      allocated_q <= allocate;
-    end
-    allocated_select_q <= free_first;
-  end
-
-  // S4 REGISTERS
-  logic                       s4_forward;
-  logic                       s4_held;
-  logic                       s4_allocate;
-  logic [63:2]                s4_signature;
-  logic [23:0]                s4_handle;
-  logic [6:0]                 s4_class;
-  logic [31:0]                s4_verdict;
-  logic [PENDING_ENTRIES-1:0] s4_select;
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
