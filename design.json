@@ -80,6 +80,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/fvc_model.sv",
   "macros": [
+    "fvc_slice",
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_256x32",
