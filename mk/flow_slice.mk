@@ -65,6 +65,7 @@ slice-place: slice-floorplan
 # warning while reading them fails, and so does an unconstrained endpoint, an
 # illegal macro or a supply pin off the grid. The floorplan and scan targets
 # follow, for the top too once it is placed.
+TOP_PLACED = $(abspath $(BUILD))/fvc_top/out/placed.odb
 SLICE_CHECK = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/checks.tcl
 slice-check:
 	$(SLICE_CHECK) CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
@@ -72,8 +73,8 @@ slice-check:
 	$(SLICE_CHECK) CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
 	  CHECK_SDC=$(CURDIR)/flow/constraints/fvc_slice_shift.sdc RUN_LOG_NAME_STEM=check_shift
 	openroad -python -exit scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_CONFIG)
-	@if [ -f $(abspath $(BUILD))/fvc_top/out/placed.odb ]; then \
-	  openroad -python -exit scripts/check_floorplan.py top $(abspath $(BUILD))/fvc_top/out/placed.odb \
+	@if [ -f $(TOP_PLACED) ]; then \
+	  openroad -python -exit scripts/check_floorplan.py top $(TOP_PLACED) \
 	    $(CURDIR)/flow/fvc_top/config.mk; \
 	else \
 	  echo "slice-check: the top is not placed yet, so only the slice was checked"; \
@@ -86,16 +87,27 @@ slice-ci:
 flow-slice: slice-place
 
 # Each check is seen to fail on a bad input: a copy of the placed slice with
-# one SRAM turned round, and the functional constraints with a port added
-# that the slice does not have.
+# one SRAM turned round, another with one flop's VDD pin left open, and the
+# functional constraints with a port added that the slice does not have.
+SLICE_BAD := $(SLICE_WORK)/bad
 slice-check-bad:
-	@mkdir -p $(SLICE_WORK)/bad
-	openroad -python -exit flow/common/rotate_sram.py $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_WORK)/bad/rotated.odb
-	@if openroad -python -exit scripts/check_floorplan.py slice $(SLICE_WORK)/bad/rotated.odb $(SLICE_CONFIG); then \
+	@mkdir -p $(SLICE_BAD)
+	openroad -python -exit flow/common/spoil_database.py rotate $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_BAD)/rotated.odb
+	@if openroad -python -exit scripts/check_floorplan.py slice $(SLICE_BAD)/rotated.odb $(SLICE_CONFIG); then \
 	  echo "slice-check-bad: check_floorplan.py passed a rotated SRAM"; exit 1; fi
+	openroad -python -exit flow/common/spoil_database.py unpower $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_BAD)/unpowered.odb
+	@if $(SLICE_CHECK) CHECK_ODB=$(SLICE_BAD)/unpowered.odb \
+	    CHECK_SDC=$(CURDIR)/flow/constraints/fvc_slice_func.sdc RUN_LOG_NAME_STEM=check_unpowered; then \
+	  echo "slice-check-bad: checks.tcl passed an open supply pin"; exit 1; fi
 	@( echo "source $(CURDIR)/flow/constraints/fvc_slice_func.sdc"; \
-	   echo "set_input_delay -clock clk -max 400 [get_ports req_key]" ) > $(SLICE_WORK)/bad/unmatched.sdc
+	   echo "set_input_delay -clock clk -max 400 [get_ports req_key]" ) > $(SLICE_BAD)/unmatched.sdc
 	@if $(SLICE_CHECK) CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
-	    CHECK_SDC=$(SLICE_WORK)/bad/unmatched.sdc RUN_LOG_NAME_STEM=check_bad; then \
+	    CHECK_SDC=$(SLICE_BAD)/unmatched.sdc RUN_LOG_NAME_STEM=check_unmatched; then \
 	  echo "slice-check-bad: checks.tcl passed a missing port"; exit 1; fi
-	@echo "slice-check-bad: both checks refuse their bad inputs"
+	@if [ -f $(TOP_PLACED) ]; then \
+	  openroad -python -exit flow/common/spoil_database.py rotate $(TOP_PLACED) $(SLICE_BAD)/top_rotated.odb && \
+	  if openroad -python -exit scripts/check_floorplan.py top $(SLICE_BAD)/top_rotated.odb \
+	      $(CURDIR)/flow/fvc_top/config.mk; then \
+	    echo "slice-check-bad: check_floorplan.py passed a rotated SRAM in the top"; exit 1; fi; \
+	fi
+	@echo "slice-check-bad: every check refuses its bad input"

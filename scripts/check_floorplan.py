@@ -23,15 +23,22 @@ SLICE = {
 }
 TOP = {
     "top_layer": "M7",
-    "square_um": 1.0,
-    "slices": {"u_slice0": ("south", "west"), "u_slice1": ("south", "east"),
-               "u_slice2": ("north", "west"), "u_slice3": ("north", "east")},
+    "supply_pin_layer": "M9",
+    "square_um": 0.06,
+    "core_inset_um": 2.16,
+    "slices": {"u_slice0": ("south", "west", "R0"), "u_slice1": ("south", "east", "MY"),
+               "u_slice2": ("north", "west", "MX"), "u_slice3": ("north", "east", "R180")},
+    "flush_um": 0.05,
     "slice_channel_um": 12.0,
+    "arm_um": 30.0,
     "srams": {"fakeregfile_128x64": 2, "fakeram7_128x64": 1},
+    "arm_srams": (("fakeregfile_128x64", 0, "MY"), ("fakeregfile_128x64", 1, "R0"),
+                  ("fakeram7_128x64", 0, "MY")),
     "edges": {"west": ("lkp_", "h", "clk", "rst_n", "scan_"),
               "east": ("fwd_", "insp_", "inst_"),
               "south": ("nbr_in_",), "north": ("nbr_out_",)},
     "edge_layers": {"west": ("M4", "M6"), "east": ("M4", "M6"), "south": ("M7",), "north": ("M7",)},
+    "bus_strap_clearance_um": 0.32,
 }
 
 failures = []
@@ -210,21 +217,65 @@ def check_slice_pins(block, target):
             fail("pin %s is west of clk" % name)
 
 
+def arm(block, target):
+    """The band between the slice rows, in database units."""
+    rows = {"south": [], "north": []}
+    for name, place in target["slices"].items():
+        inst = block.findInst(name)
+        if inst is None:
+            return None
+        rows[place[0]].append(inst.getBBox())
+    return max(box.yMax() for box in rows["south"]), min(box.yMin() for box in rows["north"])
+
+
+def m7_straps(block):
+    straps = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() == "M7" and box.getDY() > box.getDX():
+                    straps.append((box.xMin(), box.xMax()))
+    return straps
+
+
 def check_top_pins(block, target):
+    band = arm(block, target)
+    margin = block.getDbUnitsPerMicron() // 2
+    straps = m7_straps(block)
+    clearance = target["bus_strap_clearance_um"] * block.getDbUnitsPerMicron()
     for bterm in block.getBTerms():
         name = bterm.getName()
         boxes = list(pin_boxes(bterm))
-        if bterm.getSigType() in ("POWER", "GROUND") or not boxes:
+        if not boxes:
+            fail("port %s has no pin" % name, "no pin")
             continue
-        edge = edge_of(block, boxes[0])
-        layer = boxes[0].getTechLayer().getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {box.getTechLayer().getName() for box in boxes}
+            if layers != {target["supply_pin_layer"]}:
+                fail("supply %s has pins on %s" % (name, sorted(layers)), "supply pins")
+            continue
+        box = boxes[0]
+        edge = edge_of(block, box)
+        layer = box.getTechLayer().getName()
         wanted = [side for side, prefixes in target["edges"].items()
                   if any(name == p or name.startswith(p) for p in prefixes)]
         if edge not in wanted:
-            fail("pin %s is on the %s edge, not on %s" % (name, edge, "/".join(wanted)))
+            fail("pin %s is on the %s edge, not on %s" % (name, edge, "/".join(wanted)), "pin edge")
         elif layer not in target["edge_layers"].get(edge, ()):
-            fail("pin %s is on %s, the %s edge takes %s" % (name, layer, edge,
-                                                          "/".join(target["edge_layers"][edge])))
+            fail("pin %s is on %s, the %s edge takes %s" %
+                 (name, layer, edge, "/".join(target["edge_layers"][edge])), "pin layer")
+        if edge in ("west", "east") and band is not None and \
+                not (band[0] + margin <= box.yMin() and box.yMax() <= band[1] - margin):
+            fail("pin %s lies outside the arm's mouth" % name, "pin in arm")
+        if edge in ("south", "north"):
+            centre = (box.xMin() + box.xMax()) / 2
+            # The clearance counts from the strap's centre line.
+            if any(abs(centre - (low + high) / 2) < clearance for low, high in straps):
+                fail("bus pin %s is within %.2f um of an M7 strap" %
+                     (name, target["bus_strap_clearance_um"]), "bus clearance")
     # Bit i of the neighbour bus crosses straight from south to north.
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -232,42 +283,67 @@ def check_top_pins(block, target):
             continue
         partner = block.findBTerm(name.replace("nbr_in_", "nbr_out_", 1))
         if partner is None:
-            fail("%s has no matching output" % name)
+            fail("%s has no matching output" % name, "bus straight")
             continue
         a = next(pin_boxes(bterm), None)
         b = next(pin_boxes(partner), None)
         if a is not None and b is not None and a.xMin() != b.xMin():
-            fail("%s and %s are not at the same x" % (name, partner.getName()))
+            fail("%s and %s are not at the same x" % (name, partner.getName()), "bus straight")
 
 
 # TOP ARRANGEMENT
 def check_top_slices(block, target):
+    scale = block.getDbUnitsPerMicron()
     die = block.getDieArea()
+    core = block.getCoreArea()
     width = um(block, die.xMax() - die.xMin())
     height = um(block, die.yMax() - die.yMin())
     if abs(width - height) > target["square_um"]:
-        fail("the die is %.1f x %.1f um, not square" % (width, height))
-    centre_x = (die.xMin() + die.xMax()) / 2
-    centre_y = (die.yMin() + die.yMax()) / 2
+        fail("the die is %.3f x %.3f um, not square" % (width, height))
+    inset = target["core_inset_um"] * scale
+    if abs(core.xMin() - die.xMin() - inset) > 1 or abs(core.yMin() - die.yMin() - inset) > 1:
+        fail("the core is not inset %.2f um from the die" % target["core_inset_um"])
+    flush = target["flush_um"] * scale
     boxes = {}
-    for name, (row, column) in target["slices"].items():
+    for name, (row, column, orient) in target["slices"].items():
         inst = block.findInst(name)
         if inst is None or inst.getMaster().getName() != "fvc_slice":
             fail("no slice instance %s" % name)
             continue
         box = inst.getBBox()
         boxes[name] = box
-        if (row == "south") != (box.yMax() <= centre_y) or (column == "west") != (box.xMax() <= centre_x):
-            fail("%s is not in the %s-%s quarter" % (name, row, column))
-        # Every slice's pins face the horizontal arm.
-        pins_north = inst.getOrient() in ("R0", "MY")
-        if pins_north != (row == "south"):
-            fail("%s is %s, so its pins do not face the arm" % (name, inst.getOrient()))
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            fail("%s is %s, not fixed" % (name, inst.getPlacementStatus()))
+        # Every slice's pin edge faces the arm.
+        if inst.getOrient() != orient:
+            fail("%s is %s, not %s" % (name, inst.getOrient(), orient))
+        edge_y = box.yMin() - core.yMin() if row == "south" else core.yMax() - box.yMax()
+        edge_x = box.xMin() - core.xMin() if column == "west" else core.xMax() - box.xMax()
+        if abs(edge_y) > flush or abs(edge_x) > flush:
+            fail("%s is not flush with the %s-%s corner of the core" % (name, row, column))
     for west, east in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
         if west in boxes and east in boxes:
             channel = um(block, boxes[east].xMin() - boxes[west].xMax())
             if channel > target["slice_channel_um"]:
-                fail("the channel between %s and %s is %.1f um" % (west, east, channel))
+                fail("the channel between %s and %s is %.3f um" % (west, east, channel))
+    band = arm(block, target)
+    if band is None:
+        return
+    if um(block, band[1] - band[0]) < target["arm_um"]:
+        fail("the arm is %.1f um tall" % um(block, band[1] - band[0]))
+    for master, index, orient in target["arm_srams"]:
+        found = sorted((inst for inst in macros(block) if inst.getMaster().getName() == master),
+                       key=lambda inst: inst.getName())
+        if len(found) <= index:
+            continue
+        inst = found[index]
+        box = inst.getBBox()
+        if inst.getOrient() != orient:
+            fail("%s is %s, not %s" % (inst.getName(), inst.getOrient(), orient))
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            fail("%s is %s, not fixed" % (inst.getName(), inst.getPlacementStatus()))
+        if box.yMin() < band[0] or box.yMax() > band[1]:
+            fail("%s leaves the arm" % inst.getName())
 
 
 # SCAN
@@ -340,6 +416,8 @@ def check_layers(block, target):
                 fail("net %s is routed on %s" % (net.getName(), layer.getName()))
                 break
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for box in pin_boxes(bterm):
             if box.getTechLayer().getRoutingLevel() > limit:
                 fail("pin %s is on %s" % (bterm.getName(), box.getTechLayer().getName()))
