@@ -102,11 +102,6 @@ package fvc_model_pkg;
     flow_record flows[logic [63:0]];
     longint next_arrival = 0;
     int live_packets = 0;
-    longint accepted_count = 0;
-    longint forwarded_count = 0;
-    longint inspected_count = 0;
-    longint installed_count = 0;
-    int max_waiting_entries = 0;
     int waiting[SLICES];
     int unsigned dropping[$];
 
@@ -116,7 +111,6 @@ package fvc_model_pkg;
     logic [2:0] lru[SLICES][SETS];
     int distinct_installs[SLICES][SETS];
     bit installed_here[SLICES][SETS][logic [63:0]];
-    bit hit_updates_lru = 1;
 
     // COUNTERS AND CONTEXT
     history_t packet_history[CLASSES][$];
@@ -124,18 +118,12 @@ package fvc_model_pkg;
     history_t context_history[CLASSES][$];
     logic [63:0] packet_count[CLASSES];
     logic [63:0] byte_count[CLASSES];
-    logic [63:0] context_value[CLASSES];
     logic [31:0] hold_low = '0;
     logic [63:0] sample_candidates[$];
     bit sample_unknown = 1;
 
-    // STATE OF THE CORE
-    longint reset_released = 0;
-    longint last_clear = 0;
     int generation = 0;  // counts core clears, so that installs before a clear judge no later packet
-
     int errors = 0;
-    string messages[$];
 
     function new();
       clear_all(0);
@@ -176,7 +164,6 @@ package fvc_model_pkg;
       for (int c = 0; c < CLASSES; c++) begin
         packet_count[c] = '0;
         byte_count[c] = '0;
-        context_value[c] = '0;
         packet_history[c].delete();
         byte_history[c].delete();
         context_history[c].delete();
@@ -190,12 +177,7 @@ package fvc_model_pkg;
         sample_candidates.push_back(64'd0);
         sample_unknown = 0;
       end
-      last_clear = cycle;
       generation++;
-    endfunction
-
-    function void core_released(input longint cycle);
-      reset_released = cycle;
     endfunction
 
     // An access cut off by an AHB reset may or may not have reached the core.
@@ -303,7 +285,6 @@ package fvc_model_pkg;
       packet.gone = 0;
       packets[handle] = packet;
       live_packets++;
-      accepted_count++;
       flow = flow_of(packet.signature);
       flow.live_handles.push_back(handle);
 
@@ -321,7 +302,7 @@ package fvc_model_pkg;
       byte_history[c].push_back('{cycle, cycle, byte_count[c]});
 
       way = way_of(packet.signature);
-      if (way >= 0 && hit_updates_lru)
+      if (way >= 0)
         touch_way(slice_of(packet.signature), set_of(packet.signature), way);
     endfunction
 
@@ -331,7 +312,6 @@ package fvc_model_pkg;
       int slice = slice_of(signature);
       int set = set_of(signature);
       int way = way_of(signature);
-      installed_count++;
       flow.installs.push_back('{cycle, verdict, generation});
       if (flow.epochs.size() > 0 && flow.epochs[$].install < 0 && flow.epochs[$].generation == generation) begin
         flow.epochs[$].install = flow.installs.size() - 1;
@@ -416,7 +396,6 @@ package fvc_model_pkg;
       else
         flow.last_forward_install = chosen;
       leave(handle);
-      forwarded_count++;
     endfunction
 
     // INSPECTION OUTPUT
@@ -481,15 +460,12 @@ package fvc_model_pkg;
           end
         if (flow.epochs[$].install < 0)
           waiting[slice]++;
-        if (waiting[slice] > max_waiting_entries)
-          max_waiting_entries = waiting[slice];
         if (waiting[slice] > PENDING_ENTRIES)
           error(cycle, $sformatf("slice %0d has %0d flows waiting for an install, more than its %0d pending entries",
                                  slice, waiting[slice], PENDING_ENTRIES));
       end
 
       leave(handle);
-      inspected_count++;
     endfunction
 
     // VALUE WINDOWS
@@ -601,7 +577,6 @@ package fvc_model_pkg;
               byte_history[c].push_back('{first, last, value});
             end
             default: begin
-              context_value[c] = value;
               context_history[c].push_back('{first, last, value});
             end
           endcase
@@ -648,10 +623,6 @@ package fvc_model_pkg;
     // Exact values for reads with traffic stopped.
     function logic [63:0] counter_value(input bit bytes, input int c);
       return bytes ? byte_count[c] : packet_count[c];
-    endfunction
-
-    function logic [63:0] context_of(input int c);
-      return context_value[c];
     endfunction
 
     function void report_live(input int limit);

@@ -104,7 +104,6 @@ module fvc_tb;
 
   // RUN CONTROL
   int errors = 0;
-  bit finishing = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -144,12 +143,10 @@ module fvc_tb;
   bit lookup_presented = 0;
   int lookup_rate = 100;       // percent of cycles with a lookup offered
   int idle_every = 0;          // one idle cycle in this many
-  bit lookup_pause = 0;
   longint lookups_accepted = 0;
   longint lookup_accept_cycle[int unsigned];
   logic [319:0] accepted_key[int unsigned];
   int unsigned last_accepted_handle;
-  longint last_lookup_accept = 0;
   int lookup_stall_run = 0;
   longint stall_cycles = 0;
   int longest_lookup_stall = 0;
@@ -165,17 +162,12 @@ module fvc_tb;
   bit install_presented = 0;
   int engine_latency_min = 20;
   int engine_latency_max = 60;
-  bit engine_hold = 0;          // keep installs back
-  bit engine_once = 0;          // answer only the first request of a flow
-  bit engine_silent = 0;        // answer nothing
   int insp_ready_rate = 100;
   longint insp_block_until = 0;
   logic [31:0] verdict_override[logic [63:0]];
-  bit engine_seen[logic [63:0]];
   bit hold_flows[logic [63:0]];
   bit held_installs[logic [63:0]];
   bit engine_ignore[logic [63:0]];
-  longint inspections = 0;
   longint installs_done = 0;
   longint last_install_accept = 0;
 
@@ -223,8 +215,6 @@ module fvc_tb;
   longint mbist_started_first = -1;
   longint mbist_started_last = -1;
   bit mbist_running = 0;
-  longint ahb_reset_at = -1000;
-  longint ahb_release_at = -1000;
   localparam int RESET_LAG = 1;
   bit judging = 0;              // outputs are judged once the first reset has acted
   longint insp_rise = 0;
@@ -404,7 +394,6 @@ module fvc_tb;
       lookup_accept_cycle[lkp_handle] = cycle;
       last_accepted_handle = lkp_handle;
       lookups_accepted++;
-      last_lookup_accept = cycle;
       void'(lookup_queue.pop_front());
       lookup_presented = 0;
     end
@@ -447,15 +436,11 @@ module fvc_tb;
       model.inspect(cycle, late.insp_handle, late.insp_signature, late.insp_context, insp_rise);
       inspected_out++;
       insp_seen_cycle[late.insp_handle] = cycle;
-      if (engine_ignore.exists(late.insp_signature) || engine_silent ||
-          (engine_once && engine_seen.exists(late.insp_signature)))
-        ;
-      else if (hold_flows.exists(late.insp_signature))
+      if (hold_flows.exists(late.insp_signature))
         held_installs[late.insp_signature] = 1;
-      else
+      else if (!engine_ignore.exists(late.insp_signature))
         schedule_install(late.insp_signature, verdict_of(late.insp_signature),
                          cycle + engine_latency_min + $urandom_range(engine_latency_max - engine_latency_min));
-      engine_seen[late.insp_signature] = 1;
     end
 
     // a core reset drops everything inside once this cycle's results are counted
@@ -471,7 +456,7 @@ module fvc_tb;
     // lookup source
     if (!lookup_presented) begin
       next_lkp_valid = 0;
-      if (lookup_queue.size() > 0 && !lookup_pause && !(idle_every > 0 && (cycle % idle_every) == 0) &&
+      if (lookup_queue.size() > 0 && !(idle_every > 0 && (cycle % idle_every) == 0) &&
           lookup_queue[0].not_before <= cycle + 1 && ($urandom_range(99) < lookup_rate)) begin
         next_lkp_valid = 1;
         next_lkp_key = lookup_queue[0].key;
@@ -485,7 +470,7 @@ module fvc_tb;
     // install source
     if (!install_presented) begin
       next_inst_valid = 0;
-      if (install_queue.size() > 0 && !engine_hold && install_queue[0].due <= cycle) begin
+      if (install_queue.size() > 0 && install_queue[0].due <= cycle) begin
         next_inst_valid = 1;
         next_inst_signature = install_queue[0].signature;
         next_inst_verdict = install_queue[0].verdict;
@@ -510,7 +495,6 @@ module fvc_tb;
 
   ahb_outputs_t ahb_early;
   ahb_outputs_t ahb_late;
-  longint ahb_reset_release_hcycle = 0;
   int ahb_in_reset_cycles = 0;
   bit last_access_error;
 
@@ -728,7 +712,6 @@ module fvc_tb;
     #(period_ns * 0.3);
     rst_n = 1;
     core_release_at = cycle;
-    model.core_released(cycle);
   endtask
 
   task automatic ahb_reset(input int length = 4);
@@ -737,12 +720,9 @@ module fvc_tb;
     hresetn = 0;
     hsel = 0;
     htrans = 2'b00;
-    ahb_reset_at = cycle;
     repeat (length) @(posedge hclk);
     #(HCLK_PERIOD * 0.3);
     hresetn = 1;
-    ahb_release_at = cycle;
-    ahb_reset_release_hcycle = hcycle;
   endtask
 
   // Both resets together at their minimum lengths.
@@ -1610,7 +1590,6 @@ module fvc_tb;
       @(posedge hclk);
       #(HCLK_PERIOD * 0.3);
       hresetn = 0;
-      ahb_reset_at = cycle;
       hsel = 1;
       htrans = 2'b10;
       haddr = ADDR_CTRL;
@@ -1624,7 +1603,6 @@ module fvc_tb;
       repeat (4) @(posedge hclk);
       #(HCLK_PERIOD * 0.3);
       hresetn = 1;
-      ahb_release_at = cycle;
       ahb_busy = 0;
       ahb_read(ADDR_STATUS, status);
       if (status[1] || status[2])
@@ -1967,7 +1945,7 @@ module fvc_tb;
       for (int i = 0; i < 4; i++)
         send(key, 64);
       drain();
-      if (model.inspected_count > 0 && insp_for_flow(signature))
+      if (insp_for_flow(signature))
         fail($sformatf("slice %0d: a flow installed ahead of its first packet went to inspection", s));
       engine_ignore.delete(signature);
     end
