@@ -10,7 +10,6 @@ module fvc_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   longint cycle = 0;
-  longint hcycle = 0;
 
   // PORTS
   logic rst_n = 1'b0;
@@ -501,7 +500,6 @@ module fvc_tb;
   initial begin
     @(posedge hclk);
     forever begin
-      hcycle++;
       #(HCLK_PERIOD * 0.1);
       ahb_early = {hreadyout, hrdata, hresp};
       #(HCLK_PERIOD * 0.6);
@@ -1652,6 +1650,12 @@ module fvc_tb;
       ahb_access(0, ADDR_ID, 32'd0, value, 3'(size));
       ahb_access(1, 12'h400, 32'h1234_5678, value, 3'(size));
       ahb_access(0, 12'hC08, 32'd0, value, 3'(size));
+    end
+
+    // word transfers to addresses that are not word aligned
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_access(0, ADDR_ID + 12'(offset), 32'd0, value);
+      ahb_access(1, 12'h400 + 12'(offset), 32'h1234_5678, value);
     end
 
     // counter and context words written and read back: the traffic classes, the last class
