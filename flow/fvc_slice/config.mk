@@ -12,6 +12,7 @@ export VERILOG_FILES = $(sort $(wildcard $(FVC_SLICE_RTL)/fvc_slice*.sv)) \
                        $(addprefix $(FVC_SLICE_RTL)/, \
                          fvc_sram_tag.sv fvc_sram_verdict.sv fvc_sram_desc.sv fvc_clock_gate.sv)
 export SDC_FILE = $(FVC_FLOW)/fvc_slice/flow.sdc
+export FVC_SDC = $(SDC_FILE)
 
 # MACROS
 FVC_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
@@ -54,6 +55,9 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/constraints.tcl
+export PRE_RESIZE_TCL = $(FVC_FLOW)/common/constraints.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/constraints.tcl
 export POST_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_RESIZE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
