@@ -80,9 +80,14 @@ placement removes ABC's buffers before it repairs. The 53% limit leaves room
 for 6,386 um2 of cells, 21.6% above the scan netlist, for the clock tree and
 the hold buffers that follow.
 
-The picture ``runs/fvc_slice_placed.png`` is this run's placed slice: SRAMs
-in dark blue, scan flops red, clock gates yellow, buffers green, other logic
-light blue, and the pins on the north edge in black.
+The picture ``runs/fvc_slice_placed.png`` first showed this run's placed
+slice and now shows run 04's: SRAMs in dark blue, scan flops red, clock
+gates yellow, buffers green, other logic light blue, and the pins on the
+north edge in black.
+
+Placement and repair in this run worked without the timing derates, which
+the flow's intermediate SDC had lost (run 04). The figures above come from
+our own report, which applies them.
 
 Times on 6 threads: synthesis 76 s, floorplan 68 s, placement with repair
 272 s.
