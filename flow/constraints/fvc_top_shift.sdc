@@ -5,6 +5,7 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# Shift mode is defined by scan_en held high, so every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
