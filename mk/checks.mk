@@ -1,0 +1,75 @@
+# PROJECT CHECKS
+# The targets that the sign-off command does not measure. Each check runs on the
+# routed views once they exist and on the placed ones until then.
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_STAGE ?= $(if $(wildcard $(BUILD)/fvc_slice/out/final.odb),final,placed)
+CHECKS_SLICE_ODB = $(BUILD)/fvc_slice/out/$(CHECKS_STAGE).odb
+CHECKS_TOP_ODB = $(BUILD)/fvc_top/out/$(CHECKS_STAGE).odb
+ifeq ($(CHECKS_STAGE),final)
+CHECKS_NETLISTS = $(BUILD)/signoff/fvc_slice/layout/final.v $(BUILD)/signoff/fvc_top/layout/final.v
+else
+CHECKS_NETLISTS = $(BUILD)/fvc_slice/out/synth.v $(BUILD)/fvc_top/out/synth.v
+endif
+
+# Runs every check, keeps going after a failure and fails at the end if any failed.
+define checks_run
+	@mkdir -p $(CHECKS_DIR)/logs
+	@status=0; \
+	while read -r name command; do \
+	  echo "=== $$name"; \
+	  if $$command > $(CHECKS_DIR)/logs/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  grep -E '^[a-z_]+: ' $(CHECKS_DIR)/logs/$$name.log; \
+	  echo "$$verdict $$name"; \
+	done < <(printf '%s\n' $(1)); \
+	exit $$status
+endef
+
+CHECKS_LIST = \
+  "four_state_rtl scripts/four_state_reset rtl" \
+  "four_state_netlist scripts/four_state_reset netlist $(CHECKS_NETLISTS)" \
+  "slvt_slice scripts/slvt_share $(CHECKS_SLICE_ODB)" \
+  "slvt_top scripts/slvt_share $(CHECKS_TOP_ODB)" \
+  "slice_utilization scripts/slice_utilization $(CHECKS_SLICE_ODB)" \
+  "bump_map scripts/bump_map signoff/fvc_top.bumps.toml $(CHECKS_TOP_ODB)" \
+  "ir_sum scripts/ir_sum $(BUILD)/signoff/fvc_slice/report.json $(BUILD)/signoff/fvc_top/report.json" \
+  "flat_timing scripts/flat_timing $(CHECKS_STAGE)"
+
+.PHONY: checks checks-bad
+
+checks:
+	$(call checks_run,$(CHECKS_LIST))
+
+# BAD INPUTS
+# Each check gets an input that must fail it, and passes here only if it fails
+# for the reason shown next to it.
+CHECKS_BAD := $(CHECKS_DIR)/bad
+CHECKS_BAD_LIST = \
+  "four_state|UNKNOWN lkp_ready|scripts/four_state_reset netlist $(BUILD)/fvc_slice/out/synth.v $(CHECKS_BAD)/top_lkp_ready_cut.v" \
+  "slvt_share|is over 25%|scripts/slvt_share $(CHECKS_BAD)/slice_all_slvt.v" \
+  "slice_utilization|is over 53%|scripts/slice_utilization $(CHECKS_BAD)/slice_half_core.odb" \
+  "bump_map|on no VDD M9 strap|scripts/bump_map $(CHECKS_BAD)/bumps_nets_swapped.toml $(BUILD)/fvc_top/out/placed.odb" \
+  "ir_sum|is over 3%|scripts/ir_sum tests/cases/checks_ir_slice_report.json tests/cases/checks_ir_top_over_report.json" \
+  "flat_timing|negative slack|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed"
+
+checks-bad:
+	@rm -rf $(CHECKS_BAD) && mkdir -p $(CHECKS_BAD)/constraints $(CHECKS_BAD)/logs
+	sed -E 's/\.(Y|Q|QN)\(lkp_ready\)/.\1(lkp_ready_cut)/' $(BUILD)/fvc_top/out/synth.v > $(CHECKS_BAD)/top_lkp_ready_cut.v
+	grep -q lkp_ready_cut $(CHECKS_BAD)/top_lkp_ready_cut.v
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(BUILD)/fvc_slice/out/synth.v > $(CHECKS_BAD)/slice_all_slvt.v
+	openroad -no_init -python -exit -threads 1 tests/cases/checks_shrink_core.py \
+	  $(BUILD)/fvc_slice/out/placed.odb $(CHECKS_BAD)/slice_half_core.odb > $(CHECKS_BAD)/logs/shrink.log 2>&1
+	sed 's/^sources\.VDD/sources.SWAP/; s/^sources\.VSS/sources.VDD/; s/^sources\.SWAP/sources.VSS/' \
+	  signoff/fvc_top.bumps.toml > $(CHECKS_BAD)/bumps_nets_swapped.toml
+	sed 's/-period 833.3/-period 400/' flow/constraints/fvc_top_func.sdc > $(CHECKS_BAD)/constraints/fvc_top_func.sdc
+	cp flow/constraints/fvc_top_shift.sdc $(CHECKS_BAD)/constraints/
+	@status=0; \
+	while IFS='|' read -r name reason command; do \
+	  if CHECKS_WORK=$(CHECKS_BAD) $$command > $(CHECKS_BAD)/logs/$$name.log 2>&1; then \
+	    echo "FAIL $$name passed a bad input"; status=1; \
+	  elif grep -q "$$reason" $(CHECKS_BAD)/logs/$$name.log; then \
+	    echo "PASS $$name refused it: $$(grep -m1 "$$reason" $(CHECKS_BAD)/logs/$$name.log)"; \
+	  else \
+	    echo "FAIL $$name failed, but not with '$$reason'; see $(CHECKS_BAD)/logs/$$name.log"; status=1; \
+	  fi; \
+	done < <(printf '%s\n' $(CHECKS_BAD_LIST)); \
+	exit $$status
