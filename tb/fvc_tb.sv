@@ -135,6 +135,7 @@ module fvc_tb;
     logic [319:0] key;
     logic [13:0] length;
     longint not_before;
+    int expect_hit;              // -1 none, 0 must miss, 1 must hit
   } lookup_t;
 
   lookup_t lookup_queue[$];
@@ -146,6 +147,7 @@ module fvc_tb;
   longint lookup_accept_cycle[int unsigned];
   logic [319:0] accepted_key[int unsigned];
   int unsigned last_accepted_handle;
+  int expected_outcome[int unsigned];
   int lookup_stall_run = 0;
   longint stall_cycles = 0;
   int longest_lookup_stall = 0;
@@ -392,6 +394,8 @@ module fvc_tb;
       accepted_key[lkp_handle] = lkp_key;
       lookup_accept_cycle[lkp_handle] = cycle;
       last_accepted_handle = lkp_handle;
+      if (lookup_queue[0].expect_hit >= 0)
+        expected_outcome[lkp_handle] = lookup_queue[0].expect_hit;
       lookups_accepted++;
       void'(lookup_queue.pop_front());
       lookup_presented = 0;
@@ -766,15 +770,57 @@ module fvc_tb;
   // FLOWS
   localparam int TRAFFIC_CLASSES = 16;
 
+  // The signature is affine in the key, so ten key bits whose columns span the low ten
+  // signature bits can steer a random key into any slice and set with one more CRC.
+  int steer_start = -1;
+  int unsigned steer_inverse[1024];
+
+  function automatic void prepare_steering();
+    logic [63:0] zero_signature = signature_of('0);
+    for (int start = 16; start < 48 && steer_start < 0; start++) begin
+      logic [9:0] column[10];
+      bit seen[1024];
+      bit spans = 1;
+      for (int i = 0; i < 10; i++) begin
+        logic [319:0] unit_key = '0;
+        logic [63:0] unit_signature;
+        unit_key[start + i] = 1'b1;
+        unit_signature = signature_of(unit_key) ^ zero_signature;
+        column[i] = unit_signature[9:0];
+      end
+      for (int value = 0; value < 1024; value++) begin
+        logic [9:0] image = '0;
+        for (int i = 0; i < 10; i++)
+          if (value[i])
+            image = image ^ column[i];
+        if (seen[image])
+          spans = 0;
+        seen[image] = 1;
+        steer_inverse[image] = value;
+      end
+      if (spans)
+        steer_start = start;
+    end
+    if (steer_start < 0)
+      fail("no ten key bits steer the slice and set");
+  endfunction
+
   function automatic logic [319:0] random_key(input int slice = -1, input int set = -1, input int class_index = -1);
     logic [319:0] key;
     logic [63:0] signature;
+    logic [9:0] target;
     forever begin
       for (int i = 0; i < 10; i++)
         key[32 * i +: 32] = $urandom();
       key[7:0] = 8'd0;
       // traffic stays in the first classes, so that the final read of their counters covers it
       key[310:304] = class_index >= 0 ? 7'(class_index) : 7'($urandom_range(TRAFFIC_CLASSES - 1));
+      if (set >= 0 && slice >= 0 && steer_start >= 0) begin
+        key[steer_start +: 10] = '0;
+        signature = signature_of(key);
+        target = {8'(set), 2'(slice)};
+        key[steer_start +: 10] = 10'(steer_inverse[signature[9:0] ^ target]);
+      end
       signature = signature_of(key);
       if ((slice < 0 || slice_of(signature) == slice) && (set < 0 || set_of(signature) == set))
         return key;
@@ -787,6 +833,7 @@ module fvc_tb;
     item.key = key;
     item.length = 14'(length);
     item.not_before = not_before;
+    item.expect_hit = -1;
     lookup_queue.push_back(item);
   endfunction
 
@@ -1372,7 +1419,34 @@ module fvc_tb;
     drain();
   endtask
 
+  // Allocate bypass at every entry index: two back-to-back lookups of a new flow while the
+  // waiting flows take the lower entries one more each time.
+  task automatic bypass_every_entry(input int s);
+    logic [319:0] fillers[$];
+    longint inspections_before;
+    for (int k = 0; k < PENDING_ENTRIES; k++) begin
+      logic [319:0] key = random_key(s);
+      inspections_before = inspected_out;
+      send(key, 64);
+      send(key, 64);
+      drain();
+      if (inspected_out - inspections_before != 1)
+        fail($sformatf("slice %0d: %0d inspection requests for two back-to-back lookups of a new flow with %0d entries taken",
+                       s, inspected_out - inspections_before, k));
+      if (k < PENDING_ENTRIES - 1) begin
+        fillers.push_back(random_key(s));
+        open_held_flow(fillers[$]);
+        wait_lookups_sent();
+        wait_held(signature_of(fillers[$]));
+      end
+    end
+    foreach (fillers[i])
+      release_flow(signature_of(fillers[i]), cycle + 1 + i);
+    drain();
+  endtask
+
   task automatic test_overflow();
+    bypass_every_entry($urandom_range(SLICES - 1));
     for (int s = 0; s < SLICES; s++) begin
       longint first_fill;
       longint second_fill;
@@ -1904,15 +1978,42 @@ module fvc_tb;
   // CACHE REPLACEMENT
   // Six flows share one set. With the bench quiet between lookups the model knows which
   // flows are resident, so every lookup must hit or miss exactly as it predicts.
+  // Every set index at once, spread over the slices. One lookup per set and round keeps the
+  // events of a set far more than INSTALL_SETTLE apart, so each prediction is exact.
+  task automatic replacement_every_set();
+    logic [319:0] keys[SETS][6];
+    for (int set = 0; set < SETS; set++)
+      for (int f = 0; f < 6; f++)
+        keys[set][f] = random_key(set % SLICES, set);
+    for (int round = 0; round < 10; round++) begin
+      for (int set = 0; set < SETS; set++) begin
+        int pick = (round < 4) ? round : $urandom_range(5);
+        while (lookup_queue.size() >= 2)
+          @(posedge clk);
+        send(keys[set][pick], 64);
+        lookup_queue[$].expect_hit = model.resident(signature_of(keys[set][pick]));
+      end
+    end
+    drain();
+    foreach (expected_outcome[handle]) begin
+      if (expected_outcome[handle] == 1 && !went_forward(handle))
+        fail($sformatf("lookup %06h missed a flow that the replacement order keeps", handle));
+      if (expected_outcome[handle] == 0 && !went_to_inspection(handle))
+        fail($sformatf("lookup %06h hit a flow that the replacement order evicted", handle));
+    end
+    expected_outcome.delete();
+  endtask
+
   task automatic test_cache();
     engine_latency_min = INSTALL_SETTLE + 8;
     engine_latency_max = INSTALL_SETTLE + 8;
+    replacement_every_set();
     for (int s = 0; s < SLICES; s++) begin
       int set = $urandom_range(SETS - 1);
       logic [319:0] keys[6];
       foreach (keys[i])
         keys[i] = random_key(s, set);
-      for (int step = 0; step < 40; step++) begin
+      for (int step = 0; step < 20; step++) begin
         int pick = $urandom_range(5);
         bit resident = model.resident(signature_of(keys[pick]));
         int unsigned handle;
@@ -1999,6 +2100,7 @@ module fvc_tb;
   initial begin
     next_handle = $urandom() & 32'h00FF_FFFF;
     check_signature_model();
+    prepare_steering();
     scan_en = 0;
     scan_in = '0;
     case (test_name)
