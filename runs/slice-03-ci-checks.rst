@@ -107,16 +107,20 @@ Time
 From an empty build folder on 6 threads (``make BUILD=build/slice_ci
 slice-ci``), at 24 pending entries:
 
-=========================== ======
-step                        time
-=========================== ======
-synthesis                   70 s
-floorplan, grid, scan swap  66 s
-global placement            246 s
-checks of both modes        120 s
-floorplan and scan targets  6 s (both levels)
-total                       8 min 30 s
-=========================== ======
+=========================== ========== ==========
+step                        first run  second run
+=========================== ========== ==========
+synthesis                   70 s       67 s
+floorplan, grid, scan swap  66 s       61 s
+global placement            246 s      161 s
+checks and targets          123 s      129 s
+total                       8 min 26 s 6 min 58 s
+=========================== ========== ==========
+
+The first run was at commit bee48d1's slice RTL, the second at a5ab272 with
+the SDC read again before global placement (run 04). Global placement's time
+depends on how many routability passes it makes. The second run had no top
+database to check.
 
 ``signoff run signoff/fvc_slice.toml --early`` on the same database passed
 its lock, placement, exceptions, constrained and sdc groups in 50 s.
