@@ -379,6 +379,7 @@ module fvc_slice #(
   logic [PENDING_ENTRIES-1:0] freeing;
   logic                       s3_lookup;
   logic                       s3_write;
+  logic                       s3_lookup_or_write;
   logic [63:2]                s3_signature;
   logic [23:0]                s3_handle;
   logic [6:0]                 s3_class;
@@ -396,10 +397,12 @@ module fvc_slice #(
       s3_lookup <= 1'b0;
       s3_read <= 1'b0;
       s3_write <= 1'b0;
+      s3_lookup_or_write <= 1'b0;
     end else begin
       s3_lookup <= s2_lookup;
       s3_read <= s2_read;
       s3_write <= s2_write;
+      s3_lookup_or_write <= s2_lookup | s2_write;
     end
   end
 
@@ -504,7 +507,6 @@ module fvc_slice #(
   logic                       held;
   logic                       forward;
   logic                       allocate;
-  logic                       drain;
   logic [31:0]                forward_verdict;
 
   assign bypass = s3_same & s4_allocate;
@@ -514,7 +516,6 @@ module fvc_slice #(
   assign held = s3_lookup & live_match;
   assign forward = s3_lookup & ~live_match & (window_hit | s3_hit);
   assign allocate = s3_lookup & ~live_match & ~window_hit & ~s3_hit;
-  assign drain = s3_write & live_match;
   assign forward_verdict = window_hit ? window_verdict_q : hit_verdict;
 
   always_ff @(posedge clk) begin
@@ -567,10 +568,10 @@ module fvc_slice #(
     .free_first             (free_first),
     .allocate               (allocate),
     .allocate_signature     (s3_signature),
-    .drain                  (drain),
-    .drain_select           (match_select),
-    .drain_verdict          (s3_install_verdict),
-    .hold_select            ({PENDING_ENTRIES{s3_lookup}} & s3_match),
+    .install                (s3_write),
+    .install_select         (match_select),
+    .install_verdict        (s3_install_verdict),
+    .hold_select            ({PENDING_ENTRIES{s3_lookup_or_write}} & s3_match),
     .link                   (s4_allocate),
     .append                 (s4_held),
     .pointer_select         (s4_select),

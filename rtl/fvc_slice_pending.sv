@@ -8,13 +8,13 @@ module fvc_slice_pending #(
   // match, in S2
   input  logic [63:2]        match_signature,
   output logic [ENTRIES-1:0] match_live,
-  // allocate and drain, in S3
+  // allocate and install, in S3
   output logic [ENTRIES-1:0] free_first,
   input  logic               allocate,
   input  logic [63:2]        allocate_signature,
-  input  logic               drain,
-  input  logic [ENTRIES-1:0] drain_select,
-  input  logic [31:0]        drain_verdict,
+  input  logic               install,
+  input  logic [ENTRIES-1:0] install_select,
+  input  logic [31:0]        install_verdict,
   input  logic [ENTRIES-1:0] hold_select,
   // queue pointers, in S4
   input  logic               link,
@@ -45,7 +45,7 @@ module fvc_slice_pending #(
   logic [7:0]         head [ENTRIES];
   logic [7:0]         tail [ENTRIES];
   logic [ENTRIES-1:0] queued;
-  logic [ENTRIES-1:0] start_drain;
+  logic [ENTRIES-1:0] load_verdict;
   logic [ENTRIES-1:0] update_head;
 
   logic               current_valid;
@@ -90,7 +90,7 @@ module fvc_slice_pending #(
     assign match_live[e] = live[e] & (signature[e] == match_signature);
     assign queued[e] = head[e] != tail[e];
     assign load_signature = allocate & free_first[e];
-    assign start_drain[e] = drain & drain_select[e] & ~draining[e];
+    assign load_verdict[e] = install & install_select[e];
     assign update_head[e] = read_q & current[e];
     assign load_pointers = (pointer_select[e] & (link | append)) | update_head[e];
 
@@ -103,7 +103,7 @@ module fvc_slice_pending #(
 
     fvc_clock_gate u_verdict_gate (
       .clk     (clk),
-      .enable  (start_drain[e]),
+      .enable  (load_verdict[e]),
       .scan_en (scan_en),
       .gclk    (verdict_clk)
     );
@@ -119,8 +119,10 @@ module fvc_slice_pending #(
       signature_q <= allocate_signature;
     end
 
+    // Every install of a live flow replaces the verdict, also while the entry drains, and each
+    // release reads it afresh. Held packets then leave with the latest install that reached S3.
     always_ff @(posedge verdict_clk) begin
-      verdict_q <= drain_verdict;
+      verdict_q <= install_verdict;
     end
 
     // A release moves the head while an append may move the tail of the same entry.
@@ -150,7 +152,7 @@ module fvc_slice_pending #(
       end else if (load_signature) begin
         live[e] <= 1'b1;
         draining[e] <= 1'b0;
-      end else if (start_drain[e]) begin
+      end else if (load_verdict[e]) begin
         draining[e] <= 1'b1;
       end
     end
@@ -185,7 +187,8 @@ module fvc_slice_pending #(
   assign freed_descriptor_index = read_address_q;
 
   // FREE
-  // The entry stays while a lookup in S3 holds a match to it or S4 appends to it.
+  // The entry stays while a lookup or an install write in S3 holds a match to it, or S4 appends to it.
+  // Without the install term, the install's verdict update could land on an entry freed in the same cycle.
   assign free_now = current_valid & ~read_q & (current_head == current_tail) & ~|(current & hold_select) & ~(append & |(current & pointer_select));
   assign freeing = {ENTRIES{free_now}} & current;
 

@@ -124,6 +124,7 @@ module fvc_slice_tb;
   int         last_fwd_handle = 0;
   int         last_fwd_verdict = 0;
   int         last_miss_handle = 0;
+  int         install_sent_cycle [int];
 
   function automatic int verdict_of(key_t signature);
     return int'(signature[33:2] ^ signature[63:32] ^ 32'h5a5a_1234);
@@ -189,6 +190,7 @@ module fvc_slice_tb;
           ins_verdict <= installs[i].verdict;
           install_sent_last <= 1'b1;
           flow_verdict_seen[installs[i].signature][installs[i].verdict] = 1'b1;
+          install_sent_cycle[installs[i].verdict] = cycle;
           installs.delete(i);
           break;
         end
@@ -310,6 +312,65 @@ module fvc_slice_tb;
       end
       if (req_space > 5'd16 || ins_space > 3'd4) begin
         fail("queue space out of range");
+      end
+    end
+  end
+
+  // RE-INSTALL CHECKS
+  // A flow given an old and a new verdict never goes back to the old one, and every lookup sent from
+  // the new install's cycle on leaves with the new one, because it is held until a release after it.
+  int reinstall_old [key_t];
+  int reinstall_new [key_t];
+  bit reinstall_new_seen [key_t];
+  int last_old_release = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && fwd_valid && handle_signature.exists(int'(fwd_handle))) begin
+      int   handle;
+      key_t signature;
+      handle = int'(fwd_handle);
+      signature = handle_signature[handle];
+      if (reinstall_new.exists(signature)) begin
+        if (int'(fwd_verdict) == reinstall_new[signature]) begin
+          reinstall_new_seen[signature] = 1'b1;
+        end else if (int'(fwd_verdict) == reinstall_old[signature]) begin
+          last_old_release = cycle;
+          if (reinstall_new_seen.exists(signature)) begin
+            fail($sformatf("handle %0d went back to the old verdict", handle));
+          end
+          if (install_sent_cycle.exists(reinstall_new[signature]) && handle_sent_cycle[handle] >= install_sent_cycle[reinstall_new[signature]]) begin
+            fail($sformatf("handle %0d sent %0d cycles after the re-install left with the old verdict", handle, handle_sent_cycle[handle] - install_sent_cycle[reinstall_new[signature]]));
+          end
+        end else begin
+          fail($sformatf("handle %0d verdict %h is neither of its flow's", handle, fwd_verdict));
+        end
+      end
+    end
+  end
+
+  // INSTALLS AGAINST THE PENDING TABLE
+  // The install write in S3 is counted where it meets a draining entry with packets queued, and where
+  // it alone keeps an entry from freeing. Its verdict update must never land on an entry that frees.
+  int reinstall_draining_hits = 0;
+  int free_install_hits = 0;
+  logic held_only_by_install;
+
+  assign held_only_by_install = dut.u_pending.current_valid & ~dut.u_pending.read_q
+                              & (dut.u_pending.current_head == dut.u_pending.current_tail)
+                              & ~|(dut.u_pending.current & {ENTRIES{dut.s3_lookup}} & dut.s3_match)
+                              & ~(dut.u_pending.append & |(dut.u_pending.current & dut.u_pending.pointer_select))
+                              & dut.s3_write & |(dut.u_pending.current & dut.s3_match);
+
+  always @(posedge clk) begin
+    if (rst_n && !dut.clear_q) begin
+      if (dut.s3_write && (dut.match_select & dut.u_pending.draining & dut.u_pending.queued) != '0) begin
+        reinstall_draining_hits++;
+      end
+      if (held_only_by_install) begin
+        free_install_hits++;
+      end
+      if ((dut.u_pending.load_verdict & dut.u_pending.freeing) != '0) begin
+        fail("an install updated the verdict of an entry freed in the same cycle");
       end
     end
   end
@@ -667,6 +728,109 @@ module fvc_slice_tb;
       fail("a lookup ten or more cycles after the install got the old verdict");
     end
     check_idle_state();
+  endtask
+
+  // A re-install reaches the flow while it drains, with packets queued and more still arriving, at
+  // seventeen offsets.
+  task automatic test_reinstall_drain();
+    int worst;
+    worst = -1000;
+    for (int offset = -6; offset <= 10; offset++) begin
+      key_t flow;
+      int   old_verdict;
+      int   new_verdict;
+      int   start;
+      int   hits_before;
+      new_flow(flow, 230 + offset);
+      old_verdict = flow_verdict[flow];
+      new_verdict = old_verdict ^ 32'h0033_0000;
+      reinstall_old[flow] = old_verdict;
+      reinstall_new[flow] = new_verdict;
+      check_verdicts = 1'b0;
+      wait_ready();
+      hits_before = reinstall_draining_hits;
+      last_old_release = 0;
+      start = cycle;
+      queue_install(flow, old_verdict, start + 50);
+      queue_install(flow, new_verdict, start + 62 + offset);
+      while (cycle - start < 140) begin
+        if (cycle - start < 40 || (cycle - start) % 3 == 0) begin
+          queue_lookup(flow);
+        end
+        @(posedge clk);
+      end
+      wait_quiet(600);
+      if (reinstall_draining_hits == hits_before) begin
+        fail($sformatf("offset %0d: the re-install did not meet a draining entry with packets queued", offset));
+      end
+      if (!reinstall_new_seen.exists(flow)) begin
+        fail($sformatf("offset %0d: no packet left with the new verdict", offset));
+      end
+      if (flow_misses[flow] != 1) begin
+        fail($sformatf("offset %0d: flow missed %0d times", offset, flow_misses[flow]));
+      end
+      if (last_old_release - install_sent_cycle[new_verdict] > worst) begin
+        worst = last_old_release - install_sent_cycle[new_verdict];
+      end
+      flow_verdict[flow] = new_verdict;
+      check_verdicts = 1'b1;
+      repeat (4) queue_lookup(flow);
+      wait_quiet(200);
+      if (flow_misses[flow] != 1) begin
+        fail($sformatf("offset %0d: flow missed again after its drain", offset));
+      end
+      check_idle_state();
+    end
+    $display("FIGURE reinstall_last_old_release_minus_install %0d", worst);
+    if (worst > 7) begin
+      fail("a release more than seven cycles after an uncontended re-install kept the old verdict");
+    end
+  endtask
+
+  // The second install's write reaches S3 in the cycle in which the entry's queue has just emptied,
+  // with and without a late lookup of the flow, over a sweep of spacings.
+  task automatic test_free_install();
+    int hits_before;
+    hits_before = free_install_hits;
+    for (int late = -1; late <= 6; late++) begin
+      for (int spacing = 0; spacing <= 20; spacing++) begin
+        key_t flow;
+        int   old_verdict;
+        int   new_verdict;
+        int   start;
+        new_flow(flow, 240 + ((spacing + late) & 15));
+        old_verdict = flow_verdict[flow];
+        new_verdict = old_verdict ^ 32'h0044_0000;
+        reinstall_old[flow] = old_verdict;
+        reinstall_new[flow] = new_verdict;
+        check_verdicts = 1'b0;
+        wait_ready();
+        start = cycle;
+        repeat (3) queue_lookup(flow);
+        queue_install(flow, old_verdict, start + 20);
+        queue_install(flow, new_verdict, start + 20 + spacing);
+        if (late >= 0) begin
+          clocks(20 + late);
+          queue_lookup(flow);
+        end
+        wait_quiet(300);
+        if (flow_misses[flow] != 1) begin
+          fail($sformatf("spacing %0d, late lookup %0d: flow missed %0d times", spacing, late, flow_misses[flow]));
+        end
+        flow_verdict[flow] = new_verdict;
+        check_verdicts = 1'b1;
+        repeat (3) queue_lookup(flow);
+        wait_quiet(200);
+        if (flow_misses[flow] != 1) begin
+          fail($sformatf("spacing %0d, late lookup %0d: flow missed again", spacing, late));
+        end
+        check_idle_state();
+      end
+    end
+    $display("FIGURE free_held_by_install %0d", free_install_hits - hits_before);
+    if (free_install_hits == hits_before) begin
+      fail("no install write met an entry in the cycle it would free");
+    end
   endtask
 
   task automatic test_credits();
@@ -1117,6 +1281,8 @@ module fvc_slice_tb;
     if (test == "all" || test == "held") test_held();
     if (test == "all" || test == "race") test_race();
     if (test == "all" || test == "full") test_full();
+    if (test == "all" || test == "reinstall_drain") test_reinstall_drain();
+    if (test == "all" || test == "free_install") test_free_install();
     if (test == "all" || test == "credits") test_credits();
     if (test == "all" || test == "settle") test_settle();
     if (test == "all" || test == "settle_worst") test_settle_worst();

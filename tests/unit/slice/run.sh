@@ -2,7 +2,7 @@
 # Builds the slice unit bench at 16, 24 and 30 pending entries and runs every case with three seeds.
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/rtl_slice/unit
+out=${1:-build/rtl_slice/unit}
 mkdir -p $out
 status=0
 for entries in 16 24 30; do
