@@ -1,6 +1,6 @@
 // Verdict cache slice with its pending-flow table and holding queues.
 module fvc_slice #(
-  parameter int PENDING_ENTRIES = 24
+  parameter int PENDING_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

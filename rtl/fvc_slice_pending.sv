@@ -1,6 +1,6 @@
 // Pending-flow table and the release engine that walks the draining entries' holding queues.
 module fvc_slice_pending #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
   input  logic               clk,
   input  logic               clear,

@@ -1,7 +1,7 @@
 // Unit bench of the slice: directed cases and random traffic checked by a per-flow scoreboard.
 module fvc_slice_tb;
 
-  parameter int ENTRIES = 24;
+  parameter int ENTRIES = 16;
 
   typedef bit [63:0] key_t;
 
