@@ -49,7 +49,7 @@ CHECKS_BAD_LIST = \
   "slice_utilization|is over 53%|scripts/slice_utilization $(CHECKS_BAD)/slice_half_core.odb" \
   "bump_map|on no VDD M9 strap|scripts/bump_map $(CHECKS_BAD)/bumps_nets_swapped.toml $(BUILD)/fvc_top/out/placed.odb" \
   "ir_sum|is over 3%|scripts/ir_sum tests/cases/checks_ir_slice_report.json tests/cases/checks_ir_top_over_report.json" \
-  "flat_timing|negative slack|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed"
+  "flat_timing|ends in u_slice0: setup -|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed"
 
 checks-bad:
 	@rm -rf $(CHECKS_BAD) && mkdir -p $(CHECKS_BAD)/constraints $(CHECKS_BAD)/logs
