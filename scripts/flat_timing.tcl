@@ -94,16 +94,28 @@ puts [format "FLAT_ANNOTATION unannotated %d loaded %d partial %d %s" $unannotat
 # SLACK
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+foreach side {max min} {
+  set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$worst eq ""} {
+    refuse "no $side path was found"
+  }
+  set ends($side) "[get_full_name [[[$worst path] start_path] pin]] to [get_full_name [$worst pin]]"
+}
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_tns
+
 # BY PART
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   set inside [get_cells $slice/*]
   foreach side {max min} {
     set path [lindex [find_timing_paths -path_delay $side -to $inside -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
-    puts "FLAT_PART $slice $side $slack"
+    if {$path eq ""} {
+      refuse "no $side path ends in $slice"
+    }
+    puts [format "FLAT_PART %s %s %.1f" $slice $side [sta::time_sta_ui [$path slack]]]
   }
 }
+puts "FLAT_WORST max $ends(max)"
+puts "FLAT_WORST min $ends(min)"
 puts [format "FLAT_SLACK %s %s setup %.1f hold %.1f" $mode $corner $setup $hold]
