@@ -62,6 +62,8 @@ module four_state_reset_driver;
   string top_names [TOP_COUNT] = '{"lkp_ready", "inst_ready", "fwd_valid", "insp_valid", "hreadyout", "hresp"};
   string slice_names [SLICE_COUNT] = '{"req_space", "ins_space", "fwd_valid", "miss_valid", "bist_fail"};
 
+  // Icarus 13 gave $isunknown true on bit-selects that held 0 or 1, so X and Z are
+  // found by reduction and case equality instead.
   function automatic logic [SLICE_COUNT-1:0] slice_unknown(input int slice);
     logic [SLICE_COUNT-1:0] unknown;
     case (slice)
