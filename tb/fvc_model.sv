@@ -6,7 +6,7 @@ package fvc_model_pkg;
   localparam int WAYS = 4;
   localparam int CLASSES = 128;
   localparam int DESCRIPTORS = 256;
-  localparam int PENDING_ENTRIES = 24;
+  localparam int PENDING_ENTRIES = 16;
 
   // TIMING ALLOWANCES IN CLK CYCLES
   localparam int INSTALL_SETTLE = 32;
