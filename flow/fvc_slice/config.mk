@@ -38,9 +38,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# The outline is derived in the run record of the first placement.
-export DIE_AREA = 0 0 152.01 137.97
-export CORE_AREA = 0.54 0.54 151.47 137.43
+# The outline is derived in the run record slice-06.
+export DIE_AREA = 0 0 146.34 132.3
+export CORE_AREA = 0.54 0.54 145.8 131.76
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(FVC_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FVC_FLOW)/fvc_slice/macros.tcl
