@@ -81,7 +81,7 @@ for 6,386 um2 of cells, 21.6% above the scan netlist, for the clock tree and
 the hold buffers that follow.
 
 The picture ``runs/fvc_slice_placed.png`` first showed this run's placed
-slice and now shows run 04's: SRAMs in dark blue, scan flops red, clock
+slice and now shows the latest run's (06): SRAMs in dark blue, scan flops red, clock
 gates yellow, buffers green, other logic light blue, and the pins on the
 north edge in black.
 

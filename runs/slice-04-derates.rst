@@ -44,6 +44,6 @@ replacement update, a ``BUFx5`` with fanout 38 and an ``AND2`` with fanout
 23, into one of the 256 sets' replacement bits. It has room, so no RTL change
 is proposed.
 
-``runs/fvc_slice_placed.png`` now shows run 04b. Runs 04a and 04b took 301 s
+Runs 04a and 04b took 301 s
 and 280 s for placement with repair. Not run: clock tree, routing, and any
 check of the hold figures after the tree.
