@@ -50,7 +50,7 @@ top-floorplan: top-synth
 	  cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_OUT)/floorplan.odb)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_OUT)/floorplan.odb $(TOP_SCRIPTS) $(TOP_FLOW_DIR)/pins.tcl $(TOP_FLOW_DIR)/bus_flops.tcl \
+	$(call top_stage,place,$(TOP_OUT)/floorplan.odb $(TOP_SCRIPTS) $(TOP_FLOW_DIR)/pins.tcl $(TOP_FLOW_DIR)/bus_flops.tcl flow/common/supplies.tcl \
 	  $(TOP_VIEWS)/fvc_slice_slow.lib $(TOP_VIEWS)/fvc_slice_fast.lib,\
 	  $(ORFS_TOP) clean_place && $(ORFS_TOP) place do-3_6_place_repair_timing && \
 	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_OUT)/placed.odb)
@@ -61,7 +61,7 @@ TOP_IR_STAGE ?= floorplan
 SLICE_POWER_MW ?= 17.8
 top-ir:
 	@mkdir -p $(TOP_WORK)/ir
-	TOP_IR_STAGE=$(TOP_IR_STAGE) TOP_ODB=$(TOP_OUT)/$(TOP_IR_STAGE).odb IR_DIR=$(TOP_WORK)/ir SLICE_VIEWS=$(TOP_VIEWS) \
+	TOP_FUNC_SDC=$(CURDIR)/flow/constraints/fvc_top_func.sdc TOP_IR_STAGE=$(TOP_IR_STAGE) TOP_ODB=$(TOP_OUT)/$(TOP_IR_STAGE).odb IR_DIR=$(TOP_WORK)/ir SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_POWER_MW=$(SLICE_POWER_MW) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 \
 	  $(TOP_FLOW_DIR)/ir.tcl 2>&1 | tee $(TOP_WORK)/ir/ir.log
 

@@ -87,6 +87,13 @@ slices only, 4 x 17.8 mW       5.64 mV      5.22 mV      0.81%, 0.75%
 The drop scales with the load. At 25.2 mW a slice (1.2 W/mm2 over the larger
 outline) it would be about 8.0 mV, 1.14%, still within the top's 2.0% share.
 
+On the placed top (``make top-ir TOP_IR_STAGE=placed``, run F of top 03) the
+top's own cells add 18.7 mW at OpenSTA's default activity with the ideal
+clock, so the run counts 89.9 mW::
+
+    Net VDD  Worstcase IR drop: 6.99e-03 V  Percentage drop  : 1.00 %
+    Net VSS  Worstcase IR drop: 7.58e-03 V  Percentage drop  : 1.08 %
+
 What failed or was not checked
 ------------------------------
 
@@ -97,6 +104,12 @@ What failed or was not checked
   ``ir`` could not run because the workload did not compile
   (``Vbench___024root__0.cpp:2937:79: error: '__Vfork_1__sync' was not
   declared``).
+- On the placed top, signoff's ``grid`` first failed on 8,734 supply pins of
+  cells added by repair (``global_connect ties cells that were added late``).
+  The placement hooks now run the shared ``supplies.tcl`` after resizing,
+  detailed placement and timing repair, and ``grid`` passes (7 of 7 items).
+  signoff's ``ir`` can't run before routing (``extraction found no routed
+  net``), so the top has no signoff drop figure yet.
 - The slices' power is an estimate until their own runs give it.
 - Current density and the M7 strap pitch against the slices' own 0.4% were not
   examined.

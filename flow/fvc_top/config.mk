@@ -55,6 +55,9 @@ export BUMP_SOURCES = $(FVC_ROOT)/build/fvc_top/out/fvc_top.bumps.toml
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/bus_flops.tcl
+export POST_RESIZE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 export PLACE_DENSITY = 0.45

@@ -11,6 +11,7 @@ foreach macro {fakeregfile_128x64 fakeram7_128x64} {
 }
 read_liberty $::env(SLICE_VIEWS)/fvc_slice_typical.lib
 read_db $::env(TOP_ODB)
+read_sdc $::env(TOP_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform leaves M8 and M9 without resistance, which stops the analysis
