@@ -217,6 +217,7 @@ module fvc_slice #(
 
   fvc_sram_tag u_tag0 (
     .clk       (clk),
+    .rst_n     (rst_n_q),
     .scan_en   (scan_en),
     .ce        (tag_ce[0]),
     .we        (tag_we[0]),
@@ -233,6 +234,7 @@ module fvc_slice #(
 
   fvc_sram_tag u_tag1 (
     .clk       (clk),
+    .rst_n     (rst_n_q),
     .scan_en   (scan_en),
     .ce        (tag_ce[1]),
     .we        (tag_we[1]),
@@ -249,6 +251,7 @@ module fvc_slice #(
 
   fvc_sram_tag u_tag2 (
     .clk       (clk),
+    .rst_n     (rst_n_q),
     .scan_en   (scan_en),
     .ce        (tag_ce[2]),
     .we        (tag_we[2]),
@@ -265,6 +268,7 @@ module fvc_slice #(
 
   fvc_sram_tag u_tag3 (
     .clk       (clk),
+    .rst_n     (rst_n_q),
     .scan_en   (scan_en),
     .ce        (tag_ce[3]),
     .we        (tag_we[3]),
@@ -281,6 +285,7 @@ module fvc_slice #(
 
   fvc_sram_verdict u_verdict (
     .clk       (clk),
+    .rst_n     (rst_n_q),
     .scan_en   (scan_en),
     .ce        (verdict_ce),
     .we        (issue_write),
@@ -607,6 +612,7 @@ module fvc_slice #(
   // An append writes the handle and the new tail into the old tail, and has the port before the release engine.
   fvc_sram_desc u_descriptor (
     .clk       (clk),
+    .rst_n     (rst_n_q),
     .scan_en   (scan_en),
     .ce        (s4_held | release_read),
     .we        (s4_held),

@@ -1,6 +1,7 @@
 // Descriptor store of the holding queues, one fakeram7_256x32 macro with its BIST compare.
 module fvc_sram_desc (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
@@ -47,7 +48,7 @@ module fvc_sram_desc (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_mode & ~mode_q) begin
+    if (~rst_n | (bist_mode & ~mode_q)) begin
       bist_fail <= 1'b0;
     end else if (check_q & (rdata != {32{expect_q}})) begin
       bist_fail <= 1'b1;

@@ -1,6 +1,7 @@
 // Tag store of one cache way, one fakeram_256x64 macro with its BIST compare.
 module fvc_sram_tag (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
@@ -47,7 +48,7 @@ module fvc_sram_tag (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_mode & ~mode_q) begin
+    if (~rst_n | (bist_mode & ~mode_q)) begin
       bist_fail <= 1'b0;
     end else if (check_q & (rdata != {64{expect_q}})) begin
       bist_fail <= 1'b1;

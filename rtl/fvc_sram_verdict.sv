@@ -1,6 +1,7 @@
 // Verdict store of the four cache ways, one fakeram_256x128 macro with its BIST compare.
 module fvc_sram_verdict (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
@@ -47,7 +48,7 @@ module fvc_sram_verdict (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_mode & ~mode_q) begin
+    if (~rst_n | (bist_mode & ~mode_q)) begin
       bist_fail <= 1'b0;
     end else if (check_q & (rdata != {128{expect_q}})) begin
       bist_fail <= 1'b1;
