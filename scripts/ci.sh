@@ -3,45 +3,49 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${CI_THREADS:-8}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
 
 step() {
   local name=$1
   shift
   local start=$(date +%s)
-  echo "=== $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" > "$out/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+    echo "FAIL $name ($(( $(date +%s) - start )) s)" > "$out/$name.status"
+    return 1
   fi
-  tail -n 6 "$out/$name.log"
 }
 
+gp_slice=build/fvc_slice/results/asap7/fvc_slice/base/3_3_place_gp.odb
 
-# FUNCTION
-step slice_function signoff run signoff/fvc_slice.toml --only lock,design,bench,mutants -j "$threads" --out "$out/slice_function"
-step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,mutants -j "$threads" --out "$out/top_function"
+# FUNCTION, both levels side by side
+step slice_function signoff run signoff/fvc_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/slice_function" &
+step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,mutants -j 4 --out "$out/top_function" &
 
-# SLICE THROUGH GLOBAL PLACEMENT
-step slice_flow make --no-print-directory slice-ci
-step slice_early signoff run signoff/fvc_slice.toml --early build/fvc_slice/results/asap7/fvc_slice/base/3_3_place_gp.odb -j "$threads"
+# SLICE THROUGH GLOBAL PLACEMENT, then the top from its synthesized netlist
+# The top's view of the slice comes from the globally placed slice, which has its final ports.
+(
+  step slice_flow make --no-print-directory slice-ci &&
+  step slice_early signoff run signoff/fvc_slice.toml --early "$gp_slice" -j 4 --out "$out/slice_early"
+  step top_synth make --no-print-directory top-abstract top-synth SLICE_PLACED="$PWD/$gp_slice" &&
+  step top_early signoff run signoff/fvc_top.toml --early build/fvc_top/out/synth.v -j 4 --out "$out/top_early"
+) &
+wait
 
-# TOP FROM ITS SYNTHESIZED NETLIST
-step top_synth make --no-print-directory top-synth
-step top_early signoff run signoff/fvc_top.toml --early build/fvc_top/out/synth.v -j "$threads"
+passed=0
+failed=0
+for name in slice_function top_function slice_flow slice_early top_synth top_early; do
+  status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL $name (did not run)")
+  echo "$status"
+  tail -n 4 "$out/$name.log" 2>/dev/null | sed 's/^/    /'
+  case $status in
+    PASS*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
