@@ -1982,12 +1982,15 @@ module fvc_tb;
   // events of a set far more than INSTALL_SETTLE apart, so each prediction is exact.
   task automatic replacement_every_set();
     logic [319:0] keys[SETS][6];
+    // The fixed rounds fill the ways in order and then make every tree bit choose a victim
+    // with each of its values. Random rounds follow.
+    int order[] = '{0, 1, 2, 3, 2, 0, 4, 3, 5, 1, 2};
     for (int set = 0; set < SETS; set++)
       for (int f = 0; f < 6; f++)
         keys[set][f] = random_key(set % SLICES, set);
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < order.size() + 2; round++) begin
       for (int set = 0; set < SETS; set++) begin
-        int pick = (round < 4) ? round : $urandom_range(5);
+        int pick = (round < order.size()) ? order[round] : $urandom_range(5);
         while (lookup_queue.size() >= 2)
           @(posedge clk);
         send(keys[set][pick], 64);
