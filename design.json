@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/fvc_top/config.mk",
     "sdc": [
-      "flow/constraints/fvc_top_func.sdc",
-      "flow/constraints/fvc_top_shift.sdc"
+      "flow/constraints/fvc_top_func.sdc"
     ]
   },
   "goal": {

@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/fvc_slice/config.mk",
     "sdc": [
-      "flow/constraints/fvc_slice_func.sdc",
-      "flow/constraints/fvc_slice_shift.sdc"
+      "flow/constraints/fvc_slice_func.sdc"
     ]
   },
   "goal": {

@@ -31,7 +31,7 @@ step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,muta
   step slice_flow make --no-print-directory slice-ci &&
   step slice_early signoff run signoff/fvc_slice.toml --early "$gp_slice" -j 4 --out "$out/slice_early"
   step top_synth make --no-print-directory top-abstract top-synth SLICE_PLACED="$PWD/$gp_slice" &&
-  step top_early signoff run signoff/fvc_top.toml --early build/fvc_top/out/synth.v -j 4 --out "$out/top_early"
+  step top_early signoff run signoff/fvc_top.toml --early build/fvc_top/out/synth.v -D slice_views=build/top_abstract -j 4 --out "$out/top_early"
 ) &
 wait
 

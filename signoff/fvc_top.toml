@@ -2,6 +2,10 @@ include = ["signoff/fvc_top.limits.toml", "signoff/fvc_top.bumps.toml"]
 design = "design.json"
 patience = 6
 
+# The slice views come from the routed slice; an early run points them at the placed slice with -D slice_views=build/top_abstract.
+[vars]
+slice_views = "build/fvc_slice/out"
+
 [files]
 synth = "build/fvc_top/out/synth.v"
 odb = "build/fvc_top/out/final.odb"
@@ -19,9 +23,9 @@ sdc = ["flow/constraints/fvc_top_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fvc_slice"
-lef = "build/fvc_slice/out/fvc_slice.lef"
+lef = "$slice_views/fvc_slice.lef"
 gds = "build/fvc_slice/out/final.gds"
-lib = { slow = "build/fvc_slice/out/fvc_slice_slow.lib", typical = "build/fvc_slice/out/fvc_slice_typical.lib", fast = "build/fvc_slice/out/fvc_slice_fast.lib" }
+lib = { slow = "$slice_views/fvc_slice_slow.lib", typical = "$slice_views/fvc_slice_typical.lib", fast = "$slice_views/fvc_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
