@@ -72,3 +72,30 @@ Times on 6 threads: synthesis 74 s, floorplan 64 s, placement with repair
 the slice and of the top's placed database (which was still built around an
 older slice outline) in 113 s. ``runs/fvc_slice_placed.png`` shows this
 run. Not run: the clock tree at this outline, routing, IR drop.
+
+Rerun at commit df76799
+-----------------------
+
+The SRAM wrappers then cleared their BIST fail flags in reset as well. The
+same outline was placed again (synthesis 78 s, floorplan 71 s, placement
+274 s):
+
+================== ===========
+figure             df76799
+================== ===========
+synthesized cells  29,591
+cells placed       28,717
+WNS func SS        +76.9 ps
+TNS func SS        0
+hold FF (no tree)  -0.2 ps
+WNS shift SS       +5,757.4 ps
+WNS flow SDC SS    +2.5 ps
+SLVT               7.7%
+utilization        48.7%
+================== ===========
+
+The worst functional path now starts at ``bist_mode_q``, which selects the
+BIST data for every SRAM input: a chain of buffers with fanouts of 15, 21, 12
+and 46 reaches ``u_tag3.u_macro/wd_in[16]`` at 681.4 ps, 76.9 ps before the
+SRAM's 50 ps setup. ``make slice-check`` passed again (124 s), and
+``runs/fvc_slice_placed.png`` shows this rerun.
