@@ -105,22 +105,23 @@ Time
 ----
 
 From an empty build folder on 6 threads (``make BUILD=build/slice_ci
-slice-ci``), at 24 pending entries:
+slice-ci``):
 
-=========================== ========== ==========
-step                        first run  second run
-=========================== ========== ==========
-synthesis                   70 s       67 s
-floorplan, grid, scan swap  66 s       61 s
-global placement            246 s      161 s
-checks and targets          123 s      129 s
-total                       8 min 26 s 6 min 58 s
-=========================== ========== ==========
+=========================== ========== ========== ==========
+step                        first run  second run third run
+=========================== ========== ========== ==========
+synthesis                   70 s       67 s       70 s
+floorplan, grid, scan swap  66 s       61 s       67 s
+global placement            246 s      161 s      185 s
+checks and targets          123 s      129 s      120 s
+total                       8 min 26 s 6 min 58 s 7 min 22 s
+=========================== ========== ========== ==========
 
 The first run was at commit bee48d1's slice RTL, the second at a5ab272 with
-the SDC read again before global placement (run 04). Global placement's time
-depends on how many routability passes it makes. The second run had no top
-database to check.
+the SDC read again before global placement (run 04), the third at df76799
+with 16 pending entries and the outline of run 06. Global placement's time
+depends on how many routability passes it makes. The second and third runs
+had no top database to check, which adds about 3 s.
 
 ``signoff run signoff/fvc_slice.toml --early`` on the same database passed
 its lock, placement, exceptions, constrained and sdc groups in 50 s.
