@@ -74,7 +74,9 @@
       "+test=resets",
       "+test=ahb",
       "+test=mbist",
-      "+test=cache"
+      "+test=cache",
+      "+test=resets +seed=2",
+      "+test=install_race +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
