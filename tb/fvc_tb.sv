@@ -1982,9 +1982,10 @@ module fvc_tb;
   // events of a set far more than INSTALL_SETTLE apart, so each prediction is exact.
   task automatic replacement_every_set();
     logic [319:0] keys[SETS][6];
-    // The fixed rounds fill the ways in order and then make every tree bit choose a victim
-    // with each of its values. Random rounds follow.
-    int order[] = '{0, 1, 2, 3, 2, 0, 4, 3, 5, 1, 2};
+    // The fixed rounds fill the ways in order, then choose victims right after each order of
+    // touches across the two pairs (way 3 then 0, 2 then 1, 1 then 3, 0 then 3), so that a
+    // tree bit written on the wrong touch picks another way. Random rounds follow.
+    int order[] = '{0, 1, 2, 3, 3, 0, 4, 2, 0, 4, 2, 5, 2, 5, 1, 1, 5, 0};
     for (int set = 0; set < SETS; set++)
       for (int f = 0; f < 6; f++)
         keys[set][f] = random_key(set % SLICES, set);
