@@ -6,8 +6,41 @@ only. Each case was worked step by step through the plan, and the budgets were c
 again. Only faults that could be shown with a failing case were kept. The plan was then
 fixed, and the specification contains every fix below.
 
-None of the tests named here has run yet. The last column gives the planned bench run or
-check for each finding, and its result will be added to the row when that run lands.
+The last column names the bench run (a line of ``tb/plusargs.txt``) and the directed case
+in ``tb/fvc_tb.sv`` that covers each finding, or the check or run record. Where a finding
+is covered only in part, or not yet, the row says so.
+
+``make bench`` ran all ten runs on the RTL and testbench of commit 3b1df12 (two Verilator
+threads), and every run ended in BENCH PASS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Figures and lines from its log
+   * - ``workload``
+     - ``lookups_per_cycle`` 0.9921 and ``results_per_cycle`` 0.9921 against one idle
+       cycle in 126 offered, ``bus_latency_cycles`` 2, 548 counter words read while it ran
+   * - ``latency``
+     - ``hit_latency_cycles`` 11 in all four slices, three rounds
+   * - ``install_race``
+     - 4,771 lookups, 641 installs
+   * - ``single_flow``
+     - 1.0000 lookups per cycle in every slice from 900 cycles after the install
+   * - ``overflow``
+     - 272 packets of one held flow taken before the stall, the same before and after a
+       drain, in every slice
+   * - ``backpressure``
+     - longest lookup stall 0 while a queue drains at a quarter of line rate
+   * - ``resets``
+     - 7,399 lookups over the reset cases
+   * - ``ahb``
+     - 18 lookup stall cycles for 24 counter reads under hits at full rate, longest 1
+   * - ``mbist``
+     - MBIST passed twice, fail map 0
+   * - ``cache``
+     - every lookup hit or missed as the replacement order predicts
 
 Findings on the first plan
 --------------------------
@@ -31,9 +64,9 @@ Findings on the first plan
        holds lookups back when a drain needs it (refined in S3 below). A two-port
        descriptor store is not possible, because the 256x32 is fixed and the platform has
        no two-port 256x32.
-     - ``single_flow``: install 200 cycles after the first packet, the entry frees after
-       the drain, later packets hit, and ``lookups_per_cycle`` after the drain is at least
-       0.99
+     - ``single_flow``: one flow at line rate into each slice, install 200 cycles after
+       its inspection request. ``lookups_per_cycle`` from 900 cycles after the install must be at
+       least 0.99 and measured 1.0000 in every slice. Covered.
    * - R2
      - serious
      - The engine reads the last queued descriptor in the cycle in which S4 appends
@@ -42,10 +75,13 @@ Findings on the first plan
        entry and leaks a descriptor, until the slice deadlocks.
      - An entry frees only with its queue empty counting a same-cycle append, no match
        held in S3 or S4, and every lookup that read the set before the cache write past
-       S4 (rule 3).
-     - ``install_race``: one more packet at every offset from -4 to +4 cycles around the
-       last release read. Every handle leaves once and in order, and the free map is full
-       again when traffic stops.
+       S4 (rule 3). As built, the last clause is replaced by the install window, and an
+       install write in S3 also holds off the free (M2).
+     - ``install_race``, ``race_last_release``: two more packets of a draining flow at
+       every offset from -8 to +40 cycles around the install that releases its last held
+       packet, and the Murphi cases "append in the freeing cycle" and "match in the
+       freeing cycle". ``fill_descriptors`` before and after the races must take the same
+       number of packets, so a leaked descriptor fails. Covered.
    * - R3
      - serious
      - A lookup of flow X reads its set just before X's install writes the tag, misses,
@@ -54,8 +90,11 @@ Findings on the first plan
      - S3 keeps each install whose tag write is still ahead of a lookup in flight and
        compares it like an allocation. An install that matches a new entry drains it
        (rule 7).
-     - ``install_race`` with the install slid from -4 to +4 cycles around one lookup, and
-       again after a core reset. Every X packet gets X's verdict.
+     - ``install_race``, ``race_install_first_lookup``: an install with no request behind
+       it slid from -6 to +6 cycles around the flow's first lookup and four more, with the
+       table empty, with the table full, and again after a core reset, plus the Murphi
+       case "install window". The model fails a second inspection request or a flow left
+       waiting. Covered.
    * - R4
      - serious
      - Flow X has 23 packets held when MBIST starts. March C- leaves every descriptor
@@ -63,8 +102,9 @@ Findings on the first plan
        releases other packets under X's verdict and loops.
      - Starting MBIST clears the slices' pending tables, free maps, queues and pipelines
        as a core reset does. Held packets are dropped.
-     - ``mbist``: packets held in two flows, MBIST, both installs and a new flow. Nothing
-       wrong reaches the forward port and the new flow is held and released normally.
+     - ``mbist``, ``test_mbist``: flows held with 21 and 6 packets, MBIST, both
+       installs, packets of both flows and a new held flow. Then MBIST started during
+       initialization. Covered.
    * - R5
      - serious
      - Three slices release long queues while a 32-packet burst of a cached flow hits the
@@ -73,8 +113,12 @@ Findings on the first plan
      - S1 starts a lookup only with a descriptor, a forward place and a miss place
        reserved for it and every lookup in S1 to S4. Releases use the forward places left
        over (rule 5).
-     - ``backpressure``: the burst case, and ``insp_ready`` low for 64 cycles at one new
-       flow in eight. Every handle leaves once and in flow order.
+     - ``backpressure``, ``test_backpressure``: three slices release 41-packet queues
+       with ``fwd_ready`` at 50% while 32 hits of a cached flow go to the fourth, and
+       ``insp_ready`` held low for 64 cycles six times in 3,000 lookups at one new flow in
+       eight. Covered. The run also shows that held packets wait for the whole stream
+       when hits at line rate go to their own slice. Releases only get forward places
+       that lookups have not reserved, and no bound is specified.
    * - R6
      - serious
      - 3,300 um2 of cells and 4,565 um2 of SRAM in a 125 x 113 um slice is 55.7% before
@@ -83,8 +127,11 @@ Findings on the first plan
      - The outline comes from the scan netlist's area, the growth measured to routing and
        the SRAMs at 53%. Each slice is 14 um wider than tall, about 129 x 115 um, and the
        die is about 270 um.
-     - Floorplan check in CI (utilization, square die, channel widths) and the slice
-       utilization script on the routed slice
+     - Partly. The outline was derived from the measured area (146.34 x 132.30 um, die
+       309.0 um, ``runs/slice-06-outline-16-entries.rst``) and ``check_floorplan.py``
+       checks the slice's 53% and 14 um offset and the top's square die and 12 um
+       channels in ``make slice-check``. The placed slice is at 48.7%. The utilization
+       script has not yet run on a routed slice.
    * - R7
      - serious
      - All SRAM pins are on one long side on M4, and only one outer edge of a slice faces
@@ -92,16 +139,20 @@ Findings on the first plan
        need room for hold buffers.
      - One row along the outer edge in mirrored pairs facing common channels of about
        10 um, with the verdict SRAM at the outer corner.
-     - Macro placement script, the CI check of orientation and pin side, and global
-       route with no overflow in the channels
+     - Partly. ``flow/fvc_slice/macros.tcl`` places the row, and ``check_floorplan.py``
+       checks the orientations, pin sides and 8 to 14 um channels
+       (``runs/slice-03-ci-checks.rst``). Global routing and its overflow in the channels
+       have not run yet.
    * - R8
      - moderate
      - ``lkp_ready`` depended on the target slice, which is the hash of the key offered
        in the same cycle. That path takes about 335 ps against the 217 ps that the 290 ps
        budgets on both ports leave.
      - ``lkp_ready`` comes from a flop and never depends on the key.
-     - ``report_checks`` from ``lkp_key`` to ``lkp_ready`` finds no path, and the
-       ``backpressure`` run shows no overflow
+     - Partly. ``report_checks`` from ``lkp_key`` to ``lkp_ready`` found no path on
+       every placed top (``runs/top-03-placement.rst``), and every bench run fails an
+       output that changes between 10% and 70% of the cycle. ``backpressure`` shows no
+       overflow. The check has not run on the routed top.
    * - R9
      - moderate
      - One feed point per bump on the 50 um checkerboard scales to about 3.2% drop in the
@@ -109,44 +160,53 @@ Findings on the first plan
        nets.
      - A VDD and a VSS M9 strap side by side under every column, each bump modelled as
        source points within its 20 um opening. The drop is split 2.0% top and 0.4% slice.
-     - ``signoff run --only grid,ir`` on the first top floorplan, and the IR sum script
-       over both levels at 1.25 times peak
+     - Partly. The drop run on the top floorplan gave 0.81% and 0.75% for the slices'
+       load, and 1.00% and 1.08% on the placed top, within the top's 2.0%
+       (``runs/top-02-floorplan-and-grid.rst``). ``signoff run --only grid`` passes on the
+       placed top, but signoff's ``ir`` needs routing, so the IR sum over both levels
+       (``scripts/ir_sum``) has no routed runs to add yet.
    * - R10
      - moderate
      - A counter read as two SRAM reads tears across a carry. The low word reads
        0xFFFFFFC0, a 64-byte packet is counted, and the high word reads 3, so software
        sees 4 GB too much.
      - Reading the low word samples all 64 bits and the high word comes from the sample.
-     - ``ahb``: a byte counter preset just below a 32-bit carry, low read, one packet,
-       high read, compared with the model
+     - ``ahb``: byte counter written to 0x00000002_FFFFFFC0, low read, one 64-byte
+       packet of the class, high read. The two halves must give 0x00000002_FFFFFFC0.
+       Covered.
    * - R11
      - moderate
      - Every counter access forced a lookup bubble. Polling all 512 counter words costs
        one cycle in 15, against the 0.8% headroom of 1.2 GHz over 1.19 Gpps.
      - An access waits for a cycle without a packet and forces a bubble only after 256
        cycles without one.
-     - ``workload`` with an AHB master polling every counter. ``lookups_per_cycle``
-       equals the offered rate.
+     - ``workload`` with one idle cycle in 126 and every counter polled: 0.9921 lookups
+       per cycle, the offered 125/126 (the run prints the figure but does not judge it).
+       ``ahb``, forced bubbles: 24 counter reads under hits at full rate must cost at most
+       one stall cycle each, never two in a row (18 cycles, longest 1). Covered.
    * - R12
      - none
      - The platform was thought to lack a two-port 128x64, which would halve the counter
        rate.
      - No change. ``fakeregfile_128x64`` has separate read and write ports. Its shipped
        model has the wrong ports, so the project writes its own.
-     - The ``macros`` check of signoff (LEF, Liberty and model pins agree)
+     - Not yet. The ``macros`` check of signoff runs in a full sign-off on the routed
+       layout, which has not run. The bench simulates the project's own model of the
+       two-port macro in every run.
 
 Cases found by reading the fixed plan
 -------------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 36 30 20
+   :widths: 5 8 27 20 26 14
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Test or run
+     - Outcome
    * - S1
      - serious
      - Two installs to one set arrive close together. The second reads the verdict row
@@ -154,8 +214,13 @@ Cases found by reading the fixed plan
        verdict back into the first install's way.
      - One install per slice at a time. An install's read does not issue while an
        earlier install's write is outstanding (rule 8).
-     - ``install_race`` with two installs to one set one cycle apart, and the pipeline
-       Murphi model
+     - ``install_race``, ``race_same_set``: installs of two held flows of one set in
+       consecutive cycles, a re-install with 40 lookups around it, then a third flow in
+       the set. The Murphi cases "overlapping installs, one victim" and "overlapping
+       installs, old row", each slid over 15 offsets. ``make model`` must fail with one
+       install at a time switched off. Covered.
+     - Fixed. The read issues at t, the write at t + 2, and the next read at t + 3 at the
+       earliest.
    * - S2
      - serious
      - With the pending table full, a new flow's first packet goes to inspection
@@ -164,7 +229,12 @@ Cases found by reading the fixed plan
        inspection, overtaking them.
      - Untracked misses are removed. S1 starts a lookup only with a free pending entry
        reserved as well (rules 4 and 5).
-     - ``overflow``: pending table full, lookups stall and every flow keeps its order
+     - ``overflow``, ``fill_pending_table``: 22 new flows into one slice must give
+       exactly 16 inspection requests and a stall, then every packet leaves in order.
+       ``bypass_every_entry`` and the ``install_race`` case ``entry_reservation`` (one
+       entry left, two new flows back to back). Covered.
+     - Fixed. Every lookup in S1 to S4 reserves an entry, so a full table stops the
+       slice's lookups.
    * - S3
      - serious
      - The plan stopped lookups whenever an entry drained with packets queued. One
@@ -174,21 +244,68 @@ Cases found by reading the fixed plan
      - The engine reads in every cycle without an append. S1 stops lookups only while a
        drain is on and fewer than 32 descriptors are free, and resumes when the draining
        queues are empty.
-     - ``single_flow`` and the drain case of ``backpressure``
+     - ``single_flow`` (above), and the drain case of ``backpressure``: a 101-packet
+       queue drains in each slice while lookups arrive at a quarter of line rate. The
+       longest ``lkp_ready`` stall must be at most 8 cycles and was 0. Covered.
+     - Fixed. The drain stop counts unreserved free descriptors and holds until no
+       draining entry has packets queued.
    * - S4
      - moderate
      - An AHB write to a counter or context during initialization or MBIST is answered
        OKAY and then overwritten by the zeroing or the March C- pattern.
      - Table accesses during initialization and MBIST get ERROR and change nothing.
-     - ``ahb`` and ``mbist``: an access during initialization and during MBIST answers
-       ERROR
+     - ``ahb``: counter read, counter write, context read, ``STATUS`` and ``ID`` right
+       after a core reset, then exact counters. ``mbist``: the same 400 cycles into
+       MBIST. ``resets``: a counter read in the first cycle after each core reset. The
+       model fails an OKAY. Covered.
+     - Fixed. The register block refuses table offsets while initialization or MBIST
+       runs.
    * - S5
      - moderate
      - A 64-bit context or counter written as two words is used between them. An
        inspection request carries a half-written context, or a packet's carry lands
        between the halves.
      - The low word is held, and the high-word write stores all 64 bits at once.
-     - ``ahb``: a 64-bit write followed by traffic that carries into the high word
+     - ``ahb``: low word 0x80000000 written to a packet counter, five packets of its
+       class, high word written, three more packets, and exact reads after each step. A
+       low write to a counter followed by a high write to a context shows the shared
+       holding register. Covered.
+     - Already handled by the holding and sample registers of the plan.
+
+Murphi findings
+---------------
+
+The two Murphi models (see the holding and release protocol models) found these cases
+after the plan was fixed. Each is a directed case in ``install_race``, run with the
+install slid from 5 slots before to 9 after its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 25 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - serious
+     - Re-install while the flow drains. The entry keeps the verdict of the install that
+       released it, so packets appended after a second install leave with the older
+       verdict (A3 gets v1 after v2 was installed), against the re-install rule.
+     - Every install of a live flow, waiting or draining, replaces the entry's verdict,
+       and each release reads the verdict at release time (rule 2).
+     - ``install_race``, Murphi case "re-install while draining". Both models give this
+       counterexample with ``REINSTALL_UPDATES`` false and pass with the fix. Covered.
+   * - M2
+     - serious
+     - Free against an install in S3. A's entry frees in the cycle in which a second
+       install of A is in S3, which then loads its verdict into the freed entry and sets
+       it draining with no queue.
+     - An install write in S3 that matches an entry holds off its free, as a lookup in S3
+       does (rule 3).
+     - ``install_race``, Murphi case "free with an install in S3". The pipeline model
+       passes with the clause. Covered.
 
 Not reached
 -----------

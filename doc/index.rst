@@ -11,6 +11,8 @@ order until their verdict is installed, and counts packets and bytes per class.
 * `Interface <interface.rst>`_ gives the ports, the registers and the outcome wherever
   requests meet, fully enough to verify from.
 * `Integration notes <integration.rst>`_ are for the chip team.
+* `Holding and release protocol models <models.rst>`_ give the two Murphi models, what they
+  check and leave out, and the decisions and directed tests that came from them.
 * `Design review <design_review.rst>`_ keeps the review's findings and the tests that
   cover them.
 

@@ -2,7 +2,7 @@ Betanzos-FVC integration notes
 ==============================
 
 Betanzos-FVC is placed once per 800GbE port, eight times on the chip, as a square hard
-block of about 270 um a side. The parser feeds it from the west, the forward path and the
+block of about 309 um a side. The parser feeds it from the west, the forward path and the
 inspection engine sit to the east, the fabric reaches its registers over AHB-Lite, and a
 neighbour's ingress-to-traffic-manager bus runs straight through it from south to north.
 These notes cover what the chip team must provide and may rely on. The port behaviour and
@@ -46,11 +46,16 @@ the port budget below. The clocks must run while a reset is held.
 * ``rst_n`` alone drops every packet inside the block. The parser and the inspection
   engine must not wait for handles that were in flight, and the forward and inspection
   partners must accept that ``fwd_valid`` and ``insp_valid`` fall without a transfer.
-* ``hresetn`` alone leaves traffic running. An AHB access in progress is lost and may or
-  may not have taken effect.
+* ``hresetn`` alone leaves traffic running. An AHB access in progress is not answered. If
+  the core had already taken it, it completes there, so a write may or may not have taken
+  effect. ``hresetn`` must also last two ``clk`` periods, which 4 ``hclk`` cycles always
+  do at the stated clocks.
+* The slave answers ERROR from within 3 ``hclk`` cycles of a core reset until up to 3
+  ``hclk`` cycles after it ends, and table accesses get ERROR until initialization ends.
 
 At power-up we expect both resets to be held with the clocks running and released in any
-order. The block then initializes for about 260 ``clk`` cycles before it accepts traffic.
+order. The block then initializes for about 260 ``clk`` cycles before it accepts traffic
+(the slices' own part ends 259 cycles after ``rst_n`` reaches them).
 
 Port timing
 -----------
@@ -146,7 +151,7 @@ Bumps and supply
 ----------------
 
 Supply enters the block only through the package bumps above it. They form a 50 um square
-array centred on the block, 6 x 6 on 270 um, with VDD and VSS alternating as a
+array centred on the block, 6 x 6 on 309 um, with VDD and VSS alternating as a
 checkerboard. The bump map is handed over with the GDS. The block meets its static IR
 limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
 the bumps themselves is outside that budget.
@@ -179,8 +184,8 @@ MBIST runs at speed in ``func``, started from software.
 
 #. Stop the traffic, because every packet inside the block is dropped.
 #. Write 1 to ``CTRL`` (0x000).
-#. Poll ``STATUS`` (0x004) until ``MBIST_DONE`` is 1, which takes about 2,570 ``clk``
-   cycles.
+#. Poll ``STATUS`` (0x004) until ``MBIST_DONE`` is 1, which takes 2,568 ``clk`` cycles
+   from the start.
 #. Read ``MBIST_PASS``. If it is 0, ``MBIST_FAIL`` (0x008) names the failing macros.
 #. Poll ``STATUS`` until ``READY`` is 1, then load the contexts again, because MBIST and
    the initialization after it leave every table zero.
@@ -197,6 +202,8 @@ Software start-up
 
 All accesses must be 32-bit words (``hsize`` 2) at word-aligned addresses. The 64-bit
 sequences share one holding and one sample register, so only one master may run them at a
-time. Each access takes wait states, and a counter access can take up to about 100
-``hclk`` cycles under full traffic. It costs the lookup port at most one cycle, and only
-when the port has been busy for 256 cycles in a row.
+time. Each access takes wait states (5 for a ``STATUS`` read, 8 for a counter low-word
+read and 9 for a counter high-word write with no traffic), and a counter access can take
+up to about 90 more behind the forced lookup bubble under full traffic. It costs the
+lookup port at most one cycle, and only after it has waited 256 cycles for a gap in the
+lookups. ``hrdata`` keeps the last result between accesses.

@@ -14,7 +14,7 @@ Transfers
 Every stream port uses valid and ready. A transfer happens at a rising edge of ``clk`` at
 which valid and ready are both high. The block's own valid outputs never wait for ready,
 and their payload holds until the transfer, except when a core reset or MBIST withdraws
-them. The block needs no such rule from its partners. Its ready outputs come from flops
+them. The payload of ``fwd_*`` and ``insp_*`` may change while valid is low. The block needs no such rule from its partners. Its ready outputs come from flops
 and never depend on any input in the same cycle.
 
 A cycle means a ``clk`` cycle unless ``hclk`` is named. "Cycle 0" is the cycle that ends
@@ -235,7 +235,8 @@ holds one flop and a wire. ``scan_*`` has 4 ns in ``shift``.
    * - ``rst_n``
      - in
      - 1
-     - Core reset from a top flop, registered again inside
+     - Core reset from a top flop, registered again inside. The slice clears from one more
+       register.
      - 400 ps
    * - ``req_valid``
      - in
@@ -352,7 +353,7 @@ holds one flop and a wire. ``scan_*`` has 4 ns in ``shift``.
      - out
      - 6
      - Sticky fail flags (bits 0 to 3 tag ways 0 to 3, bit 4 verdicts, bit 5
-       descriptors), cleared when ``bist_mode`` rises
+       descriptors), cleared by reset and when ``bist_mode`` rises
      - 400 ps
    * - ``scan_en``
      - in
@@ -365,12 +366,16 @@ holds one flop and a wire. ``scan_*`` has 4 ns in ``shift``.
      - Scan chains (outputs tied low in the RTL)
      - 400 ps
 
-``req_space`` and ``ins_space`` show the queue as of the previous cycle, and the top
-counts the requests it has sent that they do not show yet. In reset, initialization and
-MBIST the slice holds both at 0 and ``fwd_valid`` and ``miss_valid`` low. The ``bist_*``
-ports have meaning only while ``bist_mode`` is high. The slice starts with 4
-credits for each of ``fwd`` and ``miss`` after reset and after MBIST. ``fvc_slice`` has one
-parameter, ``PENDING_ENTRIES`` (default 24), and is instantiated without an override.
+``req_space`` and ``ins_space`` show the queue as of the previous cycle, counting a push
+in that cycle, and the top counts the requests it has sent that they do not show yet. In
+reset, initialization and MBIST the slice holds both at 0 and ``fwd_valid`` and
+``miss_valid`` low. ``req_space`` turns non-zero 259 cycles after ``rst_n`` rises at the
+slice. The ``bist_*`` ports have meaning only while ``bist_mode`` is high. The slice
+starts with 4 credits for each of ``fwd`` and ``miss`` after reset and after MBIST, and
+can spend a credit in the cycle its pulse arrives at the input flop. A request takes 6
+cycles from the slice's input flop to its output flop (input flop in cycle a, a hit's
+``fwd_valid`` in cycle a + 5). ``fvc_slice`` has one parameter, ``PENDING_ENTRIES``
+(default 16, legal from 16 to 30), and is instantiated without an override.
 
 Lookups and results
 -------------------
@@ -382,14 +387,20 @@ Lookups and results
 * ``insp_signature`` is the signature of the key, and ``insp_context`` is the class's
   ``CONTEXT`` word when the request is read out (see below).
 * A hit without contention drives ``fwd_valid`` exactly 11 cycles after its lookup's
-  transfer (the transfer ends cycle 0, ``fwd_valid`` is high in cycle 11). Without
-  contention means the block has been ready and idle for 16 cycles before, no other lookup
-  or install is accepted until the result leaves, and ``fwd_ready`` is high.
+  transfer (the transfer ends cycle 0, ``fwd_valid`` is high in cycle 11). A new flow
+  without contention drives ``insp_valid`` in cycle 13. Without contention means the
+  block has been ready and idle for 16 cycles before, no other lookup or install is
+  accepted until the result leaves, and ``fwd_ready`` and ``insp_ready`` are high.
 * Results of different flows may leave in any order. For one flow see below.
 * A held packet waits for its flow's install for as long as it takes. A flow that is never
-  installed keeps its pending entry and descriptors, and when a slice's pending table is
-  full that slice starts no lookup at all until an install frees an entry. Because
-  ``lkp_ready`` covers all four slices, the whole port then stops.
+  installed keeps its pending entry and descriptors. Every lookup in flight in a slice
+  reserves an entry, so with fewer than 4 free entries the slice's lookups slow down, and
+  with its table full the slice starts no lookup at all, hits included, until an install
+  frees an entry. Because ``lkp_ready`` covers all four slices, the whole port then
+  stops.
+* Held packets are released only with forward places that the lookups in flight have not
+  reserved. Under hits at line rate into the same slice they can wait for the whole hit
+  stream.
 * ``nbr_out_data`` and ``nbr_out_side`` in cycle c + 2 equal ``nbr_in_data`` and
   ``nbr_in_side`` in cycle c, in every cycle of ``func``, whatever the resets, MBIST or
   traffic do.
@@ -399,10 +410,13 @@ Installs
 
 An install offers a 64-bit signature and a 32-bit verdict. The inspection engine may
 install any signature at any time, whether or not the block asked for it. Installs to one
-slice take effect in the order of their transfers. ``INSTALL_SETTLE`` is 32 cycles. A
-lookup accepted at least 32 cycles after an install's transfer is judged by that install
-or a later one, or goes to inspection if the flow's way was evicted since. Lookups
-accepted earlier may still get the flow's earlier verdict.
+slice take effect in the order of their transfers, and a slice takes at most one install
+every 3 cycles. ``INSTALL_SETTLE`` is 32 cycles. A lookup accepted at least 32 cycles
+after an install's transfer is judged by that install or a later one, or goes to
+inspection if the flow's way was evicted since. Lookups accepted earlier may still get the
+flow's earlier verdict. The slice's measured worst case is 10 cycles from its ``ins``
+input flop, which the install reaches 2 cycles after its transfer, and the 32 cycles leave
+room for installs queued ahead of it in the same slice.
 
 Registers
 ---------
@@ -522,9 +536,37 @@ Responses
 
 A transfer is an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high. IDLE and
 BUSY get a zero-wait OKAY. Every transfer takes wait states, because the registers sit in
-the core domain, and its response comes within 128 ``hclk`` cycles. ``hrdata`` is defined
-only in the last cycle of an OKAY read. An ERROR response is two cycles, the first with
-``hreadyout`` low and the second with it high, and ``hresp`` high in both.
+the core domain, and its response comes within 128 ``hclk`` cycles. An ERROR response is
+always two cycles, the first with ``hreadyout`` low and the second with it high, and
+``hresp`` high in both. ``hrdata`` holds the result of the last access that reached the
+core until the next one ends: the read data after an OKAY read, and zero after a write or
+a table access refused by the core. ``hresetn`` zeroes it.
+
+.. list-table:: Wait states with no traffic (``ahb`` run)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Access
+     - Read
+     - Write
+   * - ``CTRL``, ``STATUS``, ``ID`` and other registers below 0x400
+     - 5 to 6
+     - 6
+   * - Counter, low word (read samples the table, write fills the holding register)
+     - 8
+     - 6
+   * - Counter, high word (read from the sample, write stores the table word)
+     - 5 to 6
+     - 9
+   * - Context, low word
+     - 7
+     - 6
+   * - Context, high word
+     - 5
+     - 8
+
+A counter access that must wait for a forced lookup bubble takes up to about 90 more wait
+states (95 in all in the ``ahb`` run).
 
 A transfer gets ERROR, and changes nothing, in these cases:
 
@@ -597,9 +639,10 @@ One class
   lookups, at a split point between its address phase and the end of its data phase.
   Exactly where is free. A low-word read returns the count of the lookups before the split
   point. A high-word write of value V leaves V plus the lookups after the split point.
-* Each AHB access to a counter table forces at most one cycle of ``lkp_ready`` low, and
-  only when no lookup-free cycle has come in the 256 cycles before. High-word reads and
-  low-word writes touch no table and never force a cycle.
+* A table access issues in the first cycle in which no lookup enters the counter
+  pipeline. After it has waited 256 cycles, ``lkp_ready`` is low for exactly one cycle,
+  and the access takes the hole that this leaves. Each access forces at most one such
+  cycle. High-word reads and low-word writes touch no table and never force a cycle.
 
 Context table
 ~~~~~~~~~~~~~
@@ -615,8 +658,8 @@ MBIST against traffic
 Writing ``MBIST_START`` drops every packet and install inside the block, held packets
 included. By the end of that write's data phase ``fwd_valid`` and ``insp_valid`` are low,
 even for a result that was waiting for ready. ``lkp_ready`` and ``inst_ready`` stay low
-from then until ``STATUS.READY`` is set again. MBIST runs for about 2,570 cycles and the
-initialization after it for about 260 more. The cache is invalidated and the counters and
+from then until ``STATUS.READY`` is set again. MBIST takes 2,568 cycles from its start to
+``MBIST_DONE``, and the initialization after it about 260 more. The cache is invalidated and the counters and
 contexts read 0 afterwards. The neighbour bus is not affected. MBIST may be started during
 initialization, which then starts again after MBIST.
 
@@ -659,7 +702,7 @@ leave at that edge or the next one, and it is a correct result for a packet acce
 before the reset.
 
 The slave sees the core reset through a two-flop synchronizer. It answers ERROR from at
-most 4 ``hclk`` cycles after ``rst_n`` is first sampled low until at most 4 ``hclk``
+most 3 ``hclk`` cycles after ``rst_n`` is first sampled low until at most 3 ``hclk``
 cycles after it is sampled high, and then passes accesses to the core, where
 initialization is running.
 
@@ -675,9 +718,11 @@ that survives the reset. The AHB side keeps running.
 AHB reset alone
 ~~~~~~~~~~~~~~~
 
-Traffic, counting, initialization and MBIST go on untouched. Both ends of the handshake
-are cleared. An access in progress is not answered. It may or may not take effect in the
-core, it never takes effect twice, and its result is never given to a later access. The
+Traffic, counting, initialization and MBIST go on untouched. The slave's side of the
+handshake is cleared and its request falls. An access in progress is not answered. If
+the core had already taken it, it runs to completion there and its result is dropped, so
+a write cut by ``hresetn`` may or may not take effect. It never takes effect twice, and
+its result is never given to a later access. The
 first access after ``hresetn`` ends is served normally. The holding and sample registers
 keep their values.
 
@@ -718,7 +763,9 @@ The slice register adds one cycle in parallel with the AHB steps. The pipelines 
 queues need nothing more, because a synchronous reset clears every valid flop in the
 cycle it arrives.
 
-``hresetn`` must be low for at least 4 ``hclk`` cycles.
+``hresetn`` must be low for at least 4 ``hclk`` cycles, and for at least two ``clk``
+periods so that the core side's synchronizer sees it. At the stated clocks the first rule
+implies the second.
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +773,7 @@ cycle it arrives.
 
    * - Step
      - hclk cycles
-   * - Synchronized reset reaches the core side and clears its acknowledge (up to 4
+   * - Dropped request reaches the core side, which clears its acknowledge (up to 4
        ``clk`` cycles)
      - 2
    * - Acknowledge synchronizer on ``hclk`` fills with the cleared value

@@ -18,17 +18,23 @@ hardened once and placed four times.
    * - Level
      - Copies
      - Planned cells
+     - Synthesized cells
      - SRAM macros
    * - ``fvc_slice``
      - 4
      - 23,000 each
+     - about 30,000 each at 16 pending entries
      - 4 x 256x64 (tags), 1 x 256x128 (verdicts), 1 x 256x32 (descriptors)
    * - ``fvc_top``
      - 1
      - 18,000 of its own
+     - about 24,000 of its own
      - 2 x 128x64 two-port (counters), 1 x 128x64 (context)
 
-Together this is about 110,000 placed cells and 27 macros. The ports, registers and the
+The plan was about 110,000 placed cells and 27 macros. The synthesized counts
+come from ``runs/slice-06-outline-16-entries.rst`` and
+``runs/top-01-first-synthesis.rst``, and the budgets below say where they
+moved the sizes. The ports, registers and the
 outcome of every collision are specified in the interface specification, and the chip
 team's notes are in the integration notes.
 
@@ -39,7 +45,8 @@ A packet travels west to east along the horizontal arm of the spine. The top reg
 the request at the west pins, hashes the key in two stages and registers the result in
 front of the target slice. The slice returns a hit, holds the packet, or sends it out as a
 miss. The east end of the top merges the four slices onto the forward and inspection
-ports.
+ports. The slice takes 6 cycles from its input flop to its output flop, and the forward
+port makes up a cycle with a fall-through into its output register.
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +73,12 @@ ports.
      - 4
    * - S0
      - slice
-     - Request registered at the slice pins and queued.
+     - Request registered at the slice pins and written to the request queue.
      - 5
    * - S1
      - slice
-     - Issue of one lookup, one install slot, or nothing. Set index to all five cache SRAMs.
+     - Issue of one lookup, one install slot, one initialization write, or nothing. Set
+       index to all five cache SRAMs.
      - 6
    * - S2
      - slice
@@ -78,23 +86,26 @@ ports.
      - 7
    * - S3
      - slice
-     - Decision (hit, held, or new flow) with the allocate-and-match bypass.
+     - Decision (hit, held, or new flow) with the allocate-and-match bypass. Verdict select
+       and install way.
      - 8
    * - S4
      - slice
-     - Hit verdict selected, held packet appended, or miss sent out.
+     - Hit pushed to the forward queue, held packet appended, or miss pushed to the miss
+       queue.
      - 9
-   * - T5
-     - top, east
-     - Round-robin choice among the four slices' result queues.
+   * - S5
+     - slice
+     - Forward or miss output register, loaded from the queue or straight from S4.
      - 10
-   * - T6
+   * - T5, T6
      - top, east
-     - Forward or inspection output register at the pins.
+     - Round-robin merge into the forward output register at the pins.
      - 11
 
 The last column counts cycles from the lookup handshake (cycle 0) for a hit without
-contention.
+contention. A miss has no fall-through at the east end. It is queued in the top in cycle
+11, its context is read in T5 in cycle 12, and ``insp_valid`` rises in cycle 13.
 
 Key and signature
 -----------------
@@ -158,20 +169,25 @@ in bits 62:54 and signature bits 63:10 in bits 53:0. The 256x128 verdict SRAM ho
 ``w`` in bits ``32w+31:32w``. It has no write mask, so an install reads the whole row and
 writes it back.
 
-Replacement is tree pseudo-LRU with three bits per set in flops, all zero after reset.
-Bit 0 points to the least recently used pair (0 for ways 0 and 1, 1 for ways 2 and 3), bit
+Replacement is tree pseudo-LRU with three bits per set in flops. The bits have no reset.
+A set fills its invalid ways in order before it needs its first LRU choice, and those
+fills write all three bits, so the reset value never matters. Bit 0 points to the least recently used pair (0 for ways 0 and 1, 1 for ways 2 and 3), bit
 1 to the older way of ways 0 and 1, and bit 2 to the older way of ways 2 and 3. A use of a
 way turns the bits on its path away from it. A lookup whose tag compare hits uses that
-way, and an install uses the way it writes. The victim of an install is the lowest
-numbered invalid way, or else the way the bits point to.
+way in S3, and an install uses the way it will write in the S3 cycle of its read. An
+install of a signature already in the set keeps its way. Otherwise the victim is the
+lowest numbered invalid way, or else the way the bits point to.
 
 Pending table
 ~~~~~~~~~~~~~
 
-The pending table has ``PENDING_ENTRIES`` entries in flops (24, the module's default,
-which trial synthesis may move within 16 to 30). An entry is free, waiting or draining,
-and holds signature bits 63:2, the head and tail descriptor pointers of its queue and the
-verdict that released it. Every lookup is compared with all entries in S2.
+The pending table has ``PENDING_ENTRIES`` entries in flops. The default is 16, and the
+slice works at any value from 16 to 30. Trial synthesis gave 29,714 cells at 16 entries,
+32,537 at 24 and 35,840 at 30 (``runs/slice-01-cell-count.rst``), so 16 is the value
+nearest the 23,000 estimate and is still about 29% above it. An entry is free, waiting or
+draining, and holds signature bits 63:2, the head and tail descriptor pointers of its
+queue and the latest verdict installed for its flow. Every lookup is compared with all
+entries in S2. A new entry takes the lowest numbered free entry.
 
 Holding queues and free map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,40 +201,50 @@ descriptor one cycle ahead, and a count of free descriptors is kept beside it.
 Install
 ~~~~~~~
 
-An install uses two issue slots. The first reads the set (four tags and the verdict
-row). The second writes the tag of the hit way, or of the victim when no way holds the
-signature, and writes the whole verdict row back with the new verdict. Only one install
-is in progress per slice at a time, so an install's read does not issue while an earlier
-install's write is still outstanding. Lookups use the slots between the two. An install
-that matches a live entry also sets that entry draining with its verdict. An install with
-no live entry only writes the cache.
+An install uses two issue slots. The read slot (cycle t) reads the set (four tags and the
+verdict row). The install picks its way in S3 at t + 2, and the write slot in that same
+cycle writes the tag of that way and the whole verdict row with the new verdict merged in.
+Only one install is in progress per slice, so the next install read issues at t + 3 at
+the earliest, and a slice takes at most one install every 3 cycles. A lookup can use slot
+t + 1.
 
-An install that waits in the install queue issues ahead of a lookup when the one-install
-rule allows it. The drain stop described below holds back lookups only, never installs.
+S1 issues, in this order of priority, an initialization write, an install write, an
+install read and a lookup. The drain stop described below holds back lookups only, never
+installs.
+
+An install that matches a live entry, waiting or draining, loads its verdict into the
+entry and sets it draining. The entry turns draining in the S3 cycle of the write slot,
+after the cache has been written. An install with no live entry only writes the cache.
 
 Release engine
 ~~~~~~~~~~~~~~
 
-The release engine walks the queues of draining entries, taking the entries in turn. The
-descriptor SRAM has one port, and the appends from S4 have it first. The engine reads a
-descriptor in every cycle without an append write, provided a forward place is free. Each
-read sends the held handle to the forward queue with the entry's verdict and returns the
-head descriptor to the free map. The next pointer goes from the read data straight to
-the next read address, so one queue can release one packet per free cycle.
+The release engine walks the queues of draining entries one entry at a time, taking them
+in round-robin order from the entry last served. The pick is registered, which costs an
+idle cycle after each free. The descriptor SRAM has one port, and the appends from S4
+have it first. The engine reads a descriptor in every cycle without an append write,
+provided a forward place is left over after the lookups' reservations (rule 5). Each read
+sends the held handle to the forward queue with the verdict that the entry holds in that
+cycle and returns the head descriptor to the free map. The next pointer goes from the read
+data straight to the next read address, so one queue can release one packet per free
+cycle.
 
-Lookups keep issuing while entries drain. S1 stops starting lookups only when some entry
-is draining with packets queued and fewer than ``DRAIN_MARK`` (32) descriptors are free.
-It then stays stopped, with installs still going on, until no draining entry has packets
-queued. The hysteresis matters for a flow at line rate. Without it every cycle would carry
-an append, the engine would never get the port, and the entry would never be freed.
+Lookups keep issuing while entries drain. The drain stop is set when some draining entry
+has packets queued and fewer than ``DRAIN_MARK`` (32) free descriptors are left
+unreserved. It then holds, with installs still going on, until no draining entry has
+packets queued, and while it is set S1 starts no lookup. The hysteresis matters for a
+flow at line rate. Without it every cycle would carry an append, the engine would never
+get the port, and the entry would never be freed.
 
 Output queues
 ~~~~~~~~~~~~~
 
 The slice keeps its own forward queue and miss queue in front of its output flops, with
-at least 6 places each. Hits and releases go to the forward queue and new flows to the
-miss queue. Rule 5 reserves places in them, and a result leaves its queue when the slice
-holds a credit for the top's queue of the same kind.
+8 places each. Hits and releases go to the forward queue, which takes two pushes in a cycle
+(a release first, then a hit), and new flows go to the miss queue. Rule 5 reserves places
+in them. A result leaves its queue when the slice holds a credit for the top's queue of
+the same kind, and a credit that arrives in a cycle can be spent in that cycle. With the
+queue empty, a push goes straight to the output register.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -228,41 +254,47 @@ models under ``make model`` are written against them.
 
 #. A lookup that matches a live pending entry is appended to that entry's queue, whatever
    the cache returns.
-#. Released packets leave in append order with the entry's verdict. An install that
-   matches an entry that is already draining replaces the entry's verdict, so packets
-   released after it carry the newer verdict.
-#. An entry is freed only when its cache write has completed, its queue is empty counting
-   an append in the same cycle, no lookup in S3 or S4 holds a match to it, and every
-   lookup that read the set before that write has finished S4.
-#. A miss with no live entry allocates one, with its reserved descriptor as the empty
+#. Released packets leave in append order. Every install of a live flow, waiting or
+   draining, replaces the entry's verdict, and each release reads the verdict at release
+   time. A held packet therefore leaves with the latest install of its flow that reached
+   the slice before its release, and a flow's verdict never goes back to an older install.
+#. An entry is freed when it is draining, its queue is empty after the cycle's release
+   read, no append to it is in S4, and neither a lookup nor an install write in S3 matches
+   it. Because the entry turns draining only after its cache write, every later lookup
+   finds the tag or the install window (rule 7). The install write in S3 must hold off
+   the free, or its verdict would land on an entry freed in the same cycle.
+#. A miss with no live entry allocates one, with a descriptor taken in S4 as the empty
    tail, and goes to inspection. Rule 5 guarantees that an entry is free, so there is no
    untracked miss.
 #. S1 starts a lookup only when a free descriptor, a free pending entry, a forward-queue
    place and a miss-queue place are reserved for it and for every lookup already in S1 to
-   S4. Releases take only the forward places left over. The slice applies back-pressure
-   and never drops a packet.
+   S4. Each lookup gives back in S4 what its outcome does not use. With fewer than 4 free
+   entries lookups therefore slow down, and a full table stops every lookup of the slice,
+   hits included. Releases take only the forward places left over. The slice applies
+   back-pressure and never drops a packet.
 #. An install with no live entry only writes the cache. An install whose signature is
    already in the cache overwrites that way's verdict, so a set never holds one
    signature twice.
-#. S3 keeps the signature and verdict of each install whose tag write is still ahead of a
-   lookup in flight, and compares them as it compares allocations. A lookup that read its
-   set before the write and matches takes the installed verdict, unless it matches a live
-   entry (rule 1). An install that matches an entry allocated in the cycle before drains
-   that entry.
+#. The install window holds the signature and verdict of the install in progress from
+   its read slot to the cycle after its write slot. A lookup in S3 with no live match
+   that hits the window takes the installed verdict instead of the cache word it read,
+   unless it matches a live entry (rule 1). An install that matches an entry allocated in
+   the cycle before drains that entry through the allocate bypass.
 #. One install per slice is in progress at a time, as described above. Two installs to
    one set therefore never write a verdict row read before the other's write.
-#. The release engine reads a descriptor in every cycle without an append write. Lookups
-   keep issuing during a drain, and S1 stops them only under the drain mark.
+#. The release engine reads a descriptor in every cycle without an append write and with
+   a forward place left over. Lookups keep issuing during a drain, and S1 stops them only
+   under the drain stop.
 
 Allocate-and-match loop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A lookup must see the entry that the previous cycle's miss allocated. The CAM result from
 S2 misses that entry, because the allocation is written at the end of the S3 cycle of the
-lookup one ahead. S2 therefore also compares the signatures of the two lookups, and S3
-combines that compare with the registered allocate bit and masks the entries freed in the
-last cycle. Only a few gates then lie between the allocate register and its own input.
-The same bypass compares the installs of rule 7.
+lookup one ahead. S2 therefore also compares its signature with the one in S3. S3 combines
+that compare with the allocate bit registered in S4, and its registered CAM result has
+the entries freed in the previous cycle masked off. Three gates then lie between the
+allocate register and its own input. The install write slot uses the same match.
 
 Top
 ---
@@ -275,53 +307,80 @@ into four 80-bit segments, whose partial sums are registered in T2 and combined 
 T4 registers the request in front of the slice that signature bits 1:0 select.
 
 The top sends a slice a request only when it knows the slice's 16-place request queue has
-room. ``lkp_ready`` comes from a flop and never depends on the key offered. It falls when
-any slice reports fewer free places (``req_space``) than the lookups that can be in
-flight towards it (T1 to T4 and the one the ready register may accept). It is also low
-during reset, initialization and MBIST, and for one cycle for a forced counter bubble.
-Installs are handled the same way. ``inst_ready`` comes from a flop and falls when any
-slice's 4-place install queue (``ins_space``) cannot take the installs in flight, and
-during reset, initialization and MBIST. The install is registered at the east pins and
-once more in front of the target slice.
+room. ``lkp_ready`` comes from a flop and never depends on the key offered. It is high
+only when every slice's registered ``req_space`` is at least 8, the lookups that can
+still reach one slice after the compare:
+
+* one accepted while ``lkp_ready`` shows its new value,
+* one on the pins in the cycle of the compare,
+* four in T1 to T4,
+* one in the slice's input flop,
+* one that the slice counts but the top's copy of ``req_space`` does not show yet.
+
+``lkp_ready`` is also low during reset, initialization and MBIST, and for one cycle for a
+forced counter bubble. Installs are registered once at the east pins, decoded per slice
+and sent to the slice's input flop. ``inst_ready`` comes from a flop and is high only when
+every slice's ``ins_space`` covers the installs not yet counted in it: the one the new
+``inst_ready`` admits, one that may be accepted in the present cycle, and those for that
+slice in the install register now and in the cycle before. It is low during reset,
+initialization and MBIST.
 
 Result arbiters
 ~~~~~~~~~~~~~~~
 
-The top holds a 4-place forward queue and a 4-place miss queue for each slice. The slice
-sends a result only against a credit (``fwd_credit``, ``miss_credit``), and the top
-returns one credit for every place it frees. Each port has a round-robin arbiter over the
-four queues in T5 and an output register in T6, which holds its contents while the
-partner's ready is low. The inspection request carries the full 64-bit signature (the top
-adds the slice index as bits 1:0) and the context word of its class.
+The top holds a 4-place forward queue and a 4-place miss queue for each slice, one place
+for each of the slice's 4 credits. The slice sends a result only against a credit
+(``fwd_credit``, ``miss_credit``), and the top returns one credit for every place it
+frees.
+
+On the forward port, queued results go first, chosen by round robin from flops. A result
+that arrives while all four forward queues are empty goes straight to the output register,
+and its credit returns at once. When several arrive together, round robin picks one and
+the rest are queued.
+
+On the inspection port every miss is queued. T5 takes the round-robin winner and reads
+its class's context, and T6 is the output register. The inspection request carries the
+full 64-bit signature (the top adds the slice index as bits 1:0) and the context word of
+its class.
+
+Both output registers hold their contents while the partner's ready is low. Their payload
+loads whenever the register is free, so it may change while valid is low.
 
 Counters
 ~~~~~~~~
 
 The packet and byte counters of the 128 classes are in two 128x64 two-port SRAMs, one
 read and one write port each. Every accepted lookup adds 1 to its class's packet counter
-and its length to the byte counter, starting in T3. A short read-add-write pipeline with
-a bypass handles back-to-back packets of one class. The counters are 64 bits and wrap.
+and its length to the byte counter, entering the counter pipeline after T2. The pipeline
+reads, selects the newest value from the stages ahead, adds the low half and then the
+high half with the carry, and writes. The counters are 64 bits and wrap.
+
+Every operation reads and rewrites both tables at its class: a packet, a zeroing step
+during initialization and a register access alike. A register read adds zero and a
+register write loads one table, so forwarding treats all operations the same way.
 
 An AHB read of a counter's low word, or write of its high word, takes a slot in the
-counter pipeline as if it were a packet, so the bypass
-orders it with the packets around it. It waits for a cycle in which no packet enters the
-pipeline. After 256 cycles without one, the top holds ``lkp_ready`` low for one cycle to
-make the slot.
+counter pipeline as if it were a packet, so the forwarding orders it with the packets
+around it. It issues in a cycle in which no packet and no zeroing step enters the
+pipeline. After it has waited 256 cycles, the top holds ``lkp_ready`` low for one cycle,
+and the hole reaches the counter pipeline three cycles later.
 
 Context table
 ~~~~~~~~~~~~~
 
 The inspection context table is a one-port 128x64 SRAM at the east end. It is read by
-class for every request that goes to the inspection port and written from AHB. An AHB
-access waits for a cycle in which the inspection path does not read the table, and the
-inspection path leaves at least one such cycle in every 256.
+class for every request that goes to the inspection port and written from AHB. The port
+serves zeroing first, then a register access, then the inspection read, which simply
+reads again in the next cycle. A request in T5 whose kept word a register write may have
+changed also reads again before it leaves.
 
 Initialization
 ~~~~~~~~~~~~~~
 
 After a core reset and after MBIST, every slice writes all 256 tag words to zero and the
 top zeroes the counters and the context table in 128 cycles. Each slice reports no free
-places while it initializes. The top accepts no lookup or install until every part has
+places while it initializes, and its ``req_space`` turns non-zero 259 cycles after
+``rst_n`` rises at the slice. The top accepts no lookup or install until every part has
 finished, and ``STATUS.READY`` shows when that is.
 
 Memory BIST
@@ -358,12 +417,13 @@ set.
      - read 0
 
 The data is one background bit spread over the whole word. Each wrapper compares the read
-data one cycle after the access and keeps a sticky fail flag, which clears when MBIST
-starts. One run takes 2,560 access cycles, and ``bist_mode`` stays high for 6 cycles more
-while the last compare results return from the slices. Starting MBIST clears every
-pipeline, queue, pending table and free map as a core reset does, except in the AHB
-slave, the register block and the controller itself. Initialization follows when MBIST
-ends.
+data one cycle after the access and keeps a sticky fail flag, which clears on a core reset
+and when ``bist_mode`` rises. One run takes 2,568 cycles from the start to
+``MBIST_DONE``: one settling cycle after ``bist_mode`` rises, 2,560 operations and 8
+cycles while the last compare results return from the slices, with ``bist_mode`` high
+throughout. Starting MBIST clears every pipeline, queue, pending table and free map as a
+core reset does, except in the AHB slave, the register block and the controller itself.
+Initialization follows when MBIST ends.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -372,7 +432,9 @@ The slave runs on ``hclk`` and decodes a 4 KB window. All functional registers a
 core domain behind one four-phase request and acknowledge handshake with two-flop
 synchronizers in both directions. A register access therefore takes wait states. While
 the slave sees the core in reset it answers every access with ERROR itself. ``hresetn``
-is synchronized into ``clk`` to clear the core side of the handshake.
+is synchronized into ``clk``. An access already issued to the core when ``hresetn``
+arrives runs to completion there and its result is dropped. A request still up when
+either reset ends is not issued again until the core side has seen it fall.
 
 Neighbour bus
 ~~~~~~~~~~~~~
@@ -403,12 +465,19 @@ Clocks, resets and modes
 
 Both resets are active low and synchronous to their own clock. Every flop uses a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` is
-registered once at the top's pins and again in each slice, so the slices enter and leave
-reset one cycle after the top. This skew is harmless because a slice reports no free
-places and sends nothing while it is in reset or initializing, and the top has cleared its
-result queues by the time a slice can send again. While MBIST runs, the top holds its
-result queues cleared for as long as ``bist_mode`` is high, so results sent in the cycle
-before a slice sees ``bist_mode`` are discarded too.
+registered once at the top's pins (``core_rst_n``), which resets the register block, the
+MBIST controller and the core side of the AHB handshake. The top's datapath reset is one
+register of ``rst_n & ~bist_mode``. The ``lkp_ready`` and ``inst_ready`` flops also clear
+from the raw ``rst_n`` pin. Each slice registers ``core_rst_n`` again and clears from one
+more register, so the slices enter and leave reset two cycles after the top's datapath.
+This skew is harmless because a slice reports no free places and sends nothing while it
+is in reset or initializing, and results it sends in those two cycles reach top queues
+that are still held in reset. While MBIST runs, the top holds its result queues cleared
+for as long as ``bist_mode`` is high, so results sent in the cycle before a slice sees
+``bist_mode`` are discarded too.
+
+The replacement bits, the pending table's signatures, verdicts and pointers, and the
+queue places have no reset. Valid bits and counters guard all of them.
 
 The top's clock tree treats each slice's clock pin as a sink with the slice's own
 insertion delay, taken from the routed slice, so the flops on both sides of a slice port
@@ -438,7 +507,7 @@ clock domain.
    * - ``scan_in[4s+3:4s]``
      - slice ``s`` (s = 0 to 3)
      - ``clk``
-     - about 2,000
+     - at most 1,757
    * - ``scan_in[19:16]``
      - top
      - ``clk``
@@ -448,9 +517,10 @@ clock domain.
      - ``hclk``
      - a few hundred
 
-The lengths are estimates from the table sizes (about 8,000 flops a slice, and about
-6,000 in the top including the 1,152 bus flops). The scan netlist gives the final
-figures, and the longest chain sets the shift time (about 20 us a load at 100 MHz). No
+The slice figure is from the placed 16-entry slice, which has 7,025 scan flops
+(``runs/slice-06-outline-16-entries.rst``). The top's chains are not stitched yet, and
+its figures are estimates from the 6,443 flops of its synthesis, the 1,152 bus flops
+included. The longest chain sets the shift time (under 20 us a load at 100 MHz). No
 chain ends on the first stage of a synchronizer. The scan ports are declared in the RTL
 with the outputs tied low, and the flow inserts the chains.
 
@@ -464,7 +534,7 @@ wrappers. Every SRAM's enables are forced off while ``scan_en`` is high.
 Floorplan
 ---------
 
-The die is square, about 270 um a side. The four slices sit in a 2x2 arrangement around
+The die is square, about 309 um a side (see Cells and area). The four slices sit in a 2x2 arrangement around
 a cross-shaped spine, with ``u_slice0`` south-west, ``u_slice1`` south-east, ``u_slice2``
 north-west and ``u_slice3`` north-east. The north slices are mirrored, so every slice's
 ports face the horizontal arm.
@@ -487,7 +557,7 @@ core edge. Their pins are on one long side on M4, so they go in mirrored pairs w
 sides face a common channel of about 10 um. The channel holds the way compare and the
 hold buffers. The verdict SRAM (84 um tall) takes the outer corner. The row is
 4 x 16.72 + 16.72 + 8.36 = 92 um of macros plus three 10 um channels, 122 um of the
-slice's 129 um.
+slice's 146 um width.
 
 Power
 -----
@@ -499,14 +569,15 @@ Power
 * Wide M8 and M9 straps sit above. A VDD and a VSS M9 strap run side by side under every
   bump column.
 * The bumps form a 50 um square array centred on the die, VDD and VSS alternating as a
-  checkerboard, so every column holds both nets. At 270 um this is 6 x 6 bumps (18 of
+  checkerboard, so every column holds both nets. At 309 um this is 6 x 6 bumps (18 of
   each net). Each bump is modelled as source points on its own net's straps within its
   20 um opening. These are the grid's feed points and the bump map.
 
-M7 is vertical with a 64 nm pitch, so a slice 129 um wide has about 2,000 M7 tracks over
-it. The 576 bus bits spread over the die width put about 275 of them over each slice,
-14% of the tracks. The straps can take most of the rest, but they must sit between the
-bus tracks because the bus pins are fixed.
+M7 is vertical with a 64 nm pitch. On the floorplan built around a 152 um slice, 2,375
+M7 tracks lie over a slice, the straps block 300 of them and the bus takes 277 bits, 13%
+of the free tracks (``runs/top-02-floorplan-and-grid.rst``). The 146 um slice has about
+4% fewer tracks, and the bus bits over it fall in proportion. The straps must sit between the bus tracks
+because the bus pins are fixed.
 
 For IR analysis the SRAMs count 1.5 mW for each 256x64 and 128x64, 2.5 mW for each
 256x128 and 0.8 mW for each 256x32. That is 9.3 mW a slice and 4.5 mW in the top.
@@ -545,14 +616,19 @@ pointer from descriptor read data to read address, and the counter add.
 Latency
 ~~~~~~~
 
-The pipeline table counts 11 stages from the lookup handshake to ``fwd_valid``, four in
-the top before the slice, five in the slice and two at the east end. The limit is 14. The
-three spare cycles are kept for repeater registers that placement may call for.
+A hit takes 11 cycles from the lookup handshake to ``fwd_valid``: four in the top before
+the slice, six in the slice from its input flop in cycle 5 to its output flop in cycle 10,
+and one at the east end, where the fall-through loads the forward output register. The
+limit is 14, and the ``latency`` run measures 11. The three spare cycles are kept for
+repeater registers that placement may call for. A miss reaches ``insp_valid`` in cycle
+13, because it is always queued and its context is read on the way.
 
 Cells and area
 ~~~~~~~~~~~~~~
 
-.. list-table:: Slice outline
+The plan sized the slice from the estimate of 23,000 cells.
+
+.. list-table:: Planned slice outline
    :header-rows: 1
 
    * - Item
@@ -568,14 +644,41 @@ Cells and area
    * - Outline (h x (h + 14) = 14,838)
      - about 129 x 115 um
 
-The die follows from two slices plus the spine in each direction. The width is 2 x 129 +
-12 = 270 um and the height is 2 x 115 + 40 = 270 um. Utilization is measured on the routed
-slice as cells (buffers and taps included, fill and decap not) plus SRAMs over the core,
-and must not exceed 53%. The outline is set from the scan netlist's cell area with the
-growth measured to routing, and is frozen at RTL freeze.
+The slice came to about 36,000 cells at its first synthesis with 24 pending entries, and
+to 29,756 cells (4,161 um2) at the 16 entries of its default, still about 29% above the
+estimate. The outline was therefore set from the measured area instead
+(``runs/slice-02-first-placement.rst``, redone at 16 entries in
+``runs/slice-06-outline-16-entries.rst``):
 
-The top's 18,000 cells (about 2,600 um2) and its three SRAMs (about 920 um2) use a
-quarter of the spine's 13,500 um2. The spine is sized by the slices, not by the top.
+.. list-table:: Slice outline from the 16-entry synthesis
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan netlist (4,161 um2 plus 7,025 flops x 0.0729 um2 for the scan flop)
+     - 4,673 um2
+   * - Growth to routing, 18% (the trial clock tree measured 12.6%)
+     - 5,514 um2
+   * - SRAM area
+     - 4,565 um2
+   * - Core at 53% utilization
+     - 19,017 um2
+   * - Core, rounded to 486 rows and 2,690 sites
+     - 145.26 x 131.22 um
+   * - Outline with 0.54 um margins
+     - 146.34 x 132.30 um
+
+The die follows from two slices plus the spine in each direction. Its side is
+2 x 146.34 + 12 + 2 x 2.16 = 309.0 um (the 2.16 um are the top's core margins), and the
+arm is 12 + 2 x 14.04 = 40.1 um tall (``runs/top-02-floorplan-and-grid.rst`` derives the
+die the same way from the slice abstract). Utilization is measured on the routed slice as
+cells (buffers and taps included, fill and decap not) plus SRAMs over the core, and must
+not exceed 53%. The placed slice is at 48.7%. The outline is frozen at RTL freeze.
+
+The top's own cells came to about 24,000 at first synthesis (3,718 um2) against the
+18,000 planned (``runs/top-01-first-synthesis.rst``), mostly flops of the bus and the
+result queues. With its three SRAMs (about 920 um2) they use under a third of the spine's
+15,600 um2. The spine is sized by the slices, not by the top.
 
 IR drop
 ~~~~~~~
@@ -606,27 +709,27 @@ of such a flow.
 Queue and credit depths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Request queue, 16 places. The loop from a place freeing in S1 to a new lookup landing in
-  it is 8 cycles (``req_space`` flop, ``lkp_ready`` flop, T1 to T4, S0, queue write). Eight
-  places keep one slice at one lookup a cycle, and the other eight absorb install slots and
-  short forward stalls.
-* Install queue, 4 places. Installs to one slice follow each other at most every 4 cycles
-  or so (read, two cycles for the way choice, write), and the credit loop through
-  ``ins_space``, ``inst_ready`` and the two top registers is about 5 cycles. Two places
-  would keep installs back to back, and four absorb a burst to one slice.
-* Forward and miss credits, 4 each. A credit is out for 4 cycles (slice output flop, top
-  queue write and pop, ``fwd_credit`` flop, slice input flop), so 4 credits let one slice
-  send one result a cycle.
-* Slice forward and miss queues, at least 6 places each. Rule 5 reserves a place in S1 and
-  the result leaves the slice about five cycles later, so fewer places would hold one slice
-  below one lookup a cycle. The credits alone cannot cover this, because a reserved place
-  is held from S1 until its credit returns (about 8 cycles).
+* Request queue, 16 places. The top keeps ``lkp_ready`` high only while every slice has
+  at least 8 free places, one for each lookup that can reach the slice after the compare
+  (see Ingress and dispatch). The other eight absorb install slots and short forward
+  stalls.
+* Install queue, 4 places. Installs to one slice issue at most every 3 cycles (read, way
+  choice, write), and the credit loop through ``ins_space``, ``inst_ready``, the top's
+  install register and the slice's input flop is about 5 cycles. Two places would keep
+  installs back to back, and four absorb a burst to one slice.
+* Forward and miss credits, 4 each. The loop through the top's queue or fall-through, the
+  credit flop and the slice's input flop is 4 cycles, and a credit can be spent in the
+  cycle it arrives, so 4 credits let one slice send one result a cycle.
+* Slice forward and miss queues, 8 places each. Rule 5 reserves a place in S1, and the
+  place frees when its result is sent, 4 cycles later at best. The four lookups in S1 to
+  S4 therefore hold up to four places at line rate, and releases need places beyond them.
 
 Drain mark
 ~~~~~~~~~~
 
-The drain mark only needs to cover the four lookups in S1 to S4, which hold descriptors
-already reserved when S1 stops. We set it at 32, an eighth of the descriptor store. We
+The drain mark only needs to cover the four lookups in S1 to S4, whose descriptors are
+already reserved when S1 stops, and the count it compares leaves those reservations out.
+We set it at 32, an eighth of the descriptor store. We
 expect the workload to hold far fewer than the 224 packets per slice that would bring the
 free count down to the mark (an estimate until the ``workload`` run measures it), so
 lookups keep issuing through every drain. A flow at line rate reaches it about
@@ -635,13 +738,15 @@ F - 32 cycles after its install, and the stop then lasts until its queue is empt
 Verification
 ------------
 
-The specification and an SV transaction model come before the RTL. The top-level
-testbench checks every output against that model, and the slice is tested in place by the
-same bench. Its planned runs are ``workload``, ``latency``, ``install_race``,
-``single_flow``, ``overflow``, ``backpressure``, ``resets``, ``ahb`` and ``mbist``. The
-bench prints ``hit_latency_cycles`` (``latency`` run only), ``bus_latency_cycles``,
+The specification and an SV transaction model (``tb/fvc_model.sv``) come before the RTL.
+The top-level testbench checks every output against that model, and the slice is tested in
+place by the same bench. Its runs are listed in ``tb/plusargs.txt``: ``workload``,
+``latency``, ``install_race``, ``single_flow``, ``overflow``, ``backpressure``,
+``resets``, ``ahb``, ``mbist`` and ``cache``. ``make bench`` runs them all. The bench
+prints ``hit_latency_cycles`` (``latency`` run only), ``bus_latency_cycles``,
 ``lookups_per_cycle`` and ``results_per_cycle``. Two Murphi models, the install and
-release protocol and the slice pipeline cycle by cycle, run under ``make model``. Project
-scripts cover the scan shift simulation, a four-state reset check, flat timing across the
-levels, the SLVT share (at most 25% of cells), slice utilization, IR summed over the
-levels, and the floorplan and scan rules in CI.
+release protocol and the slice pipeline cycle by cycle, run under ``make model`` and are
+described in the holding and release protocol models. Project scripts cover the scan
+shift simulation, a four-state reset check, flat timing across the levels, the SLVT share
+(at most 25% of cells), slice utilization, IR summed over the levels, and the floorplan
+and scan rules in CI.
