@@ -32,6 +32,7 @@ run                         cells (top)  flops           cell area
 =========================== ============ =============== ===========
 first, stand-in slice view  24,965       6,386           3,757 um2
 second, slice abstract      24,176       6,443           3,718 um2
+third, RTL of 20:14         25,385       6,606           3,846 um2
 =========================== ============ =============== ===========
 
 Cells exclude the four slices and the three SRAMs. The first run took the RTL
@@ -50,5 +51,5 @@ and the per-slice result FIFOs most of the rest. The two CRC trees give about
 found a scan twin for every one (``FLW-0903 ... 6443 flops now scan flops, 0
 other storage cells``).
 
-Not checked here: the count after the RTL was complete, which is for the next
-synthesis.
+The third count took the working tree's RTL at 20:14, with the reworked
+inspection arbiter.

@@ -5,8 +5,9 @@ The floorplan and grid come from ``make top-floorplan`` (``die.tcl``,
 ``floorplan.tcl``, ``pdn.tcl``, ``bumps.tcl`` under ``flow/fvc_top``). The first
 runs used a stand-in slice outline of 129.06 x 115.02 um. The runs recorded
 here use the slice abstract written by ``make top-abstract`` from the slice's
-placed database of 17:10, whose outline is 152.01 x 137.97 um. All figures that
-rest on that abstract are estimates.
+placed database of 17:10, whose outline is 152.01 x 137.97 um, and the last one
+the abstract of 19:59 (146.34 x 132.30 um). All figures that rest on an abstract
+are estimates.
 
 Die and arm
 -----------
@@ -15,15 +16,15 @@ The die is square. Its side is two slice widths, the 12 um channel and two
 core margins of 2.16 um, rounded down to whole sites. The arm takes the rest
 of the height, so it is 40 um exactly when a slice is 14 um wider than tall.
 
-======================= ================ ================
-figure                  stand-in slice   slice abstract
-======================= ================ ================
-slice outline (um)      129.06 x 115.02  152.01 x 137.97
-die side (um)           274.428          320.328
-arm height (um)         40.068           40.068
-channel (um)            11.988           11.988
-bump array              6 x 6            7 x 7
-======================= ================ ================
+======================= ================ ================ ================
+figure                  stand-in slice   abstract, 17:10  abstract, 19:59
+======================= ================ ================ ================
+slice outline (um)      129.06 x 115.02  152.01 x 137.97  146.34 x 132.30
+die side (um)           274.428          320.328          308.988
+arm height (um)         40.068           40.068           40.068
+channel (um)            11.988           11.988           11.988
+bump array              6 x 6            7 x 7            6 x 6
+======================= ================ ================ ================
 
 ``place_macro`` moves each slice by up to 12 nm so that its pins land on
 tracks, so the measured channel between placed slices is 11.976 um.
@@ -40,6 +41,9 @@ tracks a strap. Over ``u_slice0`` (152.01 um)::
     M7 straps over slice0: 30
     bus bits over slice0: 277
     M6-M7 via arrays over slice0: 780
+
+With the abstract of 19:59 the same count over the 146.34 um slice gives
+2,287 tracks, 29 straps, 1,997 free tracks, 277 bus bits and 725 via arrays.
 
 The 576 bus bits are spread evenly over the 4,318 free tracks of the core
 (``Neighbour bus: 4318 free M7 tracks in the core for 576 bits, one bit every
@@ -93,6 +97,17 @@ clock, so the run counts 89.9 mW::
 
     Net VDD  Worstcase IR drop: 6.99e-03 V  Percentage drop  : 1.00 %
     Net VSS  Worstcase IR drop: 7.58e-03 V  Percentage drop  : 1.08 %
+
+On run G (smaller die, 6 x 6 bumps, 91.2 mW) it was 8.91 mV on VDD (1.27%) and
+8.07 mV on VSS (1.15%).
+
+============================== ============ ============ ===============
+run                            VDD drop     VSS drop     share of 2.0%
+============================== ============ ============ ===============
+floorplan, slices only         5.64 mV      5.22 mV      0.81%, 0.75%
+placed run F, 89.9 mW          6.99 mV      7.58 mV      1.00%, 1.08%
+placed run G, 91.2 mW          8.91 mV      8.07 mV      1.27%, 1.15%
+============================== ============ ============ ===============
 
 What failed or was not checked
 ------------------------------

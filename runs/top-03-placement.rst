@@ -36,14 +36,14 @@ C   abstract of 17:10                  -504.9   -5,333.0  -47.6        0.0      
 D   as C, flow fanout limit 24         -487.8   -4,210.6  -48.6        +0.2      -3,235.3
 E   abstract of 18:39, limit 24        -489.2   -7,394.2  -64.5        +0.3      -3,236.7
 F   abstract of 18:39, no limit        -496.2   -4,687.5  -47.0        +0.1      -3,246.2
+G   abstract of 19:59, RTL with fixes  +88.4    0         +88.4        +0.2      +615.7
 === ================================== ======== ========= ============ ========= ===========
 
 WNS and TNS are func setup at the slow corner, hold is func at the fast corner
 (shift hold was +7.2 ps in run F). The fanout limit was meant to turn the
 inspection port's register enable, a chain of three BUFx5, into a tree.
 Repair built a chain of four BUFx2 instead (run E), so the limit was taken out
-again. Run F is the current ``build/fvc_top/out/placed.odb``: 27,174 cells,
-4,510 um2 of cells, SLVT 6.5% of the cells.
+again. Run F had 27,174 cells and 4,510 um2 of cells, SLVT 6.5% of the cells.
 
 What fails
 ----------
@@ -72,6 +72,19 @@ synchronizer, and a two-entry skid buffer at the inspection port that
 insp_ready alone pops). Without these two, the worst path of the top is
 ``u_fwd_arbiter.slice_credit[0]`` at +62.8 ps.
 
+Run G took the working tree's RTL at 20:14, in which ``fvc_ahb_slave`` launches
+the crossing from ``hresetn_launch_q`` on hclk and ``fvc_insp_arbiter`` was
+reworked along those lines (not yet committed then, so the run names no
+commit), and the slice abstract of 19:59 (146.34 x 132.30 um, die 308.988 um).
+Both modes then meet at placement::
+
+    u_fwd_arbiter.fwd_verdict[19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  780.36  691.97   88.39 (MET)
+    u_dispatch.ins_valid[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  763.92  673.48   90.44 (MET)
+
+Run G is the current ``build/fvc_top/out/placed.odb``: 28,044 cells and
+4,602 um2 of cells (taps and macros excluded), 6,606 scan flops, SLVT 18.7% of
+the cells after repair's swaps. Synthesis gave 25,385 standard cells.
+
 R8
 --
 
@@ -85,7 +98,7 @@ Supplies
 signoff's ``grid`` check on run F found 8,734 supply pins of cells added by
 buffering and repair on no net. After the placement hooks ran the shared
 ``supplies.tcl``, the same placement (identical timing) passed ``grid`` with
-7 of 7 items.
+7 of 7 items, and so did run G.
 
 Not checked
 -----------
