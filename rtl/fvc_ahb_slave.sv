@@ -47,6 +47,7 @@ module fvc_ahb_slave (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        core_ready_h;  // core out of reset, seen on hclk
+  logic        hresetn_launch_q;  // hresetn registered for its clk synchronizer
   logic        ack_h;
   logic        start;
   logic        refuse;
@@ -70,6 +71,12 @@ module fvc_ahb_slave (
 
   // SYNCHRONIZERS
 
+  // The AHB reset crosses from an hclk flop rather than from the pin, so the crossing's bound does not
+  // include the port's outside share.
+  always_ff @(posedge hclk) begin
+    hresetn_launch_q <= hresetn;
+  end
+
   fvc_sync u_core_ready_sync (
     .clk (hclk),
     .d   (core_rst_n),
@@ -90,7 +97,7 @@ module fvc_ahb_slave (
 
   fvc_sync u_hreset_sync (
     .clk (clk),
-    .d   (hresetn),
+    .d   (hresetn_launch_q),
     .q   (hresetn_c)
   );
 
@@ -149,6 +156,9 @@ module fvc_ahb_slave (
     endcase
   end
 
+  // The request stays low in the first cycle after hresetn ends, while the registered reset is still low.
+  // The end of the reset then reaches the core side an hclk cycle ahead of the request, so the request is
+  // never taken for one that the reset cut short.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state_q <= IDLE;
@@ -157,7 +167,7 @@ module fvc_ahb_slave (
       hresp_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      req_q <= state_next == WAIT;
+      req_q <= state_next == WAIT && hresetn_launch_q;
       hreadyout_q <= state_next == IDLE;
       hresp_q <= state_next == ERROR || state_q == ERROR;
     end

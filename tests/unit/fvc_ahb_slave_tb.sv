@@ -10,6 +10,7 @@ module fvc_ahb_slave_tb;
 
   logic        hclk;
   logic        hresetn;
+  logic        master_resetn;  // the master's own reset, released a cycle early in some runs
   logic        hsel;
   logic [11:0] haddr;
   logic [1:0]  htrans;
@@ -161,7 +162,7 @@ module fvc_ahb_slave_tb;
       $error("wait or ERROR on an IDLE, BUSY or unselected transfer");
       errors++;
     end
-    if (!hresetn) begin
+    if (!master_resetn) begin
       ap = IDLE_XFER;
       dp = IDLE_XFER;
       dp_valid = 1'b0;
@@ -397,14 +398,21 @@ module fvc_ahb_slave_tb;
     end
   endtask
 
-  task automatic ahb_reset(int cycles);
+  // With early set, the master leaves reset a cycle before the slave, so that the slave samples an address
+  // phase at the first edge at which hresetn is high.
+  task automatic ahb_reset(int cycles, bit early = 1'b0);
     @(posedge hclk);
     #100;
     hresetn = 1'b0;
+    master_resetn = 1'b0;
     queue.delete();
-    repeat (cycles) @(posedge hclk);
+    repeat (cycles - 1) @(posedge hclk);
+    #100;
+    master_resetn = early;
+    @(posedge hclk);
     #100;
     hresetn = 1'b1;
+    master_resetn = 1'b1;
   endtask
 
   task automatic core_reset(int cycles);
@@ -489,9 +497,9 @@ module fvc_ahb_slave_tb;
     push(make_transfer(1'b0, write));
     repeat (offset) @(posedge clk);
     case (kind)
-      0: begin
+      0, 3: begin
         fork
-          ahb_reset(HRESET_CYCLES);
+          ahb_reset(HRESET_CYCLES, kind == 3);
           begin
             repeat (HRESET_CYCLES - 1) @(posedge hclk);
             push(make_transfer(1'b0, !write));
@@ -574,6 +582,7 @@ module fvc_ahb_slave_tb;
 
     // both resets at their minimum length from whatever state the flops powered up in
     hresetn = 1'b1;
+    master_resetn = 1'b1;
     core_rst_n = 1'b1;
     #($urandom_range(3000));
     fork
@@ -600,7 +609,7 @@ module fvc_ahb_slave_tb;
 
     for (int latency = 2; latency <= 30; latency += 28) begin
       latency_mode = latency;
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < 4; kind++) begin
         for (int offset = 0; offset < 90; offset++) begin
           reset_in_transfer(kind, offset, 1'b0);
           reset_in_transfer(kind, offset, 1'b1);
