@@ -340,6 +340,20 @@ module fvc_top_ports_tb;
       end
     join
 
+    // Long stalls at the inspection port keep the spare register full while contexts change
+    fork
+      run(4000, 70, 15);
+      begin
+        for (int n = 0; n < 200; n++) begin
+          logic [6:0] index;
+          index = 7'($urandom_range(7));
+          context_access($urandom_range(3) != 0, index, {$urandom(), $urandom()});
+          repeat ($urandom_range(20)) @(posedge clk);
+          #0.1;
+        end
+      end
+    join
+
     // One slice at line rate must keep one result a cycle
     set_rates(0, 0, 0, 0, 0);
     run(40, 100, 100);
@@ -411,7 +425,7 @@ module fvc_top_ports_tb;
   end
 
   initial begin
-    #100000;
+    #200000;
     $error("watchdog");
     $display("BENCH FAIL");
     $finish;

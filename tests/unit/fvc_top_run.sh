@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/../.."
-out=build/rtl_top/unit
+out=${BUILD:-build}/rtl_top/unit
 mkdir -p "$out"
 
 declare -A sources
