@@ -207,7 +207,7 @@ Cases found by reading the fixed plan
      - Fix
      - Test or run
      - Outcome
-   * - S1
+   * - C1
      - serious
      - Two installs to one set arrive close together. The second reads the verdict row
        before the first has written it, then writes the whole row back and puts the old
@@ -221,7 +221,7 @@ Cases found by reading the fixed plan
        install at a time switched off. Covered.
      - Fixed. The read issues at t, the write at t + 2, and the next read at t + 3 at the
        earliest.
-   * - S2
+   * - C2
      - serious
      - With the pending table full, a new flow's first packet goes to inspection
        untracked. Its next packet allocates an entry once one frees, and after that
@@ -235,7 +235,7 @@ Cases found by reading the fixed plan
        entry left, two new flows back to back). Covered.
      - Fixed. Every lookup in S1 to S4 reserves an entry, so a full table stops the
        slice's lookups.
-   * - S3
+   * - C3
      - serious
      - The plan stopped lookups whenever an entry drained with packets queued. One
        drained flow stops its slice for Q cycles, the request queue fills in 16 cycles,
@@ -249,7 +249,7 @@ Cases found by reading the fixed plan
        longest ``lkp_ready`` stall must be at most 8 cycles and was 0. Covered.
      - Fixed. The drain stop counts unreserved free descriptors and holds until no
        draining entry has packets queued.
-   * - S4
+   * - C4
      - moderate
      - An AHB write to a counter or context during initialization or MBIST is answered
        OKAY and then overwritten by the zeroing or the March C- pattern.
@@ -260,7 +260,7 @@ Cases found by reading the fixed plan
        model fails an OKAY. Covered.
      - Fixed. The register block refuses table offsets while initialization or MBIST
        runs.
-   * - S5
+   * - C5
      - moderate
      - A 64-bit context or counter written as two words is used between them. An
        inspection request carries a half-written context, or a packet's carry lands
@@ -270,7 +270,8 @@ Cases found by reading the fixed plan
        class, high word written, three more packets, and exact reads after each step. A
        low write to a counter followed by a high write to a context shows the shared
        holding register. Covered.
-     - Already handled by the holding and sample registers of the plan.
+     - Fixed. The specification added the holding and sample registers before the RTL was
+       written, and the register block has them.
 
 Murphi findings
 ---------------
