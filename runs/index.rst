@@ -1,31 +1,31 @@
 Runs
 ====
 
-One row a run that decided something, newest last. Setup figures are func at
+One row a run that decided something, oldest first. Setup figures are func at
 SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
 database with ideal clocks and placement's wire estimate. Top figures rest on
 the slice's placed abstract and are estimates. Nothing has been routed yet, so
 overflow and DRC counts are not available (n/a).
 
-======== ================================== ============ ========== ========== ========= ======== ===== ==============
-run      what                               stage        WNS (ps)   TNS (ps)   hold (ps) overflow DRC   area
-======== ================================== ============ ========== ========== ========= ======== ===== ==============
-slice-01 first synthesis, 24 entries        synthesis    n/a        n/a        n/a       n/a      n/a   36,006 cells
-slice-02 first outline and placement        placed       -0.7       -0.7       0.0       n/a      n/a   47.9% util
-slice-04 derates lost by write_sdc (04a)    placed       +91.9      0          -0.5      n/a      n/a   47.7% util
-slice-04 derates read again (04b)           placed       +92.1      0          -0.3      n/a      n/a   47.8% util
-slice-05 trial clock tree                   cts (trial)  +6.0       0          +6.7      n/a      n/a   50.7% util
-slice-06 16 entries, outline 146 x 132 um   placed       +112.3     0          -0.0      n/a      n/a   48.7% util
-slice-06 rerun at commit df76799            placed       +76.9      0          -0.2      n/a      n/a   48.7% util
-top-01   first synthesis, slices as boxes   synthesis    n/a        n/a        n/a       n/a      n/a   24,965 cells
-top-03 A stand-in slice view                placed       -504.9     -4,339.7   +0.1      n/a      n/a   n/a
-top-03 B bus registers placed by script     placed       -504.9     -6,172.7   0.0       n/a      n/a   n/a
-top-03 C slice abstract of 17:10            placed       -504.9     -5,333.0   0.0       n/a      n/a   n/a
-top-03 D flow fanout limit 24               placed       -487.8     -4,210.6   +0.2      n/a      n/a   n/a
-top-03 E abstract of 18:39, limit 24        placed       -489.2     -7,394.2   +0.3      n/a      n/a   n/a
-top-03 F abstract of 18:39, no limit        placed       -496.2     -4,687.5   +0.1      n/a      n/a   4,510 um2 cells
-top-03 G working-tree fixes                placed       +88.4      0          +0.2      n/a      n/a   28,044 cells
-top-04   committed fixes at 97612f7         placed       +45.4      0          0.0       n/a      n/a   27,441 cells
-======== ================================== ============ ========== ========== ========= ======== ===== ==============
+========= ================================ =========== ======== ======== ========= ======== === ============
+run       what                             stage       WNS (ps) TNS (ps) hold (ps) overflow DRC area
+========= ================================ =========== ======== ======== ========= ======== === ============
+slice-01  first synthesis, 24 entries      synthesis   n/a      n/a      n/a       n/a      n/a 36,006 cells
+slice-02  first outline and placement      placed      -0.7     -0.7     0.0       n/a      n/a 47.9% util
+slice-04a derates lost by write_sdc        placed      +91.9    0        -0.5      n/a      n/a 47.7% util
+slice-04b derates read again               placed      +92.1    0        -0.3      n/a      n/a 47.8% util
+slice-05  trial clock tree                 cts (trial) +6.0     0        +6.7      n/a      n/a 50.7% util
+slice-06  16 entries, outline 146 x 132 um placed      +112.3   0        -0.0      n/a      n/a 48.7% util
+slice-06  rerun at commit df76799          placed      +76.9    0        -0.2      n/a      n/a 48.7% util
+top-01    first synthesis, slices as boxes synthesis   n/a      n/a      n/a       n/a      n/a 24,965 cells
+top-03A   stand-in slice view              placed      -504.9   -4,339.7 +0.1      n/a      n/a n/a
+top-03B   bus registers placed by script   placed      -504.9   -6,172.7 0.0       n/a      n/a n/a
+top-03C   slice abstract of 17:10          placed      -504.9   -5,333.0 0.0       n/a      n/a n/a
+top-03D   flow fanout limit 24             placed      -487.8   -4,210.6 +0.2      n/a      n/a n/a
+top-03E   abstract of 18:39, limit 24      placed      -489.2   -7,394.2 +0.3      n/a      n/a n/a
+top-03F   abstract of 18:39, no limit      placed      -496.2   -4,687.5 +0.1      n/a      n/a 27,174 cells
+top-03G   working-tree timing fixes        placed      +88.4    0        +0.2      n/a      n/a 28,044 cells
+top-04    committed fixes at 97612f7       placed      +45.4    0        0.0       n/a      n/a 27,441 cells
+========= ================================ =========== ======== ======== ========= ======== === ============
 
 The records: slice-01 to slice-06 and top-01 to top-04 beside this file.

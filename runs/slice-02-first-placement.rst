@@ -48,13 +48,13 @@ The repair log reads::
 Our own report after legalization (``flow/common/timing_report.tcl``, ideal
 clocks, placement parasitics) gives:
 
-==================== ============ ============ ========== ==========
+==================== ============ ============ =========== ==========
 constraints          setup WNS SS setup TNS SS hold WNS FF hold TNS
-==================== ============ ============ ========== ==========
-flow (scan_en free)  -0.7 ps      -0.7 ps      0.0 ps     0.0 ps
-func                 -0.7 ps      -0.7 ps      0.0 ps     0.0 ps
-shift                +5,680 ps    0            0.0 ps     0.0 ps
-==================== ============ ============ ========== ==========
+==================== ============ ============ =========== ==========
+flow (scan_en free)  -0.7 ps      -0.7 ps      0.0 ps      0.0 ps
+func                 -0.7 ps      -0.7 ps      0.0 ps      0.0 ps
+shift                +5,680 ps    0            0.0 ps      0.0 ps
+==================== ============ ============ =========== ==========
 
 The worst path starts at tag way 3's read (239.8 ps with the 10% derate on
 the typical-only view), runs through the 54-bit way compare (XNOR and an

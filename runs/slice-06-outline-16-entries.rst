@@ -48,7 +48,7 @@ constraints        WNS SS      TNS SS      hold FF hold SS   SLVT   util
 ================== =========== =========== ======= ========= ====== =====
 func               +112.3 ps   0           -0.0 ps +11.2 ps  13.8%  48.7%
 shift              +5,755.7 ps 0           -0.0 ps +11.2 ps  13.8%  48.7%
-flow (scan_en free) +0.2 ps    0           -0.0 ps +11.2 ps  13.8%  48.7%
+flow, scan_en free +0.2 ps     0           -0.0 ps +11.2 ps  13.8%  48.7%
 ================== =========== =========== ======= ========= ====== =====
 
 The worst functional path runs from the descriptor SRAM's read (239.8 ps with

@@ -13,18 +13,18 @@ The die stays 308.988 um square, so the bump feed points came out unchanged.
 Results
 -------
 
-=============================== =========== =========== ====================
-figure                          run 03 F    run 03 G    this run
-=============================== =========== =========== ====================
-RTL                             before fixes working tree 97612f7
-setup WNS func SS               -496.2 ps   +88.4 ps    +45.4 ps
-setup TNS func SS               -4,687.5 ps 0           0
-hold WNS func FF                +0.1 ps     +0.2 ps     0.0 ps
-setup WNS shift SS              -3,246.2 ps +615.7 ps   +547.1 ps
-hold WNS shift FF               +7.2 ps     +5.2 ps     +3.4 ps
-standard cells                  27,174      28,044      27,441
-SLVT                            6.5%        18.7%       6.3%
-=============================== =========== =========== ====================
+=============================== ============= ============= ====================
+figure                          run 03 F      run 03 G      this run
+=============================== ============= ============= ====================
+RTL                             before fixes  working tree  97612f7
+setup WNS func SS               -496.2 ps     +88.4 ps      +45.4 ps
+setup TNS func SS               -4,687.5 ps   0             0
+hold WNS func FF                +0.1 ps       +0.2 ps       0.0 ps
+setup WNS shift SS              -3,246.2 ps   +615.7 ps     +547.1 ps
+hold WNS shift FF               +7.2 ps       +5.2 ps       +3.4 ps
+standard cells                  27,174        28,044        27,441
+SLVT                            6.5%          18.7%         6.3%
+=============================== ============= ============= ====================
 
 The worst setup path is now the bounded crossing from the core reset
 register into the AHB side's ready synchronizer, 45.4 ps inside its
