@@ -198,6 +198,7 @@ module fvc_tb;
   longint forwarded = 0;
   longint inspected_out = 0;
   longint fwd_seen_cycle[int unsigned];
+  logic [31:0] fwd_seen_verdict[int unsigned];
   longint insp_seen_cycle[int unsigned];
 
   // NEIGHBOUR BUS
@@ -216,6 +217,7 @@ module fvc_tb;
   longint mbist_started_first = -1;
   longint mbist_started_last = -1;
   bit mbist_running = 0;
+  bit mbist_requested = 0;      // a start was written since the last core reset
   localparam int RESET_LAG = 1;
   bit judging = 0;              // outputs are judged once the first reset has acted
   longint insp_rise = 0;
@@ -433,6 +435,7 @@ module fvc_tb;
     if (late.fwd_valid && fwd_ready) begin
       model.forward(cycle, late.fwd_handle, late.fwd_verdict);
       fwd_seen_cycle[late.fwd_handle] = cycle;
+      fwd_seen_verdict[late.fwd_handle] = late.fwd_verdict;
       forwarded++;
     end
     if (late.insp_valid && insp_ready) begin
@@ -564,7 +567,8 @@ module fvc_tb;
     ahb_first = cycle;
     hsel = 0;
     htrans = 2'b00;
-    hwdata = wdata;
+    // A read drives ones on hwdata, which the slave must ignore.
+    hwdata = write ? wdata : '1;
     waits = 0;
     forever begin
       #(HCLK_PERIOD * 0.4);
@@ -669,6 +673,8 @@ module fvc_tb;
       fail($sformatf("STATUS reads %08h: READY during initialization or MBIST", value));
     if (mbist_running && first_sure_mbist(ahb_first, ahb_last) && !value[1])
       fail($sformatf("STATUS reads %08h: MBIST_BUSY low while MBIST runs", value));
+    if (!mbist_requested && value[2:1] != 2'b00)
+      fail($sformatf("STATUS reads %08h: MBIST ran although no start was written since the core reset", value));
   endfunction
 
   function automatic bit first_sure_mbist(input longint first, input longint last);
@@ -710,6 +716,7 @@ module fvc_tb;
     core_reset_at = cycle;
     ready_confirmed = 0;
     mbist_running = 0;
+    mbist_requested = 0;
     repeat (length) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1;
@@ -1107,6 +1114,92 @@ module fvc_tb;
     end
   endtask
 
+  // ISOLATED INSTALL AGAINST LOOKUPS
+  // An install with no other install in its slice issues its read at S1 three cycles after
+  // its handshake, ahead of any lookup, and writes its tag two cycles later. A lookup reaches
+  // S1 six cycles after its own handshake, so one accepted three or fewer cycles before the
+  // install is still between S1 and S3 when the tag is written and must take the installed
+  // verdict, like every later one. Only a lookup four cycles ahead may decide before it.
+  localparam int INSTALL_AHEAD = 3;
+
+  function automatic void judge_isolated(input int unsigned handle, input longint install_at,
+                                         input logic [31:0] verdict, input string what);
+    longint offset = lookup_accept_cycle[handle] - install_at;
+    if (offset < -INSTALL_AHEAD)
+      return;
+    if (went_to_inspection(handle))
+      fail($sformatf("%s: lookup %06h accepted %0d cycles from the install went to inspection", what, handle,
+                     offset));
+    else if (!went_forward(handle))
+      fail($sformatf("%s: lookup %06h accepted %0d cycles from the install never left", what, handle, offset));
+    else if (fwd_seen_verdict[handle] !== verdict)
+      fail($sformatf("%s: lookup %06h accepted %0d cycles from the install left with %08h, not the installed %08h",
+                     what, handle, offset, fwd_seen_verdict[handle], verdict));
+  endfunction
+
+  // One install of each flow, against one lookup at each offset from -4 to +10 and then
+  // against a lookup in every cycle of that span. After a core reset the flows are those whose
+  // installs the engine still owes. Otherwise each flow is cached and installed again with a
+  // new verdict.
+  task automatic race_isolated_install(input bit after_reset);
+    string what = after_reset ? "install owed across a core reset" : "re-install of a cached flow";
+    logic [319:0] keys[$];
+    for (int i = 0; i < 15 + SLICES; i++)
+      keys.push_back(random_key(i % SLICES));
+
+    if (after_reset) begin
+      foreach (keys[i])
+        open_held_flow(keys[i]);
+      wait_lookups_sent();
+      foreach (keys[i])
+        wait_held(signature_of(keys[i]));
+      core_reset(16);
+      wait_ready();
+      foreach (keys[i]) begin
+        hold_flows.delete(signature_of(keys[i]));
+        held_installs.delete(signature_of(keys[i]));
+      end
+    end else begin
+      foreach (keys[i])
+        send(keys[i], 64);
+      drain();
+      wait_cycles(INSTALL_SETTLE);
+    end
+
+    foreach (keys[i]) begin
+      logic [63:0] signature = signature_of(keys[i]);
+      logic [31:0] verdict = verdict_of(signature) ^ 32'h00A5_0000;
+      int unsigned handles[$];
+      longint first_accept;
+      longint due;
+      int inspections = 0;
+      verdict_override[signature] = verdict;
+      engine_ignore[signature] = 1;
+      wait_cycles(10);
+      first_accept = cycle;
+      due = cycle + 12;
+      schedule_install(signature, verdict, due);
+      if (i < 15)
+        send(keys[i], 64, due + 1 + i - 4);
+      else
+        for (int offset = -4; offset <= 10; offset++)
+          send(keys[i], 64, due + 1 + offset);
+      wait_lookups_sent();
+      drain();
+      foreach (lookup_accept_cycle[handle])
+        if (lookup_accept_cycle[handle] >= first_accept && accepted_key[handle] == keys[i])
+          handles.push_back(handle);
+      foreach (handles[k]) begin
+        judge_isolated(handles[k], last_install_accept, verdict, what);
+        if (went_to_inspection(handles[k]))
+          inspections++;
+      end
+      if (inspections > 1)
+        fail($sformatf("%s: %0d inspection requests for flow %016h", what, inspections, signature));
+      engine_ignore.delete(signature);
+    end
+  endtask
+
   // S1: two installs to one set in consecutive cycles, a re-install from allow to deny, then
   // another flow in the same set.
   task automatic race_same_set();
@@ -1159,6 +1252,7 @@ module fvc_tb;
     race_install_first_lookup(0, 0);
     race_install_first_lookup(1, 0);
     race_same_set();
+    race_isolated_install(0);
     murphi_cases();
 
     // a descriptor lost in a race shows as a smaller fill; reset races are done last
@@ -1169,6 +1263,7 @@ module fvc_tb;
                        baseline[s]));
     end
     race_install_first_lookup(0, 1);
+    race_isolated_install(1);
   endtask
 
   // Sequences from the Murphi counterexamples.
@@ -1717,6 +1812,15 @@ module fvc_tb;
       ahb_read(unused_offsets[i], value);
     end
 
+    // no read starts MBIST, even with ones left in the last write data
+    foreach (read_offsets[i]) begin
+      ahb_write(ADDR_ID, 32'hFFFF_FFFF);
+      ahb_read(read_offsets[i], value);
+      ahb_read(ADDR_STATUS, value);
+      if (value[2:1] != 2'b00)
+        fail($sformatf("STATUS reads %08h after a read of %03h", value, read_offsets[i]));
+    end
+
     // hsize other than a word
     for (int size = 0; size < 8; size++) begin
       if (size == 2)
@@ -1754,6 +1858,8 @@ module fvc_tb;
       send(key, random_length());
       drain();
     end
+
+    context_write_while_queued();
 
     // R10: a byte counter read across a 32-bit carry
     c = $urandom_range(CLASSES - 1);
@@ -1860,7 +1966,32 @@ module fvc_tb;
     drain();
   endtask
 
+  // CONTEXT AGAINST QUEUED REQUESTS
+  // Requests of one class wait at the inspection port while its context is written. The
+  // request already valid keeps its word, and every request that rises after the write has
+  // ended must carry the new word. The port opens only after the write, because the model
+  // learns a written word when its access ends.
+  task automatic context_write_while_queued();
+    int c = $urandom_range(CLASSES - 1);
+    logic [11:0] address = 12'hC00 + 12'(8 * c);
+    for (int round = 0; round < 4; round++) begin
+      insp_block_until = cycle + 1000000;
+      for (int i = 0; i < 12; i++)
+        send(random_key(i % SLICES, -1, c), 64);
+      wait_lookups_sent();
+      wait_cycles(30);
+      ahb_write(address, $urandom());
+      ahb_write(address + 12'h4, $urandom());
+      insp_ready_rate = (round >= 2) ? 40 : 100;
+      insp_block_until = cycle + $urandom_range(3);
+      drain();
+      insp_ready_rate = 100;
+    end
+  endtask
+
   logic [11:0] unused_offsets[] = '{12'h010, 12'h014, 12'h100, 12'h3FC};
+  logic [11:0] read_offsets[] = '{ADDR_CTRL, ADDR_STATUS, ADDR_MBIST_FAIL, ADDR_ID, 12'h010, 12'h3FC, 12'h400, 12'h404,
+                                  12'h800, 12'h804, 12'hC00, 12'hC04};
 
   task automatic idle_transfers();
     while (ahb_busy)
@@ -1896,6 +2027,7 @@ module fvc_tb;
     logic [31:0] fail_map;
     longint start;
     ahb_is_mbist_start = 1;
+    mbist_requested = 1;
     ahb_write(ADDR_CTRL, 32'h1);
     ahb_is_mbist_start = 0;
     mbist_started_first = ahb_first;
