@@ -765,7 +765,8 @@ cycle it arrives.
 
 ``hresetn`` must be low for at least 4 ``hclk`` cycles, and for at least two ``clk``
 periods so that the core side's synchronizer sees it. At the stated clocks the first rule
-implies the second.
+implies the second. The pin is registered on ``hclk`` before its synchronizer, so the core
+side sees an AHB reset one ``hclk`` cycle after the slave does.
 
 .. list-table::
    :header-rows: 1

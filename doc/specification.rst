@@ -339,9 +339,13 @@ and its credit returns at once. When several arrive together, round robin picks 
 the rest are queued.
 
 On the inspection port every miss is queued. T5 takes the round-robin winner and reads
-its class's context, and T6 is the output register. The inspection request carries the
-full 64-bit signature (the top adds the slice index as bits 1:0) and the context word of
-its class.
+its class's context, and T6 is a two-place buffer: the output register and a spare behind
+it. ``insp_ready`` reaches only the two places' valid flags and the output register's
+clock gate, and T5 issues only when the spare is empty, so the port keeps one request a
+cycle without ``insp_ready`` reaching the arbiter. A request waiting in the spare when its
+class's context is written reads the context again before it leaves. The inspection
+request carries the full 64-bit signature (the top adds the slice index as bits 1:0) and
+the context word of its class.
 
 Both output registers hold their contents while the partner's ready is low. Their payload
 loads whenever the register is free, so it may change while valid is low.
@@ -432,7 +436,9 @@ The slave runs on ``hclk`` and decodes a 4 KB window. All functional registers a
 core domain behind one four-phase request and acknowledge handshake with two-flop
 synchronizers in both directions. A register access therefore takes wait states. While
 the slave sees the core in reset it answers every access with ERROR itself. ``hresetn``
-is synchronized into ``clk``. An access already issued to the core when ``hresetn``
+is registered on ``hclk`` and that register is synchronized into ``clk``, so the crossing
+does not carry the pin's input delay. The slave raises no request while that register is
+still low. An access already issued to the core when ``hresetn``
 arrives runs to completion there and its result is dropped. A request still up when
 either reset ends is not issued again until the core side has seen it fall.
 
