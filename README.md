@@ -31,8 +31,8 @@ levels are in, and `make ci` passes (6 passed, 0 failed, about 14 minutes, at co
 | lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` | 319d490 |
 | SLVT share | at most 25% of cells | slice 7.7%, top 6.3% (placed) | runs/slice-06, runs/top-04 | df76799, 97612f7 |
 | slice utilization | at most 53% (routed) | 48.7% placed | runs/slice-06 | df76799 |
-| static IR at 1.25 x peak | 3% per rail, levels added | not measured by signoff (needs routing); the flow's own estimate of the top alone: 1.27% VDD, 1.15% VSS at 91 mW | runs/top-02 | fd11326 |
-| cells at first synthesis | plan 23,000 a slice, 18,000 top | slice 36,006 (24 entries), top 24,965 | runs/slice-01, runs/top-01 | 818643e, c90f162 |
+| static IR at 1.25 x peak | 3% per rail, levels added | not measured by signoff (needs routing); the flow's own estimate of the top alone: 1.27% VDD, 1.15% VSS at 91 mW (estimate) | runs/top-02 (placed run G) | working tree recorded in fd11326 |
+| cells at first synthesis | plan 23,000 a slice, 18,000 top | slice 36,006 (24 entries), top 24,965 | runs/slice-01, runs/top-01 | 818643e, top from the working tree before its first commit |
 | mutants (signoff) | 85% of 30, 70% of 20 control | slice 93.3% and 95%, top 90% and 80% | CI (`make ci`) | 319d490 |
 
 `PENDING_ENTRIES` is 16, the value in the allowed 16 to 30 that comes nearest the
