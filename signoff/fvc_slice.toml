@@ -1,4 +1,4 @@
-include = "signoff/fvc_slice.limits.toml"
+include = ["signoff/fvc_slice.limits.toml", "signoff/fvc_slice.coverage.toml"]
 design = "designs/fvc_slice.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/fvc_top.limits.toml", "signoff/fvc_top.bumps.toml"]
+include = ["signoff/fvc_top.limits.toml", "signoff/fvc_top.bumps.toml", "signoff/fvc_top.crossings.toml", "signoff/fvc_top.coverage.toml"]
 design = "design.json"
 patience = 6
 
