@@ -22,7 +22,8 @@ SLICE_RTL = $(sort $(wildcard rtl/fvc_slice*.sv)) \
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/fvc_slice/flow.sdc flow/constraints/fvc_slice_func.sdc mk/flow_slice.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_OUT)/synth.v flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
   $(addprefix flow/fvc_slice/,macros.tcl pdn.tcl pins.tcl)
-SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow/common/supplies.tcl
+SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow/common/supplies.tcl \
+  flow/common/scan_stitch.tcl
 
 # A stage runs again only when the hash of its inputs changes. The stamp
 # holds that hash, and is removed first so that a failed run repeats.

@@ -58,7 +58,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/constraints.tcl
 export PRE_RESIZE_TCL = $(FVC_FLOW)/common/constraints.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/constraints.tcl
-export POST_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
+# Chains are stitched after global placement, so that repair sees them.
+export POST_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/scan_stitch.tcl
+export FVC_SCAN_CHAINS = clk:0-3
+export FVC_SCAN_NOT_LAST =
 export POST_RESIZE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
