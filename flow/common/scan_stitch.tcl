@@ -49,7 +49,8 @@ if {$scan_ports != [array size chain_port]} {
 
 # CLOCK DOMAINS
 # Each clock net is followed through buffers, inverters and the clock gates
-# (CLK to GCLK). Macro clock pins end the trace.
+# (CLK to GCLK). Macro clock pins end the trace. Each flop also notes the
+# last gate on its way, or the port for a free one.
 foreach {port first last} $plan {
     if {[info exists flops($port)]} {
         continue
@@ -59,9 +60,9 @@ foreach {port first last} $plan {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         utl::error FLW 914 "scan_stitch: no clock port $port"
     }
-    set pending [list [$bterm getNet]]
+    set pending [list [list [$bterm getNet] $port]]
     while {[llength $pending] > 0} {
-        set net [lindex $pending end]
+        lassign [lindex $pending end] net gate
         set pending [lrange $pending 0 end-1]
         if {[info exists visited($port,[$net getId])]} {
             continue
@@ -84,6 +85,7 @@ foreach {port first last} $plan {
                 }
                 if {![info exists domain($name)]} {
                     set domain($name) $port
+                    set flop_gate($name) $gate
                     lappend flops($port) $inst
                 }
                 continue
@@ -91,7 +93,7 @@ foreach {port first last} $plan {
             if {[string match ICG* [$master getName]] && $pin eq "CLK"} {
                 set next [[$inst findITerm GCLK] getNet]
                 if {$next ne "NULL"} {
-                    lappend pending $next
+                    lappend pending [list $next $name]
                 }
                 continue
             }
@@ -109,7 +111,7 @@ foreach {port first last} $plan {
             }
             if {$inputs == 1 && [llength $outputs] == 1} {
                 if {[[lindex $outputs 0] getNet] ne "NULL"} {
-                    lappend pending [[lindex $outputs 0] getNet]
+                    lappend pending [list [[lindex $outputs 0] getNet] $gate]
                 }
                 continue
             }
@@ -161,6 +163,40 @@ proc fvc_scan_serpentine {points descending} {
         set descending [expr {!$descending}]
     }
     return $order
+}
+
+# Neighbours behind different clock gates differ in clock arrival by up to
+# the skew, and each such link needs hold buffers. The walk is therefore cut
+# into segments of about 200 flops, and within a segment the flops of one
+# gate follow each other, groups in the order that the walk meets them.
+proc fvc_scan_group {order gates} {
+    set segments [expr {max(1, round([llength $order] / 200.0))}]
+    set result {}
+    set previous ""
+    for {set segment 0} {$segment < $segments} {incr segment} {
+        set first [expr {$segment * [llength $order] / $segments}]
+        set last [expr {($segment + 1) * [llength $order] / $segments - 1}]
+        set members [dict create]
+        set rank [dict create]
+        for {set position $first} {$position <= $last} {incr position} {
+            set gate [dict get $gates [lindex $order $position]]
+            dict lappend members $gate [lindex $order $position]
+            dict incr rank $gate $position
+        }
+        set ranked {}
+        dict for {gate list} $members {
+            set mean [expr {double([dict get $rank $gate]) / [llength $list]}]
+            if {$gate eq $previous} {
+                set mean -1.0
+            }
+            lappend ranked [list $gate $mean]
+        }
+        foreach item [lsort -real -index 1 $ranked] {
+            lappend result {*}[dict get $members [lindex $item 0]]
+            set previous [lindex $item 0]
+        }
+    }
+    return $result
 }
 
 proc fvc_scan_centre {box} {
@@ -243,6 +279,12 @@ foreach {port first last} $plan {
             set order [concat [fvc_scan_serpentine $near [expr {$in_minor > $middle}]] \
                 [fvc_scan_serpentine $back [expr {$in_minor <= $middle}]]]
         }
+
+        set gates [dict create]
+        foreach inst $order {
+            dict set gates $inst $flop_gate([$inst getName])
+        }
+        set order [fvc_scan_group $order $gates]
 
         # The last flop must not be a synchronizer's first stage, so the
         # nearest flop that may end the chain takes its place.
@@ -334,12 +376,40 @@ foreach index [lsort -integer [array names chain_port]] {
         set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
         $out_bterm connect $out_net
     }
-    foreach iterm [$out_net getITerms] {
-        set driver [$iterm getInst]
-        if {![string match TIE* [[$driver getMaster] getName]]} {
+    # A tie shared with other pins stays.
+    set net $out_net
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[llength [$net getITerms]] > 1} {
+            if {$net eq $out_net} {
+                utl::error FLW 923 "scan_stitch: scan_out\[$index\] shares its net with other pins"
+            }
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(TIE|BUF)} $master]} {
             utl::error FLW 923 "scan_stitch: scan_out\[$index\] is driven by [$driver getName], not a tie cell"
         }
+        set next ""
+        if {[string match BUF* $master]} {
+            set next [[$driver findITerm A] getNet]
+        }
         odb::dbInst_destroy $driver
+        if {$net ne $out_net} {
+            odb::dbNet_destroy $net
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            break
+        }
+        set net $next
     }
     set buffer $port_buffer(scan_out,$index)
     [$buffer findITerm A] connect $link
