@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 # Yosys maps every flop to DFFHQx4, which has no scan twin, so it is barred.
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SLICE_THREADS := 6
+SLICE_THREADS := 8
 ORFS_SLICE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
@@ -19,17 +19,23 @@ ORFS_SLICE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_
 slice_section = awk '/^\# [A-Z ]+$$/ {keep = index(" $(1) ", " " $$2 " ")} keep' $(SLICE_CONFIG)
 SLICE_RTL = $(sort $(wildcard rtl/fvc_slice*.sv)) \
   $(addprefix rtl/,fvc_sram_tag.sv fvc_sram_verdict.sv fvc_sram_desc.sv fvc_clock_gate.sv)
-SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/fvc_slice/flow.sdc flow/constraints/fvc_slice_func.sdc mk/flow_slice.mk
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/fvc_slice/flow.sdc flow/constraints/fvc_slice_func.sdc
 SLICE_FLOORPLAN_INPUTS = $(SLICE_OUT)/synth.v flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
   $(addprefix flow/fvc_slice/,macros.tcl pdn.tcl pins.tcl)
 SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow/common/supplies.tcl \
   flow/common/scan_stitch.tcl
+SLICE_CTS_INPUTS = $(SLICE_OUT)/placed.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl
+SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl
+SLICE_FINAL_INPUTS = $(SLICE_OUT)/eco.odb flow/fvc_slice/fill.tcl
+SLICE_VIEWS_INPUTS = $(SLICE_OUT)/final.odb flow/fvc_slice/views.tcl flow/fvc_slice/views.sdc
 
 # A stage runs again only when the hash of its inputs changes. The stamp
-# holds that hash, and is removed first so that a failed run repeats.
+# holds that hash, and is removed first so that a failed run repeats. A
+# setting given on make's command line is hashed as the fifth argument.
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS) $(SLICE_OUT)
-	@hash=$$( ( cat $(2); $(call slice_section,$(3)) ) | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( ( cat $(2); printf '%s' '$(5)'; $(call slice_section,$(3)) ) | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$hash" = "$$(cat $(SLICE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "slice-$(1): inputs unchanged"; \
 	else \
@@ -39,12 +45,13 @@ define slice_stage
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-check slice-check-bad slice-ci flow-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views \
+  slice-gp slice-check slice-check-bad slice-ci flow-slice
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),DESIGN SOURCES MACROS CORNERS SYNTHESIS,\
 	  $(ORFS_SLICE) clean_synth && $(ORFS_SLICE) synth && \
-	  cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_OUT)/synth.v)
+	  cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_OUT)/synth.v,$(SLICE_DONT_USE))
 
 slice-floorplan: slice-synth
 	$(call slice_stage,floorplan,$(SLICE_FLOORPLAN_INPUTS),FLOORPLAN,\
@@ -85,7 +92,46 @@ slice-ci:
 	@start=$$(date +%s); $(MAKE) --no-print-directory slice-gp && $(MAKE) --no-print-directory slice-check && \
 	  echo "slice-ci: $$(( $$(date +%s) - start )) s"
 
-flow-slice: slice-place
+# Each later stage starts from the copy of the stage before it in out/, so
+# that a changed stage sends only the stages after it round again.
+slice-cts: slice-place
+	$(call slice_stage,cts,$(SLICE_CTS_INPUTS),CLOCK,\
+	  cp $(SLICE_OUT)/placed.odb $(SLICE_RESULTS)/3_place.odb && \
+	  $(ORFS_SLICE) do-cts && \
+	  cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_OUT)/cts.odb && cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE_OUT)/cts.sdc)
+
+slice-route: slice-cts
+	$(call slice_stage,route,$(SLICE_ROUTE_INPUTS),ROUTING,\
+	  cp $(SLICE_OUT)/cts.odb $(SLICE_RESULTS)/4_cts.odb && cp $(SLICE_OUT)/cts.sdc $(SLICE_RESULTS)/4_cts.sdc && \
+	  $(ORFS_SLICE) do-5_1_grt do-5_2_route && \
+	  cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_OUT)/routed.odb && cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_OUT)/routed.sdc)
+
+# The last timing misses are mended on the routed database.
+SLICE_ECO = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fvc_slice/eco.tcl
+slice-eco: slice-route
+	$(call slice_stage,eco,$(SLICE_ECO_INPUTS),ECO,\
+	  $(SLICE_ECO) ECO_INPUT=$(SLICE_OUT)/routed.odb ECO_SDC=$(SLICE_OUT)/routed.sdc \
+	    ECO_OUTPUT=$(SLICE_OUT)/eco.odb RUN_LOG_NAME_STEM=5_4_eco && \
+	  test -f $(SLICE_OUT)/eco.odb)
+
+slice-final: slice-eco
+	$(call slice_stage,final,$(SLICE_FINAL_INPUTS),FINISHING,\
+	  cp $(SLICE_OUT)/eco.odb $(SLICE_RESULTS)/5_2_route.odb && cp $(SLICE_OUT)/routed.sdc $(SLICE_RESULTS)/5_1_grt.sdc && \
+	  $(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	  for kind in odb gds v def sdc; do cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_OUT)/final.$$kind || exit 1; done)
+
+# Views for the top, one corner to a session.
+SLICE_VIEWS = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fvc_slice/views.tcl \
+  VIEW_INPUT=$(SLICE_OUT)/final.odb VIEW_SDC=$(CURDIR)/flow/fvc_slice/views.sdc VIEW_OUTPUT=$(SLICE_OUT)
+slice-views: slice-final
+	$(call slice_stage,views,$(SLICE_VIEWS_INPUTS),VIEWS,\
+	  $(SLICE_VIEWS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow && \
+	  $(SLICE_VIEWS) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical && \
+	  $(SLICE_VIEWS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast && \
+	  for view in fvc_slice.lef fvc_slice_slow.lib fvc_slice_typical.lib fvc_slice_fast.lib; do \
+	    test -s $(SLICE_OUT)/$$view || { echo "slice-views: $$view is missing"; exit 1; }; done)
+
+flow-slice: slice-views
 
 # Each check is seen to fail on a bad input: a copy of the placed slice with
 # one SRAM turned round, another with one flop's VDD pin left open, and the

@@ -1,3 +1,4 @@
+import fnmatch
 import re
 import sys
 
@@ -396,6 +397,85 @@ def check_scan(block):
     print("scan: %d scan flops, %d clock gates" % (scan_flops, gates))
 
 
+def scan_targets(net):
+    """SI pins and scan outputs that a net reaches through buffers and inverters."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getName().startswith("scan_out["):
+                found.append(("port", bterm.getName()))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                found.append(("flop", inst))
+            elif master.startswith(("BUF", "INV", "HB")):
+                for other in inst.getITerms():
+                    if other.isOutputSignal():
+                        pending.append(other.getNet())
+    return found
+
+
+def check_chains(block, config):
+    plan = config.get("FVC_SCAN_CHAINS", "").split()
+    not_last = config.get("FVC_SCAN_NOT_LAST", "").split()
+    groups = []
+    for entry in plan:
+        match = re.match(r"^([^:]+):(\d+)(?:-(\d+))?$", entry)
+        if not match:
+            fail("cannot read the chain entry %s" % entry)
+            return
+        first = int(match.group(2))
+        last = int(match.group(3) or first)
+        groups.append((match.group(1), list(range(first, last + 1))))
+    inputs = [b for b in block.getBTerms() if b.getName().startswith("scan_in[")]
+    if sum(len(indices) for _, indices in groups) != len(inputs) or not inputs:
+        fail("%d scan inputs for %d planned chains" % (len(inputs), sum(len(i) for _, i in groups)))
+        return
+    stitched = set()
+    for clock, indices in groups:
+        lengths = []
+        for index in indices:
+            bterm = block.findBTerm("scan_in[%d]" % index)
+            net = bterm.getNet() if bterm is not None else None
+            flops = []
+            while True:
+                targets = scan_targets(net)
+                if len(targets) != 1:
+                    fail("chain %d reaches %d scan inputs after %d flops" % (index, len(targets), len(flops)))
+                    break
+                kind, target = targets[0]
+                if kind == "port":
+                    if target != "scan_out[%d]" % index:
+                        fail("chain %d ends at %s" % (index, target))
+                    break
+                if target.getName() in stitched:
+                    fail("chain %d passes %s a second time" % (index, target.getName()))
+                    break
+                stitched.add(target.getName())
+                flops.append(target)
+                net = target.findITerm("QN").getNet()
+            lengths.append(len(flops))
+            if flops:
+                last = flops[-1].getName().replace("\\", "")
+                if any(fnmatch.fnmatchcase(last, pattern) for pattern in not_last):
+                    fail("chain %d ends on %s" % (index, last))
+        if lengths and max(lengths) - min(lengths) > 1:
+            fail("chains on %s hold %d to %d flops" % (clock, min(lengths), max(lengths)))
+        print("chains on %s: %s flops" % (clock, " ".join(str(n) for n in lengths)))
+    scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    if len(stitched) != scan_flops:
+        fail("%d of %d scan flops are on a chain" % (len(stitched), scan_flops))
+
+
 # ROUTING LAYERS
 def check_layers(block, target):
     limit = layer_number(target["top_layer"])
@@ -452,6 +532,10 @@ def main():
     check_srams(block, target)
     check_keepouts(block, config)
     check_scan(block)
+    if level == "slice" or "FVC_SCAN_CHAINS" in config:
+        check_chains(block, config)
+    else:
+        print("chains: the top's configuration stitches no chains yet, so they are not checked")
     check_layers(block, target)
     if level == "slice":
         check_slice_row(block, target)

@@ -2,39 +2,28 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
+if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 
-# SLACK BY CORNER
-foreach corner {slow fast} {
-    puts [format "slack %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" \
-        [file tail $::env(CHECK_SDC)] $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+# PARASITICS
+# Placement estimates by default. A routed database is extracted, and the
+# result is read once for each corner.
+if {[info exists ::env(CHECK_EXTRACT)] && $::env(CHECK_EXTRACT)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/[file rootname [file tail $::env(CHECK_ODB)]].spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+} else {
+    estimate_parasitics -placement
 }
+source $::env(FVC_FLOW)/common/stage_figures.tcl
 
 # WORST PATHS
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -digits 1
-
-# CELLS
-set block [ord::get_db_block]
-set cells 0
-set slvt 0
-set area 0
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-        continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set core_area [expr {double([$core dx]) * [$core dy]}]
-puts [format "cells %d, SLVT %d (%.1f%%), utilization %.1f%%" $cells $slvt [expr {100.0 * $slvt / $cells}] \
-    [expr {100.0 * $area / $core_area}]]

@@ -4,7 +4,7 @@ export FVC_FLOW := $(FVC_ROOT)/flow
 export DESIGN_NAME = fvc_slice
 export DESIGN_NICKNAME = fvc_slice
 export PLATFORM = asap7
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # SOURCES
 FVC_SLICE_RTL ?= $(FVC_ROOT)/rtl
@@ -65,3 +65,25 @@ export FVC_SCAN_NOT_LAST =
 export POST_RESIZE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
+
+# CLOCK TREE
+# The tree's plan is derived in the run record slice-07. Sinks are clustered
+# twenty to a leaf within 40 um, the gates sit on a tree of their own that
+# the builder balances against the registers, and the SRAM clock pins join
+# register leaves after the tree is built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export FVC_CTS_LEAF_MACROS = fakeram*
+export PRE_CTS_TCL = $(FVC_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL = $(FVC_FLOW)/common/post_cts.tcl
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export PRE_FILLCELL_TCL = $(FVC_FLOW)/fvc_slice/fill.tcl
+
+# FINISHING
+# The slice holds only fakeram macros, whose GDS is empty.
+export GDS_ALLOW_EMPTY = fake.*
