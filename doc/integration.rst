@@ -41,15 +41,16 @@ Both resets are active low and synchronous, ``rst_n`` to ``clk`` and ``hresetn``
 the port budget below. The clocks must run while a reset is held.
 
 * ``rst_n`` must be low for at least 16 ``clk`` cycles and ``hresetn`` for at least 4
-  ``hclk`` cycles.
+  ``hclk`` cycles. Each must also clear the AHB handshake, so at other clock ratios
+  ``rst_n`` must last at least 4 ``hclk`` cycles plus 4 ``clk`` cycles and ``hresetn`` at
+  least 2 ``hclk`` cycles plus 4 ``clk`` cycles.
 * The two may be asserted together or alone, in any order and at any time.
 * ``rst_n`` alone drops every packet inside the block. The parser and the inspection
   engine must not wait for handles that were in flight, and the forward and inspection
   partners must accept that ``fwd_valid`` and ``insp_valid`` fall without a transfer.
 * ``hresetn`` alone leaves traffic running. An AHB access in progress is not answered. If
   the core had already taken it, it completes there, so a write may or may not have taken
-  effect. ``hresetn`` must also last two ``clk`` periods, which 4 ``hclk`` cycles always
-  do at the stated clocks.
+  effect.
 * The slave answers ERROR from within 3 ``hclk`` cycles of a core reset until up to 3
   ``hclk`` cycles after it ends, and table accesses get ERROR until initialization ends.
 

@@ -736,8 +736,12 @@ and then the initialization rules apply.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must be low for at least 16 ``clk`` cycles. It must reach every flop and clear
-the AHB handshake as well.
+``rst_n`` must be low for at least 16 ``clk`` cycles, and for at least 4 ``hclk`` cycles
+plus 4 ``clk`` cycles. It must reach every flop and clear the AHB handshake as well. The
+steps below count the handshake at the stated clocks, where both rules give 13.3 ns. If
+``hclk`` runs slower or ``clk`` faster, the second rule is the longer one. A shorter reset
+can let a request raised just before it reach the core after it ends, and that access
+then takes effect while the slave answers it with ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -763,10 +767,14 @@ The slice register adds one cycle in parallel with the AHB steps. The pipelines 
 queues need nothing more, because a synchronous reset clears every valid flop in the
 cycle it arrives.
 
-``hresetn`` must be low for at least 4 ``hclk`` cycles, and for at least two ``clk``
-periods so that the core side's synchronizer sees it. At the stated clocks the first rule
-implies the second. The pin is registered on ``hclk`` before its synchronizer, so the core
-side sees an AHB reset one ``hclk`` cycle after the slave does.
+``hresetn`` must be low for at least 4 ``hclk`` cycles, and for at least 2 ``hclk``
+cycles plus 4 ``clk`` cycles so that the dropped request reaches the core side and the
+cleared acknowledge comes back. At the stated clocks the first rule implies the second.
+Once the ``clk`` period is longer than half the ``hclk`` period, the second rule is the
+longer one. A shorter reset can let the core finish the access that the reset cut and
+raise its acknowledge after the reset ends, and the slave then answers the next access
+with OKAY and that result. The pin is registered on ``hclk`` before its synchronizer, so
+the core side sees an AHB reset one ``hclk`` cycle after the slave does.
 
 .. list-table::
    :header-rows: 1

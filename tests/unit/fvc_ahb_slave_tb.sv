@@ -4,8 +4,6 @@
 module fvc_ahb_slave_tb;
 
   localparam int HCLK_PS = 2500;
-  localparam int HRESET_CYCLES = 4;
-  localparam int CORE_RESET_CYCLES = 16;
   localparam int MAX_IDS = 1 << 20;
 
   logic        hclk;
@@ -33,6 +31,8 @@ module fvc_ahb_slave_tb;
 
   int   errors;
   int   seed;
+  int   ahb_reset_cycles;   // minimum hresetn length, in hclk cycles
+  int   core_reset_cycles;  // minimum rst_n length, in clk cycles
   logic checking;  // off until the first resets have acted
 
   fvc_ahb_slave dut (
@@ -430,13 +430,13 @@ module fvc_ahb_slave_tb;
         if (skew_ps > 0) begin
           #(skew_ps);
         end
-        ahb_reset(HRESET_CYCLES);
+        ahb_reset(ahb_reset_cycles);
       end
       begin
         if (skew_ps < 0) begin
           #(-skew_ps);
         end
-        core_reset(CORE_RESET_CYCLES);
+        core_reset(core_reset_cycles);
       end
     join
   endtask
@@ -481,8 +481,8 @@ module fvc_ahb_slave_tb;
       if ($urandom_range(99) < reset_percent) begin
         repeat ($urandom_range(12)) @(posedge clk);
         case ($urandom_range(2))
-          0: ahb_reset(HRESET_CYCLES + ($urandom_range(3) == 0 ? $urandom_range(6) : 0));
-          1: core_reset(CORE_RESET_CYCLES + ($urandom_range(3) == 0 ? $urandom_range(20) : 0));
+          0: ahb_reset(ahb_reset_cycles + ($urandom_range(3) == 0 ? $urandom_range(6) : 0));
+          1: core_reset(core_reset_cycles + ($urandom_range(3) == 0 ? $urandom_range(20) : 0));
           default: both_resets($urandom_range(8000) - 4000);
         endcase
       end
@@ -499,18 +499,18 @@ module fvc_ahb_slave_tb;
     case (kind)
       0, 3: begin
         fork
-          ahb_reset(HRESET_CYCLES, kind == 3);
+          ahb_reset(ahb_reset_cycles, kind == 3);
           begin
-            repeat (HRESET_CYCLES - 1) @(posedge hclk);
+            repeat (ahb_reset_cycles - 1) @(posedge hclk);
             push(make_transfer(1'b0, !write));
           end
         join
       end
       1: begin
         fork
-          core_reset(CORE_RESET_CYCLES);
+          core_reset(core_reset_cycles);
           begin
-            repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+            repeat (core_reset_cycles - 1) @(posedge clk);
             @(posedge hclk);
             push(make_transfer(1'b0, !write));
           end
@@ -520,7 +520,7 @@ module fvc_ahb_slave_tb;
         fork
           both_resets(0);
           begin
-            repeat (HRESET_CYCLES - 1) @(posedge hclk);
+            repeat (ahb_reset_cycles - 1) @(posedge hclk);
             push(make_transfer(1'b0, !write));
           end
         join
@@ -545,13 +545,34 @@ module fvc_ahb_slave_tb;
 
   initial begin
     int traffic;
+    int period;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("clk_ps=%d", period)) begin
+      period = 833;
     end
     if (!$value$plusargs("traffic=%d", traffic)) begin
       traffic = 3000;
     end
     void'($urandom(seed));
+
+    // Minimum reset lengths
+    // Each reset must also clear the handshake, whose steps take both hclk and clk cycles. At 1.2 GHz
+    // the rules give the stated 4 hclk and 16 clk cycles. The rst_n rule keeps 10 ps of slack because
+    // 833 ps stands for 833.3 ps.
+    ahb_reset_cycles = 2 + (4 * period + HCLK_PS - 1) / HCLK_PS;
+    if (ahb_reset_cycles < 4) begin
+      ahb_reset_cycles = 4;
+    end
+    core_reset_cycles = 4 + (4 * HCLK_PS - 10 + period - 1) / period;
+    if (core_reset_cycles < 16) begin
+      core_reset_cycles = 16;
+    end
+    void'($value$plusargs("hresetn_cycles=%d", ahb_reset_cycles));
+    void'($value$plusargs("rst_n_cycles=%d", core_reset_cycles));
+    $display("resets: hresetn %0d hclk cycles, rst_n %0d clk cycles", ahb_reset_cycles, core_reset_cycles);
+
     errors = 0;
     next_id = 0;
     last_id = -1;
