@@ -1644,6 +1644,8 @@ module fvc_tb;
     drain();
     fwd_ready_rate = 100;
 
+    inspection_after_stall();
+
     // S3: a queue drains while lookups arrive at a quarter of line rate, with enough free
     // descriptors that the drain mark is never reached
     for (int s = 0; s < SLICES; s++) begin
@@ -1671,6 +1673,48 @@ module fvc_tb;
   endtask
 
   localparam int DRAIN_STALL_LIMIT = 8;
+
+  // INSPECTION PORT AFTER A STALL
+  // Eight new flows a slice wait at a stalled inspection port, which fills the top's four places
+  // a slice, T5 and both T6 places, and leaves the rest in the slices' own miss queues. Once
+  // insp_ready stays high, the 19 requests held in the top must leave in 19 consecutive cycles.
+  // The stall length steps through eight values, so that the release meets the waiting
+  // requests in every phase.
+  localparam int INSP_HELD_IN_TOP = 4 * SLICES + 3;
+
+  task automatic inspection_after_stall();
+    for (int round = 0; round < 8; round++) begin
+      longint released_count;
+      longint last;
+      int streak = 0;
+      int waited = 0;
+      insp_block_until = cycle + 1000000;
+      for (int i = 0; i < 8 * SLICES; i++)
+        send(random_key(i % SLICES), 64);
+      wait_lookups_sent();
+      wait_cycles(60 + round);
+      released_count = inspected_out;
+      insp_block_until = 0;
+      while (inspected_out == released_count && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      last = inspected_out;
+      while (last > released_count && streak < INSP_HELD_IN_TOP - 1) begin
+        @(posedge clk);
+        if (inspected_out != last + 1)
+          break;
+        last = inspected_out;
+        streak++;
+      end
+      if (last == released_count)
+        fail("inspection port: no request left within 100 cycles of the stall's end");
+      else if (streak < INSP_HELD_IN_TOP - 1)
+        fail($sformatf("inspection port: %0d requests in a row after a stall of %0d cycles, expected at least %0d",
+                       streak + 1, 60 + round, INSP_HELD_IN_TOP));
+      drain();
+    end
+  endtask
 
   // RESETS
   // An access to the counters that starts in the first cycle after a reset must not find
@@ -2110,24 +2154,28 @@ module fvc_tb;
   // CACHE REPLACEMENT
   // Six flows share one set. With the bench quiet between lookups the model knows which
   // flows are resident, so every lookup must hit or miss exactly as it predicts.
-  // Every set index at once, spread over the slices. One lookup per set and round keeps the
-  // events of a set far more than INSTALL_SETTLE apart, so each prediction is exact.
+  // Every set of every slice, since each slice keeps its own replacement bits. One lookup per
+  // set and round keeps the events of a set far more than INSTALL_SETTLE apart, so each
+  // prediction is exact.
   task automatic replacement_every_set();
-    logic [319:0] keys[SETS][6];
+    logic [319:0] keys[SLICES][SETS][6];
     // The fixed rounds fill the ways in order, then choose victims right after each order of
     // touches across the two pairs (way 3 then 0, 2 then 1, 1 then 3, 0 then 3), so that a
     // tree bit written on the wrong touch picks another way. Random rounds follow.
     int order[] = '{0, 1, 2, 3, 3, 0, 4, 2, 0, 4, 2, 5, 2, 5, 1, 1, 5, 0};
-    for (int set = 0; set < SETS; set++)
-      for (int f = 0; f < 6; f++)
-        keys[set][f] = random_key(set % SLICES, set);
+    for (int s = 0; s < SLICES; s++)
+      for (int set = 0; set < SETS; set++)
+        for (int f = 0; f < 6; f++)
+          keys[s][set][f] = random_key(s, set);
     for (int round = 0; round < order.size() + 2; round++) begin
       for (int set = 0; set < SETS; set++) begin
-        int pick = (round < order.size()) ? order[round] : $urandom_range(5);
-        while (lookup_queue.size() >= 2)
-          @(posedge clk);
-        send(keys[set][pick], 64);
-        lookup_queue[$].expect_hit = model.resident(signature_of(keys[set][pick]));
+        for (int s = 0; s < SLICES; s++) begin
+          int pick = (round < order.size()) ? order[round] : $urandom_range(5);
+          while (lookup_queue.size() >= 2)
+            @(posedge clk);
+          send(keys[s][set][pick], 64);
+          lookup_queue[$].expect_hit = model.resident(signature_of(keys[s][set][pick]));
+        end
       end
     end
     drain();
