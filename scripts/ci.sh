@@ -22,8 +22,8 @@ step() {
 gp_slice=build/fvc_slice/results/asap7/fvc_slice/base/3_3_place_gp.odb
 
 # FUNCTION, both levels side by side
-step slice_function signoff run signoff/fvc_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/slice_function" &
-step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,mutants -j 4 --out "$out/top_function" &
+step slice_function signoff run signoff/fvc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/slice_function" &
+step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function" &
 
 # SLICE THROUGH GLOBAL PLACEMENT, then the top from its synthesized netlist
 # The top's view of the slice comes from the globally placed slice, which has its final ports.
