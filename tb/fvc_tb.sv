@@ -1961,6 +1961,7 @@ module fvc_tb;
 
     // IDLE and BUSY get a zero-wait OKAY
     idle_transfers();
+    pipelined_accesses();
 
     // forced bubbles: hits only at full rate while the counters are polled
     begin
@@ -2063,6 +2064,107 @@ module fvc_tb;
     if (hreadyout !== 1'b1 || hresp !== 1'b0)
       fail("an IDLE transfer left the slave waiting or in error");
     ahb_busy = 0;
+  endtask
+
+  // PIPELINED TRANSFERS
+  // The second address phase is put on the bus with the first data phase and held through its
+  // wait states, so the slave takes it in the cycle in which the first transfer ends. Each
+  // transfer is then judged by the model like a single one.
+  task automatic ahb_pair(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_wdata,
+                          input bit second_write, input logic [11:0] second_address,
+                          input logic [31:0] second_wdata, output logic [31:0] first_rdata,
+                          output logic [31:0] second_rdata);
+    bit write[2];
+    logic [11:0] address[2];
+    logic [31:0] wdata[2];
+    logic [31:0] rdata[2];
+    bit error_seen[2];
+    longint phase_start[3];
+    bit ready_now;
+    int waits = 0;
+    write[0] = first_write;
+    write[1] = second_write;
+    address[0] = first_address;
+    address[1] = second_address;
+    wdata[0] = first_wdata;
+    wdata[1] = second_wdata;
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+
+    // first address phase
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = address[0];
+    hwrite = write[0];
+    hsize = 3'd2;
+    do begin
+      #(HCLK_PERIOD * 0.4);
+      ready_now = hreadyout;
+      waits++;
+      @(posedge hclk);
+      #(HCLK_PERIOD * 0.3);
+    end while (!ready_now && waits < 400);
+    phase_start[0] = cycle;
+
+    // each data phase, the first with the second address phase beside it
+    for (int i = 0; i < 2; i++) begin
+      hwdata = write[i] ? wdata[i] : '1;
+      if (i == 0) begin
+        haddr = address[1];
+        hwrite = write[1];
+      end else begin
+        hsel = 0;
+        htrans = 2'b00;
+      end
+      waits = 0;
+      do begin
+        #(HCLK_PERIOD * 0.4);
+        ready_now = hreadyout;
+        rdata[i] = hrdata;
+        error_seen[i] = hresp;
+        waits++;
+        @(posedge hclk);
+        #(HCLK_PERIOD * 0.3);
+      end while (!ready_now && waits < 400);
+      if (!ready_now)
+        fail($sformatf("pipelined AHB transfer to %03h hangs", address[i]));
+      phase_start[i + 1] = cycle;
+    end
+    ahb_busy = 0;
+
+    for (int i = 0; i < 2; i++) begin
+      bit in_reset;
+      bit blocked;
+      bit uncertain;
+      judge_window(phase_start[i], phase_start[i + 1], in_reset, blocked, uncertain);
+      model.register_access(phase_start[i], phase_start[i + 1], write[i], address[i], 3'd2, wdata[i], error_seen[i],
+                            rdata[i], in_reset, blocked, uncertain);
+    end
+    first_rdata = rdata[0];
+    second_rdata = rdata[1];
+  endtask
+
+  // 64-bit words written and read back as pipelined pairs, then pairs of plain registers.
+  task automatic pipelined_accesses();
+    logic [11:0] tables[3] = '{12'h400, 12'h800, 12'hC00};
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int i = 0; i < 9; i++) begin
+      logic [11:0] address = tables[i % 3] + 12'(8 * $urandom_range(CLASSES - 1));
+      logic [63:0] word = {$urandom(), $urandom()};
+      ahb_pair(1, address, word[31:0], 1, address + 12'h4, word[63:32], low, high);
+      ahb_pair(0, address, 32'd0, 0, address + 12'h4, 32'd0, low, high);
+      if ({high, low} !== word)
+        fail($sformatf("pipelined pair at %03h reads %08h_%08h after a pipelined write of %016h", address, high, low,
+                       word));
+    end
+    ahb_pair(1, ADDR_CTRL, 32'd0, 0, ADDR_STATUS, 32'd0, low, high);
+    ahb_pair(0, ADDR_ID, 32'd0, 1, ADDR_ID, 32'hFFFF_FFFF, low, high);
+    ahb_pair(1, 12'h010, 32'hFFFF_FFFF, 0, ADDR_ID, 32'd0, low, high);
+    ahb_pair(0, ADDR_MBIST_FAIL, 32'd0, 0, 12'h3FC, 32'd0, low, high);
   endtask
 
   // MBIST
