@@ -1676,18 +1676,19 @@ module fvc_tb;
 
   // INSPECTION PORT AFTER A STALL
   // Eight new flows a slice wait at a stalled inspection port, which fills the top's four places
-  // a slice, T5 and both T6 places, and leaves the rest in the slices' own miss queues. Once
-  // insp_ready stays high, the 19 requests held in the top must leave in 19 consecutive cycles.
-  // The stall length steps through eight values, so that the release meets the waiting
-  // requests in every phase.
+  // a slice, T5 and both T6 places, and leaves the rest in the slices' own miss queues. Until the
+  // 19 requests held in the top have left, every cycle with insp_ready high must carry one, also
+  // right after the short stalls that break up the release. The stall lengths step through
+  // several values, so that the release meets the waiting requests in every phase.
   localparam int INSP_HELD_IN_TOP = 4 * SLICES + 3;
 
   task automatic inspection_after_stall();
     for (int round = 0; round < 8; round++) begin
       longint released_count;
       longint last;
-      int streak = 0;
+      int gaps = 0;
       int waited = 0;
+      int short_stalls = 0;
       insp_block_until = cycle + 1000000;
       for (int i = 0; i < 8 * SLICES; i++)
         send(random_key(i % SLICES), 64);
@@ -1695,23 +1696,20 @@ module fvc_tb;
       wait_cycles(60 + round);
       released_count = inspected_out;
       insp_block_until = 0;
-      while (inspected_out == released_count && waited < 100) begin
+      while (inspected_out - released_count < INSP_HELD_IN_TOP && waited < 200) begin
+        last = inspected_out;
         @(posedge clk);
         waited++;
+        if (insp_ready && inspected_out == last)
+          gaps++;
+        if (inspected_out - released_count >= 4 + 5 * short_stalls && short_stalls < 3) begin
+          insp_block_until = cycle + 1 + (round + short_stalls) % 3;
+          short_stalls++;
+        end
       end
-      last = inspected_out;
-      while (last > released_count && streak < INSP_HELD_IN_TOP - 1) begin
-        @(posedge clk);
-        if (inspected_out != last + 1)
-          break;
-        last = inspected_out;
-        streak++;
-      end
-      if (last == released_count)
-        fail("inspection port: no request left within 100 cycles of the stall's end");
-      else if (streak < INSP_HELD_IN_TOP - 1)
-        fail($sformatf("inspection port: %0d requests in a row after a stall of %0d cycles, expected at least %0d",
-                       streak + 1, 60 + round, INSP_HELD_IN_TOP));
+      if (gaps > 0 || inspected_out - released_count < INSP_HELD_IN_TOP)
+        fail($sformatf("inspection port: %0d cycles with insp_ready high and no request while %0d of the %0d requests held in the top had left, after a stall of %0d cycles",
+                       gaps, inspected_out - released_count, INSP_HELD_IN_TOP, 60 + round));
       drain();
     end
   endtask
@@ -2263,8 +2261,10 @@ module fvc_tb;
     logic [319:0] keys[SLICES][SETS][6];
     // The fixed rounds fill the ways in order, then choose victims right after each order of
     // touches across the two pairs (way 3 then 0, 2 then 1, 1 then 3, 0 then 3), so that a
-    // tree bit written on the wrong touch picks another way. Random rounds follow.
-    int order[] = '{0, 1, 2, 3, 3, 0, 4, 2, 0, 4, 2, 5, 2, 5, 1, 1, 5, 0};
+    // tree bit written on the wrong touch picks another way. The last two fixed rounds look up
+    // the flows that differ when a touch writes a bit of the other pair or leaves its own pair's
+    // bit unwritten, whatever the bits held at reset. Random rounds follow.
+    int order[] = '{0, 1, 2, 3, 3, 0, 4, 2, 0, 4, 2, 5, 2, 5, 1, 1, 5, 0, 1, 3};
     for (int s = 0; s < SLICES; s++)
       for (int set = 0; set < SETS; set++)
         for (int f = 0; f < 6; f++)
@@ -2339,6 +2339,46 @@ module fvc_tb;
       if (insp_for_flow(signature))
         fail($sformatf("slice %0d: a flow installed ahead of its first packet went to inspection", s));
       engine_ignore.delete(signature);
+    end
+
+    for (int s = 0; s < SLICES; s++)
+      install_burst(s);
+  endtask
+
+  // More installs back to back into one slice than its install queue holds: flows with held
+  // packets, then flows that no lookup has seen. Every install must take effect.
+  task automatic install_burst(input int s);
+    logic [319:0] held[$];
+    logic [319:0] fresh[$];
+    longint due;
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(random_key(s));
+      open_held_flow(held[$], 2);
+    end
+    wait_lookups_sent();
+    foreach (held[i])
+      wait_held(signature_of(held[i]));
+    due = cycle + 2;
+    foreach (held[i])
+      release_flow(signature_of(held[i]), due);
+    for (int i = 0; i < 8; i++) begin
+      logic [63:0] signature;
+      fresh.push_back(random_key(s));
+      signature = signature_of(fresh[$]);
+      engine_ignore[signature] = 1;
+      schedule_install(signature, verdict_of(signature), due);
+    end
+    drain();
+    wait_cycles(INSTALL_SETTLE);
+    foreach (held[i])
+      send(held[i], 64);
+    foreach (fresh[i])
+      send(fresh[i], 64);
+    drain();
+    foreach (fresh[i]) begin
+      if (insp_for_flow(signature_of(fresh[i])))
+        fail($sformatf("slice %0d: flow %016h installed in a burst went to inspection", s, signature_of(fresh[i])));
+      engine_ignore.delete(signature_of(fresh[i]));
     end
   endtask
 
