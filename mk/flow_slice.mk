@@ -25,8 +25,8 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_OUT)/synth.v flow/common/scan_swap.tcl flow/com
 SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow/common/supplies.tcl \
   flow/common/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE_OUT)/placed.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl
-SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl
-SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl flow/fvc_slice/tree.sdc
+SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl flow/fvc_slice/tree.sdc
 SLICE_FINAL_INPUTS = $(SLICE_OUT)/eco.odb flow/fvc_slice/fill.tcl
 SLICE_VIEWS_INPUTS = $(SLICE_OUT)/final.odb flow/fvc_slice/views.tcl flow/fvc_slice/views.sdc
 
@@ -93,7 +93,9 @@ slice-ci:
 	  echo "slice-ci: $$(( $$(date +%s) - start )) s"
 
 # Each later stage starts from the copy of the stage before it in out/, so
-# that a changed stage sends only the stages after it round again.
+# that a changed stage sends only the stages after it round again. From
+# global routing on, the stages read tree.sdc in place of the constraints
+# that the tree step wrote.
 slice-cts: slice-place
 	$(call slice_stage,cts,$(SLICE_CTS_INPUTS),CLOCK,\
 	  cp $(SLICE_OUT)/placed.odb $(SLICE_RESULTS)/3_place.odb && \
@@ -102,7 +104,7 @@ slice-cts: slice-place
 
 slice-route: slice-cts
 	$(call slice_stage,route,$(SLICE_ROUTE_INPUTS),ROUTING,\
-	  cp $(SLICE_OUT)/cts.odb $(SLICE_RESULTS)/4_cts.odb && cp $(SLICE_OUT)/cts.sdc $(SLICE_RESULTS)/4_cts.sdc && \
+	  cp $(SLICE_OUT)/cts.odb $(SLICE_RESULTS)/4_cts.odb && cp flow/fvc_slice/tree.sdc $(SLICE_RESULTS)/4_cts.sdc && \
 	  $(ORFS_SLICE) do-5_1_grt do-5_2_route && \
 	  cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_OUT)/routed.odb && cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_OUT)/routed.sdc)
 
@@ -110,7 +112,7 @@ slice-route: slice-cts
 SLICE_ECO = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fvc_slice/eco.tcl
 slice-eco: slice-route
 	$(call slice_stage,eco,$(SLICE_ECO_INPUTS),ECO,\
-	  $(SLICE_ECO) ECO_INPUT=$(SLICE_OUT)/routed.odb ECO_SDC=$(SLICE_OUT)/routed.sdc \
+	  $(SLICE_ECO) ECO_INPUT=$(SLICE_OUT)/routed.odb ECO_SDC=$(CURDIR)/flow/fvc_slice/tree.sdc \
 	    ECO_OUTPUT=$(SLICE_OUT)/eco.odb RUN_LOG_NAME_STEM=5_4_eco && \
 	  test -f $(SLICE_OUT)/eco.odb)
 
@@ -134,14 +136,18 @@ slice-views: slice-final
 flow-slice: slice-views
 
 # Each check is seen to fail on a bad input: a copy of the placed slice with
-# one SRAM turned round, another with one flop's VDD pin left open, and the
-# functional constraints with a port added that the slice does not have.
+# one SRAM turned round, one with a scan input left open, one with a flop's
+# VDD pin left open, and the functional constraints with a port added that
+# the slice does not have.
 SLICE_BAD := $(SLICE_WORK)/bad
 slice-check-bad:
 	@mkdir -p $(SLICE_BAD)
 	openroad -python -exit flow/common/spoil_database.py rotate $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_BAD)/rotated.odb
 	@if openroad -python -exit scripts/check_floorplan.py slice $(SLICE_BAD)/rotated.odb $(SLICE_CONFIG); then \
 	  echo "slice-check-bad: check_floorplan.py passed a rotated SRAM"; exit 1; fi
+	openroad -python -exit flow/common/spoil_database.py unstitch $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_BAD)/unstitched.odb
+	@if openroad -python -exit scripts/check_floorplan.py slice $(SLICE_BAD)/unstitched.odb $(SLICE_CONFIG); then \
+	  echo "slice-check-bad: check_floorplan.py passed a cut scan chain"; exit 1; fi
 	openroad -python -exit flow/common/spoil_database.py unpower $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_BAD)/unpowered.odb
 	@if $(SLICE_CHECK) CHECK_ODB=$(SLICE_BAD)/unpowered.odb \
 	    CHECK_SDC=$(CURDIR)/flow/constraints/fvc_slice_func.sdc RUN_LOG_NAME_STEM=check_unpowered; then \

@@ -2,8 +2,8 @@ import sys
 
 import odb
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("rotate", "unpower"):
-    print("usage: openroad -python -exit spoil_database.py rotate|unpower DATABASE COPY")
+if len(sys.argv) != 4 or sys.argv[1] not in ("rotate", "unpower", "unstitch"):
+    print("usage: openroad -python -exit spoil_database.py rotate|unpower|unstitch DATABASE COPY")
     sys.exit(2)
 fault, source, copy = sys.argv[1:]
 database = odb.read_db(odb.dbDatabase.create(), source)
@@ -19,6 +19,13 @@ if fault == "rotate":
     sram.setLocationOrient("MY" if sram.getOrient() == "R0" else "R0")
     sram.setPlacementStatus("FIRM")
     print("rotated %s to %s" % (sram.getName(), sram.getOrient()))
+elif fault == "unstitch":
+    # One scan flop's scan input is left open, which cuts its chain in two.
+    flop = sorted((inst for inst in block.getInsts()
+                   if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SI").getNet() is not None),
+                  key=lambda inst: inst.getName())[0]
+    flop.findITerm("SI").disconnect()
+    print("disconnected %s/SI" % flop.getName())
 else:
     # One scan flop loses its VDD connection.
     flop = sorted((inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")),

@@ -9,8 +9,8 @@ read_sdc $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
-# Placement estimates by default. A routed database is extracted, and the
-# result is read once for each corner.
+# Placement estimates by default, or the global route's guides. A routed
+# database is extracted, and the result is read once for each corner.
 if {[info exists ::env(CHECK_EXTRACT)] && $::env(CHECK_EXTRACT)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -19,6 +19,10 @@ if {[info exists ::env(CHECK_EXTRACT)] && $::env(CHECK_EXTRACT)} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+} elseif {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES) ne ""} {
+    source $::env(FASTROUTE_TCL)
+    read_guides $::env(CHECK_GUIDES)
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

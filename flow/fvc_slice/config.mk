@@ -81,6 +81,10 @@ export PRE_CTS_TCL = $(FVC_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FVC_FLOW)/common/post_cts.tcl
 
 # ROUTING
+# The scan enable tree reached 370 ps at scan flops' SE pins once routed
+# (limit 320) after meeting the limit on global route estimates, so repair
+# at global route keeps a quarter of the limit in hand.
+export SLEW_MARGIN = 25
 export POST_GLOBAL_ROUTE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export PRE_FILLCELL_TCL = $(FVC_FLOW)/fvc_slice/fill.tcl
 

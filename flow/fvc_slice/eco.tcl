@@ -9,6 +9,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# The flow leaves scan_en free so that the chains' hold paths are seen, but
+# both modes hold it constant, so its setup paths are left out here.
+set_false_path -setup -from [get_ports scan_en]
+
 # Hold is kept this far above zero in the slice, because flat timing reads
 # hold inside a block a few picoseconds worse than the block alone.
 set hold_margin 6
@@ -39,53 +43,38 @@ fvc_eco_extract 5_4_eco_before
 fvc_eco_slack before
 set setup_worst [worst_slack -max -corner slow]
 set hold_worst [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin} {
+set slew_misses [sta::max_slew_violation_count]
+utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
+if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin && $slew_misses == 0} {
     utl::info FLW 951 "eco: nothing to mend"
     write_db $::env(ECO_OUTPUT)
     return
 }
 
-# CELLS AND PINS BEFORE REPAIR
-# Every net whose pins change or move loses its wires, so that the router
-# connects it afresh.
-proc fvc_eco_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set places {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
-                [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $places]
-    }
-    return $pins
-}
-set pins_before [fvc_eco_pins $block]
-
 # REPAIR
-global_route -start_incremental
+# The resizer estimates the nets it changes from placement, and the rest
+# keep their extracted parasitics.
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+fvc_eco_extract 5_4_eco_routed
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect
+utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-set changed 0
-dict for {name places} [fvc_eco_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
+# ROUTES
+# On a routed database the detailed router took every net as new and met
+# the old wires as obstacles (454,109 markers half way). The wires are
+# therefore removed and the whole slice is routed again on fresh guides.
+global_route -congestion_iterations 30 -verbose
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 952 "eco: $changed nets to route again"
-global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
