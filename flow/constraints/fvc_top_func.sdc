@@ -61,8 +61,18 @@ for {set bit 0} {$bit < 20} {incr bit} {
   lappend core_scan_in scan_in[$bit]
   lappend core_scan_out scan_out[$bit]
 }
-set_input_delay {*}$core_edge -max 415 [get_ports [concat rst_n scan_en $core_scan_in]]
-set_input_delay {*}$core_edge -min 0 [get_ports [concat rst_n scan_en $core_scan_in]]
+set_input_delay {*}$core_edge -max 415 [get_ports [concat rst_n $core_scan_in]]
+set_input_delay {*}$core_edge -min 0 [get_ports [concat rst_n $core_scan_in]]
+
+# scan_en switches only in shift, where it has 4 ns of a 10 ns cycle. When the flow leaves it free, it gets the
+# whole core cycle for its tree to every scan flop, so that repair does not chase a path that no mode has.
+if {[info exists ::fvc_scan_en_free]} {
+  set scan_en_outside 0
+} else {
+  set scan_en_outside 415
+}
+set_input_delay {*}$core_edge -max $scan_en_outside [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_output_delay {*}$core_edge -max 415 [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 

@@ -10,6 +10,7 @@ export NUM_CORES = 4
 # SOURCES
 export VERILOG_FILES = $(sort $(wildcard $(FVC_ROOT)/rtl/*.sv))
 export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export FVC_SDC = $(SDC_FILE)
 export TOP_FUNC_SDC = $(FVC_FLOW)/constraints/fvc_top_func.sdc
 
 # MACROS
@@ -45,6 +46,9 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The routing layers are set with the floorplan and kept in the database.
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -54,8 +58,11 @@ export BUMP_SOURCES = $(FVC_ROOT)/build/fvc_top/out/fvc_top.bumps.toml
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/bus_flops.tcl
-export POST_RESIZE_TCL = $(FVC_FLOW)/common/supplies.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FVC_FLOW)/common/constraints.tcl
+export PRE_RESIZE_TCL = $(FVC_FLOW)/common/constraints.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FVC_FLOW)/common/supplies.tcl
 export IO_PLACER_H = M4 M6
@@ -66,3 +73,13 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# SCAN
+# Chains 0 to 15 belong to the slices and are wired in the RTL. The top's
+# chains are stitched by location after global placement.
+export FVC_SCAN_CHAINS = clk:16-19 hclk:20
+export FVC_SCAN_NOT_LAST = u_ahb_slave.u_req_sync.stage_q*0* u_ahb_slave.u_ack_sync.stage_q*0* \
+  u_ahb_slave.u_hreset_sync.stage_q*0* u_ahb_slave.u_core_ready_sync.stage_q*0*
+
+# CLOCK TREE, ROUTING AND FINISH
+include $(TOP_FLOW)/route.mk

@@ -35,31 +35,45 @@ foreach inst [dict get $macros fvc_slice] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
-# COUNTER REGISTER FILES
-# The packet and byte tables stand upright in the west part of the arm as a
-# mirrored pair. Their pins face a shared 10 um channel that holds the adders.
-set regfiles [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [dict get $macros fakeregfile_128x64]]
-set regfile_master [[lindex $regfiles 0] getMaster]
-set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
-set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-set counter_channel 10.0
-set counter_centre [expr {$core_left + 80.0}]
-set regfile_y [expr {($arm_bottom + $arm_top - $regfile_height) / 2}]
-place_macro -macro_name [[lindex $regfiles 0] getName] -orientation MY \
-  -location [list [expr {$counter_centre - $counter_channel / 2 - $regfile_width}] $regfile_y]
-place_macro -macro_name [[lindex $regfiles 1] getName] -orientation R0 \
-  -location [list [expr {$counter_centre + $counter_channel / 2}] $regfile_y]
-
 # CONTEXT SRAM
 # The context table sits at the east end with its pins toward the east mouth,
 # where the inspection port registers its read data.
 set context [lindex [dict get $macros fakeram7_128x64] 0]
 set context_width [expr {[[$context getMaster] getWidth] / double($dbu)}]
 set context_height [expr {[[$context getMaster] getHeight] / double($dbu)}]
+set context_left [expr {$core_right - 16.0 - $context_width}]
 place_macro -macro_name [$context getName] -orientation MY \
-  -location [list [expr {$core_right - 16.0 - $context_width}] [expr {($arm_bottom + $arm_top - $context_height) / 2}]]
+  -location [list $context_left [expr {($arm_bottom + $arm_top - $context_height) / 2}]]
+
+# COUNTER REGISTER FILES
+# The packet and byte tables stand upright as a mirrored pair, their pins
+# facing a shared 20 um channel that holds the counter pipeline. At 33.6 um
+# they leave only M6 and two 3.2 um gaps for the arm's traffic, so the pair
+# stands just west of the context SRAM, where about 550 nets cross the arm
+# against 800 to 900 around the centre.
+set regfiles [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [dict get $macros fakeregfile_128x64]]
+set regfile_master [[lindex $regfiles 0] getMaster]
+set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
+set counter_channel 20.0
+set regfile_y [expr {($arm_bottom + $arm_top - $regfile_height) / 2}]
+set east_table_right [expr {$context_left - 2.0}]
+place_macro -macro_name [[lindex $regfiles 1] getName] -orientation R0 \
+  -location [list [expr {$east_table_right - $regfile_width}] $regfile_y]
+place_macro -macro_name [[lindex $regfiles 0] getName] -orientation MY \
+  -location [list [expr {$east_table_right - 2 * $regfile_width - $counter_channel}] $regfile_y]
 
 foreach inst [concat {*}[dict values [dict filter $macros key fvc_slice fakeregfile_128x64 fakeram7_128x64]]] {
   $inst setPlacementStatus FIRM
+}
+
+# DIE MARGINS
+# Below and above the slices only M7 may carry signals, so that every bus bit
+# runs straight from its pin across the slice without a jog at the die edge.
+set die [$block getDieArea]
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+  odb::dbObstruction_create $block $layer [$die xMin] [$core yMax] [$die xMax] [$die yMax]
 }

@@ -1,0 +1,71 @@
+# SRAM CLOCK PINS ON REGISTER LEAVES
+# Each SRAM clock pin joins the nearest leaf net of the ungated clk tree, so
+# that it is clocked with the registers around it. A leaf qualifies when its
+# driver reaches the clk port through buffers alone and it clocks a flop.
+set block [ord::get_db_block]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc on_ungated_clk {net} {
+  for {set depth 0} {$depth < 256} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_iterm $net]
+  if {$driver eq ""} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      incr flops
+    }
+  }
+  if {$flops && [on_ungated_clk $net]} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net $x $y]
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 941 "post_cts: no leaf net of the clk register tree found"
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 942 [format "post_cts: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# REPAIR AGAINST THE BUILT TREE
+source $::env(FVC_FLOW)/common/post_cts.tcl

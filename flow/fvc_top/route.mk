@@ -1,0 +1,20 @@
+# CLOCK TREE
+# The tree is balanced against the insertion delay that the slice view gives
+# its clock pin, so the top's registers are delayed to meet the slices' own.
+# With BUFx12 at every level the gated branches reached 54 ps from the mean,
+# over the limit for port registers, so BUFx24 drives the upper levels.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+SLICE_GDS ?= $(FVC_ROOT)/build/fvc_slice/out/final.gds
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
+export GDS_ALLOW_EMPTY = fake.*
