@@ -6,12 +6,13 @@ all: flow
 
 help:
 	@echo "function:  sim bench model doc"
-	@echo "flow:      flow (slice then top, through placement), slice-* and top-* stages"
-	@echo "checks:    checks checks-bad slice-check slice-check-bad ci"
+	@echo "flow:      flow (slice then top, to GDS), slice-* and top-* stages"
+	@echo "checks:    checks checks-bad scan-flush scan-flush-bad slice-check slice-check-bad ci"
+	@echo "sign-off:  signoff (both levels to GDS, the sign-off command on each, then the checks)"
 
-# The top's view of the slice is taken from the slice's placed database.
+# The top is built on the routed slice's views, so it starts in a make of its own
+# once the slice has written them.
 flow: flow-slice
-	$(MAKE) --no-print-directory top-abstract
 	$(MAKE) --no-print-directory flow-top
 
 include $(sort $(wildcard mk/*.mk))

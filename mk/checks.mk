@@ -32,7 +32,8 @@ CHECKS_LIST = \
   "slice_utilization scripts/slice_utilization $(CHECKS_SLICE_ODB)" \
   "bump_map scripts/bump_map signoff/fvc_top.bumps.toml $(CHECKS_TOP_ODB)" \
   "ir_sum scripts/ir_sum $(BUILD)/signoff/fvc_slice/report.json $(BUILD)/signoff/fvc_top/report.json" \
-  "flat_timing scripts/flat_timing $(CHECKS_STAGE)"
+  "flat_timing scripts/flat_timing $(CHECKS_STAGE)" \
+  "scan_flush make --no-print-directory scan-flush"
 
 .PHONY: checks checks-bad
 
@@ -51,7 +52,7 @@ CHECKS_BAD_LIST = \
   "ir_sum|is over 3%|scripts/ir_sum tests/cases/checks_ir_slice_report.json tests/cases/checks_ir_top_over_report.json" \
   "flat_timing|ends in u_slice0: setup -|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed"
 
-checks-bad:
+checks-bad: scan-flush-bad
 	@rm -rf $(CHECKS_BAD) && mkdir -p $(CHECKS_BAD)/constraints $(CHECKS_BAD)/logs
 	sed -E 's/\.(Y|Q|QN)\(lkp_ready\)/.\1(lkp_ready_cut)/' $(BUILD)/fvc_top/out/synth.v > $(CHECKS_BAD)/top_lkp_ready_cut.v
 	grep -q lkp_ready_cut $(CHECKS_BAD)/top_lkp_ready_cut.v
