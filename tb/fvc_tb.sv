@@ -629,6 +629,8 @@ module fvc_tb;
     last_access_error = error_seen;
     if (!write && address == ADDR_STATUS && !error_seen && !uncertain)
       judge_status(rdata, blocked);
+    if (!write && address == ADDR_MBIST_FAIL && !error_seen && !uncertain)
+      judge_fail_map(rdata);
   endtask
 
   // Whether the core side is surely in reset, surely blocked (reset, initialization or MBIST),
@@ -673,8 +675,13 @@ module fvc_tb;
       fail($sformatf("STATUS reads %08h: READY during initialization or MBIST", value));
     if (mbist_running && first_sure_mbist(ahb_first, ahb_last) && !value[1])
       fail($sformatf("STATUS reads %08h: MBIST_BUSY low while MBIST runs", value));
-    if (!mbist_requested && value[2:1] != 2'b00)
-      fail($sformatf("STATUS reads %08h: MBIST ran although no start was written since the core reset", value));
+    if (!mbist_requested && value[3:1] != 3'b000)
+      fail($sformatf("STATUS reads %08h: MBIST bits set although no start was written since the core reset", value));
+  endfunction
+
+  function automatic void judge_fail_map(input logic [31:0] value);
+    if (!mbist_requested && value != 32'd0)
+      fail($sformatf("MBIST_FAIL reads %08h although no start was written since the core reset", value));
   endfunction
 
   function automatic bit first_sure_mbist(input longint first, input longint last);
@@ -1022,12 +1029,29 @@ module fvc_tb;
   task automatic test_latency();
     int worst = 0;
     int best = 1000;
+    int miss_worst = 0;
+    int miss_best = 1000;
     for (int round = 0; round < 3; round++) begin
       for (int s = 0; s < SLICES; s++) begin
         logic [319:0] key = random_key(s);
         int unsigned handle;
         int latency;
-        install_flow(key);
+
+        // new flow
+        wait_cycles(20);
+        send_and_wait(key, handle, random_length());
+        drain();
+        if (!went_to_inspection(handle)) begin
+          fail($sformatf("new flow lookup %06h in slice %0d did not reach insp", handle, s));
+          continue;
+        end
+        latency = int'(insp_seen_cycle[handle] - lookup_accept_cycle[handle]);
+        if (latency > miss_worst)
+          miss_worst = latency;
+        if (latency < miss_best)
+          miss_best = latency;
+
+        // hit
         wait_cycles(60);
         send_and_wait(key, handle);
         drain();
@@ -1046,6 +1070,9 @@ module fvc_tb;
     if (worst != 11 || best != 11)
       fail($sformatf("hit latency without contention is %0d to %0d cycles, the specification gives exactly 11", best,
                      worst));
+    if (miss_worst != 13 || miss_best != 13)
+      fail($sformatf("new flow latency without contention is %0d to %0d cycles, the specification gives exactly 13",
+                     miss_best, miss_worst));
     $display("FIGURE hit_latency_cycles %0d", worst);
   endtask
 
@@ -1514,6 +1541,40 @@ module fvc_tb;
     drain();
   endtask
 
+  // Nearly every descriptor once as the empty tail of an entry that is freed. A waiting flow keeps
+  // the descriptors below, a batch of new flows takes the next ones as tails, their installs free
+  // them, and the waiting flow then takes them with its own appends. A tail returned to the wrong
+  // place in the free map shows as a smaller fill afterwards or as two queues sharing a descriptor.
+  task automatic tail_sweep(input int s);
+    logic [319:0] keeper = random_key(s);
+    int taken = 1;
+    open_held_flow(keeper);
+    wait_lookups_sent();
+    wait_held(signature_of(keeper));
+    while (taken < DESCRIPTORS - 6) begin
+      int count = (DESCRIPTORS - 6 - taken < 12) ? DESCRIPTORS - 6 - taken : 12;
+      logic [319:0] batch[$];
+      for (int i = 0; i < count; i++) begin
+        batch.push_back(random_key(s));
+        open_held_flow(batch[$]);
+      end
+      wait_lookups_sent();
+      foreach (batch[i])
+        wait_held(signature_of(batch[i]));
+      foreach (batch[i])
+        release_flow(signature_of(batch[i]), cycle + 1);
+      while (install_queue.size() > 0 || install_presented)
+        @(posedge clk);
+      wait_cycles(30);
+      for (int i = 0; i < count; i++)
+        send(keeper, 64);
+      wait_lookups_sent();
+      taken += count;
+    end
+    release_flow(signature_of(keeper), cycle + 1);
+    drain();
+  endtask
+
   // Allocate bypass at every entry index: two back-to-back lookups of a new flow while the
   // waiting flows take the lower entries one more each time.
   task automatic bypass_every_entry(input int s);
@@ -1547,6 +1608,7 @@ module fvc_tb;
       longint second_fill;
       fill_pending_table(s);
       fill_descriptors(s, first_fill);
+      tail_sweep(s);
       fill_descriptors(s, second_fill);
       $display("slice %0d: %0d and %0d packets of one held flow accepted before the stall", s, first_fill,
                second_fill);
@@ -1903,6 +1965,8 @@ module fvc_tb;
 
     context_write_while_queued();
 
+    carry_under_traffic();
+
     // R10: a byte counter read across a 32-bit carry
     c = $urandom_range(CLASSES - 1);
     ahb_write(12'h800 + 12'(8 * c), 32'hFFFF_FFC0);
@@ -2007,6 +2071,51 @@ module fvc_tb;
       end
     join
     drain();
+  endtask
+
+  // ONE SAMPLE ACROSS A CARRY
+  // A packet counter is set a little below a 32-bit carry with its class quiet, and its low and
+  // high words are read while the class is looked up in most cycles. The model takes the low
+  // word's candidates from the count's history and the high word must come from the same one.
+  // The distance to the carry steps by two packets, so that some low reads sample just before it.
+  task automatic carry_under_traffic();
+    int c = TRAFFIC_CLASSES + $urandom_range(CLASSES - TRAFFIC_CLASSES - 1);
+    logic [11:0] address = 12'h400 + 12'(8 * c);
+    logic [319:0] keys[$];
+    logic [31:0] low;
+    logic [31:0] high;
+    bit traffic_on = 0;
+    bit done = 0;
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back(random_key(i % SLICES, -1, c));
+      send(keys[$], 64);
+    end
+    drain();
+    lookup_rate = 70;
+    fork
+      while (!done) begin
+        if (traffic_on && lookup_queue.size() < 4)
+          send(keys[$urandom_range(keys.size() - 1)], 64);
+        else
+          @(posedge clk);
+      end
+      begin
+        for (int distance = 4; distance <= 80; distance += 2) begin
+          ahb_write(address, 32'hFFFF_FFFF - 32'(distance));
+          ahb_write(address + 12'h4, 32'(distance));
+          traffic_on = 1;
+          ahb_read(address, low);
+          ahb_read(address + 12'h4, high);
+          traffic_on = 0;
+          wait_lookups_sent();
+          wait_cycles(4);
+        end
+        done = 1;
+      end
+    join
+    lookup_rate = 100;
+    drain();
+    check_counters_exact(c, 1);
   endtask
 
   // CONTEXT AGAINST QUEUED REQUESTS
@@ -2140,6 +2249,8 @@ module fvc_tb;
       judge_window(phase_start[i], phase_start[i + 1], in_reset, blocked, uncertain);
       model.register_access(phase_start[i], phase_start[i + 1], write[i], address[i], 3'd2, wdata[i], error_seen[i],
                             rdata[i], in_reset, blocked, uncertain);
+      if (!write[i] && address[i] == ADDR_MBIST_FAIL && !error_seen[i] && !uncertain)
+        judge_fail_map(rdata[i]);
     end
     first_rdata = rdata[0];
     second_rdata = rdata[1];
