@@ -35,6 +35,8 @@ def main():
         if not inst.isPlaced():
             continue
         name = inst.getMaster().getName()
+        if name.startswith(("FILLER", "DECAP")):
+            continue
         index = next(i for i, (_, prefixes, _) in enumerate(KINDS) if name.startswith(prefixes))
         box = inst.getBBox()
         canvas.shapes(layers[index]).insert(kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))

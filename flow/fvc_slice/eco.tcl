@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 # both modes hold it constant, so its setup paths are left out here.
 set_false_path -setup -from [get_ports scan_en]
 
-# Hold is kept this far above zero in the slice, because flat timing reads
-# hold inside a block a few picoseconds worse than the block alone.
+# A round routes the whole slice again (about 50 minutes), so it starts
+# only on a real miss. It then repairs hold to 6 ps above zero, because flat
+# timing reads hold inside a block a few picoseconds worse than the block
+# alone.
 set hold_margin 6
 set setup_margin 0
 
@@ -45,7 +47,7 @@ set setup_worst [worst_slack -max -corner slow]
 set hold_worst [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
 set slew_misses [sta::max_slew_violation_count]
 utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
-if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin && $slew_misses == 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
     utl::info FLW 951 "eco: nothing to mend"
     write_db $::env(ECO_OUTPUT)
     return
