@@ -107,9 +107,11 @@ top-eco: top-route
 	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_OUTPUT=$(TOP_OUT)/eco.odb && \
 	  test -f $(TOP_OUT)/eco.odb)
 
-top-final: top-eco
-	$(call top_stage,final,$(TOP_OUT)/eco.odb $(TOP_LATE) $(TOP_FLOW_DIR)/final_report.tcl $(wildcard $(SLICE_GDS)),\
-	  $(ORFS_TOP) clean_finish && cp $(TOP_OUT)/eco.odb $(TOP_RESULTS)/5_route.odb && \
+# TOP_FINAL_FROM=routed finishes the routed database as it stands, without the ECO.
+TOP_FINAL_FROM ?= eco
+top-final: top-$(TOP_FINAL_FROM)
+	$(call top_stage,final,$(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_LATE) $(TOP_FLOW_DIR)/final_report.tcl $(wildcard $(SLICE_GDS)),\
+	  $(ORFS_TOP) clean_finish && cp $(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_RESULTS)/5_route.odb && \
 	  $(ORFS_TOP) do-finish do-gds && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb && cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds && \
 	  cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v)

@@ -55,3 +55,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes no bursts and acts on htrans[1] alone; bit 0 only tells SEQ from NONSEQ and BUSY from IDLE"

@@ -67,13 +67,3 @@ place_macro -macro_name [[lindex $regfiles 0] getName] -orientation MY \
 foreach inst [concat {*}[dict values [dict filter $macros key fvc_slice fakeregfile_128x64 fakeram7_128x64]]] {
   $inst setPlacementStatus FIRM
 }
-
-# DIE MARGINS
-# Below and above the slices only M7 may carry signals, so that every bus bit
-# runs straight from its pin across the slice without a jog at the die edge.
-set die [$block getDieArea]
-foreach layer_name {M1 M2 M3 M4 M5 M6} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$core yMin]
-  odb::dbObstruction_create $block $layer [$die xMin] [$core yMax] [$die xMax] [$die yMax]
-}

@@ -10,6 +10,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
 
 # ROUTING
+# Wires grow the slew after global routing, so its repair keeps a fifth of
+# each limit in hand.
+export SLEW_MARGIN = 20
+# Overflow stays at the west counter table, whose column the arm's traffic
+# cannot pass on the tracks left beside it (see the run records), so global
+# routing may end congested and the detailed router is left to resolve it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
