@@ -34,10 +34,23 @@ A slice pin at 190 ps and the view's 200 ps meet the registers' mean of
 - The lookup input registers behind ``u_ingress.u_key_gate`` (``t1_key``,
   ``t1_handle``, ``t1_length``, 358 registers) are clocked 37 to 50 ps
   before the mean at SS. The sign-off tool allows 5% of the period (41.7 ps)
-  at port registers. A delay cell ahead of the gate's clock pin, of about
-  15 ps, would bring them in. It is not in this run.
+  at port registers. ``post_cts.tcl`` now puts a BUFx2 ahead of the gate's
+  clock pin, made in the database since ``insert_buffer`` stopped there
+  with ``EST-0104 inconsistent parasitics state``. The tree of 02:40 (views
+  of 02:02) then reads:
+
+  =============================== =========== =========== ========= =========
+  figure                          before, SS  after, SS   before FF after FF
+  =============================== =========== =========== ========= =========
+  clk register latency (ps)       336 to 424  351 to 424  210 to 265 212 to 266
+  port registers from mean (ps)   49.5        30.7        30.6      18.4
+  func setup WNS / TNS (ps)       -12.7/-20.1 -7.3/-14.8  n.a.      n.a.
+  func hold WNS (ps)              n.a.        n.a.        +3.1      -0.1
+  hold buffers after the tree     1,809       1,787       n.a.      n.a.
+  =============================== =========== =========== ========= =========
 - ``scan_in[12]`` to ``scan_in[15]`` cross the whole arm to ``u_slice3`` and
-  miss setup in func by 12.7 ps::
+  miss setup in func by 12.7 ps (7.3 ps on the later tree, where the chains
+  into ``u_slice1`` miss too)::
 
       u_slice3/scan_in[2]   ...   -12.7 slack (VIOLATED)
 

@@ -67,5 +67,27 @@ foreach entry $::sram_clock_pins {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# LOOKUP KEY GATE
+# The lookup registers behind u_ingress.u_key_gate (key, handle and length)
+# came out 37 to 50 ps before the clock's mean arrival at SS, and port
+# registers may lie at most 41.7 ps from it. A buffer ahead of the gate's
+# clock pin delays the whole branch by about 15 ps.
+# The buffer is made in the database, because the resizer's insert_buffer
+# stops here on the placement parasitics of the tree (EST-0104).
+set gate [$block findInst u_ingress.u_key_gate.u_icg]
+set gate_clock [$gate findITerm CLK]
+set source_net [$gate_clock getNet]
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] key_gate_delay]
+set delayed_net [odb::dbNet_create $block key_gate_clock]
+$delayed_net setSigType CLOCK
+[$delay findITerm A] connect $source_net
+[$delay findITerm Y] connect $delayed_net
+$gate_clock disconnect
+$gate_clock connect $delayed_net
+lassign [$gate getLocation] gate_x gate_y
+$delay setLocation $gate_x $gate_y
+$delay setPlacementStatus PLACED
+utl::info FLW 944 "post_cts: [$gate getName]/CLK behind key_gate_delay"
+
 # REPAIR AGAINST THE BUILT TREE
 source $::env(FVC_FLOW)/common/post_cts.tcl
