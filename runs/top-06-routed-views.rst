@@ -39,15 +39,16 @@ A slice pin at 190 ps and the view's 200 ps meet the registers' mean of
   with ``EST-0104 inconsistent parasitics state``. The tree of 02:40 (views
   of 02:02) then reads:
 
-  =============================== =========== =========== ========= =========
-  figure                          before, SS  after, SS   before FF after FF
-  =============================== =========== =========== ========= =========
-  clk register latency (ps)       336 to 424  351 to 424  210 to 265 212 to 266
-  port registers from mean (ps)   49.5        30.7        30.6      18.4
-  func setup WNS / TNS (ps)       -12.7/-20.1 -7.3/-14.8  n.a.      n.a.
-  func hold WNS (ps)              n.a.        n.a.        +3.1      -0.1
-  hold buffers after the tree     1,809       1,787       n.a.      n.a.
-  =============================== =========== =========== ========= =========
+  ============================= ============ ============ ============ ============
+  figure                        SS before    SS after     FF before    FF after
+  ============================= ============ ============ ============ ============
+  clk register latency (ps)     336 to 424   351 to 424   210 to 265   212 to 266
+  port registers from mean (ps) 49.5         30.7         30.6         18.4
+  func setup WNS / TNS (ps)     -12.7/-20.1  -7.3/-14.8   n.a.         n.a.
+  func hold WNS (ps)            n.a.         n.a.         +3.1         -0.1
+  hold buffers after the tree   1,809        1,787        n.a.         n.a.
+  ============================= ============ ============ ============ ============
+
 - ``scan_in[12]`` to ``scan_in[15]`` cross the whole arm to ``u_slice3`` and
   miss setup in func by 12.7 ps (7.3 ps on the later tree, where the chains
   into ``u_slice1`` miss too)::
