@@ -92,7 +92,20 @@ Two more stops followed, each a full global route later:
 
 ``pre_global_route.tcl`` now wraps ``global_route`` so that every call allows
 congestion, and skips the incremental pair, which holds nothing while repair
-and power recovery are off.
+and power recovery are off. The same estimate then stopped once more after
+the antenna step's own incremental route, and ASAP7 has no antenna rules, so
+that step is left out too. The run of 02:49 (tree of 02:40) then completed
+``make top-grt``, with the bus bits' guides in place::
+
+    Total          2818548        628080           22.28%            12 /  7 / 2835
+    [INFO FLW-0947] bus_guides: guides of 1152 bus bits replaced
+    grt slack slow: setup WNS -72.8 TNS -2710.5, hold WNS -75.9 TNS -34262.5
+    grt slack fast: setup WNS 104.7 TNS 0.0, hold WNS -63.5 TNS -29646.8
+
+These slacks are in the flow's constraints, with ``scan_en`` free. The worst
+setup paths end on scan enable pins (``u_dispatch.gen_slice[3].u_req_gate``
+SE at -72.8 ps, ``u_nbr_bus.out_data`` SE at -57 ps), which no mode times.
+The hold misses were not examined.
 
 Sign-off on the tree
 --------------------

@@ -47,6 +47,10 @@ utl::info FLW 949 "grt: $held bus bits held back from global routing"
 # the congested arm, so global routing does not repair again.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
+# ASAP7 has no antenna rules, and the antenna step's own incremental route
+# on the congested arm left no route to estimate parasitics from (EST-0005).
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # DIE MARGINS
 # Below and above the slices only M7 may carry signals, so that no wire jogs
 # at the die edge. Made at the floorplan, these blockages kept the grid from
