@@ -3,9 +3,12 @@ Runs
 
 One row a run that decided something, oldest first. Setup figures are func at
 SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
-database with ideal clocks and placement's wire estimate. Top figures rest on
-the slice's placed abstract and are estimates. Nothing has been routed yet, so
-overflow and DRC counts are not available (n/a).
+database with ideal clocks and placement's wire estimate up to slice-06 and
+top-04, after the tree with propagated clocks from slice-07 and top-05, and
+from the sign-off command's extraction for slice-08 and slice-09. Top figures
+rest on the slice's views and leave out paths inside the slices. DRC is the
+router's marker count and the sign-off deck's verdict; n/a where the stage has
+none.
 
 ========= ================================ =========== ======== ======== ========= ======== === ============
 run       what                             stage       WNS (ps) TNS (ps) hold (ps) overflow DRC area
@@ -17,6 +20,9 @@ slice-04b derates read again               placed      +92.1    0        -0.3   
 slice-05  trial clock tree                 cts (trial) +6.0     0        +6.7      n/a      n/a 50.7% util
 slice-06  16 entries, outline 146 x 132 um placed      +112.3   0        -0.0      n/a      n/a 48.7% util
 slice-06  rerun at commit df76799          placed      +76.9    0        -0.2      n/a      n/a 48.7% util
+slice-07  tree plan, chains by clock gate  cts         +14.8    0        +4.9      n/a      n/a 50.5% util
+slice-08  first route, signoff (partial)   routed      +14.5    0        -4.9      0        0   50.6% util
+slice-09  routed with fixes, whole signoff final       +19.0    0        +5.3      0        0   50.6% util
 top-01    first synthesis, slices as boxes synthesis   n/a      n/a      n/a       n/a      n/a 24,965 cells
 top-03A   stand-in slice view              placed      -504.9   -4,339.7 +0.1      n/a      n/a n/a
 top-03B   bus registers placed by script   placed      -504.9   -6,172.7 0.0       n/a      n/a n/a
@@ -26,6 +32,9 @@ top-03E   abstract of 18:39, limit 24      placed      -489.2   -7,394.2 +0.3   
 top-03F   abstract of 18:39, no limit      placed      -496.2   -4,687.5 +0.1      n/a      n/a 27,174 cells
 top-03G   working-tree timing fixes        placed      +88.4    0        +0.2      n/a      n/a 28,044 cells
 top-04    committed fixes at 97612f7       placed      +45.4    0        0.0       n/a      n/a 27,441 cells
+top-05    tree on a stand-in slice view    cts         -0.2     -0.2     +8.4      167,684  n/a 31,660 cells
+top-06    tree and route on routed views   grt         -7.3     -14.8    -0.1      2,835    n/a 32,213 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
-The records: slice-01 to slice-06 and top-01 to top-04 beside this file.
+The records: slice-01 to slice-09 and top-01 to top-06 beside this file. The
+sign-off command's recorded figures are in ``signoff.csv``.
