@@ -14,6 +14,8 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
 ![Routed slice (filler cells left out)](runs/fvc_slice_routed.png)
 
+![Top after the clock tree: four slices around the arm and the channel](runs/fvc_top_cts.png)
+
 ## Status
 
 The RTL is frozen at commit 97612f7 (see below). `fvc_slice` is routed, filled and
