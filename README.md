@@ -18,7 +18,7 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
 ## Status
 
-`make ci` passes (6 passed, 0 failed, about 15 minutes, in a fresh clone at commit
+`make ci` passes (6 passed, 0 failed, about 10 minutes, in a fresh clone at commit
 8b5a29b). The RTL is frozen at commit 97612f7 (see below). `fvc_slice` is routed, filled and
 streamed to GDS, and its whole `signoff run` ended **SIGNOFF FAIL** on one check,
 electrical (scan-enable slew), with the other 26 checks passing. That miss now stands
