@@ -22,11 +22,11 @@ SLICE_RTL = $(sort $(wildcard rtl/fvc_slice*.sv)) \
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/fvc_slice/flow.sdc flow/constraints/fvc_slice_func.sdc
 SLICE_FLOORPLAN_INPUTS = $(SLICE_OUT)/synth.v flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
   $(addprefix flow/fvc_slice/,macros.tcl pdn.tcl pins.tcl)
-SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow/common/supplies.tcl \
+SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow/common/flow_rules.sdc flow/common/supplies.tcl \
   flow/common/scan_stitch.tcl
-SLICE_CTS_INPUTS = $(SLICE_OUT)/placed.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl
-SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl flow/fvc_slice/tree.sdc
-SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl flow/fvc_slice/tree.sdc
+SLICE_CTS_INPUTS = $(SLICE_OUT)/placed.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/flow_rules.sdc
+SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl flow/fvc_slice/tree.sdc flow/common/flow_rules.sdc
+SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl flow/fvc_slice/tree.sdc flow/common/flow_rules.sdc
 SLICE_FINAL_INPUTS = $(SLICE_OUT)/eco.odb flow/fvc_slice/fill.tcl
 SLICE_VIEWS_INPUTS = $(SLICE_OUT)/final.odb flow/fvc_slice/views.tcl flow/fvc_slice/views.sdc
 
@@ -162,5 +162,9 @@ slice-check-bad:
 	  if openroad -python -exit scripts/check_floorplan.py top $(SLICE_BAD)/top_rotated.odb \
 	      $(CURDIR)/flow/fvc_top/config.mk; then \
 	    echo "slice-check-bad: check_floorplan.py passed a rotated SRAM in the top"; exit 1; fi; \
+	  openroad -python -exit flow/common/spoil_database.py shift $(TOP_PLACED) $(SLICE_BAD)/top_shifted.odb && \
+	  if openroad -python -exit scripts/check_floorplan.py top $(SLICE_BAD)/top_shifted.odb \
+	      $(CURDIR)/flow/fvc_top/config.mk; then \
+	    echo "slice-check-bad: check_floorplan.py passed a counter table off the arm"; exit 1; fi; \
 	fi
 	@echo "slice-check-bad: every check refuses its bad input"

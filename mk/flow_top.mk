@@ -59,7 +59,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call top_stage,place,$(TOP_OUT)/floorplan.odb $(TOP_SCRIPTS) \
 	  $(addprefix $(TOP_FLOW_DIR)/,pins.tcl bus_flops.tcl global_place.tcl resize.tcl) \
-	  $(TOP_FLOW_DIR)/scan_stitch.tcl $(addprefix flow/common/,supplies.tcl constraints.tcl) \
+	  $(TOP_FLOW_DIR)/scan_stitch.tcl $(addprefix flow/common/,supplies.tcl constraints.tcl flow_rules.sdc) \
 	  $(TOP_VIEWS)/fvc_slice_slow.lib $(TOP_VIEWS)/fvc_slice_fast.lib,\
 	  $(ORFS_TOP) clean_place && $(ORFS_TOP) place do-3_6_place_repair_timing && \
 	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_OUT)/placed.odb)
@@ -80,7 +80,7 @@ top-bumps:
 # Each later stage starts from the previous stage's copy in out/, so that a
 # change restarts the flow there. CTS starts from the repaired placement,
 # which ORFS's own 3_place.odb does not hold.
-TOP_LATE := $(TOP_SCRIPTS) $(TOP_FLOW_DIR)/route.mk
+TOP_LATE := $(TOP_SCRIPTS) $(TOP_FLOW_DIR)/route.mk flow/common/flow_rules.sdc
 
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_OUT)/placed.odb $(TOP_LATE) \
@@ -89,7 +89,7 @@ top-cts: top-place
 	  $(ORFS_TOP) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_OUT)/cts.odb)
 
 top-grt: top-cts
-	$(call top_stage,grt,$(TOP_OUT)/cts.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,pre_global_route.tcl global_route.tcl bus_guides.tcl),\
+	$(call top_stage,grt,$(TOP_OUT)/cts.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,pre_global_route.tcl grt_layers.tcl global_route.tcl bus_guides.tcl),\
 	  $(ORFS_TOP) clean_route && cp $(TOP_OUT)/cts.odb $(TOP_RESULTS)/4_cts.odb && \
 	  $(ORFS_TOP) do-5_1_grt && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_OUT)/grt.odb)
 
@@ -101,7 +101,7 @@ top-route: top-grt
 
 # The last timing misses are mended on the routed database.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(TOP_FLOW_DIR)/eco.tcl,\
+	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,eco.tcl fastroute.tcl grt_layers.tcl bus_guides.tcl),\
 	  rm -f $(TOP_OUT)/eco.odb && \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_OUTPUT=$(TOP_OUT)/eco.odb && \

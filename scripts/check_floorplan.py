@@ -33,8 +33,12 @@ TOP = {
     "slice_channel_um": 12.0,
     "arm_um": 30.0,
     "srams": {"fakeregfile_128x64": 2, "fakeram7_128x64": 1},
-    "arm_srams": (("fakeregfile_128x64", 0, "MY"), ("fakeregfile_128x64", 1, "R0"),
-                  ("fakeram7_128x64", 0, "MY")),
+    "arm_srams": (("fakeram7_128x64", 0, "MY"),),
+    # The counter tables stand in the vertical channel, one in each half, with
+    # an end on the arm and the pin edge west (runs/top-07).
+    "channel_srams": (("fakeregfile_128x64", 0, "R0", "south"),
+                      ("fakeregfile_128x64", 1, "MX", "north")),
+    "channel_sram_gap_um": (3.0, 4.5),
     "edges": {"west": ("lkp_", "h", "clk", "rst_n", "scan_"),
               "east": ("fwd_", "insp_", "inst_"),
               "south": ("nbr_in_",), "north": ("nbr_out_",)},
@@ -345,6 +349,37 @@ def check_top_slices(block, target):
             fail("%s is %s, not fixed" % (inst.getName(), inst.getPlacementStatus()))
         if box.yMin() < band[0] or box.yMax() > band[1]:
             fail("%s leaves the arm" % inst.getName())
+    if "u_slice0" not in boxes or "u_slice1" not in boxes:
+        return
+    walls = (boxes["u_slice0"].xMax(), boxes["u_slice1"].xMin())
+    for master, index, orient, half in target["channel_srams"]:
+        found = sorted((inst for inst in macros(block) if inst.getMaster().getName() == master),
+                       key=lambda inst: inst.getName())
+        if len(found) <= index:
+            fail("no %s number %d" % (master, index))
+            continue
+        inst = found[index]
+        box = inst.getBBox()
+        if inst.getOrient() != orient:
+            fail("%s is %s, not %s" % (inst.getName(), inst.getOrient(), orient))
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            fail("%s is %s, not fixed" % (inst.getName(), inst.getPlacementStatus()))
+        if box.xMin() < walls[0] or box.xMax() > walls[1]:
+            fail("%s leaves the channel" % inst.getName())
+        gap = um(block, box.xMin() - walls[0])
+        low, high = target["channel_sram_gap_um"]
+        if not low <= gap <= high:
+            fail("%s leaves a %.2f um pin gap to the west wall" % (inst.getName(), gap))
+        if signal_pin_side(inst) != {"west"}:
+            fail("%s has its pins on %s" % (inst.getName(), sorted(signal_pin_side(inst))))
+        end = box.yMax() - band[0] if half == "south" else band[1] - box.yMin()
+        if abs(end) > target["flush_um"] * scale:
+            fail("%s does not end on the arm" % inst.getName())
+        blocked = any(blockage.getBBox().xMin() <= walls[0] and blockage.getBBox().xMax() >= box.xMin()
+                      and blockage.getBBox().yMin() <= box.yMin() and blockage.getBBox().yMax() >= box.yMax()
+                      for blockage in block.getBlockages())
+        if not blocked:
+            fail("the pin gap of %s is open to cells" % inst.getName())
 
 
 # SCAN
@@ -436,9 +471,14 @@ def check_chains(block, config):
         first = int(match.group(2))
         last = int(match.group(3) or first)
         groups.append((match.group(1), list(range(first, last + 1))))
+    # At the top, chains 0 to 15 belong to the slices and are wired in the
+    # RTL; only the planned chains are traced here.
+    planned = set(index for _, indices in groups for index in indices)
     inputs = [b for b in block.getBTerms() if b.getName().startswith("scan_in[")]
-    if sum(len(indices) for _, indices in groups) != len(inputs) or not inputs:
-        fail("%d scan inputs for %d planned chains" % (len(inputs), sum(len(i) for _, i in groups)))
+    missing = [index for index in sorted(planned) if block.findBTerm("scan_in[%d]" % index) is None]
+    if not planned or missing:
+        fail("%d scan inputs for %d planned chains, %d of them missing"
+             % (len(inputs), len(planned), len(missing)))
         return
     stitched = set()
     for clock, indices in groups:

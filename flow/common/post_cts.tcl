@@ -76,6 +76,7 @@ if {[info exists ::fvc_leaf_macro_pins]} {
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FVC_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

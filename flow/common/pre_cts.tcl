@@ -1,4 +1,5 @@
 read_sdc $::env(FVC_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, far from

@@ -2,8 +2,8 @@ import sys
 
 import odb
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("rotate", "unpower", "unstitch"):
-    print("usage: openroad -python -exit spoil_database.py rotate|unpower|unstitch DATABASE COPY")
+if len(sys.argv) != 4 or sys.argv[1] not in ("rotate", "unpower", "unstitch", "shift"):
+    print("usage: openroad -python -exit spoil_database.py rotate|unpower|unstitch|shift DATABASE COPY")
     sys.exit(2)
 fault, source, copy = sys.argv[1:]
 database = odb.read_db(odb.dbDatabase.create(), source)
@@ -19,6 +19,16 @@ if fault == "rotate":
     sram.setLocationOrient("MY" if sram.getOrient() == "R0" else "R0")
     sram.setPlacementStatus("FIRM")
     print("rotated %s to %s" % (sram.getName(), sram.getOrient()))
+elif fault == "shift":
+    # The top's first register file moves 2 um down, off the arm and
+    # partly out of its cut rows.
+    table = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_128x64"),
+                   key=lambda inst: inst.getName())[0]
+    x, y = table.getLocation()
+    table.setPlacementStatus("PLACED")
+    table.setLocation(x, y - 2 * block.getDbUnitsPerMicron())
+    table.setPlacementStatus("FIRM")
+    print("moved %s 2 um south" % table.getName())
 elif fault == "unstitch":
     # One scan flop's scan input is left open, which cuts its chain in two.
     flop = sorted((inst for inst in block.getInsts()

@@ -4,3 +4,4 @@
 # tree was built, which left input hold at FF 10.8 ps short after routing.
 set ::clock_tree_built 1
 source $::env(FVC_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc

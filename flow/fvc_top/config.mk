@@ -73,6 +73,10 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+# Setup repair may not take buffers out. On the slice it emptied the scan
+# enable tree into one BUFx5 (411 ps of slew at SS, limit 320), and here it
+# left the scan inputs to the east slices 300 um of bare wire (548 ps).
+export SKIP_BUFFER_REMOVAL = 1
 
 # SCAN
 # Chains 0 to 15 belong to the slices and are wired in the RTL. The top's

@@ -5,6 +5,7 @@ read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(FVC_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -35,51 +36,49 @@ proc eco_slack {label} {
 eco_extract 5_4_eco_before
 eco_slack before
 set hold_worst [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
+if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $slew_misses == 0} {
   utl::info FLW 951 "eco: no violation to mend"
   write_db $::env(ECO_OUTPUT)
   return
 }
 
-# PINS BEFORE REPAIR
-# Every net whose pins change or move loses its wires, so that the router
-# joins it again.
-proc eco_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-set pins_before [eco_pins $block]
-
 # REPAIR
+# The resizer estimates the nets it changes from placement; the others keep
+# their extracted parasitics.
 remove_fillers
-global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+eco_extract 5_4_eco_routed
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect
+utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-set changed 0
-dict for {name places} [eco_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+# ROUTES
+# On the slice, the detailed router took a routed database as new and met
+# the old wires as obstacles, so the whole top is routed again here, as at
+# the global routing stage: the bus bits are held back and given their
+# straight guides afterwards.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 952 "eco: $changed nets to route again"
-global_route -end_incremental
+foreach bterm [$block getBTerms] {
+  if {[string match nbr_* [$bterm getName]]} {
+    [$bterm getNet] setSpecial
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/grt_layers.tcl
+global_route -congestion_iterations 30 -verbose
+source $::env(TOP_FLOW)/bus_guides.tcl
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \

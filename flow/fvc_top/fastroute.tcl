@@ -1,7 +1,6 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 
-# M6 and M7 have few cell pins and wide pitches, and M6 carries the arm's
-# traffic past the 33.6 um tall counter tables.
+# M6 and M7 have few cell pins and wide pitches.
 set_global_routing_layer_adjustment M6-M7 0.1
 
 # Clock nets stay on M5 and up, which the tree's wire estimate assumes.

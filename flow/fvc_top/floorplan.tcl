@@ -46,23 +46,75 @@ place_macro -macro_name [$context getName] -orientation MY \
   -location [list $context_left [expr {($arm_bottom + $arm_top - $context_height) / 2}]]
 
 # COUNTER REGISTER FILES
-# The packet and byte tables stand upright as a mirrored pair, their pins
-# facing a shared 20 um channel that holds the counter pipeline. At 33.6 um
-# they leave only M6 and two 3.2 um gaps for the arm's traffic, so the pair
-# stands just west of the context SRAM, where about 550 nets cross the arm
-# against 800 to 900 around the centre.
+# The packet and byte tables stand upright in the vertical channel, one in
+# each half, their north or south ends on the arm. In the arm, at 33.6 um in
+# 40 um, they left the arm's traffic only M6 and two 3.2 um gaps, and global
+# routing ended with 2,835 overflows there (runs/top-06). The channel carries
+# no signal pins. Each table stands against the east slice's wall with its
+# pin edge west, so that its 212 pins leave through a 3.6 um gap of M3 and M5,
+# which is kept free of cells, and reach the counter pipeline in the arm
+# within 34 um.
 set regfiles [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [dict get $macros fakeregfile_128x64]]
 set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-set counter_channel 20.0
-set regfile_y [expr {($arm_bottom + $arm_top - $regfile_height) / 2}]
-set east_table_right [expr {$context_left - 2.0}]
-place_macro -macro_name [[lindex $regfiles 1] getName] -orientation R0 \
-  -location [list [expr {$east_table_right - $regfile_width}] $regfile_y]
-place_macro -macro_name [[lindex $regfiles 0] getName] -orientation MY \
-  -location [list [expr {$east_table_right - 2 * $regfile_width - $counter_channel}] $regfile_y]
+# The channel's walls are the placed slices, which place_macro puts on tracks.
+set channel_left [[[$block findInst u_slice0] getBBox] xMax]
+set channel_right [[[$block findInst u_slice1] getBBox] xMin]
+set south_wall [expr {[[[$block findInst u_slice1] getBBox] yMax] / double($dbu)}]
+set north_wall [expr {[[[$block findInst u_slice3] getBBox] yMin] / double($dbu)}]
+set regfile_x [expr {$channel_right / double($dbu) - 0.2 - $regfile_width}]
+place_macro -macro_name [[lindex $regfiles 0] getName] -orientation R0 \
+  -location [list $regfile_x [expr {$south_wall - $regfile_height}]]
+place_macro -macro_name [[lindex $regfiles 1] getName] -orientation MX \
+  -location [list $regfile_x $north_wall]
+set pin_gaps {}
+foreach regfile $regfiles {
+  set box [$regfile getBBox]
+  if {[$box xMax] > $channel_right || [$box xMin] < $channel_left} {
+    utl::error FLW 960 "floorplan: [$regfile getName] does not fit the channel"
+  }
+  odb::dbBlockage_create $block $channel_left [$box yMin] [$box xMin] [$box yMax]
+  lappend pin_gaps [list $channel_left [$box yMin] [$box xMin] [$box yMax]]
+}
+
+# The rows are cut at each pin gap, so that no cell, tap or end cap stands
+# there. A row crossing a gap keeps its parts west and east of it, which
+# the slices and tables cut further.
+set crossing_rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach gap $pin_gaps {
+    lassign $gap gap_left gap_bottom gap_right gap_top
+    if {[$row_box yMax] > $gap_bottom && [$row_box yMin] < $gap_top &&
+        [$row_box xMax] > $gap_left && [$row_box xMin] < $gap_right} {
+      lappend crossing_rows [list $row $gap]
+      break
+    }
+  }
+}
+foreach item $crossing_rows {
+  lassign $item row gap
+  lassign $gap gap_left gap_bottom gap_right gap_top
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [$row getSiteCount]
+  lassign [$row getOrigin] origin_x origin_y
+  set west_sites [expr {($gap_left - $origin_x) / $spacing}]
+  set east_first [expr {($gap_right - $origin_x + $spacing - 1) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+  }
+  if {$sites > $east_first} {
+    odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_first * $spacing}] $origin_y \
+      $orient HORIZONTAL [expr {$sites - $east_first}] $spacing
+  }
+}
+utl::info FLW 961 "floorplan: [llength $crossing_rows] rows cut at the counter tables' pin gaps"
 
 foreach inst [concat {*}[dict values [dict filter $macros key fvc_slice fakeregfile_128x64 fakeram7_128x64]]] {
   $inst setPlacementStatus FIRM

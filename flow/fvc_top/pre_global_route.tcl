@@ -1,31 +1,4 @@
-# LAYER ADJUSTMENTS
-# The counter tables leave the arm's traffic only M6 and two 3.2 um gaps
-# where they stand, and the floorplan's figures (a quarter off M2 to M5, a
-# tenth off M6 and M7) left about 4,400 of overflow there. Placement keeps
-# the floorplan's figures.
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-
-# The overflow at the west counter table does not clear (see the run
-# records). The flow's incremental routes stop on it, since global_route
-# resets the setting on every call, and one that ends congested leaves no
-# route to estimate parasitics from. Every call in this session allows
-# congestion, and with repair off the incremental pair around the (empty)
-# power recovery is skipped.
-if {[info procs fvc_global_route] eq ""} {
-  rename global_route fvc_global_route
-  proc global_route {args} {
-    if {$::env(SKIP_INCREMENTAL_REPAIR) && ("-start_incremental" in $args || "-end_incremental" in $args)} {
-      return
-    }
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list fvc_global_route {*}$args]
-  }
-}
+source $::env(TOP_FLOW)/grt_layers.tcl
 
 # NEIGHBOUR BUS OUT OF GLOBAL ROUTING
 # The global router takes M7 over a slice as blocked, because it also blocks
@@ -42,13 +15,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 utl::info FLW 949 "grt: $held bus bits held back from global routing"
 
 # REPAIR
-# The tree's repair has already met setup and hold on placement's estimates.
-# The incremental routes after a repair here took over ten minutes each on
-# the congested arm, so global routing does not repair again.
+# Global routing does not repair. The bus bits are held back from it, so its
+# estimates read them as wires of no length, and hold repair here chased
+# misses of up to 80 ps at the bus registers (1,800 buffers in one run) that
+# the routed bus does not have. The tree's repair has met setup and hold on
+# placement's estimates, and the ECO judges the routed parasitics.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
-# ASAP7 has no antenna rules, and the antenna step's own incremental route
-# on the congested arm left no route to estimate parasitics from (EST-0005).
+# ASAP7 has no antenna rules.
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
 # DIE MARGINS
@@ -70,3 +44,4 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
 # of this layout, which the sign-off reads too.
 set ::clock_tree_built 1
 read_sdc $::env(FVC_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc

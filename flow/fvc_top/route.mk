@@ -13,10 +13,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Wires grow the slew after global routing, so its repair keeps a fifth of
 # each limit in hand.
 export SLEW_MARGIN = 20
-# Overflow stays at the west counter table, whose column the arm's traffic
-# cannot pass on the tracks left beside it (see the run records), so global
-# routing may end congested and the detailed router is left to resolve it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
