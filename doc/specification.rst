@@ -545,11 +545,15 @@ a cross-shaped spine, with ``u_slice0`` south-west, ``u_slice1`` south-east, ``u
 north-west and ``u_slice3`` north-east. The north slices are mirrored, so every slice's
 ports face the horizontal arm.
 
-* The horizontal arm is about 40 um tall. Its west end holds ingress, hash, counters, AHB
-  and MBIST, its centre holds dispatch and the bus registers, and its east end holds the
-  arbiters, the context SRAM and install dispatch. The top's SRAMs fit the arm (the
-  128x64 two-port is 33.6 um tall and the context SRAM 21.6 um).
-* The vertical arm is a plain channel of at most 12 um with the clock trunk and routing.
+* The horizontal arm is about 40 um tall. Its west end holds ingress, hash, AHB and
+  MBIST, its centre holds dispatch, the bus registers and the counter pipeline, and its
+  east end holds the arbiters, the context SRAM (21.6 um tall) and install dispatch.
+* The vertical arm is a channel of at most 12 um with the clock trunk and routing. The two
+  counter tables (128x64 two-ports, 8.36 x 33.6 um) stand in it, one in each half, each
+  with one end on the arm and its pin edge west, facing a 3.4 um gap of no cells. Upright
+  in the arm they left its east-west traffic only M6 and two 3.2 um gaps, and global
+  routing could not clear (runs/top-06); in the channel it ends with no overflow
+  (runs/top-07).
 * Lookup, AHB and test pins are on the west edge and the forward, inspection and install
   pins on the east edge, in the arm's mouths on M4 and M6. The west edge needs 493 pins and
   the east edge 310, against about 1,450 M4 and M6 tracks in a 40 um mouth.

@@ -50,42 +50,42 @@ utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
 if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
     utl::info FLW 951 "eco: nothing to mend"
     write_db $::env(ECO_OUTPUT)
-    return
-}
+} else {
 
-# REPAIR
-# The resizer estimates the nets it changes from placement, and the rest
-# keep their extracted parasitics.
-set cells_before [llength [$block getInsts]]
-estimate_parasitics -placement
-fvc_eco_extract 5_4_eco_routed
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-check_placement -verbose
-global_connect
-utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+    # REPAIR
+    # The resizer estimates the nets it changes from placement, and the rest
+    # keep their extracted parasitics.
+    set cells_before [llength [$block getInsts]]
+    estimate_parasitics -placement
+    fvc_eco_extract 5_4_eco_routed
+    repair_design -slew_margin 10 -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-# ROUTES
-# On a routed database the detailed router took every net as new and met
-# the old wires as obstacles (454,109 markers half way). The wires are
-# therefore removed and the whole slice is routed again on fresh guides.
-global_route -congestion_iterations 30 -verbose
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # ROUTES
+    # On a routed database the detailed router took every net as new and met
+    # the old wires as obstacles (454,109 markers half way). The wires are
+    # therefore removed and the whole slice is routed again on fresh guides.
+    global_route -congestion_iterations 30 -verbose
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-}
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -verbose 1
-if {![design_is_routed]} {
-    utl::error FLW 953 "eco: the design has unrouted nets"
-}
+    # DETAILED ROUTE
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+        -verbose 1
+    if {![design_is_routed]} {
+        utl::error FLW 953 "eco: the design has unrouted nets"
+    }
 
-# AFTER
-fvc_eco_extract 5_4_eco_after
-fvc_eco_slack after
-write_db $::env(ECO_OUTPUT)
+    # AFTER
+    fvc_eco_extract 5_4_eco_after
+    fvc_eco_slack after
+    write_db $::env(ECO_OUTPUT)
+}

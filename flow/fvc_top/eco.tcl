@@ -41,56 +41,56 @@ utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
 if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $slew_misses == 0} {
   utl::info FLW 951 "eco: no violation to mend"
   write_db $::env(ECO_OUTPUT)
-  return
-}
+} else {
 
-# REPAIR
-# The resizer estimates the nets it changes from placement; the others keep
-# their extracted parasitics.
-remove_fillers
-set cells_before [llength [$block getInsts]]
-estimate_parasitics -placement
-eco_extract 5_4_eco_routed
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-check_placement -verbose
-global_connect
-utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+  # REPAIR
+  # The resizer estimates the nets it changes from placement; the others keep
+  # their extracted parasitics.
+  remove_fillers
+  set cells_before [llength [$block getInsts]]
+  estimate_parasitics -placement
+  eco_extract 5_4_eco_routed
+  repair_design -slew_margin 10 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-# ROUTES
-# On the slice, the detailed router took a routed database as new and met
-# the old wires as obstacles, so the whole top is routed again here, as at
-# the global routing stage: the bus bits are held back and given their
-# straight guides afterwards.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # ROUTES
+  # On the slice, the detailed router took a routed database as new and met
+  # the old wires as obstacles, so the whole top is routed again here, as at
+  # the global routing stage: the bus bits are held back and given their
+  # straight guides afterwards.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-foreach bterm [$block getBTerms] {
-  if {[string match nbr_* [$bterm getName]]} {
-    [$bterm getNet] setSpecial
+  foreach bterm [$block getBTerms] {
+    if {[string match nbr_* [$bterm getName]]} {
+      [$bterm getNet] setSpecial
+    }
   }
-}
-source $::env(FASTROUTE_TCL)
-source $::env(TOP_FLOW)/grt_layers.tcl
-global_route -congestion_iterations 30 -verbose
-source $::env(TOP_FLOW)/bus_guides.tcl
+  source $::env(FASTROUTE_TCL)
+  source $::env(TOP_FLOW)/grt_layers.tcl
+  global_route -congestion_iterations 30 -verbose
+  source $::env(TOP_FLOW)/bus_guides.tcl
 
-# DETAILED ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 953 "eco: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+  # DETAILED ROUTE AND FILL
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 953 "eco: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
 
-# AFTER
-eco_extract 5_4_eco_after
-eco_slack after
-write_db $::env(ECO_OUTPUT)
+  # AFTER
+  eco_extract 5_4_eco_after
+  eco_slack after
+  write_db $::env(ECO_OUTPUT)
+}
