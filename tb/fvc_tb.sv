@@ -2531,6 +2531,18 @@ module fvc_tb;
       fail($sformatf("model signature of the example key is %016h", signature_of(key)));
   endfunction
 
+  // SCAN INPUTS IN FUNCTIONAL MODE
+  // scan_en stays low in every run, so each scan input reaches only scan
+  // multiplexers that select their functional input. The scan inputs take new
+  // random values every cycle, which must change nothing that the checks see;
+  // the top's functional constraints leave their setup paths out on this
+  // ground (flow/constraints/fvc_top_func.sdc).
+  always @(negedge clk) begin
+    if (scan_en !== 1'b0)
+      fail("scan_en left low in a functional run");
+    scan_in <= 21'($urandom());
+  end
+
   // MAIN
   longint watchdog_cycles = 400000;
 
@@ -2539,7 +2551,6 @@ module fvc_tb;
     check_signature_model();
     prepare_steering();
     scan_en = 0;
-    scan_in = '0;
     case (test_name)
       "workload": watchdog_cycles = 120000;
       "resets": watchdog_cycles = 200000;

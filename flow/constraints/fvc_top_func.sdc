@@ -76,6 +76,13 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_output_delay {*}$core_edge -max 415 [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 
+# With scan_en held low, each scan input reaches only scan multiplexers that select their functional input, so its
+# setup paths in this mode are false; its hold paths stay timed. The bench drives every scan input with new random
+# values each cycle and asserts scan_en low, in every run on the RTL and on the netlists (tb/fvc_tb.sv). Timed, the
+# inputs of the east slices' chains crossed about 300 um of the arm in the 418 ps left after the 415 ps budget. The
+# flow, with scan_en free, leaves them out too: shift times them at its own 10 ns cycle.
+set_false_path -setup -from [get_ports scan_in*]
+
 # AHB-LITE
 set_input_delay {*}$bus_edge -max 1250 [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_input_delay {*}$bus_edge -min 0 [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]

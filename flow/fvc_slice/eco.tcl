@@ -47,9 +47,12 @@ set setup_worst [worst_slack -max -corner slow]
 set hold_worst [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
 set slew_misses [sta::max_slew_violation_count]
 utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
+# extract_parasitics drops the router's patches from the wires, so the
+# database is written before any extraction that follows the router, and with
+# nothing to mend the routed database goes on as it was read.
 if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
     utl::info FLW 951 "eco: nothing to mend"
-    write_db $::env(ECO_OUTPUT)
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 } else {
 
     # REPAIR
@@ -85,7 +88,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
     }
 
     # AFTER
+    write_db $::env(ECO_OUTPUT)
     fvc_eco_extract 5_4_eco_after
     fvc_eco_slack after
-    write_db $::env(ECO_OUTPUT)
 }

@@ -40,7 +40,7 @@ set slew_misses [sta::max_slew_violation_count]
 utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
 if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $slew_misses == 0} {
   utl::info FLW 951 "eco: no violation to mend"
-  write_db $::env(ECO_OUTPUT)
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 } else {
 
   # REPAIR
@@ -90,7 +90,9 @@ if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $sle
   global_connect
 
   # AFTER
+  # extract_parasitics drops the router's patches, so the database is written
+  # first.
+  write_db $::env(ECO_OUTPUT)
   eco_extract 5_4_eco_after
   eco_slack after
-  write_db $::env(ECO_OUTPUT)
 }

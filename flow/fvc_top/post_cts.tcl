@@ -67,27 +67,116 @@ foreach entry $::sram_clock_pins {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# LOOKUP KEY GATE
-# The lookup registers behind u_ingress.u_key_gate (key, handle and length)
-# came out 37 to 50 ps before the clock's mean arrival at SS, and port
-# registers may lie at most 41.7 ps from it. A buffer ahead of the gate's
-# clock pin delays the whole branch by about 15 ps.
-# The buffer is made in the database, because the resizer's insert_buffer
+# GATES OF PORT REGISTERS
+# Registers on port paths may lie at most 41.7 ps (5% of the period) from the
+# clock's mean arrival at every corner. The builder balances the gated
+# branches short of the registers that hang on the root: the lookup
+# registers behind u_ingress.u_key_gate came out 37 to 50 ps early at SS,
+# and after the counter tables moved to the channel the inspection outputs'
+# gate 44 ps early. Each clock gate whose port registers arrive on average
+# more than 20 ps before the mean at SS (placement's estimate of the tree)
+# gets BUFx2 cells ahead of its clock pin, about 15 ps each, enough to bring
+# that average within 20 ps.
+# The buffers are made in the database, because the resizer's insert_buffer
 # stops here on the placement parasitics of the tree (EST-0104).
-set gate [$block findInst u_ingress.u_key_gate.u_icg]
-set gate_clock [$gate findITerm CLK]
-set source_net [$gate_clock getNet]
-set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] key_gate_delay]
-set delayed_net [odb::dbNet_create $block key_gate_clock]
-$delayed_net setSigType CLOCK
-[$delay findITerm A] connect $source_net
-[$delay findITerm Y] connect $delayed_net
-$gate_clock disconnect
-$gate_clock connect $delayed_net
-lassign [$gate getLocation] gate_x gate_y
-$delay setLocation $gate_x $gate_y
-$delay setPlacementStatus PLACED
-utl::info FLW 944 "post_cts: [$gate getName]/CLK behind key_gate_delay"
+set ::clock_tree_built 1
+read_sdc $::env(FVC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# scan_en is free in the flow's constraints but held in both modes, so its
+# paths make no port registers.
+set port_registers {}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend inputs $port
+  }
+}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+  }
+}
+# Arrivals at SS by register name, without the database's escapes.
+set arrivals {}
+set times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  if {[dict exists $corners slow]} {
+    dict set arrivals [string map {\\ {}} [get_full_name [$pin instance]]] [dict get $corners slow]
+    lappend times [dict get $corners slow]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+# The registers behind each gate, through the buffers of its branch.
+proc gate_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+set delayed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set late {}
+  foreach name [gate_registers [[$gate findITerm GCLK] getNet]] {
+    set name [string map {\\ {}} $name]
+    if {[dict exists $port_registers $name] && [dict exists $arrivals $name]} {
+      lappend late [dict get $arrivals $name]
+    }
+  }
+  if {![llength $late]} continue
+  set early_ps [expr {($mean - [tcl::mathop::+ {*}$late] / [llength $late]) * 1e12}]
+  if {$early_ps <= 20.0} continue
+  set count [expr {int(ceil(($early_ps - 20.0) / 15.0))}]
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  for {set i 0} {$i < $count} {incr i} {
+    set name "[string map {. _ \[ _ \] _ \\ {}} [$gate getName]]_delay$i"
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set delayed_net [odb::dbNet_create $block ${name}_clock]
+    $delayed_net setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed_net
+    $delay setLocation $gate_x $gate_y
+    $delay setPlacementStatus PLACED
+    set net $delayed_net
+  }
+  $gate_clock disconnect
+  $gate_clock connect $net
+  incr delayed
+  utl::info FLW 944 [format "post_cts: %s/CLK behind %d BUFx2, its %d port registers %.1f ps before the mean" \
+    [$gate getName] $count [llength $late] $early_ps]
+}
+utl::info FLW 945 [format "post_cts: %d clock gates delayed, clk mean %.1f ps at SS (placement estimate)" \
+  $delayed [expr {$mean * 1e12}]]
 
 # REPAIR AGAINST THE BUILT TREE
 source $::env(FVC_FLOW)/common/post_cts.tcl
