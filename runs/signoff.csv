@@ -3,15 +3,15 @@ fvc_slice,bench_bus_latency_cycles,2
 fvc_slice,bench_hit_latency_cycles,11
 fvc_slice,bench_lookups_per_cycle,0.9921
 fvc_slice,bench_results_per_cycle,0.9921
-fvc_slice,cell_area_um2,5005.14
+fvc_slice,cell_area_um2,4975.88
 fvc_slice,core_area_um2,19061
 fvc_slice,die_area_um2,19360.8
 fvc_slice,excepted_endpoints,0
 fvc_slice,exceptions,2
-fvc_slice,hold_slack_ns,0.005292
+fvc_slice,hold_slack_ns,0.001419
 fvc_slice,period_ns,0.8333
-fvc_slice,power_mw,36.5189
-fvc_slice,setup_slack_ns,0.019019
+fvc_slice,power_mw,36.5264
+fvc_slice,setup_slack_ns,0.014126
 fvc_slice,synth_cells,29591
 fvc_slice,timed_endpoints,29544
-fvc_slice,wire_length_um,209309
+fvc_slice,wire_length_um,207365
