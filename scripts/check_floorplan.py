@@ -43,7 +43,9 @@ TOP = {
               "east": ("fwd_", "insp_", "inst_"),
               "south": ("nbr_in_",), "north": ("nbr_out_",)},
     "edge_layers": {"west": ("M4", "M6"), "east": ("M4", "M6"), "south": ("M7",), "north": ("M7",)},
-    "bus_strap_clearance_um": 0.32,
+    # A strap's half width (0.272), the spacing table's 0.072 next to it, and
+    # half a wire (0.016), from the strap's centre line (runs/top-07).
+    "bus_strap_clearance_um": 0.36,
 }
 
 failures = []

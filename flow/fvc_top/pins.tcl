@@ -25,9 +25,11 @@ proc ports_matching {patterns} {
 # NEIGHBOUR BUS
 # Bit i of nbr_in and nbr_out share one M7 track, on the south and the north
 # edge. The tracks are spread evenly over the free M7 tracks of the core, and a
-# track is free when it clears every M7 supply strap by the layer's spacing.
+# track is free when it clears every M7 supply strap by the spacing that the
+# layer's table asks next to a strap's width (72 nm for a 0.544 um strap, not
+# the plain 32 nm: ten bits on the track next to a strap could not be routed
+# legally, runs/top-07).
 set m7 [$tech findLayer M7]
-set m7_spacing [expr {[$m7 getSpacing] / double($dbu)}]
 set m7_half_width [expr {[$m7 getWidth] / 2.0 / $dbu}]
 set straps {}
 foreach net_name {VDD VSS} {
@@ -43,6 +45,9 @@ set straps [lsort -unique -real -index 0 $straps]
 if {![llength $straps]} {
   error "no M7 supply straps found: the grid must be built before the bus pins"
 }
+lassign [lindex $straps 0] strap_left strap_right
+set m7_spacing [expr {[$m7 findV55Spacing [expr {round(($strap_right - $strap_left) * $dbu)}] \
+  [expr {[$die dy]}]] / double($dbu)}]
 
 set free_tracks {}
 set track_grid [$block findTrackGrid $m7]
