@@ -181,6 +181,14 @@ There are 21 scan chains, run at 100 MHz with ``scan_en`` high and both clocks a
 ``scan_out`` uses the same numbering. The SRAMs are disabled while ``scan_en`` is high and
 are covered by MBIST, not by scan. Final chain lengths come from the scan netlist.
 
+In ``func`` the block's constraints hold ``scan_en`` low and leave the setup paths from
+``scan_in`` out: they end at scan multiplexers that then select the functional input. Hold
+from ``scan_in`` stays timed, and ``scan_out`` keeps its 415 ps output budget. The
+chip's own constraints should do the same: the east slices' chains start on the west edge,
+about 300 um away, and do not meet the functional budget. No mode times ``scan_en``
+itself switching; inside a slice its tree takes up to 1,848 ps at SS, so it must settle
+for at least a shift cycle around the capture.
+
 MBIST runs at speed in ``func``, started from software.
 
 #. Stop the traffic, because every packet inside the block is dropped.

@@ -1,0 +1,105 @@
+Top 07: counter tables in the channel, and the top routed
+=========================================================
+
+Run 06 ended global routing with 2,835 overflows, all at the west counter
+table: the two 128x64 register files stood 33.6 um tall in the 40 um arm,
+and the arm's east-west traffic (600 to 850 nets there) had only M6 over
+them and two 3.2 um gaps beside them.
+
+Floorplan
+---------
+
+Each table now stands upright in the vertical channel (12 um between the
+slices), one in each half, with one end on the arm and its pins (all on the
+west edge, M4) facing a 3.4 um gap to the west slice's wall
+(``flow/fvc_top/floorplan.tcl``). The gap gets a placement blockage and
+its 251 row pieces are cut away, so that no cell, tap or end cap stands
+there: with the blockage alone, the end caps that ``tapcell`` put in the
+1.4 um row pieces left by the halos failed detailed placement's check::
+
+   [WARNING DPL-0004] Placed in rows check failed (502).
+    PHY_EDGE_ROW_365_2_Left_504
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``scripts/check_floorplan.py`` now holds the tables to this place (orientation,
+channel, pin side, gap, end on the arm, blocked gap), and traces only the
+top's own chains 16 to 20. It fails a table turned round and one moved 2 um
+south (``make slice-check-bad``).
+
+First global route (old slice views, commit 042fa8c before the fixes below)::
+
+   M2              472274        138354           29.30%             0 /  0 /  0
+   M4              480851        173628           36.11%             0 /  0 /  0
+   M6              363750         85700           23.56%             0 /  0 /  0
+   Total          2818281        611546           21.70%             0 /  0 /  0
+
+Repair at global route
+----------------------
+
+With the overflow gone, repair at global route was switched on. The bus bits
+are held back from global routing (they get straight M7 guides after it), so
+its estimate reads them as wires of no length, and hold repair chased up to
+80 ps at the bus registers (``u_nbr_bus.first_data_q[276]``, -80.1 ps at SS),
+1,801 buffers in before the run was stopped. On placement's estimate the
+same registers met hold. Global routing at the top does not repair again;
+the tree step repairs on placement's estimate and the ECO on the routed
+parasitics.
+
+Setup repair and bare wires
+---------------------------
+
+After the tree, ``scan_in[14]`` reached ``u_slice3`` through one BUFx16f and
+about 300 um of wire (548 ps of slew, 181.7 ps on the wire): setup repair had
+taken buffers out, as it had in the slice's scan-enable tree. The top sets
+``SKIP_BUFFER_REMOVAL = 1``.
+
+Scan inputs in func
+-------------------
+
+The east slices' chains start at scan ports on the west edge. In func, with
+the 415 ps budget counted from the registers' mean, their setup paths read
+-7.5 ps (old views) and -12.9 to -16.1 ps (the slice of run 10, whose scan
+inputs moved with its new placement). With ``scan_en`` held low these paths
+end at scan multiplexers that select the functional input, so the top's func
+constraints now leave their setup out (hold stays timed), and the bench
+drives all 21 scan inputs with new random values every cycle while it asserts
+``scan_en`` low, in every run on the RTL and on the netlists
+(``tb/fvc_tb.sv``).
+
+Port registers
+--------------
+
+On the tree of the slice of run 10, port registers lay up to 44.3 ps from
+the clock's mean at SS (``u_insp_arbiter.insp_handle[9]`` 340.6 ps against a
+mean of 384.9 ps), behind the inspection outputs' clock gate. The hand-made
+delay ahead of the lookup key gate is replaced by a rule in
+``flow/fvc_top/post_cts.tcl``: each clock gate whose port registers arrive on
+average more than 20 ps before the mean at SS gets BUFx2 cells ahead of its
+clock pin, about 15 ps each. In the run below it gave the inspection outputs'
+gate one BUFx2 (26.9 ps early on placement's estimate).
+
+Global route (commit ed5426f, slice views of run 10)
+----------------------------------------------------
+
+::
+
+   M2              472202        137630           29.15%             0 /  0 /  0
+   M4              480341        171129           35.63%             0 /  0 /  0
+   M6              363240         88796           24.45%             0 /  0 /  0
+   M7              390931          4879            1.25%             0 /  0 /  0
+   Total          2805225        608499           21.69%             0 /  0 /  0
+
+Timing in the sign-off constraints on placement's wire estimate
+(``make top-timing TOP_TIMING_STAGE=grt``):
+
+=============================== ================= =================
+figure                          func              shift
+=============================== ================= =================
+setup WNS / TNS, SS             +29.7 / 0 ps      +551.7 / 0 ps
+hold WNS, FF                    +8.0 ps           +10.0 ps
+clk port registers off mean, SS 26.1 ps           27.7 ps
+clk port registers off mean, FF 18.2 ps           16.4 ps
+=============================== ================= =================
+
+The tree step inserted 2,251 hold buffers; 31,489 cells stood after it,
+and global routing laid 406,680 um.
