@@ -88,7 +88,7 @@ worst slew (SS)             411.4 ps     306.4 ps     320 ps
 port registers off mean, SS 14.8 ps      12.9 ps      41.7 ps
 clock-pin slew (TT)         33.8 ps      40.8 ps      60 ps
 static drop VDD / VSS       0.299%       0.267%       0.4%
-cell area (sign-off)       5,005.1 um2  4,975.9 um2
+cell area (sign-off)        5,005.1 um2  4,975.9 um2
 wire length                 209,309 um   207,360 um
 power at the workload       36.5 mW      36.5 mW
 =========================== ============ ============ ============
