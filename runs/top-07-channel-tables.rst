@@ -103,3 +103,40 @@ clk port registers off mean, FF 18.2 ps           16.4 ps
 
 The tree step inserted 2,251 hold buffers; 31,489 cells stood after it,
 and global routing laid 406,680 um.
+
+First detailed route
+--------------------
+
+Detailed routing on 8 threads took 27 minutes for its first pass (10,665
+markers), and stalled at 35 markers from the fourth pass on, all at the die
+edges::
+
+   Viol/Layer          M6     V6     M7
+   CutSpcTbl            0     12      0
+   Metal Spacing       12      0      3
+   Short                8      0      0
+
+   violation type: Short  srcs: net:nbr_in_data[13] inst:u_slice0  bbox = (8.9490, 2.2630) - (9.0670, 2.2720) on Layer M6
+
+Ten bus pins (bits 13, 139, 265 and 391 of the data and bit 5 of the side
+band, in and out) lay on the M7 track next to a 0.544 um supply strap,
+48 nm from its edge. The layer's spacing table asks 72 nm beside a wire
+wider than 33 nm, so their column was illegal and the router tried M6,
+which the slices and the die margins block. ``pins.tcl`` counted the plain
+32 nm spacing; it now takes the table's value for the strap's width, and
+``check_floorplan.py`` holds bus pins 0.36 um from a strap's centre (it fails
+the old layout on exactly these ten pins). The run was stopped and the top
+placed and routed again (commit 45479b9).
+
+Second global route (commit 45479b9)::
+
+   Total          2805195        606440           21.62%             0 /  0 /  0
+
+=============================== ================= =================
+figure                          func              shift
+=============================== ================= =================
+setup WNS / TNS, SS             +25.5 / 0 ps      +571.2 / 0 ps
+hold WNS, FF                    +9.4 ps           +10.0 ps
+clk port registers off mean, SS 26.9 ps           28.5 ps
+clk port registers off mean, FF 19.4 ps           17.7 ps
+=============================== ================= =================
