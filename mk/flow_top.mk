@@ -109,7 +109,7 @@ top-eco: top-route
 
 # TOP_FINAL_FROM=routed finishes the routed database as it stands, without the ECO.
 TOP_FINAL_FROM ?= eco
-top-final: top-$(TOP_FINAL_FROM)
+top-final: $(if $(filter routed,$(TOP_FINAL_FROM)),top-route,top-eco)
 	$(call top_stage,final,$(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_LATE) $(TOP_FLOW_DIR)/final_report.tcl $(wildcard $(SLICE_GDS)),\
 	  $(ORFS_TOP) clean_finish && cp $(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_RESULTS)/5_route.odb && \
 	  $(ORFS_TOP) do-finish do-gds && \

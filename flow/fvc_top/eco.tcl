@@ -76,7 +76,9 @@ if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $sle
   }
   source $::env(FASTROUTE_TCL)
   source $::env(TOP_FLOW)/grt_layers.tcl
-  global_route -congestion_iterations 30 -verbose
+  # After the hold buffers the global router left about 100 overflows (GRT-0116
+  # stopped the first ECO run), which the detailed router is left to clear.
+  global_route -congestion_iterations 30 -allow_congestion -verbose
   source $::env(TOP_FLOW)/bus_guides.tcl
 
   # DETAILED ROUTE AND FILL
