@@ -151,6 +151,8 @@ module fvc_tb;
   int lookup_stall_run = 0;
   longint stall_cycles = 0;
   int longest_lookup_stall = 0;
+  localparam int LONG_STALL = 16;
+  longint long_stall_ends[$];  // cycles in which a run of LONG_STALL or more refused cycles ended
 
   // INSPECTION ENGINE
   typedef struct {
@@ -408,6 +410,8 @@ module fvc_tb;
       if (lookup_stall_run > longest_lookup_stall)
         longest_lookup_stall = lookup_stall_run;
     end else begin
+      if (lookup_stall_run >= LONG_STALL)
+        long_stall_ends.push_back(cycle);
       lookup_stall_run = 0;
     end
 
@@ -1448,43 +1452,161 @@ module fvc_tb;
   endtask
 
   // SINGLE FLOW AT LINE RATE
+  // The flow's entry sits above the given number of flows that wait for their installs in the same
+  // slice. Its inspection may stop the port once, for the drain, and the flow must then run at line
+  // rate on cache hits.
+  task automatic line_rate_flow(input int s, input int waiting);
+    logic [319:0] key = random_key(s);
+    logic [319:0] fillers[$];
+    longint install_at = -1;
+    longint installs_before;
+    longint window_start = -1;
+    longint accepted_start;
+    real rate;
+    int sent = 0;
+    int stalls = 0;
+
+    for (int i = 0; i < waiting; i++) begin
+      fillers.push_back(random_key(s));
+      open_held_flow(fillers[$]);
+    end
+    wait_lookups_sent();
+    foreach (fillers[i])
+      wait_held(signature_of(fillers[i]));
+
+    installs_before = installs_done;
+    while (1) begin
+      while (lookup_queue.size() >= 4)
+        @(posedge clk);
+      send(key, 64);
+      sent++;
+      if (install_at < 0 && installs_done > installs_before)
+        install_at = last_install_accept;
+      if (install_at >= 0 && window_start < 0 && cycle >= install_at + 900) begin
+        window_start = cycle;
+        accepted_start = lookups_accepted;
+      end
+      if (window_start >= 0 && cycle >= window_start + 500)
+        break;
+      if (sent > 5000) begin
+        fail($sformatf("slice %0d: the single flow never got its install", s));
+        break;
+      end
+    end
+
+    if (window_start >= 0) begin
+      rate = real'(lookups_accepted - accepted_start) / real'(cycle - window_start);
+      foreach (long_stall_ends[i])
+        if (long_stall_ends[i] > install_at)
+          stalls++;
+      $display("slice %0d single flow above %0d waiting flows: %0.4f lookups per cycle from %0d cycles after the install, %0d stalls",
+               s, waiting, rate, 900, stalls);
+      if (rate < 0.99)
+        fail($sformatf("slice %0d: single flow above %0d waiting flows runs at %0.4f lookups per cycle after the drain",
+                       s, waiting, rate));
+      if (stalls > 1)
+        fail($sformatf("slice %0d: single flow above %0d waiting flows stopped the port %0d times for one inspection",
+                       s, waiting, stalls));
+    end
+    drain();
+
+    foreach (fillers[i])
+      release_flow(signature_of(fillers[i]), cycle + 1 + i);
+    drain();
+  endtask
+
+  // A line-rate flow whose queue runs through the descriptors of another flow. The two flows wait
+  // side by side and take the free descriptors in turns of group, the lowest first, so that the
+  // second flow holds those with the group bit low. Once the second flow has drained, the first is
+  // installed and sent at line rate, and its new appends land in those descriptors, each one group
+  // below a descriptor still queued ahead of it. The drain stop must then hold until the queue is
+  // empty, which costs the port one stall.
+  task automatic recycled_queue(input int s, input int waiting, input int group);
+    logic [319:0] fillers[$];
+    logic [319:0] first = random_key(s);
+    logic [319:0] second = random_key(s);
+    longint start;
+    longint install_at;
+    longint installs_before;
+    logic [319:0] opener = random_key(s);
+    int stalls = 0;
+
+    // A flow of one packet comes and goes first. The free map then has the lowest descriptor staged,
+    // and the takes below run up from descriptor 0.
+    open_held_flow(opener);
+    wait_lookups_sent();
+    wait_held(signature_of(opener));
+    release_flow(signature_of(opener), cycle + 1);
+    drain();
+
+    for (int i = 0; i < waiting; i++) begin
+      fillers.push_back(random_key(s));
+      open_held_flow(fillers[$]);
+    end
+    wait_lookups_sent();
+    foreach (fillers[i])
+      wait_held(signature_of(fillers[i]));
+
+    // both queues, interleaved by descriptor
+    open_held_flow(first);
+    open_held_flow(second);
+    for (int descriptor = waiting + 2; descriptor < DESCRIPTORS - 8; descriptor++)
+      send((descriptor & group) ? first : second, 64);
+    wait_lookups_sent();
+    wait_held(signature_of(first));
+    wait_held(signature_of(second));
+
+    // the second flow leaves
+    release_flow(signature_of(second), cycle + 1);
+    start = cycle;
+    while (model.flows[signature_of(second)].live_handles.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("slice %0d: the second flow of the recycled queue never drained", s));
+        break;
+      end
+    end
+    wait_cycles(20);
+
+    // the first flow at line rate from its install on
+    installs_before = installs_done;
+    release_flow(signature_of(first), cycle + 1);
+    for (int i = 0; i < 600; i++) begin
+      while (lookup_queue.size() >= 4)
+        @(posedge clk);
+      send(first, 64);
+    end
+    wait_lookups_sent();
+    drain();
+    install_at = last_install_accept;
+    if (installs_done != installs_before + 1)
+      fail($sformatf("slice %0d: %0d installs during the recycled queue, expected 1", s, installs_done - installs_before));
+    foreach (long_stall_ends[i])
+      if (long_stall_ends[i] > install_at)
+        stalls++;
+    $display("slice %0d recycled queue above %0d waiting flows in groups of %0d: %0d stalls", s, waiting, group,
+             stalls);
+    if (stalls > 1)
+      fail($sformatf("slice %0d: a recycled queue above %0d waiting flows in groups of %0d stopped the port %0d times",
+                     s, waiting, group, stalls));
+
+    foreach (fillers[i])
+      release_flow(signature_of(fillers[i]), cycle + 1 + i);
+    drain();
+  endtask
+
   task automatic test_single_flow();
     engine_latency_min = 200;
     engine_latency_max = 200;
-    for (int s = 0; s < SLICES; s++) begin
-      logic [319:0] key = random_key(s);
-      longint install_at = -1;
-      longint installs_before = installs_done;
-      longint window_start = -1;
-      longint accepted_start;
-      real rate;
-      int sent = 0;
-      while (1) begin
-        while (lookup_queue.size() >= 4)
-          @(posedge clk);
-        send(key, 64);
-        sent++;
-        if (install_at < 0 && installs_done > installs_before)
-          install_at = last_install_accept;
-        if (install_at >= 0 && window_start < 0 && cycle >= install_at + 900) begin
-          window_start = cycle;
-          accepted_start = lookups_accepted;
-        end
-        if (window_start >= 0 && cycle >= window_start + 500)
-          break;
-        if (sent > 5000) begin
-          fail($sformatf("slice %0d: the single flow never got its install", s));
-          break;
-        end
-      end
-      if (window_start >= 0) begin
-        rate = real'(lookups_accepted - accepted_start) / real'(cycle - window_start);
-        $display("slice %0d single flow: %0.4f lookups per cycle from %0d cycles after the install", s, rate, 900);
-        if (rate < 0.99)
-          fail($sformatf("slice %0d: single flow runs at %0.4f lookups per cycle after the drain", s, rate));
-      end
-      drain();
-    end
+    for (int s = 0; s < SLICES; s++)
+      line_rate_flow(s, 0);
+    for (int waiting = 1; waiting <= PENDING_ENTRIES - 4; waiting++)
+      line_rate_flow(waiting % SLICES, waiting);
+    for (int waiting = 0; waiting <= PENDING_ENTRIES - 6; waiting++)
+      recycled_queue(waiting % SLICES, waiting, 4);
+    for (int group = 1; group < DESCRIPTORS; group *= 2)
+      if (group != 4)
+        recycled_queue(group % SLICES, 0, group);
   endtask
 
   // PENDING TABLE AND DESCRIPTOR STORE
@@ -1575,6 +1697,32 @@ module fvc_tb;
     drain();
   endtask
 
+  // The same with one tail returned at a time, because in a batch a tail returned to the wrong place
+  // can be hidden by the return of the descriptor that it hit. The free map stages the next
+  // descriptor a cycle ahead, so the waiting flow takes the staged one and then the returned tail,
+  // and every second descriptor is returned as a tail. The offset picks which half.
+  task automatic single_tail_sweep(input int s, input int offset);
+    logic [319:0] keeper = random_key(s);
+    open_held_flow(keeper, offset);
+    wait_lookups_sent();
+    wait_held(signature_of(keeper));
+    for (int taken = 1 + offset; taken < DESCRIPTORS - 8; taken += 2) begin
+      logic [319:0] key = random_key(s);
+      open_held_flow(key);
+      wait_lookups_sent();
+      wait_held(signature_of(key));
+      release_flow(signature_of(key), cycle + 1);
+      while (install_queue.size() > 0 || install_presented)
+        @(posedge clk);
+      wait_cycles(30);
+      send(keeper, 64);
+      send(keeper, 64);
+      wait_lookups_sent();
+    end
+    release_flow(signature_of(keeper), cycle + 1);
+    drain();
+  endtask
+
   // Allocate bypass at every entry index: two back-to-back lookups of a new flow while the
   // waiting flows take the lower entries one more each time.
   task automatic bypass_every_entry(input int s);
@@ -1602,23 +1750,34 @@ module fvc_tb;
   endtask
 
   task automatic test_overflow();
+    longint first_fill[SLICES];
+    longint second_fill;
+    int s;
     bypass_every_entry($urandom_range(SLICES - 1));
-    for (int s = 0; s < SLICES; s++) begin
-      longint first_fill;
-      longint second_fill;
+    for (s = 0; s < SLICES; s++) begin
       fill_pending_table(s);
-      fill_descriptors(s, first_fill);
+      fill_descriptors(s, first_fill[s]);
       tail_sweep(s);
       fill_descriptors(s, second_fill);
-      $display("slice %0d: %0d and %0d packets of one held flow accepted before the stall", s, first_fill,
+      $display("slice %0d: %0d and %0d packets of one held flow accepted before the stall", s, first_fill[s],
                second_fill);
-      if (first_fill < DESCRIPTORS)
-        fail($sformatf("slice %0d holds only %0d packets of one flow, expected at least %0d", s, first_fill,
+      if (first_fill[s] < DESCRIPTORS)
+        fail($sformatf("slice %0d holds only %0d packets of one flow, expected at least %0d", s, first_fill[s],
                        DESCRIPTORS));
-      if (second_fill != first_fill)
+      if (second_fill != first_fill[s])
         fail($sformatf("slice %0d holds %0d packets after a drain, %0d before: descriptors leak", s, second_fill,
-                       first_fill));
+                       first_fill[s]));
     end
+
+    // one tail at a time
+    s = $urandom_range(SLICES - 1);
+    single_tail_sweep(s, 0);
+    single_tail_sweep(s, 1);
+    fill_descriptors(s, second_fill);
+    $display("slice %0d: %0d packets of one held flow accepted after the single tails", s, second_fill);
+    if (second_fill != first_fill[s])
+      fail($sformatf("slice %0d holds %0d packets after the single tails, %0d before: descriptors leak", s,
+                     second_fill, first_fill[s]));
   endtask
 
   // BACK-PRESSURE
