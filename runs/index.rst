@@ -5,7 +5,7 @@ One row a run that decided something, oldest first. Setup figures are func at
 SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
 database with ideal clocks and placement's wire estimate up to slice-06 and
 top-04, after the tree with propagated clocks from slice-07 and top-05, and
-from the sign-off command's extraction for slice-08 and slice-09. Top figures
+from the sign-off command's extraction for slice-08 to slice-10 and top-07c. Top figures
 rest on the slice's views and leave out paths inside the slices. DRC is the
 router's marker count and the sign-off deck's verdict; n/a where the stage has
 none.
@@ -35,6 +35,9 @@ top-03G   working-tree timing fixes        placed      +88.4    0        +0.2   
 top-04    committed fixes at 97612f7       placed      +45.4    0        0.0       n/a      n/a 27,441 cells
 top-05    tree on a stand-in slice view    cts         -0.2     -0.2     +8.4      167,684  n/a 31,660 cells
 top-06    tree and route on routed views   grt         -7.3     -14.8    -0.1      2,835    n/a 32,213 cells
+top-07a   tables in the channel, grt       grt         +29.7    0        +8.0      0        n/a 31,489 cells
+top-07b   first detailed route             routed      n/a      n/a      n/a       0        35  n/a
+top-07c   pins clear straps, signoff       final       +10.2    0        -19.8     0        0   31,558 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 The records: slice-01 to slice-10 and top-01 to top-07 beside this file. The

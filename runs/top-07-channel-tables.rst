@@ -140,3 +140,71 @@ hold WNS, FF                    +9.4 ps           +10.0 ps
 clk port registers off mean, SS 26.9 ps           28.5 ps
 clk port registers off mean, FF 19.4 ps           17.7 ps
 =============================== ================= =================
+
+Second detailed route and the ECO
+---------------------------------
+
+Detailed routing took 52 minutes on 8 threads and ended with no markers
+(11,086 after the first pass, 1,510 after the second, 0 after the ninth;
+345,017 vias). The ECO stage read the routed parasitics in the flow's
+constraints::
+
+   [INFO FLW-0950] eco before: setup slow WNS 10.2 TNS 0.0, hold fast WNS -19.3 TNS -2149.4, hold slow WNS -21.6
+   [INFO FLW-0954] eco: 5 pins over their slew limit
+   [INFO FLW-0952] eco: 659 cells added
+
+The hold misses are at the bus input registers (``u_nbr_bus.first_data_q``,
+653 endpoints). The tree step met their hold on placement's estimate of
+the 134 um from the die edge, but the routed bus runs straight on M7, whose
+resistance is low, so the data comes earlier. The ECO added 651 hold
+buffers and 8 buffers for slew and routes the whole top again. Its global
+route stopped on 103 overflows (``GRT-0116``); allowed to end congested, it
+went on to a detailed route whose first pass left 147,917 markers (against
+11,086 for the stage's own route), mostly M6 and M7 end-of-line keep-outs and
+shorts, and the run was stopped after 40 minutes, unexplained. The top was
+finished from the routed database without the ECO (``make top-final
+TOP_FINAL_FROM=routed``).
+
+Sign-off
+--------
+
+``signoff run signoff/fvc_top.toml -j 6 --record`` on that layout took 35
+minutes (drc alone 2,109 s)::
+
+   SIGNOFF FAIL fvc_top (not signed off): 23 passed; failed: crossings, routing, ir, slack, clocks, electrical
+
+   fail hold/func/FF: -0.019795 ns (at least 0), nbr_in_data[286] to u_nbr_bus.first_data_q[286]$_DFF_P_/D; 329 of 14314 endpoints miss
+   fail slew/func/SS: 5 pins over; worst place7702/A 0.358 ns (at most 0.32)
+   fail drop/VDD: 2.1097 % (at most 2), 14.8 mV at u_counters.gen_table[1].u_store.u_macro (156.12, 191.112)
+   fail slew/func/TT: 67.42 ps (at most 60), u_nbr_bus.out_data[287]$_DFF_P_/CLK; 23 of 6606 pins over
+   fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_slice3.scan_in[3] (clk)
+   fail pending/*: nothing fails under the pending row fvc_top:routing: remove the row
+
+Routing, DRC (0 markers beyond a stock block's), LVS, the bench, gate-level
+simulation, equivalence, coverage and mutants pass. The scan inputs are
+asynchronous to the crossings check once their func setup paths are false;
+they are now listed in ``signoff/fvc_top.crossings.toml``, and the routing
+row is gone from ``signoff/pending``. The other four misses stand there.
+
+=============================== ============================ ==========
+figure                          sign-off                     limit
+=============================== ============================ ==========
+setup WNS func SS / TT / FF     +10.2 / +137.8 / +195.3 ps   0
+hold WNS func FF                -19.8 ps                     0
+setup WNS shift SS              +571.5 ps                    0
+port registers off mean, SS     25.0 ps                      41.7 ps
+clock-pin slew, TT              67.4 ps                      60 ps
+static drop VDD / VSS           2.110% / 1.998%              2.0%
+power at the workload           192.2 mW                     
+placed cells                    31,558                       
+wire                            506,521 um                   
+=============================== ============================ ==========
+
+The project's checks on this layout: ``make scan-flush`` passes (21 chains,
+34,706 flops), ``scripts/ir_sum`` passes (VDD 2.971% and VSS 2.830% at 1.25
+times the workload's power, limit 3%), the four-state check of the final
+netlists passes, SLVT is 5.9% of the top's cells. ``scripts/flat_timing
+final`` fails: func SS setup -42.8 ps from
+``u_slice2/u_forward_queue.out_valid`` to ``u_fwd_arbiter.fwd_handle[10]``,
+which the slice's view reads as met, the bus hold above, and hold inside the
+slices -0.5 to -0.7 ps at FF, where the slice alone reads +1.4 ps.

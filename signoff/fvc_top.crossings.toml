@@ -30,3 +30,12 @@ reason = "address, direction and write data are held on hclk while the request i
 scheme = "qualified"
 from = ["u_ahb_slave.result_rdata_q", "u_ahb_slave.result_error_q"]
 reason = "read data and error are held on clk while the acknowledge is up and sampled on hclk only after the synchronized acknowledge"
+
+# SCAN INPUTS IN FUNC
+# The func constraints leave the scan inputs' setup paths out, which makes them asynchronous here.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan inputs reach only scan multiplexers, whose select scan_en is held low in func; the bench drives them at random in every run and shift times them as data"

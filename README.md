@@ -12,9 +12,7 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed slice (filler cells left out)](runs/fvc_slice_routed.png)
-
-![Top after the clock tree: four slices around the arm and the channel](runs/fvc_top_cts.png)
+![Routed top: four slices around the arm, the counter tables in the channel (filler cells left out)](runs/fvc_top_routed.png)
 
 ## Status
 
@@ -23,15 +21,17 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
 `fvc_slice` is **signed off**: its whole `signoff run` ended **SIGNOFF PASS fvc_slice**
 (27 checks) on the layout that the flow of commit ed5426f made, run with the
-configuration of commit b1fa9c5 and recorded in `runs/signoff.csv` at commit c0cf136
-(runs/slice-10).
+configuration of commit b1fa9c5 (runs/slice-10).
 
-`fvc_top` is not signed off. With the counter tables moved to the vertical channel,
-global routing ends with no overflow and the top meets setup and hold on placement's
-estimates (runs/top-07). Its first detailed route left 35 router markers at ten bus pins
-beside M7 straps; the pin rule is fixed and the top is being routed again. No whole
-`signoff run` exists for the top yet, so the design as a whole is **not signed off**.
-Top figures below come from the flow's own timing at the stage named.
+`fvc_top` is routed, finished and streamed to GDS with the signed-off slice merged in,
+but it is **not signed off**. Its whole `signoff run` ended **SIGNOFF FAIL** (23 checks
+pass) on the layout that the flow of commit 45479b9 routed, finished without its ECO
+(runs/top-07). It misses hold by 19.8 ps at the bus input registers, slew at 5 pins,
+clock-pin slew at 23 bus registers and the static drop on VDD at the north counter
+table; each stands in `signoff/pending`. The ECO that mends the first two did not
+finish its reroute. Two further misses of that run, the scan inputs' crossings and a
+stale pending row, are mended in the configuration since. The design as a whole is
+therefore **not signed off**. Both runs' figures are recorded in `runs/signoff.csv`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -39,22 +39,27 @@ Top figures below come from the flow's own timing at the stage named.
 | slice setup, shift | WNS >= 0 | +5,761.9 ps SS | runs/slice-10 (signoff) | ed5426f |
 | slice hold, func and shift | WNS >= 0 | +1.4 ps FF, +11.5 ps TT, +23.0 ps SS | runs/slice-10 (signoff) | ed5426f |
 | slice clock | signoff clocks check | port registers within 12.9 ps of the mean (limit 41.7), clock-pin slew 40.8 ps at TT (limit 60); passes | runs/slice-10 (signoff) | ed5426f |
-| slice electrical | Liberty and SDC limits | passes: worst slew 306.4 ps (limit 320), no capacitance over | runs/slice-10 (signoff) | ed5426f |
-| slice DRC, LVS, routing | clean | pass (0 router markers, deck clean, LVS 7 of 7) | runs/slice-10 (signoff) | ed5426f |
-| slice utilization | at most 53% (routed) | 50.5% (cells 5,056.2 um2 with buffers and taps, SRAMs 4,564.6 um2) | scripts/slice_utilization on the final slice | ed5426f |
-| SLVT share | at most 25% of cells | slice 7.4% (final); top 6.3% (placed, runs/top-04) | scripts/slvt_share | ed5426f, 97612f7 |
-| slice static IR at workload power | 0.4% (the slice's share) | 0.267% VDD, 0.265% VSS (1.87 mV) at 36.5 mW | runs/slice-10 (signoff) | ed5426f |
-| IR of both levels added at 1.25 x peak | 3% per rail | not measured: the top is not signed off | | |
-| top setup and hold at global route (sign-off constraints, placement estimates) | WNS >= 0 | func setup +29.7 ps SS, hold +8.0 ps FF; shift setup +551.7 ps, hold +10.0 ps; port registers within 26.1 ps of the mean (limit 41.7) | runs/top-07 | ed5426f |
-| top global route | no overflow | 0 | runs/top-07 | ed5426f |
-| top detailed route | 0 markers | 35 at ten bus pins beside M7 straps (first route); pin rule fixed, second route running | runs/top-07 | ed5426f |
-| flat timing across levels | WNS >= 0 | not run on final netlists (top not routed) | | |
-| scan chains | 21, each flushed | slice final netlist: 4 chains of 1,756 to 1,757, SCAN PASS; chip with the placed top: 21 chains, 34,706 flops, SCAN PASS | `make scan-flush-slice`, `make scan-flush` | ed5426f, 7613929 |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | ed5426f |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | ed5426f |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | ed5426f |
-| coverage | 90% of lines and branches | slice 98.2% and 97.7%, top 98.7% and 98.3% | `--only coverage` | 42b280f |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `--only mutants` | 42b280f |
+| slice electrical | Liberty and SDC limits | passes: worst slew 306.4 ps (limit 320) | runs/slice-10 (signoff) | ed5426f |
+| slice DRC, LVS, routing | clean | pass | runs/slice-10 (signoff) | ed5426f |
+| slice utilization | at most 53% (routed) | 50.5% (cells 5,056.2 um2 with buffers and taps, SRAMs 4,564.6 um2) | scripts/slice_utilization | ed5426f |
+| top setup, func | WNS >= 0 | +10.2 ps SS, +137.8 ps TT, +195.3 ps FF | runs/top-07 (signoff) | 45479b9 |
+| top setup, shift | WNS >= 0 | +571.5 ps SS | runs/top-07 (signoff) | 45479b9 |
+| top hold, func and shift | WNS >= 0 | **-19.8 ps FF** at the bus input registers (329 endpoints) | runs/top-07 (signoff) | 45479b9 |
+| top clock | signoff clocks check | port registers within 25.0 ps of the mean (limit 41.7); **clock-pin slew 67.4 ps** at TT (limit 60, 23 pins) | runs/top-07 (signoff) | 45479b9 |
+| top electrical | Liberty and SDC limits | **5 pins over 320 ps**, worst 358.0 ps | runs/top-07 (signoff) | 45479b9 |
+| top DRC, LVS, routing | clean | pass (0 router markers, 0 opens, 0 shorts) | runs/top-07 (signoff) | 45479b9 |
+| top static IR at workload power (192.2 mW) | 2.0% | **VDD 2.110%**, VSS 1.998% | runs/top-07 (signoff) | 45479b9 |
+| IR of both levels at 1.25 x workload power | 3% per rail | VDD 2.971%, VSS 2.830%; passes | scripts/ir_sum | ed5426f, 45479b9 |
+| SLVT share | at most 25% of cells | slice 7.4%, top 5.9% (final) | scripts/slvt_share | ed5426f, 45479b9 |
+| flat timing across levels | WNS >= 0 | **fails**: func SS setup -42.8 ps (slice to forward arbiter), hold -15.4 ps (bus inputs), -0.7 ps inside the slices at FF | scripts/flat_timing final | ed5426f, 45479b9 |
+| scan chains | 21, each flushed | final netlists: 21 chains, 34,706 flops, SCAN PASS | `make scan-flush` | ed5426f, 45479b9 |
+| four-state reset | no control output unknown | final netlists: 26 outputs, none X or Z; passes | scripts/four_state_reset | ed5426f, 45479b9 |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | 45479b9 |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | 45479b9 |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | 45479b9 |
+| coverage | 90% of lines and branches | slice 98.2% and 97.7%, top 98.7% and 98.3% | signoff coverage | ed5426f, 45479b9 |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | signoff mutants | b19415e, 45479b9 |
+| mutants (seed 3, slice) | 85% of 30 | 27 of 30 | `--only mutants --seed 3` | b19415e |
 
 ## RTL freeze
 
@@ -70,27 +75,31 @@ slice at 50.5%. Later RTL changes need a reason from a report, a review or a fai
 
 Each stands in `signoff/pending` with its figure.
 
-- `fvc_top` is not signed off. Its first detailed route (runs/top-07) left 35 router
-  markers at the die edges, at ten bus pins on the M7 track beside a supply strap, where
-  the spacing table asks 72 nm and the track leaves 48 nm. The pin rule now uses that
-  spacing, and the top is routed again from placement. The top's ECO, final and GDS
-  stages have not run on a routed top, and no whole `signoff run` exists for it, so its
-  checks, the top's IR, the IR sum, flat timing and the flush of the final top netlist
-  have not run.
-- The slice's hold at FF is +1.4 ps alone. Flat timing can read a block's hold a few
-  picoseconds worse than the block alone; it has not run yet.
+- `fvc_top` hold: the bus input registers miss hold by up to 19.8 ps at FF. The tree
+  step met it on placement's estimate of the 134 um from the die edge, but the routed
+  bus runs straight on M7 and comes earlier. The ECO adds 651 hold buffers and mends
+  the 5 slew pins too, but its full reroute left 147,917 markers after its first pass
+  (the stage's own route leaves 11,086) and was stopped; the cause is not known.
+- `fvc_top` clock-pin slew: 67.4 ps at TT on 23 bus registers (limit 60 ps).
+- `fvc_top` drop: VDD reads 2.110% (limit 2.0%) at the north counter table in the
+  channel, which only the channel's M5 and M6 straps feed. The fix is a denser grid over
+  the tables at the floorplan.
+- Flat timing fails: func SS setup -42.8 ps from `u_slice2`'s forward queue to the
+  forward arbiter, a path the slice's view reads as met; the bus hold above; and hold
+  inside the slices at -0.5 to -0.7 ps at FF, where the slice alone reads +1.4 ps.
 - The func constraints of the top leave the setup paths from `scan_in` out (hold stays
-  timed): with `scan_en` held low they end at scan multiplexers that select the
-  functional input, and the bench drives random scan inputs in every run. No mode times
-  `scan_en` itself switching (the slice's view gives its tree 1,848 ps at SS).
-- Mutants drawn with `--seed 3` leave the slice at 25 of 30, one below the bar (a
-  free-map tail comparator, the BIST fail-flag mutants and a drain flag). The BIST
-  compare and fail-flag mutants need a failing memory that the bench cannot make.
+  timed), and the crossings check lists them: with `scan_en` held low they end at scan
+  multiplexers that select the functional input, and the bench drives random scan
+  inputs in every run. No mode times `scan_en` itself switching (the slice's view gives
+  its tree 1,848 ps at SS).
+- Mutant survivors that no port-level test can kill: the slice's BIST write-enable and
+  fail-flag mutants (they need a failing memory) and a `read_q` clear that differs only
+  for a one-cycle reset, which the specification does not allow.
 - Held packets of one flow wait for release as long as hits at line rate of another
   flow keep their slice's forward port full. The `backpressure` run reports the wait,
   but no bound is specified (doc/interface.rst).
 - The design is over the plan's size at both levels (slice 29,591 synthesized cells
-  and 34,024 at the end with buffers and taps, fill left out; top about 27,700 at placement), within
+  and 34,024 at the end with buffers and taps, fill left out; top 31,558 placed), within
   the specification's limits of 46,000 and 36,000.
 
 ## Tools
