@@ -184,7 +184,9 @@ Routing, DRC (0 markers beyond a stock block's), LVS, the bench, gate-level
 simulation, equivalence, coverage and mutants pass. The scan inputs are
 asynchronous to the crossings check once their func setup paths are false;
 they are now listed in ``signoff/fvc_top.crossings.toml``, and the routing
-row is gone from ``signoff/pending``. The other four misses stand there.
+row is gone from ``signoff/pending``. With both changes (commit 5cecb43),
+``--only crossings,routing`` on the same layout passes 9 of 9 and 6 of 6.
+The other four misses stand in ``signoff/pending``.
 
 =============================== ============================ ==========
 figure                          sign-off                     limit
