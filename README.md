@@ -16,8 +16,8 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
 ## Status
 
-`make ci` passes (6 passed, 0 failed, about 10 minutes, in a fresh clone at commit
-8b5a29b). The RTL is frozen at commit 97612f7 (see below).
+`make ci` passes (6 passed, 0 failed, about 14 minutes, in a fresh clone at commit
+5cecb43). The RTL is frozen at commit 97612f7 (see below).
 
 `fvc_slice` is **signed off**: its whole `signoff run` ended **SIGNOFF PASS fvc_slice**
 (27 checks) on the layout that the flow of commit ed5426f made, run with the
