@@ -130,8 +130,9 @@ Findings on the first plan
      - Partly. The outline was derived from the measured area (146.34 x 132.30 um, die
        309.0 um, ``runs/slice-06-outline-16-entries.rst``) and ``check_floorplan.py``
        checks the slice's 53% and 14 um offset and the top's square die and 12 um
-       channels in ``make slice-check``. The placed slice is at 48.7%. The utilization
-       script has not yet run on a routed slice.
+       channels in ``make slice-check``. The placed slice is at 48.7%, and
+       ``scripts/slice_utilization`` reads 50.5% on the signed-off slice
+       (``runs/slice-10-scan-enable.rst``).
    * - R7
      - serious
      - All SRAM pins are on one long side on M4, and only one outer edge of a slice faces
@@ -141,8 +142,8 @@ Findings on the first plan
        10 um, with the verdict SRAM at the outer corner.
      - Partly. ``flow/fvc_slice/macros.tcl`` places the row, and ``check_floorplan.py``
        checks the orientations, pin sides and 8 to 14 um channels
-       (``runs/slice-03-ci-checks.rst``). Global routing and its overflow in the channels
-       have not run yet.
+       (``runs/slice-03-ci-checks.rst``). The slice routes with no overflow and no
+       router markers, and its whole sign-off passes (``runs/slice-10-scan-enable.rst``).
    * - R8
      - moderate
      - ``lkp_ready`` depended on the target slice, which is the hash of the key offered
@@ -152,7 +153,9 @@ Findings on the first plan
      - Partly. ``report_checks`` from ``lkp_key`` to ``lkp_ready`` found no path on
        every placed top (``runs/top-03-placement.rst``), and every bench run fails an
        output that changes between 10% and 70% of the cycle. ``backpressure`` shows no
-       overflow. The check has not run on the routed top.
+       overflow. On the routed top, func setup passes at every corner in the sign-off run
+       of ``runs/top-07-channel-tables.rst``; the search from ``lkp_key`` to
+       ``lkp_ready`` was not repeated there.
    * - R9
      - moderate
      - One feed point per bump on the 50 um checkerboard scales to about 3.2% drop in the
@@ -163,8 +166,10 @@ Findings on the first plan
      - Partly. The drop run on the top floorplan gave 0.81% and 0.75% for the slices'
        load, and 1.00% and 1.08% on the placed top, within the top's 2.0%
        (``runs/top-02-floorplan-and-grid.rst``). ``signoff run --only grid`` passes on the
-       placed top, but signoff's ``ir`` needs routing, so the IR sum over both levels
-       (``scripts/ir_sum``) has no routed runs to add yet.
+       placed top. On the routed levels signoff's ``ir`` reads 0.267% in the slice and
+       2.110% (VDD) in the top, over the top's 2.0% at the north counter table, and
+       ``scripts/ir_sum`` gives 2.971% at 1.25 times the workload's power, within 3%
+       (``runs/top-07-channel-tables.rst``). The top's miss stands open.
    * - R10
      - moderate
      - A counter read as two SRAM reads tears across a carry. The low word reads
@@ -190,9 +195,9 @@ Findings on the first plan
        rate.
      - No change. ``fakeregfile_128x64`` has separate read and write ports. Its shipped
        model has the wrong ports, so the project writes its own.
-     - Not yet. The ``macros`` check of signoff runs in a full sign-off on the routed
-       layout, which has not run. The bench simulates the project's own model of the
-       two-port macro in every run.
+     - Covered. The ``macros`` check passes in the top's whole sign-off run
+       (``runs/top-07-channel-tables.rst``), and the bench simulates the project's own
+       model of the two-port macro in every run.
 
 Cases found by reading the fixed plan
 -------------------------------------
