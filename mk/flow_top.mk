@@ -58,7 +58,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call top_stage,place,$(TOP_OUT)/floorplan.odb $(TOP_SCRIPTS) \
-	  $(addprefix $(TOP_FLOW_DIR)/,pins.tcl bus_flops.tcl global_place.tcl resize.tcl) \
+	  $(addprefix $(TOP_FLOW_DIR)/,pins.tcl bus_flops.tcl global_place.tcl resize.tcl detail_place.tcl) \
 	  $(TOP_FLOW_DIR)/scan_stitch.tcl $(addprefix flow/common/,supplies.tcl constraints.tcl flow_rules.sdc) \
 	  $(TOP_VIEWS)/fvc_slice_slow.lib $(TOP_VIEWS)/fvc_slice_fast.lib,\
 	  $(ORFS_TOP) clean_place && $(ORFS_TOP) place do-3_6_place_repair_timing && \
@@ -84,7 +84,7 @@ TOP_LATE := $(TOP_SCRIPTS) $(TOP_FLOW_DIR)/route.mk flow/common/flow_rules.sdc
 
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_OUT)/placed.odb $(TOP_LATE) \
-	  $(addprefix $(TOP_FLOW_DIR)/,cts.tcl post_cts.tcl) flow/common/post_cts.tcl flow/common/wire_rc.tcl,\
+	  $(addprefix $(TOP_FLOW_DIR)/,cts.tcl post_cts.tcl) flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/wire_rc.tcl,\
 	  $(ORFS_TOP) clean_cts && cp $(TOP_OUT)/placed.odb $(TOP_RESULTS)/3_place.odb && \
 	  $(ORFS_TOP) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_OUT)/cts.odb)
 
@@ -101,7 +101,7 @@ top-route: top-grt
 
 # The last timing misses are mended on the routed database.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,eco.tcl fastroute.tcl grt_layers.tcl bus_guides.tcl),\
+	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,eco.tcl fastroute.tcl grt_layers.tcl),\
 	  rm -f $(TOP_OUT)/eco.odb && \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_OUTPUT=$(TOP_OUT)/eco.odb && \

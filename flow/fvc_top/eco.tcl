@@ -16,6 +16,21 @@ set setup_margin 0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # PARASITICS FROM THE ROUTED WIRES
+# The cuts take the platform's via resistances (setRC.tcl) before extraction,
+# as for the slice's views.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohms * 1000.0}]
+    incr cuts
+  }
+}
+close $rc_file
+if {$cuts == 0} {
+  utl::error FLW 955 "eco: no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+
 proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -32,6 +47,20 @@ proc eco_slack {label} {
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
+# Each net's pins and their cells' places, to find the nets that the repair
+# changed.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 # BEFORE
 eco_extract 5_4_eco_before
 eco_slack before
@@ -43,45 +72,83 @@ if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $sle
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 } else {
 
+  # AN INCREMENTAL ROUND
+  # Only the nets whose pins the repair changes or moves lose their wires and
+  # are routed again; the others, the bus among them, keep theirs. (A first
+  # version tore up every signal wire and routed the top afresh, and the
+  # detailed router ended its first pass with 147,917 markers.)
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  source $::env(TOP_FLOW)/grt_layers.tcl
+  global_route -start_incremental
+
+  set signatures {}
+  set masters {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+
   # REPAIR
   # The resizer estimates the nets it changes from placement; the others keep
   # their extracted parasitics.
-  remove_fillers
-  set cells_before [llength [$block getInsts]]
+  # The bus bits' port nets keep their straight M7 wires: a buffer on one
+  # would be legalized into the channel, far from its bit (post_cts.tcl).
+  set bus_port_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match nbr_* [$bterm getName]]} {
+      lappend bus_port_nets [$bterm getNet]
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
   estimate_parasitics -placement
   eco_extract 5_4_eco_routed
   repair_design -slew_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
+  foreach net $bus_port_nets {
+    $net setDoNotTouch 0
+  }
+
+  # Only new and resized cells move in legalization.
+  set resized 0
+  foreach inst $locked {
+    if {[[$inst getMaster] getName] eq [dict get $masters [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      incr resized
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   check_placement -verbose
   global_connect
-  utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+  utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $resized resized"
 
   # ROUTES
-  # On the slice, the detailed router took a routed database as new and met
-  # the old wires as obstacles, so the whole top is routed again here, as at
-  # the global routing stage: the bus bits are held back and given their
-  # straight guides afterwards.
+  set torn 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
       odb::dbWire_destroy [$net getWire]
+      incr torn
     }
   }
-  foreach bterm [$block getBTerms] {
-    if {[string match nbr_* [$bterm getName]]} {
-      [$bterm getNet] setSpecial
-    }
-  }
-  source $::env(FASTROUTE_TCL)
-  source $::env(TOP_FLOW)/grt_layers.tcl
-  # After the hold buffers the global router left about 100 overflows (GRT-0116
-  # stopped the first ECO run), which the detailed router is left to clear.
-  global_route -congestion_iterations 30 -allow_congestion -verbose
-  source $::env(TOP_FLOW)/bus_guides.tcl
-
-  # DETAILED ROUTE AND FILL
+  utl::info FLW 956 "eco: $torn nets lose their wires"
+  global_route -end_incremental -allow_congestion -verbose
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -verbose 1
   if {![design_is_routed]} {

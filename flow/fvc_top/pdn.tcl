@@ -49,6 +49,15 @@ define_pdn_grid -name slices -macro -cells fvc_slice -voltage_domains CORE -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAMS
+# An SRAM's M4 rails take the core grid's M5 straps, two of each net over
+# a counter table, which reach M7 through M6. Each counter table draws about
+# 8 mW, and with the core's M6 at 5.4 um only 12 M5-M6 crossings fed it: the
+# north table read 14.8 mV of drop (2.11%, limit 2%) in top-07's sign-off,
+# 2 mV over the cells beside it. Over each SRAM and its halo M6 straps stand
+# at a quarter of the core's pitch, which gives four times the crossings.
 define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeram7_128x64} -voltage_domains CORE \
   -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,71 +1,4 @@
-# SRAM CLOCK PINS ON REGISTER LEAVES
-# Each SRAM clock pin joins the nearest leaf net of the ungated clk tree, so
-# that it is clocked with the registers around it. A leaf qualifies when its
-# driver reaches the clk port through buffers alone and it clocks a flop.
 set block [ord::get_db_block]
-
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc on_ungated_clk {net} {
-  for {set depth 0} {$depth < 256} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} {
-        return 1
-      }
-    }
-    set driver [driver_iterm $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_iterm $net]
-  if {$driver eq ""} continue
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr flops
-    }
-  }
-  if {$flops && [on_ungated_clk $net]} {
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $x $y]
-  }
-}
-if {![llength $leaves]} {
-  utl::error FLW 941 "post_cts: no leaf net of the clk register tree found"
-}
-
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  utl::info FLW 942 [format "post_cts: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
 
 # GATES OF PORT REGISTERS
 # Registers on port paths may lie at most 41.7 ps (5% of the period) from the
@@ -179,4 +112,33 @@ utl::info FLW 945 [format "post_cts: %d clock gates delayed, clk mean %.1f ps at
   $delayed [expr {$mean * 1e12}]]
 
 # REPAIR AGAINST THE BUILT TREE
+# The SRAM clock pins get their leaf twins in the common script, which then
+# repairs setup and hold.
+# Hold at the bus inputs is repaired with 40 ps in hand (flow.sdc reads
+# ::fvc_bus_hold_margin). Placement's estimate reads each bit's wire from its
+# pin at the south edge to its first register at the platform's average
+# signal RC, and the routed bit runs on M7: on the layout of top-07 the
+# estimate read hold at those 576 registers 8 to 44 ps better than the
+# extracted layout (median 34 ps), and 323 of them missed hold at FF by up
+# to 19.8 ps.
+# The bus bits' port nets are held in this repair: each runs straight over a
+# slice on M7 from its pin to its buffer by the arm, and a hold buffer put on
+# it is legalized into the channel, 70 um from its bit (26,982 overflows at
+# global routing in the first run of top-08). Hold is mended behind the buffer.
+set bus_port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match nbr_* [$bterm getName]]} {
+    lappend bus_port_nets [$bterm getNet]
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+utl::info FLW 946 "post_cts: [llength $bus_port_nets] bus port nets held in the repair"
+set ::fvc_bus_hold_margin 40
 source $::env(FVC_FLOW)/common/post_cts.tcl
+unset ::fvc_bus_hold_margin
+foreach net $bus_port_nets {
+  $net setDoNotTouch 0
+}
+# The constraints that the later stages inherit are the plain ones.
+read_sdc $::env(FVC_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc

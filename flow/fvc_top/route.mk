@@ -4,6 +4,7 @@
 # With BUFx12 at every level the gated branches reached 54 ps from the mean,
 # over the limit for port registers, so BUFx24 drives the upper levels.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export FVC_CTS_LEAF_MACROS = fakeregfile_128x64 fakeram7_128x64
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \

@@ -1,0 +1,44 @@
+# SLEW ON THE LEGAL PLACEMENT
+# repair_design puts its buffers along each net's Steiner tree, over the
+# slices too, where no row stands, and detailed placement then moves them to
+# the nearest free row. In top-07 two scan-enable buffers went 72 um west
+# into the channel and 105 um south to the arm, which left one of them
+# 205 um of wire and 358 ps of slew at SS (limit 320) in sign-off. Here
+# repair_design runs again on the legal placement, and detailed placement
+# after it, up to three rounds while its estimate finds signal pins over the
+# limit (the clock nets wait for the tree and are not counted).
+source $::env(FVC_FLOW)/common/constraints.tcl
+source $::env(LAYER_PARASITICS_FILE)
+
+# Pins over the slew limit on the estimate, leaving out the clock nets. A
+# name that cannot be found again counts as a miss.
+proc signal_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set misses 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    }
+    incr misses
+  }
+  return $misses
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set misses [signal_slew_misses]
+  utl::info FLW 947 "detail_place: round $round, $misses signal pins over the slew limit on the estimate"
+  if {$misses == 0 && $round > 1} break
+  repair_design_helper
+  detailed_placement
+  optimize_mirroring
+}
+estimate_parasitics -placement
+utl::info FLW 948 "detail_place: [signal_slew_misses] signal pins over the slew limit after repair"
+
+source $::env(FVC_FLOW)/common/supplies.tcl
