@@ -7,13 +7,26 @@ set ::clock_tree_built 1
 read_sdc $::env(FVC_SDC)
 source $::env(FVC_FLOW)/common/flow_rules.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# The flow's constraints leave scan_en free, so one session judges the paths
-# of both modes. Hold keeps the flow's margin above zero.
+# AN ECO THAT KEEPS EVERY WIRE
+# The routed top is mended by threshold-voltage swaps alone: ASAP7's L, R and
+# SL cells of one function share their outline and pin shapes, so a swap
+# changes no wire and needs no routing. (Two rounds that routed again failed:
+# tearing up every signal wire left 147,917 markers after the first pass, and
+# an incremental global route followed by the detailed router left 530,258,
+# because the router took the whole routed top as new and met its old wires.)
+# Setup misses take cells of their paths one step faster (R to L, L to SL),
+# where their hold allows it; hold misses take cells one step slower (SL to
+# L, L to R), where their setup allows it; a pin over its slew limit gets its
+# driver one step faster. Each round times the top again on its extracted
+# wires. What the swaps cannot mend stays for the sign-off to report.
+# Margins and rooms in ps, the libraries' time unit.
 set setup_margin 0
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin 0
+set setup_room 30
+set hold_room 10
+set rounds 4
 
 # PARASITICS FROM THE ROUTED WIRES
 # The cuts take the platform's via resistances (setRC.tcl) before extraction,
@@ -30,138 +43,151 @@ close $rc_file
 if {$cuts == 0} {
   utl::error FLW 955 "eco: no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
 }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+# Worst and total negative slack from the paths themselves: after
+# replace_cell, worst_slack kept reading -872.5 ps at SS from a path that the
+# timer no longer reported (a trial on the layout of top-07).
+proc eco_worst {side corner} {
+  set worst ""
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    set total [expr {$total + $slack}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
+  if {$worst eq ""} {
+    set path_end [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    set worst [expr {$path_end eq "" ? 0.0 : [get_property $path_end slack]}]
+  }
+  return [list $worst $total]
 }
 
 proc eco_slack {label} {
-  utl::info FLW 950 [format "eco %s: setup slow WNS %.1f TNS %.1f, hold fast WNS %.1f TNS %.1f, hold slow WNS %.1f" \
-    $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] [worst_slack -min -corner slow]]
+  lassign [eco_worst max slow] setup setup_total
+  lassign [eco_worst min fast] hold hold_total
+  lassign [eco_worst min slow] hold_slow hold_slow_total
+  utl::info FLW 950 [format "eco %s: setup slow WNS %.1f TNS %.1f, hold fast WNS %.1f TNS %.1f, hold slow WNS %.1f, %d slew misses" \
+    $label $setup $setup_total $hold $hold_total $hold_slow [sta::max_slew_violation_count]]
+  return [list $setup $hold $hold_slow]
 }
 
-# Each net's pins and their cells' places, to find the nets that the repair
-# changed.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+# The master one threshold step away, or "" at the end of the scale.
+proc vt_step {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> stem vt]} {
+    return ""
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
-  return [lsort $pins]
+  set name ${stem}_ASAP7_75t_[lindex $order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
 }
 
-# BEFORE
-eco_extract 5_4_eco_before
+# The cells whose output pins lie on a path's data part.
+proc path_cells {path_end} {
+  set cells {}
+  set path [$path_end path]
+  if {$path eq "NULL" || $path eq ""} {
+    return {}
+  }
+  foreach pin [$path pins] {
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    # The clock network is left as built.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    lappend cells [get_cells -of_objects $pin]
+  }
+  return $cells
+}
+
+proc worst_pin_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set ::swaps {}
+proc swap {cell master} {
+  replace_cell $cell $master
+  dict set ::swaps [[sta::sta_to_db_inst $cell] getName] $master
+}
+
 eco_slack before
-set hold_worst [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-set slew_misses [sta::max_slew_violation_count]
-utl::info FLW 954 "eco: $slew_misses pins over their slew limit"
-if {[worst_slack -max -corner slow] >= $setup_margin && $hold_worst >= 0 && $slew_misses == 0} {
-  utl::info FLW 951 "eco: no violation to mend"
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
-} else {
-
-  # AN INCREMENTAL ROUND
-  # Only the nets whose pins the repair changes or moves lose their wires and
-  # are routed again; the others, the bus among them, keep theirs. (A first
-  # version tore up every signal wire and routed the top afresh, and the
-  # detailed router ended its first pass with 147,917 markers.)
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  source $::env(TOP_FLOW)/grt_layers.tcl
-  global_route -start_incremental
-
-  set signatures {}
-  set masters {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    dict set signatures [$net getName] [net_signature $net]
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
+set swapped 0
+if {[catch {
+for {set round 1} {$round <= $rounds} {incr round} {
+  set changes 0
+  set done {}
+  # Hold first, then setup, then slew. A swap frees the timer's paths, so
+  # each phase gathers its cells before it swaps any.
+  foreach {side direction room_side room} [list min slower max $setup_room max faster min $hold_room] {
+    set margin [expr {$side eq "min" ? $hold_margin : $setup_margin}]
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay $side -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      lappend cells {*}[path_cells $path_end]
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $done $name]} continue
+      set next [vt_step [get_property $cell ref_name] $direction]
+      if {$next eq "" || [worst_pin_slack $cell $room_side] < $room} continue
+      swap $cell $next
+      dict set done $name 1
+      incr changes
     }
   }
-  set cells_before [llength [$block getInsts]]
-
-  # REPAIR
-  # The resizer estimates the nets it changes from placement; the others keep
-  # their extracted parasitics.
-  # The bus bits' port nets keep their straight M7 wires: a buffer on one
-  # would be legalized into the channel, far from its bit (post_cts.tcl).
-  set bus_port_nets {}
-  foreach bterm [$block getBTerms] {
-    if {[string match nbr_* [$bterm getName]]} {
-      lappend bus_port_nets [$bterm getNet]
-      [$bterm getNet] setDoNotTouch 1
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[dict exists $done $name]} continue
+      set next [vt_step [get_property $cell ref_name] faster]
+      if {$next eq "" || [worst_pin_slack $cell min] < $hold_room} continue
+      swap $cell $next
+      dict set done $name 1
+      incr changes
     }
   }
-  estimate_parasitics -placement
-  eco_extract 5_4_eco_routed
-  repair_design -slew_margin 10 -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  foreach net $bus_port_nets {
-    $net setDoNotTouch 0
-  }
-
-  # Only new and resized cells move in legalization.
-  set resized 0
-  foreach inst $locked {
-    if {[[$inst getMaster] getName] eq [dict get $masters [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    } else {
-      incr resized
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  global_connect
-  utl::info FLW 952 "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $resized resized"
-
-  # ROUTES
-  set torn 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-      odb::dbWire_destroy [$net getWire]
-      incr torn
-    }
-  }
-  utl::info FLW 956 "eco: $torn nets lose their wires"
-  global_route -end_incremental -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 953 "eco: the design has unrouted nets"
-  }
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-
-  # AFTER
-  # extract_parasitics drops the router's patches, so the database is written
-  # first.
-  write_db $::env(ECO_OUTPUT)
-  eco_extract 5_4_eco_after
-  eco_slack after
+  incr swapped $changes
+  eco_slack "round $round ($changes swaps)"
+  if {$changes == 0} break
 }
+} message]} {
+  utl::error FLW 957 "eco: the swaps stopped: $message $::errorInfo"
+}
+# The database read here has lost the router's patches to extract_parasitics,
+# so the swaps are written as a list, and eco_apply.tcl makes them on the
+# routed database as it was read.
+set list_file [open $::env(ECO_SWAPS) w]
+dict for {name master} $::swaps {
+  puts $list_file [list $name $master]
+}
+close $list_file
+utl::info FLW 952 "eco: [dict size $::swaps] cells take another threshold voltage ($swapped swaps), no cell added or moved"
