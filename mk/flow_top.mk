@@ -100,15 +100,18 @@ top-route: top-grt
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_OUT)/routed.odb)
 
 # The last timing misses are mended on the routed database.
-# Threshold-voltage swaps only (eco.tcl), made on the routed database by
-# eco_apply.tcl, so that no wire changes.
+# Bus bits put back on their pins' tracks over the slices (bus_patch.tcl),
+# then threshold-voltage swaps only (eco.tcl), made on that database by
+# eco_apply.tcl, so that no other wire changes.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,eco.tcl eco_apply.tcl),\
-	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_swaps.txt && \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt && \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
-	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt ECO_OUTPUT=$(TOP_OUT)/eco.odb && \
+	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,bus_patch.tcl eco.tcl eco_apply.tcl),\
+	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/patched.odb $(TOP_OUT)/eco_swaps.txt && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/bus_patch.tcl RUN_LOG_NAME_STEM=5_4_bus_patch \
+	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_OUTPUT=$(TOP_OUT)/patched.odb && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply \
+	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt ECO_OUTPUT=$(TOP_OUT)/eco.odb && \
 	  test -f $(TOP_OUT)/eco.odb)
 
 # TOP_FINAL_FROM=routed finishes the routed database as it stands, without the ECO.

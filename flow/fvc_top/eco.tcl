@@ -21,9 +21,11 @@ set block [ord::get_db_block]
 # L, L to R), where their setup allows it; a pin over its slew limit gets its
 # driver one step faster. Each round times the top again on its extracted
 # wires. What the swaps cannot mend stays for the sign-off to report.
-# Margins and rooms in ps, the libraries' time unit.
-set setup_margin 0
-set hold_margin 0
+# Margins and rooms in ps, the libraries' time unit. The margins cover the
+# difference between this extraction and sign-off's: on the layout of top-08
+# this session read setup +2.5 ps and hold met where sign-off read -1.2 ps.
+set setup_margin 5
+set hold_margin 3
 set setup_room 30
 set hold_room 10
 set rounds 4
@@ -115,15 +117,19 @@ proc path_cells {path_end} {
   return $cells
 }
 
-proc worst_pin_slack {cell side} {
-  set worst 1e9
+# The room a swap needs on the other side: every path through a cell runs
+# through its output pins, and a register's own inputs see only a change of
+# its setup or hold time, for which inputs need a third of the room.
+proc has_room {cell side room} {
   foreach pin [get_pins -of_objects $cell] {
     set slack [get_property $pin slack_$side]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
+    if {$slack eq "" || $slack eq "INF"} continue
+    set need [expr {[get_property $pin direction] eq "output" ? $room : $room / 3.0}]
+    if {$slack < $need} {
+      return 0
     }
   }
-  return $worst
+  return 1
 }
 
 set ::swaps {}
@@ -146,12 +152,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach path_end [find_timing_paths -path_delay $side -slack_max $margin \
         -group_path_count 100000 -endpoint_path_count 1] {
       lappend cells {*}[path_cells $path_end]
+      # A slower register needs less hold time on its scan input (SDFHx1 at
+      # FF: -4.2 ps L, -6.7 ps R), so a hold miss also tries its end's cell.
+      if {$side eq "min" && ![get_property [$path_end pin] is_port]} {
+        lappend cells [get_cells -of_objects [$path_end pin]]
+      }
     }
     foreach cell $cells {
       set name [get_full_name $cell]
       if {[dict exists $done $name]} continue
       set next [vt_step [get_property $cell ref_name] $direction]
-      if {$next eq "" || [worst_pin_slack $cell $room_side] < $room} continue
+      if {$next eq "" || ![has_room $cell $room_side $room]} continue
       swap $cell $next
       dict set done $name 1
       incr changes
@@ -169,7 +180,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set name [get_full_name $cell]
       if {[dict exists $done $name]} continue
       set next [vt_step [get_property $cell ref_name] faster]
-      if {$next eq "" || [worst_pin_slack $cell min] < $hold_room} continue
+      if {$next eq "" || ![has_room $cell min $hold_room]} continue
       swap $cell $next
       dict set done $name 1
       incr changes
@@ -182,6 +193,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 } message]} {
   utl::error FLW 957 "eco: the swaps stopped: $message $::errorInfo"
 }
+# What the swaps left, for the log.
+report_checks -path_delay min -corner fast -slack_max $hold_margin -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -slack_max $setup_margin -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -slack_max 0 -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap} -digits 1
+
 # The database read here has lost the router's patches to extract_parasitics,
 # so the swaps are written as a list, and eco_apply.tcl makes them on the
 # routed database as it was read.

@@ -116,6 +116,22 @@ foreach item $crossing_rows {
 }
 utl::info FLW 961 "floorplan: [llength $crossing_rows] rows cut at the counter tables' pin gaps"
 
+# CHANNEL MOUTHS
+# Where the arm meets each table, its rows stop at the table's halo, and
+# their last 2.4 um east of the west wall have rails fed from one side. In
+# the sign-off of top-08 the cells there drew 15.0 mV of static drop (2.14%,
+# limit 2%), against 6.5 mV three rows further into the arm. No cell stands
+# in the arm's last 1.5 um between the west wall and each table.
+set mouth [expr {round(1.5 * $dbu)}]
+foreach regfile $regfiles {
+  set box [$regfile getBBox]
+  if {[$box yMin] >= $north_wall * $dbu - 1} {
+    odb::dbBlockage_create $block $channel_left [expr {[$box yMin] - $mouth}] [$box xMin] [$box yMin]
+  } else {
+    odb::dbBlockage_create $block $channel_left [$box yMax] [$box xMin] [expr {[$box yMax] + $mouth}]
+  }
+}
+
 foreach inst [concat {*}[dict values [dict filter $macros key fvc_slice fakeregfile_128x64 fakeram7_128x64]]] {
   $inst setPlacementStatus FIRM
 }
