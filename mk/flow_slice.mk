@@ -26,7 +26,8 @@ SLICE_PLACE_INPUTS = $(SLICE_OUT)/floorplan.odb flow/common/constraints.tcl flow
   flow/common/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE_OUT)/placed.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/flow_rules.sdc
 SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl flow/fvc_slice/tree.sdc flow/common/flow_rules.sdc
-SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl flow/fvc_slice/tree.sdc flow/common/flow_rules.sdc
+SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl flow/fvc_slice/tree.sdc flow/common/flow_rules.sdc \
+  flow/common/vt_eco.tcl flow/common/vt_apply.tcl flow/fvc_slice/flow.sdc
 SLICE_FINAL_INPUTS = $(SLICE_OUT)/eco.odb flow/fvc_slice/fill.tcl
 SLICE_VIEWS_INPUTS = $(SLICE_OUT)/final.odb flow/fvc_slice/views.tcl flow/fvc_slice/views.sdc
 
@@ -108,13 +109,22 @@ slice-route: slice-cts
 	  $(ORFS_SLICE) do-5_1_grt do-5_2_route && \
 	  cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_OUT)/routed.odb && cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_OUT)/routed.sdc)
 
-# The last timing misses are mended on the routed database.
+# The last timing misses are mended on the routed database: a real miss is
+# repaired and the slice routed again (eco.tcl), then threshold-voltage
+# swaps alone (flow/common/vt_eco.tcl, made by vt_apply.tcl) bring setup to
+# 5 ps and hold to 6 ps above zero without touching a wire.
 SLICE_ECO = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fvc_slice/eco.tcl
+SLICE_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
 slice-eco: slice-route
 	$(call slice_stage,eco,$(SLICE_ECO_INPUTS),ECO,\
+	  rm -f $(SLICE_OUT)/repaired.odb $(SLICE_OUT)/eco.odb $(SLICE_OUT)/eco_swaps.txt && \
 	  $(SLICE_ECO) ECO_INPUT=$(SLICE_OUT)/routed.odb ECO_SDC=$(CURDIR)/flow/fvc_slice/tree.sdc \
-	    ECO_OUTPUT=$(SLICE_OUT)/eco.odb RUN_LOG_NAME_STEM=5_4_eco && \
-	  test -f $(SLICE_OUT)/eco.odb)
+	    ECO_OUTPUT=$(SLICE_OUT)/repaired.odb RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco $(SLICE_ECO_MARGINS) \
+	    ECO_INPUT=$(SLICE_OUT)/repaired.odb ECO_SDC=$(CURDIR)/flow/fvc_slice/flow.sdc ECO_SWAPS=$(SLICE_OUT)/eco_swaps.txt && \
+	  $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply \
+	    ECO_INPUT=$(SLICE_OUT)/repaired.odb ECO_SWAPS=$(SLICE_OUT)/eco_swaps.txt ECO_OUTPUT=$(SLICE_OUT)/eco.odb && \
+	  test -f $(SLICE_OUT)/eco.odb,$(SLICE_ECO_MARGINS))
 
 slice-final: slice-eco
 	$(call slice_stage,final,$(SLICE_FINAL_INPUTS),FINISHING,\

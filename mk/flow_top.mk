@@ -23,7 +23,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 # holds the hash of those inputs, the previous stage's output among them.
 define top_stage
 	@mkdir -p $(TOP_STAMPS) $(TOP_OUT)
-	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (cat $(2); printf '%s' '$(4)') | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "top-$(1): inputs unchanged"; \
 	else \
@@ -101,18 +101,19 @@ top-route: top-grt
 
 # The last timing misses are mended on the routed database.
 # Bus bits put back on their pins' tracks over the slices (bus_patch.tcl),
-# then threshold-voltage swaps only (eco.tcl), made on that database by
-# eco_apply.tcl, so that no other wire changes.
+# then threshold-voltage swaps only (flow/common/vt_eco.tcl), made on that
+# database by vt_apply.tcl, so that no other wire changes.
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(addprefix $(TOP_FLOW_DIR)/,bus_patch.tcl eco.tcl eco_apply.tcl),\
+	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(TOP_FLOW_DIR)/bus_patch.tcl flow/common/vt_eco.tcl flow/common/vt_apply.tcl,\
 	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/patched.odb $(TOP_OUT)/eco_swaps.txt && \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/bus_patch.tcl RUN_LOG_NAME_STEM=5_4_bus_patch \
 	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_OUTPUT=$(TOP_OUT)/patched.odb && \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt && \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_eco $(TOP_ECO_MARGINS) \
+	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SDC=$(CURDIR)/$(TOP_FLOW_DIR)/flow.sdc ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply \
 	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt ECO_OUTPUT=$(TOP_OUT)/eco.odb && \
-	  test -f $(TOP_OUT)/eco.odb)
+	  test -f $(TOP_OUT)/eco.odb,$(TOP_ECO_MARGINS))
 
 # TOP_FINAL_FROM=routed finishes the routed database as it stands, without the ECO.
 TOP_FINAL_FROM ?= eco

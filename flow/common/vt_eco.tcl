@@ -4,28 +4,33 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(FVC_SDC)
+read_sdc $::env(ECO_SDC)
 source $::env(FVC_FLOW)/common/flow_rules.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # AN ECO THAT KEEPS EVERY WIRE
-# The routed top is mended by threshold-voltage swaps alone: ASAP7's L, R and
+# A routed level is mended by threshold-voltage swaps alone: ASAP7's L, R and
 # SL cells of one function share their outline and pin shapes, so a swap
-# changes no wire and needs no routing. (Two rounds that routed again failed:
-# tearing up every signal wire left 147,917 markers after the first pass, and
-# an incremental global route followed by the detailed router left 530,258,
-# because the router took the whole routed top as new and met its old wires.)
+# changes no wire and needs no routing. (At the top, two rounds that routed
+# again failed: tearing up every signal wire left 147,917 markers after the
+# first pass, and an incremental global route followed by the detailed router
+# left 530,258, because the router took the whole routed top as new and met
+# its old wires.)
 # Setup misses take cells of their paths one step faster (R to L, L to SL),
 # where their hold allows it; hold misses take cells one step slower (SL to
 # L, L to R), where their setup allows it; a pin over its slew limit gets its
-# driver one step faster. Each round times the top again on its extracted
+# driver one step faster. Each round times the level again on its extracted
 # wires. What the swaps cannot mend stays for the sign-off to report.
-# Margins and rooms in ps, the libraries' time unit. The margins cover the
+# ECO_SDC names the level's flow constraints, read with the tree built.
+# Margins and rooms in ps, the libraries' time unit. Each level gives its
+# margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN). At the top they cover the
 # difference between this extraction and sign-off's: on the layout of top-08
-# this session read setup +2.5 ps and hold met where sign-off read -1.2 ps.
-set setup_margin 5
-set hold_margin 3
+# this script read setup +2.5 ps and hold met where sign-off read -1.2 ps.
+# The slice's hold margin also covers flat timing, which read hold inside the
+# slices 2 ps worse than the slice alone (runs/top-07).
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_room 30
 set hold_room 10
 set rounds 4
@@ -200,7 +205,7 @@ report_checks -path_delay min -corner fast -slack_max 0 -group_path_count 1 -for
   -fields {slew cap} -digits 1
 
 # The database read here has lost the router's patches to extract_parasitics,
-# so the swaps are written as a list, and eco_apply.tcl makes them on the
+# so the swaps are written as a list, and vt_apply.tcl makes them on the
 # routed database as it was read.
 set list_file [open $::env(ECO_SWAPS) w]
 dict for {name master} $::swaps {

@@ -1,4 +1,4 @@
-# The ECO's threshold-voltage swaps (eco.tcl) made on the routed database as
+# The ECO's threshold-voltage swaps (vt_eco.tcl) made on the routed database as
 # it was read, which keeps the router's patches. Each line of ECO_SWAPS names
 # an instance and its new master, of the same outline and pins.
 read_db $::env(ECO_INPUT)
@@ -11,20 +11,20 @@ foreach line [split [read $list_file] "\n"] {
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL"} {
-    utl::error FLW 970 "eco_apply: no instance $name"
+    utl::error FLW 970 "vt_apply: no instance $name"
   }
   if {$master eq "NULL"} {
-    utl::error FLW 974 "eco_apply: no master $master_name"
+    utl::error FLW 974 "vt_apply: no master $master_name"
   }
   set old [$inst getMaster]
   if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-    utl::error FLW 971 "eco_apply: $master_name is not the outline of [$old getName] ($name)"
+    utl::error FLW 971 "vt_apply: $master_name is not the outline of [$old getName] ($name)"
   }
   if {![$inst swapMaster $master]} {
-    utl::error FLW 972 "eco_apply: $name did not take $master_name"
+    utl::error FLW 972 "vt_apply: $name did not take $master_name"
   }
   incr count
 }
 close $list_file
-utl::info FLW 973 "eco_apply: $count instances swapped"
+utl::info FLW 973 "vt_apply: $count instances swapped"
 write_db $::env(ECO_OUTPUT)
