@@ -24,6 +24,7 @@ slice-07  tree plan, chains by clock gate  cts         +14.8    0        +4.9   
 slice-08  first route, signoff (partial)   routed      +14.5    0        -4.9      0        0   50.6% util
 slice-09  routed with fixes, whole signoff final       +19.0    0        +5.3      0        0   50.6% util
 slice-10  scan-enable fix, whole signoff   final       +14.1    0        +1.4      0        0   50.5% util
+slice-11  hold margin by Vt swaps, signoff final       +14.1    0        +6.5      0        0   50.5% util
 top-01    first synthesis, slices as boxes synthesis   n/a      n/a      n/a       n/a      n/a 24,965 cells
 top-03A   stand-in slice view              placed      -504.9   -4,339.7 +0.1      n/a      n/a n/a
 top-03B   bus registers placed by script   placed      -504.9   -6,172.7 0.0       n/a      n/a n/a
@@ -40,5 +41,5 @@ top-07b   first detailed route             routed      n/a      n/a      n/a    
 top-07c   pins clear straps, signoff       final       +10.2    0        -19.8     0        0   31,558 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
-The records: slice-01 to slice-10 and top-01 to top-07 beside this file. The
+The records: slice-01 to slice-11 and top-01 to top-08 beside this file. The
 sign-off command's recorded figures are in ``signoff.csv``.

@@ -8,9 +8,9 @@ fvc_slice,core_area_um2,19061
 fvc_slice,die_area_um2,19360.8
 fvc_slice,excepted_endpoints,0
 fvc_slice,exceptions,2
-fvc_slice,hold_slack_ns,0.001419
+fvc_slice,hold_slack_ns,0.006482
 fvc_slice,period_ns,0.8333
-fvc_slice,power_mw,36.5264
+fvc_slice,power_mw,36.5262
 fvc_slice,setup_slack_ns,0.014126
 fvc_slice,synth_cells,29591
 fvc_slice,timed_endpoints,29544

@@ -79,13 +79,35 @@ foreach regfile $regfiles {
   lappend pin_gaps [list $channel_left [$box yMin] [$box xMin] [$box yMax]]
 }
 
-# The rows are cut at each pin gap, so that no cell, tap or end cap stands
-# there. A row crossing a gap keeps its parts west and east of it, which
-# the slices and tables cut further.
+# CHANNEL MOUTHS
+# Where the arm meets each table, its rows stop at the table's halo, and
+# their last 2.4 um east of the west wall have rails fed from one side. In
+# the sign-off of top-08 the cells there drew 15.0 mV of static drop (2.14%,
+# limit 2%), against 6.5 mV three rows further into the arm. No cell stands
+# in the arm's last 1.5 um between the west wall and each table.
+set mouth [expr {round(1.5 * $dbu)}]
+set mouths {}
+foreach regfile $regfiles {
+  set box [$regfile getBBox]
+  if {[$box yMin] >= $north_wall * $dbu - 1} {
+    lappend mouths [list $channel_left [expr {[$box yMin] - $mouth}] [$box xMin] [$box yMin]]
+  } else {
+    lappend mouths [list $channel_left [$box yMax] [$box xMin] [expr {[$box yMax] + $mouth}]]
+  }
+}
+foreach box $mouths {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# The rows are cut at each pin gap and each mouth, so that no cell, tap or
+# end cap stands there (with the blockages alone, the taps and end caps of
+# those rows failed detailed placement's check, DPL-0033). A row crossing a
+# gap keeps its parts west and east of it, which the slices and tables cut
+# further.
 set crossing_rows {}
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  foreach gap $pin_gaps {
+  foreach gap [concat $pin_gaps $mouths] {
     lassign $gap gap_left gap_bottom gap_right gap_top
     if {[$row_box yMax] > $gap_bottom && [$row_box yMin] < $gap_top &&
         [$row_box xMax] > $gap_left && [$row_box xMin] < $gap_right} {
@@ -114,23 +136,7 @@ foreach item $crossing_rows {
       $orient HORIZONTAL [expr {$sites - $east_first}] $spacing
   }
 }
-utl::info FLW 961 "floorplan: [llength $crossing_rows] rows cut at the counter tables' pin gaps"
-
-# CHANNEL MOUTHS
-# Where the arm meets each table, its rows stop at the table's halo, and
-# their last 2.4 um east of the west wall have rails fed from one side. In
-# the sign-off of top-08 the cells there drew 15.0 mV of static drop (2.14%,
-# limit 2%), against 6.5 mV three rows further into the arm. No cell stands
-# in the arm's last 1.5 um between the west wall and each table.
-set mouth [expr {round(1.5 * $dbu)}]
-foreach regfile $regfiles {
-  set box [$regfile getBBox]
-  if {[$box yMin] >= $north_wall * $dbu - 1} {
-    odb::dbBlockage_create $block $channel_left [expr {[$box yMin] - $mouth}] [$box xMin] [$box yMin]
-  } else {
-    odb::dbBlockage_create $block $channel_left [$box yMax] [$box xMin] [expr {[$box yMax] + $mouth}]
-  }
-}
+utl::info FLW 961 "floorplan: [llength $crossing_rows] rows cut at the counter tables' pin gaps and mouths"
 
 foreach inst [concat {*}[dict values [dict filter $macros key fvc_slice fakeregfile_128x64 fakeram7_128x64]]] {
   $inst setPlacementStatus FIRM
