@@ -20,8 +20,8 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 5cecb43). The RTL is frozen at commit 97612f7 (see below).
 
 `fvc_slice` is **signed off**: its whole `signoff run` ended **SIGNOFF PASS fvc_slice**
-(27 checks) on the layout that the flow of commit ed5426f made, run with the
-configuration of commit b1fa9c5 (runs/slice-10).
+(27 checks) on the layout that the flow of commit fae2d9c made from a clean build folder
+(runs/slice-11).
 
 `fvc_top` is routed, finished and streamed to GDS with the signed-off slice merged in,
 but it is **not signed off**. Its whole `signoff run` ended **SIGNOFF FAIL** (23 checks
@@ -35,12 +35,12 @@ therefore **not signed off**. Both runs' figures are recorded in `runs/signoff.c
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +14.1 ps SS, +214.8 ps TT, +268.8 ps FF, TNS 0 | runs/slice-10 (signoff) | ed5426f |
-| slice setup, shift | WNS >= 0 | +5,761.9 ps SS | runs/slice-10 (signoff) | ed5426f |
-| slice hold, func and shift | WNS >= 0 | +1.4 ps FF, +11.5 ps TT, +23.0 ps SS | runs/slice-10 (signoff) | ed5426f |
-| slice clock | signoff clocks check | port registers within 12.9 ps of the mean (limit 41.7), clock-pin slew 40.8 ps at TT (limit 60); passes | runs/slice-10 (signoff) | ed5426f |
-| slice electrical | Liberty and SDC limits | passes: worst slew 306.4 ps (limit 320) | runs/slice-10 (signoff) | ed5426f |
-| slice DRC, LVS, routing | clean | pass | runs/slice-10 (signoff) | ed5426f |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +14.1 ps SS, +214.8 ps TT, +268.8 ps FF, TNS 0 | runs/slice-11 (signoff) | fae2d9c |
+| slice setup, shift | WNS >= 0 | +5,761.9 ps SS | runs/slice-11 (signoff) | fae2d9c |
+| slice hold, func and shift | WNS >= 0 | +6.5 ps FF, +15.7 ps TT, +27.1 ps SS | runs/slice-11 (signoff) | fae2d9c |
+| slice clock | signoff clocks check | port registers within 12.9 ps of the mean (limit 41.7), clock-pin slew 40.8 ps at TT (limit 60); passes | runs/slice-11 (signoff) | fae2d9c |
+| slice electrical | Liberty and SDC limits | passes: worst slew 306.4 ps (limit 320) | runs/slice-11 (signoff) | fae2d9c |
+| slice DRC, LVS, routing | clean | pass | runs/slice-11 (signoff) | fae2d9c |
 | slice utilization | at most 53% (routed) | 50.5% (cells 5,056.2 um2 with buffers and taps, SRAMs 4,564.6 um2) | scripts/slice_utilization | ed5426f |
 | top setup, func | WNS >= 0 | +10.2 ps SS, +137.8 ps TT, +195.3 ps FF | runs/top-07 (signoff) | 45479b9 |
 | top setup, shift | WNS >= 0 | +571.5 ps SS | runs/top-07 (signoff) | 45479b9 |
