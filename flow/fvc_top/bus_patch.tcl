@@ -18,6 +18,22 @@ set arm_bottom [expr {[$core yMin] + $slice_height}]
 set arm_top [expr {[$core yMax] - $slice_height}]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
+# The slices' spans in x: a bit over the channel between them has the
+# channel's own layers below, where the router may jog it.
+set ::slice_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fvc_slice"} {
+    lappend ::slice_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+proc over_slice {x} {
+  foreach span $::slice_spans {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # The wire as a list of elements: {wire LAYER x1 y1 x2 y2}, {via VIA x y},
 # and {patch LAYER x y} where the router added a patch at that point.
@@ -134,13 +150,15 @@ foreach bterm [$block getBTerms] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set elements [wire_elements [$net getWire]]
   # A bit has left its pin's track if an M7 piece off the pin's x starts
-  # more than 1 um inside a slice.
+  # more than 1 um inside a slice. Bits over the channel are left as routed
+  # (on top-09 the router jogged nbr_out_data[281] there, at x 151.5 um, with
+  # no marker).
   set bad 0
   foreach element $elements {
     lassign $element kind what a b c d
     if {$kind ne "wire" || [$what getName] ne "M7" || ($a == $pin_x && $c == $pin_x)} continue
-    foreach y [list $b $d] {
-      if {$south ? $y < $arm_bottom - 1000 : $y > $arm_top + 1000} {
+    foreach x [list $a $c] y [list $b $d] {
+      if {($south ? $y < $arm_bottom - 1000 : $y > $arm_top + 1000) && [over_slice $x]} {
         set bad 1
       }
     }
