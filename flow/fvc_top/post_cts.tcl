@@ -1,4 +1,60 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LEAVES THAT REACH FAR
+# Global routing keeps the tree's inner nets on M5 and up, but its leaves,
+# like signal nets, take M2 and M3. The builder left the leaf of seven port
+# registers of u_dispatch.inst_clk at the east die edge 31 um from its
+# buffer, and routed on 36 um of M2 and 49 um of M3 its last wire took 27 ps
+# and gave them 83.2 ps of clock slew at TT (limit 60; sign-off of top-09's
+# first layout), and a hold miss of 10.1 ps at FF. A leaf buffer whose
+# farthest sink lies more than 20 um away is moved to the sinks' median, so
+# that the long wire is the inner net's, on M5 and M6.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] == 0} continue
+  set leaf 1
+  foreach sink $sinks {
+    if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] isBlock]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set xs {}
+  set ys {}
+  set far 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$far <= 20 * $dbu} continue
+  set middle [expr {[llength $sinks] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  utl::info FLW 935 [format "post_cts: %s moved %.1f um to the median of its %d sinks (farthest %.1f um)" \
+    [$driver getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [llength $sinks] \
+    [expr {$far / double($dbu)}]]
+  incr moved
+}
+if {$moved > 0} {
+  detailed_placement
+}
+utl::info FLW 936 "post_cts: $moved leaf buffers moved to their sinks"
 
 # GATES OF PORT REGISTERS
 # Registers on port paths may lie at most 41.7 ps (5% of the period) from the
