@@ -153,9 +153,10 @@ Findings on the first plan
      - Partly. ``report_checks`` from ``lkp_key`` to ``lkp_ready`` found no path on
        every placed top (``runs/top-03-placement.rst``), and every bench run fails an
        output that changes between 10% and 70% of the cycle. ``backpressure`` shows no
-       overflow. On the routed top, func setup passes at every corner in the sign-off run
-       of ``runs/top-07-channel-tables.rst``; the search from ``lkp_key`` to
-       ``lkp_ready`` was not repeated there.
+       overflow. On the routed top, func setup passes at every corner in the sign-off runs
+       of ``runs/top-07-channel-tables.rst`` and ``runs/top-09-clean-build.rst``, and
+       ``make top-timing TOP_TIMING_STAGE=final`` on the first layout of top-09 found no
+       path from ``lkp_key`` to ``lkp_ready``. Covered.
    * - R9
      - moderate
      - One feed point per bump on the 50 um checkerboard scales to about 3.2% drop in the
@@ -167,9 +168,11 @@ Findings on the first plan
        load, and 1.00% and 1.08% on the placed top, within the top's 2.0%
        (``runs/top-02-floorplan-and-grid.rst``). ``signoff run --only grid`` passes on the
        placed top. On the routed levels signoff's ``ir`` reads 0.267% in the slice and
-       2.110% (VDD) in the top, over the top's 2.0% at the north counter table, and
-       ``scripts/ir_sum`` gives 2.971% at 1.25 times the workload's power, within 3%
-       (``runs/top-07-channel-tables.rst``). The top's miss stands open.
+       2.110% (VDD) in the top of ``runs/top-07-channel-tables.rst``, over the top's
+       2.0% at the north counter table. With M6 stripes over the tables and no cells
+       at the channel mouths, the top of ``runs/top-09-clean-build.rst`` reads 1.945%
+       (VDD) and 1.841% (VSS), and ``scripts/ir_sum`` gives 2.766% and 2.633% at 1.25
+       times the workload's power, within 3%. Covered on that layout.
    * - R10
      - moderate
      - A counter read as two SRAM reads tears across a carry. The low word reads

@@ -5,7 +5,8 @@ One row a run that decided something, oldest first. Setup figures are func at
 SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
 database with ideal clocks and placement's wire estimate up to slice-06 and
 top-04, after the tree with propagated clocks from slice-07 and top-05, and
-from the sign-off command's extraction for slice-08 to slice-10 and top-07c. Top figures
+from the sign-off command's extraction for slice-08 to slice-11 and top-07c
+to top-09a (top-08 from a sign-off run that the machine's stop cut short). Top figures
 rest on the slice's views and leave out paths inside the slices. DRC is the
 router's marker count and the sign-off deck's verdict; n/a where the stage has
 none.
@@ -39,7 +40,9 @@ top-06    tree and route on routed views   grt         -7.3     -14.8    -0.1   
 top-07a   tables in the channel, grt       grt         +29.7    0        +8.0      0        n/a 31,489 cells
 top-07b   first detailed route             routed      n/a      n/a      n/a       0        35  n/a
 top-07c   pins clear straps, signoff       final       +10.2    0        -19.8     0        0   31,558 cells
+top-08    views with wires, Vt-swap ECO    routed      -1.2     n/a      -5.4      0        2   n/a
+top-09a   clean build, setup at grt        final       +18.5    0        -10.1     0        0   32,519 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
-The records: slice-01 to slice-11 and top-01 to top-08 beside this file. The
+The records: slice-01 to slice-11 and top-01 to top-09 beside this file. The
 sign-off command's recorded figures are in ``signoff.csv``.

@@ -1,5 +1,5 @@
 Top 08: slice views with their wires, SRAM clock twins, and an ECO that keeps every wire
-=======================================================================================
+========================================================================================
 
 Run 07 left four misses at the top (bus hold -19.8 ps, 5 slew pins, 23
 clock pins over 60 ps, VDD drop 2.110%) and flat timing 42.8 ps short of
