@@ -188,5 +188,85 @@ The flow of commit c80d9f9 answers the first layout's misses:
   13 ps worse than on the first layout (``u_nbr_bus.first_data_q[472]``,
   -31.2 ps against -18.4 ps).
 
-Its detailed route was running when this record was written (first pass
-11,735 markers, second 1,728).
+Detailed routing took 86.7 minutes on 8 threads, beside the first
+layout's sign-off (18.8 GB at its peak): 11,735 markers after the first
+pass, 1,728, 849, 16, 3, 3, 4, then 0. No bus bit needed patching. The
+swaps::
+
+   [INFO FLW-0950] eco before: setup slow WNS -7.9 TNS -19.1, hold fast WNS -3.3 TNS -20.2, hold slow WNS 12.2, 0 slew misses
+   [INFO FLW-0950] eco round 1 (134 swaps): setup slow WNS 6.0 TNS 0.0, hold fast WNS -0.5 TNS -1.3, hold slow WNS 16.8, 0 slew misses
+   [INFO FLW-0952] eco: 134 cells take another threshold voltage (134 swaps), no cell added or moved
+
+The hold left by the script's own timing was at three bus registers
+(``u_nbr_bus.first_data_q[225]``, -0.5 ps).
+
+Second layout: sign-off
+-----------------------
+
+A first run of the timing, clock and electrical checks alone (its own
+``--out``) passed slack and electrical outright (the pending rows for them
+had nothing left under them), and found one clock pin over the limit::
+
+   fail slew/func/TT: 76.659 ps (at most 60), u_nbr_bus.first_data_q[0]$_DFF_P_/CLK; 1 of 6606 pins over
+
+The tree hung that bus register, at the west die edge (x 2.3 um), on the
+leaf ``clknet_leaf_178_clk_regs``, whose other five sinks lie 60 to 84 um
+east; the leaf buffer stands 67 um from it (moved 8.3 um toward the five by
+``post_cts.tcl``). The hold and slew rows were removed from
+``signoff/pending`` and this pin listed there, and the whole run made:
+
+``signoff run signoff/fvc_top.toml -j 8 --record``, 40 minutes (drc alone
+2,343 s)::
+
+   SIGNOFF FAIL fvc_top (not signed off): 26 passed; failed: routing, drc; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: context_data[49] and net7788 at 248.571 148.095 um
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (248.57, 148.09) in fvc_top; stock blocks have none
+   fail slew/func/TT: 76.659 ps (at most 60), u_nbr_bus.first_data_q[0]$_DFF_P_/CLK; 1 of 6606 pins over [open: ...]
+
+The router ended with no marker of its own; the sign-off's routing check
+and the deck both find one M3 corner-to-corner spacing (20 nm) between two
+signal wires. No fix was tried in this session; the marker now stands in
+``signoff/pending`` with the clock pin.
+
+=============================== ============================ ============================ ==========
+figure                          first layout                 second layout                limit
+=============================== ============================ ============================ ==========
+setup WNS func SS / TT / FF     +18.5 / +122.7 / +175.2 ps   +2.8 / +136.1 / +197.8 ps    0
+hold WNS func FF / TT / SS      -10.1 / +2.2 / +17.6 ps      +1.5 / +10.0 / +16.9 ps      0
+setup WNS shift SS              +567.9 ps                    +567.7 ps                    0
+port registers off mean, SS     21.1 ps                      28.5 ps                      41.7 ps
+clock-pin slew, TT              83.2 ps (7 pins)             76.7 ps (1 pin)              60 ps
+signal slew, SS                 450.4 ps (31 pins)           302.2 ps (0 pins)            320 ps
+static drop VDD / VSS           1.945% / 1.841%              1.945% / 1.841%              2.0%
+DRC and routing markers         0                            1                            0
+power at the workload           192.9 mW                     192.9 mW
+cells (final, no fill)          32,519                       32,695
+wire                            512,639 um                   512,720 um
+=============================== ============================ ============================ ==========
+
+Mutants (29 of 30, 20 of 20 control; the survivor is bit 26 of the top's
+``bist_fail_q`` reset value), coverage, the bench, gate-level simulation,
+equivalence, LVS, IR drop and the rest pass.
+
+``make checks`` on the second layout: the four-state check passes on the
+RTL and the final netlists, SLVT is 7.4% of the slice's cells and 5.8% of
+the top's, the slice is at 50.47%, the bump map passes, ``scripts/ir_sum``
+gives VDD 2.766% and VSS 2.633% at 1.25 times the workload's power, and
+``make scan-flush`` passes (21 chains, 34,706 flops). ``scripts/flat_timing
+final`` fails:
+
+=========== ============ ============ ===========================================
+mode/corner setup (ps)   hold (ps)    worst hold path
+=========== ============ ============ ===========================================
+func SS     +14.3        -18.4        nbr_in_data[243] to u_nbr_bus.first_data_q
+func FF     +193.5       -24.5        u_slice0/u_tag0.bist_fail to bist_fail_q[0]
+shift SS    +570.4       -9.1         nbr_in_data[243] to u_nbr_bus.first_data_q
+shift FF    +706.3       -24.5        u_slice0/u_tag0.bist_fail to bist_fail_q[0]
+=========== ============ ============ ===========================================
+
+The u_dispatch miss of the first layout is gone in flat timing too. Hold
+inside the slices stays at +4.5 ps at FF. The bus inputs read 35 ps worse
+flat than in the top's sign-off (+16.9 ps at SS), and the slices' BIST fail
+outputs miss hold at the top's ``bist_fail_q`` registers, a path that the
+slice's view reads as met; neither was traced further in this session.

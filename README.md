@@ -12,26 +12,27 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top, first layout of runs/top-09: four slices around the arm, the counter tables in the channel; M1 to M6 and cell outlines, drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top, second layout of runs/top-09: four slices around the arm, the counter tables in the channel; M1 to M6 and cell outlines, drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-`make ci` passes (6 passed, 0 failed, about 16 minutes, in a fresh clone with an empty
-HOME at commit ef9e8df). The RTL is frozen at commit 97612f7 (see below).
+`make ci` passes (6 passed, 0 failed, in a fresh clone with an empty HOME at commit
+b892950; about 20 minutes beside other runs). The RTL is frozen at commit 97612f7 (see below).
 
 `fvc_slice` is **signed off**: its whole `signoff run` ended **SIGNOFF PASS fvc_slice**
 (27 checks) on the layout that the flow of commit fae2d9c made from a clean build folder
 (runs/slice-11).
 
 `fvc_top` is routed, finished and streamed to GDS with the signed-off slice merged in,
-but it is **not signed off**. Its whole `signoff run` ended **SIGNOFF OPEN fvc_top** (26
-checks pass; slack, clocks and electrical open) on the first layout of runs/top-09,
-which the flow of commit ef9e8df routed and the ECO stage of commit 9a53608 finished.
-DRC, LVS, routing, IR drop, the bench, gate-level simulation, equivalence, coverage and
-mutants pass. It misses hold at FF by 10.1 ps at seven port registers of the inspection
-inputs, clock-pin slew (83.2 ps at TT) at the same registers, and slew at 31 signal pins
-(worst 450.4 ps at SS); each stands in `signoff/pending`. The design as a whole is
-therefore **not signed off**. Both runs' figures are recorded in `runs/signoff.csv`.
+but it is **not signed off**. Its latest layout, the second of runs/top-09, made by the
+flow of commit c80d9f9, passes setup, hold, slew and IR drop in sign-off, but its whole
+`signoff run` ended **SIGNOFF FAIL fvc_top** (26 checks pass): the routing and DRC
+checks found one M3 corner-spacing marker that the router had not reported, and one
+clock pin reads 76.7 ps of slew at TT (limit 60); each now stands in `signoff/pending`. The first layout of runs/top-09
+(flow of ef9e8df, ECO stage of 9a53608) ended **SIGNOFF OPEN** with 26 checks passed and
+hold, clock-slew and signal-slew misses pending. The design as a whole is therefore
+**not signed off**. The sign-off figures of both levels' latest runs are recorded in
+`runs/signoff.csv`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -42,23 +43,23 @@ therefore **not signed off**. Both runs' figures are recorded in `runs/signoff.c
 | slice electrical | Liberty and SDC limits | passes: worst slew 306.4 ps (limit 320) | runs/slice-11 (signoff) | fae2d9c |
 | slice DRC, LVS, routing | clean | pass | runs/slice-11 (signoff) | fae2d9c |
 | slice utilization | at most 53% (routed) | 50.47% (cells 5,056.2 um2 with buffers and taps, SRAMs 4,564.6 um2) | scripts/slice_utilization | fae2d9c |
-| top setup, func | WNS >= 0 | +18.5 ps SS, +122.7 ps TT, +175.2 ps FF, TNS 0 | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| top setup, shift | WNS >= 0 | +567.9 ps SS | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| top hold, func and shift | WNS >= 0 | **-10.1 ps FF** (9 endpoints, TNS -61.1 ps) at `u_dispatch.ins_signature`; +2.2 ps TT, +17.6 ps SS | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| top clock | signoff clocks check | port registers within 21.1 ps of the mean (limit 41.7); **clock-pin slew 83.2 ps** at TT (limit 60, 7 pins) | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| top electrical | Liberty and SDC limits | **31 pins over 320 ps** at SS, worst 450.4 ps | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| top DRC, LVS, routing | clean | pass (0 router markers, 0 opens, 0 shorts) | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| top static IR at workload power (192.9 mW) | 2.0% | VDD 1.945%, VSS 1.841%; passes | runs/top-09 first layout (signoff) | ef9e8df, 9a53608 |
-| IR of both levels at 1.25 x workload power | 3% per rail | VDD 2.766%, VSS 2.633%; passes | scripts/ir_sum | fae2d9c, ef9e8df |
-| SLVT share | at most 25% of cells | slice 7.4%, top 5.9% (final) | scripts/slvt_share | fae2d9c, ef9e8df |
-| flat timing across levels | WNS >= 0 | **fails**: hold -14.2 ps func SS and -7.5 ps shift SS at the bus inputs, -32.5 ps func FF at `u_dispatch.ins_signature[14]`, -13.6 ps shift FF from `u_slice3` to `bist_fail_q[19]`; setup +14.3 ps SS; hold inside the slices +4.5 ps FF | scripts/flat_timing final | fae2d9c, ef9e8df |
-| scan chains | 21, each flushed | final netlists: 21 chains, 34,706 flops, SCAN PASS | `make scan-flush` | fae2d9c, ef9e8df |
-| four-state reset | no control output unknown | final netlists: 26 outputs, none X or Z; passes | scripts/four_state_reset | fae2d9c, ef9e8df |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | ef9e8df |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | ef9e8df |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | ef9e8df |
-| coverage | 90% of lines and branches | slice 98.2% and 97.7%, top 98.7% and 98.3% | signoff coverage | fae2d9c, ef9e8df |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | signoff mutants | fae2d9c, ef9e8df |
+| top setup, func | WNS >= 0 | +2.8 ps SS, +136.1 ps TT, +197.8 ps FF, TNS 0 | runs/top-09 second layout (signoff) | c80d9f9 |
+| top setup, shift | WNS >= 0 | +567.7 ps SS | runs/top-09 second layout (signoff) | c80d9f9 |
+| top hold, func and shift | WNS >= 0 | +1.5 ps FF, +10.0 ps TT, +16.9 ps SS (first layout: -10.1 ps FF) | runs/top-09 second layout (signoff) | c80d9f9 |
+| top clock | signoff clocks check | port registers within 28.5 ps of the mean (limit 41.7); **clock-pin slew 76.7 ps** at TT on `u_nbr_bus.first_data_q[0]` (limit 60, 1 pin) | runs/top-09 second layout (signoff) | c80d9f9 |
+| top electrical | Liberty and SDC limits | passes: worst slew 302.2 ps at SS (limit 320) | runs/top-09 second layout (signoff) | c80d9f9 |
+| top DRC, LVS, routing | clean | LVS passes; **DRC and routing fail on one M3 corner-to-corner spacing marker** at (248.57, 148.09) um, between `context_data[49]` and `net7788` (0 opens, 0 shorts; the router reported 0) | runs/top-09 second layout (signoff) | c80d9f9 |
+| top static IR at workload power (192.9 mW) | 2.0% | VDD 1.945%, VSS 1.841%; passes | runs/top-09 second layout (signoff) | c80d9f9 |
+| IR of both levels at 1.25 x workload power | 3% per rail | VDD 2.766%, VSS 2.633%; passes | scripts/ir_sum | fae2d9c, c80d9f9 |
+| SLVT share | at most 25% of cells | slice 7.4%, top 5.8% (final) | scripts/slvt_share | fae2d9c, c80d9f9 |
+| flat timing across levels | WNS >= 0 | **fails**: hold -18.4 ps func SS and -9.1 ps shift SS at the bus inputs, -24.5 ps at FF from `u_slice0/u_tag0.bist_fail` to `bist_fail_q[0]`; setup +14.3 ps SS; hold inside the slices +4.5 ps FF | scripts/flat_timing final | fae2d9c, c80d9f9 |
+| scan chains | 21, each flushed | final netlists: 21 chains, 34,706 flops, SCAN PASS | `make scan-flush` | fae2d9c, c80d9f9 |
+| four-state reset | no control output unknown | final netlists: 26 outputs, none X or Z; passes | scripts/four_state_reset | fae2d9c, c80d9f9 |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | c80d9f9 |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | c80d9f9 |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | c80d9f9 |
+| coverage | 90% of lines and branches | slice 98.2% and 97.7%, top 98.7% and 98.3% | signoff coverage | fae2d9c, c80d9f9 |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | signoff mutants | fae2d9c, c80d9f9 |
 | mutants (seed 3, slice) | 85% of 30 | 27 of 30 | `--only mutants --seed 3` | b19415e |
 
 ## RTL freeze
@@ -74,28 +75,26 @@ changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+The misses of the latest layouts stand in `signoff/pending` with their figures.
 
-- `fvc_top` hold and clock-pin slew: seven port registers of the inspection inputs
-  (`u_dispatch.ins_signature`) by the east die edge hang on a clock leaf whose buffer
-  stands 31 um away; global routing keeps the tree's inner nets on M5 and up but routes
-  leaves like signal nets, on M2 and M3. Their clock edge reads 83.2 ps at TT (limit 60)
-  and they miss hold by up to 10.1 ps at FF. The ECO's threshold-voltage swaps cannot
-  mend either.
-- `fvc_top` slew: 31 pins over the 320 ps limit at SS (worst 450.4 ps), on nets that
-  placement's average wire RC under-reads; the repair after legalization met them on
-  that estimate.
-- The flow of commit c80d9f9 moves each clock leaf buffer whose sinks lie over 20 um
-  away to the sinks' median after the tree, and repairs slew, setup and hold (bus
-  inputs excluded) on the global route's parasitics. Its layout (second layout of
-  runs/top-09) was being routed when these figures were written, and is not judged here.
-- Flat timing fails (scripts/flat_timing final, first layout of runs/top-09): hold at
-  the bus inputs -14.2 ps at SS and -7.5 ps in shift, where the top alone reads +17.6 ps
-  at SS; -32.5 ps at FF at `u_dispatch.ins_signature[14]` (the top alone -10.1 ps); and
-  -13.6 ps at FF in shift from `u_slice3/u_tag1.bist_fail` to `bist_fail_q[19]`, a path
+- `fvc_top` DRC and routing: one M3 corner-to-corner spacing marker (rule M3.S.6, 20 nm)
+  at (248.57, 148.09) um between `context_data[49]` and `net7788` on the second layout of
+  runs/top-09. The router's own check reported none; the first layout had none. No fix
+  was tried: it needs a local rework of those two wires on the routed database.
+- `fvc_top` clock-pin slew: 76.7 ps at TT (limit 60) on `u_nbr_bus.first_data_q[0]`,
+  which the tree hung at the west die edge on a leaf whose other five sinks lie 60 to
+  84 um east. The flow's rule that moves a leaf buffer to its sinks' median (commit
+  c80d9f9) mended the first layout's seven such pins but serves the majority here; a
+  sink this far from the rest needs a leaf of its own.
+- Flat timing fails (scripts/flat_timing final, second layout of runs/top-09): hold at
+  the bus inputs -18.4 ps at SS and -9.1 ps in shift, where the top alone reads +16.9 ps
+  at SS, and -24.5 ps at FF from `u_slice0/u_tag0.bist_fail` to `bist_fail_q[0]`, a path
   the slice's view reads as met. The cause of the difference at the bus is not yet
   found. Setup passes (+14.3 ps at SS) and hold inside the slices passes (+4.5 ps at FF,
   after the slice's 6 ps hold margin of run slice-11).
+- The first layout of runs/top-09 also missed hold at seven port registers by up to
+  10.1 ps, clock-pin slew at the same registers (83.2 ps) and slew at 31 signal pins;
+  the second layout's flow mended all three.
 - The func constraints of the top leave the setup paths from `scan_in` out (hold stays
   timed), and the crossings check lists them: with `scan_en` held low they end at scan
   multiplexers that select the functional input, and the bench drives random scan
@@ -112,7 +111,8 @@ Each stands in `signoff/pending` with its figure.
   flow keep their slice's forward port full. The `backpressure` run reports the wait,
   but no bound is specified (doc/interface.rst).
 - The design is over the plan's size at both levels (slice 29,591 synthesized cells
-  and 34,024 at the end with buffers and taps, fill left out; top 31,558 placed), within
+  and 34,024 at the end with buffers and taps, fill left out; top 32,695 at the end of
+  runs/top-09, fill left out), within
   the specification's limits of 46,000 and 36,000.
 
 ## Tools
