@@ -398,9 +398,23 @@ Lookups and results
   with its table full the slice starts no lookup at all, hits included, until an install
   frees an entry. Because ``lkp_ready`` covers all four slices, the whole port then
   stops.
-* Held packets are released only with forward places that the lookups in flight have not
-  reserved. Under hits at line rate into the same slice they can wait for the whole hit
-  stream.
+* Releases and hits of other flows meet at the slice's forward queue. A release takes a
+  forward place that the lookups in flight have not reserved, and pushes ahead of a hit
+  in the same cycle. After three cycles without a release while a draining queue holds
+  packets, the slice starts no lookup until its next release. While the slice sends a
+  forward result every cycle, releases therefore get at least one forward place in every
+  five cycles, whatever the offered load.
+* The wait of a held packet is bounded while ``fwd_ready`` stays high and the other
+  slices send no forward results. The k-th packet held for a flow (k from 1) leaves on
+  the forward port at most 48 + 5k cycles after the transfer of the install that its
+  flow's queue drains on. This holds for any offered load into the slice up to one
+  lookup a cycle, and so at the port's 1.19 Gpps (125 lookups in 126 cycles at 1.2 GHz).
+  The 48 cycles cover ``INSTALL_SETTLE``, the 8 places of the slice's forward queue and
+  the path to the port. Below an offered load of one lookup in two cycles the share
+  rarely acts, because the forward queue then has places left over for releases.
+* The share costs the hitting flow a quarter of its slice's lookup cycles while a queue
+  drains under hits at line rate, so a queue of Q packets takes about Q lookups from the
+  port, as the flow's own drain does.
 * ``nbr_out_data`` and ``nbr_out_side`` in cycle c + 2 equal ``nbr_in_data`` and
   ``nbr_in_side`` in cycle c, in every cycle of ``func``, whatever the resets, MBIST or
   traffic do.

@@ -229,6 +229,13 @@ cycle and returns the head descriptor to the free map. The next pointer goes fro
 data straight to the next read address, so one queue can release one packet per free
 cycle.
 
+The release share bounds a release's wait for a forward place. A two-bit count runs
+while some draining entry has packets queued and no release is made, and clears on each
+release. When it reaches ``RELEASE_SHARE`` less one (3 cycles), S1 starts no lookup until
+the next release. Lookups then leave the forward queue a place within a cycle or two,
+because sends return one place a cycle. Hits at line rate into the slice keep three
+lookups in every four cycles while a queue drains.
+
 Lookups keep issuing while entries drain. The drain stop is set when some draining entry
 has packets queued and fewer than ``DRAIN_MARK`` (32) free descriptors are left
 unreserved. It then holds, with installs still going on, until no draining entry has
@@ -270,7 +277,8 @@ models under ``make model`` are written against them.
    place and a miss-queue place are reserved for it and for every lookup already in S1 to
    S4. Each lookup gives back in S4 what its outcome does not use. With fewer than 4 free
    entries lookups therefore slow down, and a full table stops every lookup of the slice,
-   hits included. Releases take only the forward places left over. The slice applies
+   hits included. Releases take the forward places left over, and the release share
+   stops lookups after three cycles without a release. The slice applies
    back-pressure and never drops a packet.
 #. An install with no live entry only writes the cache. An install whose signature is
    already in the cache overwrites that way's verdict, so a set never holds one
@@ -284,7 +292,7 @@ models under ``make model`` are written against them.
    one set therefore never write a verdict row read before the other's write.
 #. The release engine reads a descriptor in every cycle without an append write and with
    a forward place left over. Lookups keep issuing during a drain, and S1 stops them only
-   under the drain stop.
+   under the drain stop and the release share.
 
 Allocate-and-match loop
 ~~~~~~~~~~~~~~~~~~~~~~~

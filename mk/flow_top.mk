@@ -103,7 +103,7 @@ top-route: top-grt
 # Bus bits put back on their pins' tracks over the slices (bus_patch.tcl),
 # then threshold-voltage swaps only (flow/common/vt_eco.tcl), made on that
 # database by vt_apply.tcl, so that no other wire changes.
-TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(TOP_FLOW_DIR)/bus_patch.tcl flow/common/vt_eco.tcl flow/common/vt_apply.tcl,\
 	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/patched.odb $(TOP_OUT)/eco_swaps.txt && \

@@ -37,6 +37,7 @@ module fvc_slice #(
   localparam int MISS_DEPTH = 8;
   localparam int CREDITS = 4;
   localparam int DRAIN_MARK = 32;
+  localparam int RELEASE_SHARE = 4;                    // at least one release in this many cycles
   localparam int ENTRY_BITS = $clog2(PENDING_ENTRIES + 1);
 
   // INPUT REGISTERS
@@ -168,6 +169,8 @@ module fvc_slice #(
   logic [63:2]           window_signature_q;
   logic [31:0]           window_verdict_q;
   logic                  drain_stop_q;
+  logic [1:0]            release_wait_q;
+  logic                  release_turn_q;
   logic [3:0]            forward_avail_q;
   logic [3:0]            miss_avail_q;
   logic [ENTRY_BITS-1:0] entry_avail_q;
@@ -187,7 +190,7 @@ module fvc_slice #(
   assign issue_write = running & s3_read;
   assign read_waiting = ~install_busy_q & install_ready;
   assign issue_read = running & read_waiting;
-  assign lookup_allowed = request_ready & ~drain_stop_q & (forward_avail_q != 4'd0) & (miss_avail_q != 4'd0) & (entry_avail_q != '0) & (descriptor_avail_q != 9'd0);
+  assign lookup_allowed = request_ready & ~drain_stop_q & ~release_turn_q & (forward_avail_q != 4'd0) & (miss_avail_q != 4'd0) & (entry_avail_q != '0) & (descriptor_avail_q != 9'd0);
   assign issue_lookup = running & ~s3_read & ~read_waiting & lookup_allowed;
 
   always_comb begin
@@ -710,6 +713,19 @@ module fvc_slice #(
       entry_avail_q <= entry_next;
       descriptor_avail_q <= descriptor_next;
       drain_stop_q <= drain_backlog & (drain_stop_q | (descriptor_avail_q < 9'(DRAIN_MARK)));
+    end
+  end
+
+  // RELEASE SHARE
+  // Hits at line rate would otherwise take every forward place and hold a draining queue without bound.
+  // After RELEASE_SHARE - 1 cycles without a release, S1 starts no lookup until the next release.
+  always_ff @(posedge clk) begin
+    if (clear_q | ~drain_backlog | release_read) begin
+      release_wait_q <= 2'd0;
+      release_turn_q <= 1'b0;
+    end else begin
+      release_wait_q <= release_wait_q + 2'(~release_turn_q);
+      release_turn_q <= release_turn_q | (release_wait_q == 2'(RELEASE_SHARE - 2));
     end
   end
 

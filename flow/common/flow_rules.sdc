@@ -7,9 +7,9 @@
 # free so that hold repair sees the shift paths, but its setup paths at
 # 833 ps are left out: repair_timing otherwise took buffers out of the
 # scan-enable tree to speed them, and left one BUFx5 driving 76 SE pins
-# over 66 um (411 ps at SS, limit 320; runs/slice-09). No mode times
-# scan_en itself switching between shift and capture: it must settle for at
-# least a shift cycle around the capture (doc/integration.rst).
+# over 66 um (411 ps at SS, limit 320; runs/slice-09). Its switch between
+# shift and capture is timed by the shift constraints, where scan_en is free
+# and has the 4 ns port budget of the 10 ns cycle.
 if {[llength [get_ports -quiet scan_en]] > 0} {
     set_false_path -setup -from [get_ports scan_en]
 }

@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times both the shift and its switch to and from
+# capture. Its tree to every scan-enable and clock-gate test pin has the shift budget of the
+# other ports.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode is defined by scan_en held high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times both the shift and its switch to and from
+# capture. Its tree to every scan-enable and clock-gate test pin has the 4 ns port budget below.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

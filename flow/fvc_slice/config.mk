@@ -38,9 +38,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# The outline is derived in the run record slice-06.
-export DIE_AREA = 0 0 146.34 132.3
-export CORE_AREA = 0.54 0.54 145.8 131.76
+# The outline is fixed at RTL freeze (README). The core keeps one row and five
+# sites clear of each die edge, and holds 475 rows of 2,638 sites.
+export DIE_AREA = 0 0 143.01 128.97
+export CORE_AREA = 0.27 0.27 142.722 128.52
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(FVC_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FVC_FLOW)/fvc_slice/macros.tcl
