@@ -132,10 +132,10 @@ What the models leave out
 
 * The pipeline has no eviction and no replacement state. Eviction and a second inspection of a flow are only
   in the message model.
-* The forward and miss credits are not modelled, and the top takes every result at once. Rule 5 says that
-  releases only get the forward slots left over after the reservations of lookups in S1 to S4. With four
-  credits and hits at line rate nothing is left over, so held packets of another flow could wait as long as
-  the hits go on. The models cannot show this, and the ``backpressure`` run should look for it.
+* The forward and miss credits are not modelled, and the top takes every result at once. Releases therefore
+  wait only for append writes, never for a forward place, and the model leaves out the release share (rules 5
+  and 9). A copy of the wide run with the share had the same 1,686,245 states and 5,261,285 rule firings,
+  because its stop only came while the descriptor reservation and the drain stop already held every lookup.
 * The latency of the descriptor read. A release read returns its packet and next pointer in the same cycle,
   so the engine can read the next descriptor of one list in the following cycle. The RTL must then use the
   read data as the next address directly. The ``pipeline_late`` run covers a free that comes later, but not a

@@ -13,15 +13,112 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // FAULT INJECTION
+  // +stuck=NAMES and +coupling=NAMES plant a fault in each macro whose instance path holds one of
+  // the comma-separated NAMES as whole components (u_slice1.u_tag2, u_context). The stuck-at bit
+  // acts in the first FAULT_CYCLES clock cycles and the coupling fault in the next FAULT_CYCLES, so
+  // that one run sees each alone and then a clean memory. Without these plusargs nothing changes.
+  // Tools that read the model for synthesis get it without faults.
+`ifndef SYNTHESIS
+  localparam FAULT_CYCLES = 4000;
+  localparam STUCK_ADDRESS = 7'd64;
+  localparam STUCK_BIT = 63;
+  localparam STUCK_VALUE = 1'b1;
+  localparam AGGRESSOR_ADDRESS = 7'd127;
+  localparam AGGRESSOR_BIT = 33;
+  localparam VICTIM_ADDRESS = 7'd1;
+  localparam VICTIM_BIT = 20;
+  localparam VICTIM_VALUE = 1'b0;          // forced when the aggressor bit is written from 0 to 1
+
+  reg          stuck_planted;
+  reg          coupling_planted;
+  integer      fault_clock;
+  reg [2047:0] instance_path;
+  reg [2047:0] fault_names;
+
+  // Escapes and spaces are dropped from the path, so that the flattened names of a netlist match too.
+  function named(input [2047:0] path, input [2047:0] names);
+    reg [2047:0] whole;
+    reg [2047:0] item;
+    reg [2047:0] mask;
+    reg [7:0]    text;
+    integer      length;
+    integer      size;
+    integer      i;
+    integer      p;
+    begin
+      named = 1'b0;
+      whole = ".";
+      length = 1;
+      for (i = 255; i >= 0; i = i - 1) begin
+        text = path[8*i +: 8];
+        if (text != 8'h00 && text != " " && text != "\\" && length < 255) begin
+          whole = {whole[2039:0], text};
+          length = length + 1;
+        end
+      end
+      whole = {whole[2039:0], "."};
+      length = length + 1;
+      item = ".";
+      size = 1;
+      for (i = 255; i >= -1; i = i - 1) begin
+        text = i >= 0 ? names[8*i +: 8] : ",";
+        if (text == "," && size > 1) begin
+          item = {item[2039:0], "."};
+          size = size + 1;
+          mask = {2048{1'b1}} >> (2048 - 8 * size);
+          for (p = 0; p + size <= length; p = p + 1)
+            if (((whole >> (8 * p)) & mask) == item)
+              named = 1'b1;
+          item = ".";
+          size = 1;
+        end else if (text != 8'h00 && text != "," && size < 250) begin
+          item = {item[2039:0], text};
+          size = size + 1;
+        end
+      end
+    end
+  endfunction
+
+  initial begin
+    stuck_planted = 1'b0;
+    coupling_planted = 1'b0;
+    fault_clock = 0;
+    $sformat(instance_path, "%m");
+    if ($value$plusargs("stuck=%s", fault_names))
+      stuck_planted = named(instance_path, fault_names);
+    if ($value$plusargs("coupling=%s", fault_names))
+      coupling_planted = named(instance_path, fault_names);
+  end
+
   always @(posedge wclk) begin
-    if (wen_in)
+    if (stuck_planted | coupling_planted)
+      fault_clock <= fault_clock + 1;
+  end
+
+  wire stuck_active = stuck_planted && fault_clock < FAULT_CYCLES;
+  wire coupling_active = coupling_planted && fault_clock >= FAULT_CYCLES && fault_clock < 2 * FAULT_CYCLES;
+`else
+  wire stuck_active = 1'b0;
+  wire coupling_active = 1'b0;
+`endif
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      if (coupling_active && waddr_in == AGGRESSOR_ADDRESS && wmask_in[AGGRESSOR_BIT] &&
+          !mem[waddr_in][AGGRESSOR_BIT] && wdata_in[AGGRESSOR_BIT])
+        mem[VICTIM_ADDRESS][VICTIM_BIT] <= VICTIM_VALUE;
+    end
   end
 
   // A read in the cycle of a write to the same word returns the old word.
   always @(posedge rclk) begin
-    if (ren_in)
+    if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      if (stuck_active && raddr_in == STUCK_ADDRESS)
+        rdata_out[STUCK_BIT] <= STUCK_VALUE;
+    end
   end
 
 endmodule

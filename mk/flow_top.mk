@@ -99,20 +99,17 @@ top-route: top-grt
 	  $(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_OUT)/routed.odb)
 
-# The last timing misses are mended on the routed database.
-# Bus bits put back on their pins' tracks over the slices (bus_patch.tcl),
-# then threshold-voltage swaps only (flow/common/vt_eco.tcl), made on that
-# database by vt_apply.tcl, so that no other wire changes.
+# The last timing misses are mended on the routed database by
+# threshold-voltage swaps only (flow/common/vt_eco.tcl), applied by
+# vt_apply.tcl, so that no wire changes.
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) $(TOP_FLOW_DIR)/bus_patch.tcl flow/common/vt_eco.tcl flow/common/vt_apply.tcl,\
-	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/patched.odb $(TOP_OUT)/eco_swaps.txt && \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/bus_patch.tcl RUN_LOG_NAME_STEM=5_4_bus_patch \
-	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_OUTPUT=$(TOP_OUT)/patched.odb && \
+	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) flow/common/vt_eco.tcl flow/common/vt_apply.tcl,\
+	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_swaps.txt && \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_eco $(TOP_ECO_MARGINS) \
-	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SDC=$(CURDIR)/$(TOP_FLOW_DIR)/flow.sdc ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt && \
+	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_SDC=$(CURDIR)/$(TOP_FLOW_DIR)/flow.sdc ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt && \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply \
-	    ECO_INPUT=$(TOP_OUT)/patched.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt ECO_OUTPUT=$(TOP_OUT)/eco.odb && \
+	    ECO_INPUT=$(TOP_OUT)/routed.odb ECO_SWAPS=$(TOP_OUT)/eco_swaps.txt ECO_OUTPUT=$(TOP_OUT)/eco.odb && \
 	  test -f $(TOP_OUT)/eco.odb,$(TOP_ECO_MARGINS))
 
 # TOP_FINAL_FROM=routed finishes the routed database as it stands, without the ECO.

@@ -22,8 +22,9 @@ $(SIM_BINARY): $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
 	  || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
 # Runs every entry, prints its verdict line and time, and fails when a run does not end in BENCH PASS.
+# Globbing is off, because run arguments name instances with brackets.
 bench: $(SIM_BINARY)
-	@status=0; \
+	@set -f; status=0; \
 	while read -r args; do \
 	  [ -z "$$args" ] && continue; \
 	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \

@@ -173,6 +173,7 @@ module fvc_tb;
   bit engine_ignore[logic [63:0]];
   longint installs_done = 0;
   longint last_install_accept = 0;
+  longint install_accept_cycle[logic [63:0]];
 
   function automatic logic [31:0] verdict_of(input logic [63:0] signature);
     if (verdict_override.exists(signature))
@@ -421,6 +422,7 @@ module fvc_tb;
         model.install(cycle, inst_signature, inst_verdict);
       installs_done++;
       last_install_accept = cycle;
+      install_accept_cycle[inst_signature] = cycle;
       void'(install_queue.pop_front());
       install_presented = 0;
     end
@@ -1780,6 +1782,98 @@ module fvc_tb;
                      second_fill, first_fill[s]));
   endtask
 
+  // RELEASE BOUND
+  // A queue of held packets drains while a cached flow of the same slice hits at the port's full
+  // rate, one idle cycle in idle_every (0 for none), with fwd_ready high and the other slices quiet.
+  // The k-th held packet must leave within RELEASE_BASE + RELEASE_STEP * k cycles of the transfer of
+  // its flow's install. The hits must still be offered when the last held packet leaves.
+  localparam int RELEASE_BASE = 48;
+  localparam int RELEASE_STEP = 5;
+  int release_worst_wait[int];
+  int release_worst_margin = 1000000;
+
+  task automatic release_bound(input int s, input int held_count, input int idle);
+    logic [319:0] hot = random_key(s);
+    logic [319:0] held = random_key(s);
+    logic [63:0] signature = signature_of(held);
+    int unsigned order[$];
+    longint installs_before;
+    longint install_at;
+    longint accepted_at_install;
+    longint accepted_at_end = 0;
+    longint last_out = -1;
+    int left = 0;
+    int worst_margin = 1000000;
+    int saved_rate = fwd_ready_rate;
+    bit hits_offered = 1;
+
+    fwd_ready_rate = 100;
+    install_flow(hot);
+    open_held_flow(held, held_count);
+    wait_lookups_sent();
+    wait_held(signature);
+    wait_cycles(20);
+    foreach (accepted_key[handle])
+      if (accepted_key[handle] == held && !went_to_inspection(handle))
+        order.push_back(handle);
+    order.sort with (lookup_accept_cycle[item]);
+    if (order.size() != held_count)
+      fail($sformatf("slice %0d: %0d packets held for the draining flow, expected %0d", s, order.size(), held_count));
+
+    idle_every = idle;
+    for (int i = 0; i < 8 * held_count; i++)
+      send(hot, 64);
+    wait_cycles(30);
+    installs_before = installs_done;
+    release_flow(signature, cycle + 1);
+    while (installs_done == installs_before)
+      @(posedge clk);
+    install_at = last_install_accept;
+    accepted_at_install = lookups_accepted;
+    while (left < order.size() && cycle - install_at < 4000) begin
+      @(posedge clk);
+      left = 0;
+      foreach (order[k])
+        if (fwd_seen_cycle.exists(order[k]) && fwd_seen_cycle[order[k]] >= install_at)
+          left++;
+      if (left == order.size()) begin
+        accepted_at_end = lookups_accepted;
+        hits_offered = lookup_queue.size() > 0;
+      end
+    end
+
+    foreach (order[k]) begin
+      int waited;
+      int bound = RELEASE_BASE + RELEASE_STEP * (k + 1);
+      if (!fwd_seen_cycle.exists(order[k]) || fwd_seen_cycle[order[k]] < install_at) begin
+        fail($sformatf("slice %0d: held packet %0d of %0d never left", s, k + 1, order.size()));
+        continue;
+      end
+      waited = int'(fwd_seen_cycle[order[k]] - install_at);
+      if (fwd_seen_cycle[order[k]] > last_out)
+        last_out = fwd_seen_cycle[order[k]];
+      if (waited > bound)
+        fail($sformatf("slice %0d: held packet k = %0d of %0d left %0d cycles after its install, bound %0d", s, k + 1,
+                       order.size(), waited, bound));
+      if (bound - waited < worst_margin)
+        worst_margin = bound - waited;
+      if (!release_worst_wait.exists(k + 1) || waited > release_worst_wait[k + 1])
+        release_worst_wait[k + 1] = waited;
+    end
+    if (!hits_offered)
+      fail($sformatf("slice %0d: the hits ran out before the held packets had left", s));
+    if (worst_margin < release_worst_margin)
+      release_worst_margin = worst_margin;
+    if (last_out > install_at)
+      $display("slice %0d: %0d held packets left %0d to %0d cycles after their install under hits at one idle cycle in %0d, worst margin %0d cycles, hits %0.3f lookups per cycle during the drain",
+               s, order.size(), fwd_seen_cycle[order[0]] - install_at, last_out - install_at, idle, worst_margin,
+               real'(accepted_at_end - accepted_at_install) / real'(last_out - install_at));
+    wait_lookups_sent();
+    idle_every = 0;
+    drain();
+    fwd_ready_rate = saved_rate;
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure();
     logic [319:0] cached = random_key(0);
@@ -1818,40 +1912,15 @@ module fvc_tb;
       fail("insp_valid stays low with a new flow waiting and insp_ready low");
     drain();
 
-    // releases against hits at line rate into the same slice, which take every forward place;
-    // the specification sets no bound, so the wait is reported and only the drain is judged
-    begin
-      logic [319:0] hot = random_key(2);
-      logic [319:0] held = random_key(2);
-      longint released_at;
-      longint first_out = -1;
-      install_flow(hot);
-      open_held_flow(held, 12);
-      wait_lookups_sent();
-      wait_held(signature_of(held));
-      for (int i = 0; i < 600; i++)
-        send(hot, 64);
-      wait_cycles(40);
-      released_at = cycle + 1;
-      release_flow(signature_of(held), released_at);
-      fork
-        wait_lookups_sent();
-        while (first_out < 0 && lookup_queue.size() > 0) begin
-          @(posedge clk);
-          foreach (fwd_seen_cycle[handle])
-            if (accepted_key.exists(handle) && accepted_key[handle] == held && fwd_seen_cycle[handle] >= released_at) begin
-              first_out = fwd_seen_cycle[handle];
-              break;
-            end
-        end
-      join
-      drain();
-      if (first_out < 0)
-        $display("held packets of slice 2 waited for the whole hit stream of %0d lookups after their install", 600);
-      else
-        $display("first held packet of slice 2 left %0d cycles after its install under hits at line rate",
-                 first_out - released_at);
-    end
+    // releases against hits at the port's full rate into the same slice
+    release_bound(2, 40, 126);
+    release_bound(1, 32, 0);
+    release_bound(3, 64, 0);
+    $display("release bound: worst margin %0d cycles against %0d + %0dk", release_worst_margin, RELEASE_BASE,
+             RELEASE_STEP);
+    for (int k = 1; k <= release_worst_wait.size(); k++)
+      $display("release bound: k %0d worst wait %0d cycles, bound %0d", k, release_worst_wait[k],
+               RELEASE_BASE + RELEASE_STEP * k);
 
     // inspection port blocked for 64 cycles at a time
     fwd_ready_rate = 70;
@@ -2436,7 +2505,8 @@ module fvc_tb;
   endtask
 
   // MBIST
-  task automatic run_mbist(input int limit_cycles = 20000);
+  // Passes when the run reports exactly the macros of the expected fail map.
+  task automatic run_mbist(input logic [26:0] expected = '0, input int limit_cycles = 20000);
     logic [31:0] status;
     logic [31:0] fail_map;
     longint start;
@@ -2459,13 +2529,163 @@ module fvc_tb;
         break;
       end
     end
-    if (!status[3])
+    if (expected == '0 && !status[3])
       fail($sformatf("MBIST failed (STATUS %08h)", status));
+    if (expected != '0 && status[3])
+      fail($sformatf("STATUS %08h shows MBIST_PASS with faults planted in the macros of fail map %08h", status,
+                     {5'd0, expected}));
     ahb_read(ADDR_MBIST_FAIL, fail_map);
-    if (fail_map !== 32'd0)
-      fail($sformatf("MBIST fail map %08h, expected 0", fail_map));
+    if (fail_map !== {5'd0, expected})
+      fail($sformatf("MBIST fail map %08h, expected %08h", fail_map, {5'd0, expected}));
     $display("MBIST finished in about %0d cycles, STATUS %08h, fail map %08h", cycle - start, status, fail_map);
     wait_ready();
+  endtask
+
+  // ACCESSES AT THE START OF A CLEAR
+  // A slice clears a few cycles after the ports see a core reset or an MBIST start. One slice gets a
+  // hit in every cycle and an install in every cycle that the ready outputs allow, so its issue
+  // stage holds an install read, an install write or a lookup in every cycle. The install stream
+  // starts one cycle later at each step, so the first cycle of the clear meets each of them in turn.
+  // Nothing from before the clear may survive it: each flow installed before it misses afterwards.
+  function automatic int unsigned first_lookup_after(input logic [319:0] key, input longint after);
+    longint first = -1;
+    int unsigned chosen = 0;
+    foreach (accepted_key[handle])
+      if (accepted_key[handle] == key && lookup_accept_cycle[handle] > after &&
+          (first < 0 || lookup_accept_cycle[handle] < first)) begin
+        first = lookup_accept_cycle[handle];
+        chosen = handle;
+      end
+    return chosen;
+  endfunction
+
+  task automatic clear_under_access(input bit by_mbist, input int steps);
+    for (int step = 0; step < steps; step++) begin
+      int s = (step + 1) % SLICES;
+      logic [319:0] cached = random_key(s);
+      logic [319:0] installed[$];
+      logic [319:0] before_clear[$];
+      longint cleared_at;
+      string clear_name = "a core reset";
+
+      install_flow(cached);
+      for (int i = 0; i < 80; i++)
+        send(cached, 64);
+      for (int i = 0; i < 40; i++) begin
+        installed.push_back(random_key(s));
+        schedule_install(signature_of(installed[i]), verdict_of(signature_of(installed[i])), cycle + 10 + step + i);
+      end
+      wait_cycles(30);
+      if (by_mbist) begin
+        clear_name = "MBIST";
+        run_mbist();
+        cleared_at = mbist_started_last;
+      end else begin
+        core_reset(16);
+        cleared_at = core_release_at;
+        wait_ready();
+      end
+
+      before_clear.push_back(cached);
+      foreach (installed[i])
+        if (install_accept_cycle.exists(signature_of(installed[i])) &&
+            install_accept_cycle[signature_of(installed[i])] < cleared_at) begin
+          before_clear.push_back(installed[i]);
+          send(installed[i], 64);
+        end
+      wait_lookups_sent();
+      drain();
+      foreach (before_clear[i]) begin
+        int unsigned handle = first_lookup_after(before_clear[i], cleared_at);
+        if (!went_to_inspection(handle))
+          fail($sformatf("flow %016h installed before %s was not sent to inspection after it (handle %06h)",
+                         signature_of(before_clear[i]), clear_name, handle));
+      end
+      $display("%s at step %0d: %0d flows installed before it, each sent to inspection after it", clear_name, step,
+               before_clear.size());
+    end
+  endtask
+
+  // PLANTED FAULTS
+  // The macro models take +stuck=NAMES and +coupling=NAMES, and plant a fault in each macro whose
+  // instance path holds one of the comma-separated names as whole components. Stuck-at bits act in
+  // the models' first FAULT_CYCLES cycles and coupling faults in the next FAULT_CYCLES.
+  localparam int FAULT_CYCLES = 4000;
+  localparam int MACROS = 27;
+
+  // Instance path of the macro behind each fail map bit
+  function automatic string macro_path(input int index);
+    if (index == 24)
+      return "u_counters.gen_table[0].u_store.u_macro";
+    if (index == 25)
+      return "u_counters.gen_table[1].u_store.u_macro";
+    if (index == 26)
+      return "u_context.u_store.u_macro";
+    if (index % 6 == 4)
+      return $sformatf("u_slice%0d.u_verdict.u_macro", index / 6);
+    if (index % 6 == 5)
+      return $sformatf("u_slice%0d.u_descriptor.u_macro", index / 6);
+    return $sformatf("u_slice%0d.u_tag%0d.u_macro", index / 6, index % 6);
+  endfunction
+
+  function automatic bit holds_text(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // Each name must select exactly one macro, so that a misspelt name cannot pass unnoticed.
+  function automatic logic [26:0] planted_map(input string names);
+    logic [26:0] map = '0;
+    string item = "";
+    names = {names, ","};
+    for (int i = 0; i < names.len(); i++) begin
+      if (names[i] != ",") begin
+        item = {item, string'(names[i])};
+        continue;
+      end
+      if (item.len() > 0) begin
+        int selected = 0;
+        for (int index = 0; index < MACROS; index++)
+          if (holds_text({".fvc_tb.dut.", macro_path(index), "."}, {".", item, "."})) begin
+            map[index] = 1'b1;
+            selected++;
+          end
+        if (selected != 1)
+          fail($sformatf("fault name %s selects %0d macros, expected one", item, selected));
+      end
+      item = "";
+    end
+    return map;
+  endfunction
+
+  // One MBIST run in each fault window. Each must report exactly the macros whose fault is live,
+  // so the second also shows that a new run starts with clear fail flags. The runs after this
+  // one must pass.
+  task automatic mbist_planted_faults();
+    string names;
+    logic [26:0] stuck = '0;
+    logic [26:0] coupling = '0;
+    if ($value$plusargs("stuck=%s", names))
+      stuck = planted_map(names);
+    if ($value$plusargs("coupling=%s", names))
+      coupling = planted_map(names);
+    if (stuck == '0 && coupling == '0)
+      return;
+    $display("planted faults: stuck-at bits in fail map %08h, coupling faults in %08h", {5'd0, stuck},
+             {5'd0, coupling});
+
+    run_mbist(stuck);
+    if (cycle >= FAULT_CYCLES - 8)
+      fail($sformatf("the MBIST run against stuck-at bits ended at cycle %0d, after their window", cycle));
+    while (cycle < FAULT_CYCLES + 8)
+      @(posedge clk);
+    run_mbist(coupling);
+    if (cycle >= 2 * FAULT_CYCLES - 8)
+      fail($sformatf("the MBIST run against coupling faults ended at cycle %0d, after their window", cycle));
+    while (cycle < 2 * FAULT_CYCLES + 8)
+      @(posedge clk);
   endtask
 
   task automatic test_mbist();
@@ -2473,6 +2693,8 @@ module fvc_tb;
     logic [319:0] second = random_key(3);
     logic [319:0] later;
     logic [31:0] value;
+
+    mbist_planted_faults();
 
     // R4: two flows held, MBIST, both installs, then a new flow
     open_held_flow(first, 20);
@@ -2511,6 +2733,10 @@ module fvc_tb;
     // traffic after MBIST in every slice
     random_traffic(800, 8);
     drain();
+
+    // accesses in the first cycle of a clear
+    clear_under_access(0, 3);
+    clear_under_access(1, 2);
 
     // MBIST started during initialization
     core_reset(16);

@@ -54,10 +54,15 @@ foreach bterm [$block getBTerms] {
   lassign [[lindex $iterms 0] getAvgXY] found buffer_x buffer_y
   set buffer_column [gcell_index $grid_x $buffer_x]
   set buffer_row [gcell_index $grid_y $buffer_y]
+  # The arm's first row of gcells is the first that lies wholly in the arm,
+  # so that no guide below M7 reaches over a slice.
   if {[string match nbr_in_* $name]} {
     set edge_row [gcell_index $grid_y $arm_bottom]
+    if {[lindex $grid_y $edge_row] < $arm_bottom} {
+      incr edge_row
+    }
   } else {
-    set edge_row [gcell_index $grid_y $arm_top]
+    set edge_row [expr {[gcell_index $grid_y $arm_top] - 1}]
   }
 
   $net clearSpecial

@@ -1,60 +1,167 @@
+# OUTLYING REGISTERS ON LEAVES OF THEIR OWN
+# Global routing keeps the tree's inner nets on M5 and up but takes its
+# leaves on M2 and M3: a leaf of u_dispatch.inst_clk that reached 31 um gave
+# its registers 83.2 ps of clock slew at TT (limit 60, top-09's first layout).
+# The builder clusters registers only on nets of a few hundred (the register
+# tree, u_ingress.key_clk and u_hash.t2_clk). On the smaller gated nets the
+# last level of the H-tree stays at the branch points beside the gate, 54 um
+# from port registers of u_dispatch.inst_clk at the east die edge on top-09's
+# placement. A register that a cluster leaves alone gets no leaf buffer and
+# hangs one level up, a buffer early (49 ps before the mean at SS).
+# Registers more than 20 um from their leaf buffer, or one level short, are
+# grouped within 10 um, and each group gets a buffer of its own at its
+# median. It copies the leaf buffer, or for registers one level short the
+# nearest buffer that the same net drives, and is fed from that buffer's
+# net, so the registers keep their level and the long wire is the inner net's.
+proc leaf_loads {net} {
+  set children {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      # The tree's dummy loads drive nothing.
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend children $inst
+      }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $children $registers]
+}
+
+proc pin_distance {iterm x y} {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  return [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+}
+
+proc median_of {values} {
+  return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set reach [expr {20 * $dbu}]
+set group_reach [expr {10 * $dbu}]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set own 0
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [leaf_loads $net] children registers
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set outlying {}
+  foreach iterm $registers {
+    set far [pin_distance $iterm $driver_x $driver_y]
+    if {[llength $children] > 0 || $far > $reach} {
+      lappend outlying [list $far $iterm]
+    }
+  }
+  set outlying [lsort -real -decreasing -index 0 $outlying]
 
-# LEAVES THAT REACH FAR
-# Global routing keeps the tree's inner nets on M5 and up, but its leaves,
-# like signal nets, take M2 and M3. The builder left the leaf of seven port
-# registers of u_dispatch.inst_clk at the east die edge 31 um from its
-# buffer, and routed on 36 um of M2 and 49 um of M3 its last wire took 27 ps
-# and gave them 83.2 ps of clock slew at TT (limit 60; sign-off of top-09's
-# first layout), and a hold miss of 10.1 ps at FF. A leaf buffer whose
-# farthest sink lies more than 20 um away is moved to the sinks' median, so
-# that the long wire is the inner net's, on M5 and M6.
-set moved 0
+  while {[llength $outlying] > 0} {
+    set seed [lindex $outlying 0 1]
+    lassign [$seed getAvgXY] ok seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $outlying {
+      set iterm [lindex $item 1]
+      if {[llength $group] < 16 && [pin_distance $iterm $seed_x $seed_y] <= $group_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $item
+      }
+    }
+    set outlying $rest
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [median_of $xs]
+    set y [median_of $ys]
+
+    if {[llength $children] > 0} {
+      set source [lindex $children 0]
+      foreach child $children {
+        if {[pin_distance [$child findITerm A] $x $y] < [pin_distance [$source findITerm A] $x $y]} {
+          set source $child
+        }
+      }
+    } else {
+      set source [$driver getInst]
+    }
+    set buffer [odb::dbInst_create $block [$source getMaster] "clkbuf_own_$own"]
+    set own_net [odb::dbNet_create $block "clknet_own_$own"]
+    $own_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm A] getNet]
+    [$buffer findITerm Y] connect $own_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $own_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 935 [format "post_cts: %d registers of %s on clkbuf_own_%d, a copy of %s" \
+      [llength $group] [$net getName] $own [$source getName]]
+    incr own
+  }
+
+  # A leaf that lost all its loads goes.
+  if {[llength $children] == 0 && [llength [$net getITerms]] == 1} {
+    utl::info FLW 936 "post_cts: [[$driver getInst] getName] left without loads and removed"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+if {$own > 0} {
+  detailed_placement
+}
+
+# LEAF CHECK
+# Every register hangs on a leaf buffer at most 25 um away, which stands at
+# most 20 um from the median of its registers. The median alone would pass
+# top-09's tree, whose leaves reached registers 89 um away.
+set misses 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lappend sinks [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] == 0} continue
-  set leaf 1
-  foreach sink $sinks {
-    if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] isBlock]} {
-      set leaf 0
-    }
-  }
-  if {!$leaf} continue
-  lassign [$driver getLocation] driver_x driver_y
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [leaf_loads $net] children registers
+  if {[llength $registers] == 0} continue
+  lassign [$driver getAvgXY] ok driver_x driver_y
   set xs {}
   set ys {}
   set far 0
-  foreach sink $sinks {
-    lassign [$sink getLocation] x y
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] ok x y
     lappend xs $x
     lappend ys $y
     set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
-  if {$far <= 20 * $dbu} continue
-  set middle [expr {[llength $sinks] / 2}]
-  set x [lindex [lsort -integer $xs] $middle]
-  set y [lindex [lsort -integer $ys] $middle]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  utl::info FLW 935 [format "post_cts: %s moved %.1f um to the median of its %d sinks (farthest %.1f um)" \
-    [$driver getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [llength $sinks] \
-    [expr {$far / double($dbu)}]]
-  incr moved
+  set off [expr {abs([median_of $xs] - $driver_x) + abs([median_of $ys] - $driver_y)}]
+  if {[llength $children] > 0 || $far > 25 * $dbu || $off > 20 * $dbu} {
+    utl::warn FLW 937 [format "post_cts: %s drives %d registers %s, farthest %.1f um, median %.1f um away" \
+      [[$driver getInst] getName] [llength $registers] \
+      [expr {[llength $children] > 0 ? "beside buffers" : "as a leaf"}] \
+      [expr {$far / double($dbu)}] [expr {$off / double($dbu)}]]
+    incr misses
+  }
 }
-if {$moved > 0} {
-  detailed_placement
+if {$misses > 0} {
+  utl::error FLW 938 "post_cts: $misses clock nets fail the leaf check"
 }
-utl::info FLW 936 "post_cts: $moved leaf buffers moved to their sinks"
+utl::info FLW 939 "post_cts: $own register groups on leaves of their own, every leaf within 25 um"
 
 # GATES OF PORT REGISTERS
 # Registers on port paths may lie at most 41.7 ps (5% of the period) from the

@@ -38,6 +38,18 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block $layer [$die xMin] [$core yMax] [$die xMax] [$die yMax]
 }
 
+# M6 OVER THE SLICES
+# The slice's own M6 obstruction leaves 0.54 um free at its sides and 0.103 um
+# at its pin-free edge, which is the die edge here. A bus bit could leave its
+# M7 track through those lanes, so the top blocks M6 over each whole outline.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fvc_slice"} {
+    set outline [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+  }
+}
+
 # CONSTRAINTS AGAINST THIS LAYOUT'S TREE
 # The SDC written after the tree ties the port delays to the register that was
 # then nearest the mean clock arrival. Read afresh, they count from the mean

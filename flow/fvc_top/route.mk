@@ -7,7 +7,15 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export FVC_CTS_LEAF_MACROS = fakeregfile_128x64 fakeram7_128x64
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The builder scales each axis of a net's sinks to its own span before it
+# clusters them, so along the arm (about 300 by 44 um) its diameter binds
+# about seven times more loosely in x than in y. Left to choose (10 sinks,
+# 50 um), it hung a bus register at the west die edge on a leaf 78 um away
+# (55 ps of clock slew at TT on placement's estimate, 76.7 ps routed), and
+# with a diameter of 20 its leaves reached 47 um. A diameter of 5 keeps every
+# register of a clustered net within 20 um of its leaf buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 5 \
   -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
 
 # ROUTING
