@@ -31,3 +31,6 @@ set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The top's tree takes up to 3 ns of the cycle to bring scan_en to the slice.
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]

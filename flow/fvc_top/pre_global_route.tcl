@@ -57,3 +57,12 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(FVC_SDC)
 source $::env(FVC_FLOW)/common/flow_rules.sdc
+
+# SCAN ENABLE BUDGET
+# The shift cycle gives scan_en 6 ns after its 4 ns outside the block. The
+# top's tree and the slice's own must share it, and the tree that repair left
+# untimed reached the east slices' flops 6.3 ns after the port at SS. The
+# repair after global routing therefore times scan_en against 5.9 ns, the
+# slice view's own tree included.
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_max_delay 5900 -from [get_ports scan_en]
