@@ -185,9 +185,10 @@ In ``func`` the block's constraints hold ``scan_en`` low and leave the setup pat
 ``scan_in`` out: they end at scan multiplexers that then select the functional input. Hold
 from ``scan_in`` stays timed, and ``scan_out`` keeps its 415 ps output budget. The
 chip's own constraints should do the same: the east slices' chains start on the west edge,
-about 300 um away, and do not meet the functional budget. No mode times ``scan_en``
-itself switching; inside a slice its tree takes up to 1,848 ps at SS, so it must settle
-for at least a shift cycle around the capture.
+about 300 um away, and do not meet the functional budget. The ``shift``
+constraints time ``scan_en`` switching between shift and capture. The chip must bring it
+to the pin within 4 ns of the ``clk`` edge (and of the ``hclk`` edge for the AHB chain),
+and hold it for 0 ns after, and the block's own trees take the rest of the 10 ns cycle.
 
 MBIST runs at speed in ``func``, started from software.
 

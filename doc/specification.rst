@@ -545,6 +545,31 @@ Clock gates are ICG cells behind ``fvc_clock_gate``, with the test enable on ``s
 so every gated clock runs during shift. SRAMs, clock gates and synchronizers sit behind
 wrappers. Every SRAM's enables are forced off while ``scan_en`` is high.
 
+``scan_en`` switches between shift and capture on the 10 ns cycle of ``shift``, and the
+``shift`` constraints time that switch. They leave ``scan_en`` free, so every scan
+multiplexer, clock-gate test enable and SRAM enable sees it rise and fall. The budget is
+split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget after the ``clk`` or ``hclk`` edge (SS)
+     - Timed by
+   * - Chip, to the block's ``scan_en`` pin
+     - 4 ns
+     - the chip's constraints
+   * - Top's tree, to the slices' pins and the top's own flops
+     - 3 ns to the slices' pins
+     - the top's ``shift`` sign-off, through the slice's view
+   * - Slice's tree, from its pin to its flops
+     - the rest of the cycle, less uncertainty and setup
+     - the slice's ``shift`` sign-off (input delay 7 ns)
+
+The top's sign-off and flat timing check the sum, which must reach every flop before the
+next capture edge. ``scan_en`` is held for at least 0 ns after the edge, like every
+other input. The functional mode holds it low.
+
 Floorplan
 ---------
 

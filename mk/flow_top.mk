@@ -35,7 +35,7 @@ SLICE_PLACED := $(abspath $(BUILD))/fvc_slice/out/placed.odb
 SLICE_GDS := $(abspath $(BUILD))/fvc_slice/out/final.gds
 TOP_SCRIPTS := $(TOP_CONFIG) $(TOP_FLOW_DIR)/flow.sdc flow/constraints/fvc_top_func.sdc
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-ir top-bumps top-timing flow-top
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-drc top-final top-ir top-bumps top-timing flow-top
 
 top-abstract:
 	$(call top_stage,abstract,$(SLICE_PLACED) $(TOP_FLOW_DIR)/abstract.tcl flow/common/wire_rc.tcl,\
@@ -114,9 +114,23 @@ top-eco: top-route
 
 # TOP_FINAL_FROM=routed finishes the routed database as it stands, without the ECO.
 TOP_FINAL_FROM ?= eco
-top-final: $(if $(filter routed,$(TOP_FINAL_FROM)),top-route,top-eco)
-	$(call top_stage,final,$(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_LATE) $(TOP_FLOW_DIR)/final_report.tcl $(wildcard $(SLICE_GDS)),\
-	  $(ORFS_TOP) clean_finish && cp $(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_RESULTS)/5_route.odb && \
+
+# The router's own check, run whole on the database that goes to GDS, with the
+# nets that its markers name routed again (drc_repair.tcl). The router's
+# running count missed one M3 corner spacing in top-09. TOP_DRC_REROUTE=0
+# stops at the first marker in place of routing again.
+TOP_DRC_REROUTE ?= 1
+top-drc: $(if $(filter routed,$(TOP_FINAL_FROM)),top-route,top-eco)
+	$(call top_stage,drc,$(TOP_OUT)/$(TOP_FINAL_FROM).odb $(TOP_LATE) $(TOP_FLOW_DIR)/drc_repair.tcl,\
+	  rm -f $(TOP_OUT)/checked.odb && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/drc_repair.tcl RUN_LOG_NAME_STEM=5_7_drc_repair \
+	    DRC_INPUT=$(TOP_OUT)/$(TOP_FINAL_FROM).odb DRC_OUTPUT=$(TOP_OUT)/checked.odb \
+	    DRC_REPORTS=$(TOP_WORK)/drc DRC_REROUTE=$(TOP_DRC_REROUTE) && \
+	  test -f $(TOP_OUT)/checked.odb)
+
+top-final: top-drc
+	$(call top_stage,final,$(TOP_OUT)/checked.odb $(TOP_LATE) $(TOP_FLOW_DIR)/final_report.tcl $(wildcard $(SLICE_GDS)),\
+	  $(ORFS_TOP) clean_finish && cp $(TOP_OUT)/checked.odb $(TOP_RESULTS)/5_route.odb && \
 	  $(ORFS_TOP) do-finish do-gds && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb && cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds && \
 	  cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v)
