@@ -316,6 +316,118 @@ install slid from 5 slots before to 9 after its place.
      - ``install_race``, Murphi case "free with an install in S3". The pipeline model
        passes with the clause. Covered.
 
+Closure review
+--------------
+
+The layout runs on the freeze outline were preceded by a second review of the landed
+design against the requirements. Its findings, and those of the layout runs that
+followed, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 25 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - moderate
+     - ``scan_en`` was held by case analysis in both modes and its setup paths were
+       dropped in the flow, so nothing timed its switch between shift and capture. Timed
+       at last on top-09, its tree reached the east slices' flops 6.3 ns after the port at
+       SS, over the 6 ns that the 10 ns cycle leaves after the 4 ns outside.
+     - The ``shift`` constraints leave ``scan_en`` free, against each clock's own edge at
+       the top. The slice allows the top's tree 3 ns (input delay 7 ns), and the top's
+       repair after global routing times ``scan_en`` against 5.9 ns.
+     - ``signoff`` timing in ``shift`` at SS and FF on both levels, and the ``shift`` run
+       of ``scripts/flat_timing final``.
+   * - K2
+     - serious
+     - A flow hitting at the port's full rate in the slice of a draining queue. Releases
+       took only the forward places that lookups left over, so with a lookup every cycle
+       the held packets waited for the idle cycle of every 126, and for a longer burst
+       without a bound.
+     - The release share (specification, release engine): after three cycles without a
+       release while a queue drains, S1 starts no lookup until the next release. The wait
+       is at most 48 + 5k cycles for the k-th held packet.
+     - ``backpressure``: 32, 40 and 64 held packets under hits at 125 in 126 cycles and
+       every cycle, worst wait 4k + 4, the hitting flow at 0.77 lookups per cycle during
+       the drain. With the share removed the run fails at k = 5 (300 cycles against 73).
+       ``workload`` keeps 0.9921.
+   * - K3
+     - moderate
+     - No test made a memory fail, so the BIST fail flags of the slice's tag and verdict
+       wrappers and the top's ``bist_fail_q`` bit 26 survived mutation, and nothing showed
+       that MBIST finds a fault.
+     - The SRAM models take a stuck-at and a coupling fault by plusarg, with no change
+       without it.
+     - ``mbist``: a stuck-at and a coupling fault in one macro of each of the five kinds,
+       read back as exactly those bits of ``MBIST_FAIL`` with ``MBIST_PASS`` clear. The
+       tag wrapper's reset term of its flag still survives, because a stale flag clears
+       when MBIST starts.
+   * - K4
+     - minor
+     - An access offered in the first cycle of a core reset's clear or of an MBIST start.
+       The control mutant that ignores ``clear_q`` there survived.
+     - None needed. The clear resets every valid flop, queue and count in that cycle, and
+       the initialization or MBIST then rewrites every tag.
+     - ``mbist``: hits and installs into one slice while the clear steps across three core
+       resets and two MBIST starts. The mutant still survives, since no port can see it.
+   * - K5
+     - moderate
+     - top-09's second layout had one M3 corner-to-corner spacing (M3.S.6) between two via
+       pads that detailed routing drew. The router has the rule, but its running count
+       ended at 0.
+     - ``top-drc``: the router's check over the whole database on two grids half a tile
+       apart, and the named nets routed again before GDS.
+     - The check finds the marker on top-09's database and none on the slice. The
+       reroute has not yet run on a layout with a marker.
+   * - K6
+     - moderate
+     - The bus patch redrew bus wires after routing. The slice's M6 obstruction leaves
+       0.54 um lanes at its sides and 0.103 um at the die edge, and the bus guides' arm box
+       reached up to a gcell row into the slices, so a bit could leave M7 over a slice.
+     - M6 is blocked over each slice's whole outline, and the arm box starts at the first
+       gcell row wholly in the arm. The patch is retired.
+     - A route of the 576 south bits alone kept every bit on its pin's M7 track (63
+       markers without the fix). The full route of top-10.
+   * - K7
+     - moderate
+     - A bus register at the west die edge shared a leaf with sinks 60 to 84 um east, and
+       read 76.7 ps of clock slew at TT (limit 60). Moving leaf buffers after the tree
+       served the majority of each leaf.
+     - Sinks are clustered within a diameter of 5 (the builder scales it to the net's own
+       span), and registers more than 20 um from their leaf get a leaf of their own. A
+       leaf check stops the tree stage if any register is over 25 um from its buffer.
+     - The tree on top-09's placement: worst register clock pin 66.5 to 25.2 ps at TT.
+       Sign-off's clock check on top-10.
+   * - K8
+     - moderate
+     - Flat timing read the bus inputs 35 ps worse than the top's sign-off. Its port
+       budgets counted from the mean over every register of the flat design, the 28,100
+       slice registers included, where the top's constraints count from the top's own.
+     - ``scripts/flat_timing`` counts from the mean over the top's own registers.
+     - Flat timing of top-09: bus hold -18.4 to +20.1 ps at SS.
+   * - K9
+     - serious
+     - ``u_slice0/u_tag0.bist_fail`` to the top's ``bist_fail_q`` missed hold by 24.5 ps at
+       FF flat, and met it by 5.5 ps in the top's sign-off. The slice's fast view reads
+       the slice's clock-to-output slower than the flat netlist, and the top's registers
+       on slice outputs are clocked up to 98 ps after the slice's mean.
+     - Hold budgets of every slice port from the top tree's arrival (interface,
+       integration notes). The top's flow takes the slices' early delays at 0.80, so that
+       its hold repair covers the gap.
+     - The hold figures of ``scripts/flat_timing final`` on top-10.
+   * - K10
+     - minor
+     - The flat run reported no clock insertion or skew across the levels, which the
+       sign-off command cannot see.
+     - ``scripts/flat_timing`` reports insertion at every level and skew across each
+       slice port group at SS and FF.
+     - Flat timing of top-09 and top-10.
+
 Not reached
 -----------
 

@@ -2,7 +2,7 @@ Betanzos-FVC integration notes
 ==============================
 
 Betanzos-FVC is placed once per 800GbE port, eight times on the chip, as a square hard
-block of about 309 um a side. The parser feeds it from the west, the forward path and the
+block of 302.3 um a side. The parser feeds it from the west, the forward path and the
 inspection engine sit to the east, the fabric reaches its registers over AHB-Lite, and a
 neighbour's ingress-to-traffic-manager bus runs straight through it from south to north.
 These notes cover what the chip team must provide and may rely on. The port behaviour and
@@ -127,6 +127,38 @@ capacitance below.
 Every output comes from a flop, and ``lkp_ready`` and ``inst_ready`` never depend on an
 input in the same cycle, so no path runs through the block from an input to an output.
 
+Inside the block, the slices' ports are timed against the slice's own mean clock arrival,
+while the top's registers on the other side are clocked later. The table gives the hold
+each slice output needs after the slice's mean, from the top tree's arrivals measured
+flat on top-09 (``scripts/flat_timing final``). The slice's inputs need none, because the
+top launches them at most 9.9 ps before the slice's mean, well inside a flop's
+clock-to-output. The top's flow meets these budgets by hold repair on the top's side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice outputs
+     - Top registers after the slice's clock pin (SS / FF)
+     - Hold needed after the slice's mean (SS / FF)
+   * - ``bist_fail``
+     - 247 to 280 ps / 147 to 175 ps
+     - 98.0 ps / 71.5 ps
+   * - ``fwd_*``
+     - 126 to 278 ps / 78 to 170 ps
+     - 94.0 ps / 60.9 ps
+   * - ``miss_*``
+     - 119 to 267 ps / 68 to 163 ps
+     - 88.8 ps / 57.9 ps
+   * - ``req_space``
+     - 237 to 263 ps / 140 to 162 ps
+     - 78.0 ps / 55.3 ps
+   * - ``ins_space``
+     - 246 to 263 ps / 146 to 161 ps
+     - 76.4 ps / 53.9 ps
+   * - ``scan_out``
+     - 246 to 263 ps / 146 to 160 ps
+     - 72.1 ps / 48.3 ps
+
 Pins and layers
 ---------------
 
@@ -152,7 +184,7 @@ Bumps and supply
 ----------------
 
 Supply enters the block only through the package bumps above it. They form a 50 um square
-array centred on the block, 6 x 6 on 309 um, with VDD and VSS alternating as a
+array centred on the block, 6 x 6 on 302.3 um (the outer bumps 26.1 um from each edge), with VDD and VSS alternating as a
 checkerboard. The bump map is handed over with the GDS. The block meets its static IR
 limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
 the bumps themselves is outside that budget.

@@ -573,7 +573,7 @@ other input. The functional mode holds it low.
 Floorplan
 ---------
 
-The die is square, about 309 um a side (see Cells and area). The four slices sit in a 2x2 arrangement around
+The die is square, 302.3 um a side (see Cells and area). The four slices sit in a 2x2 arrangement around
 a cross-shaped spine, with ``u_slice0`` south-west, ``u_slice1`` south-east, ``u_slice2``
 north-west and ``u_slice3`` north-east. The north slices are mirrored, so every slice's
 ports face the horizontal arm.
@@ -612,8 +612,8 @@ Power
 * Wide M8 and M9 straps sit above. A VDD and a VSS M9 strap run side by side under every
   bump column.
 * The bumps form a 50 um square array centred on the die, VDD and VSS alternating as a
-  checkerboard, so every column holds both nets. At 309 um this is 6 x 6 bumps (18 of
-  each net). Each bump is modelled as source points on its own net's straps within its
+  checkerboard, so every column holds both nets. At 302.3 um this is 6 x 6 bumps (18 of
+  each net), the outer ones 26.1 um from the die edges. Each bump is modelled as source points on its own net's straps within its
   20 um opening. These are the grid's feed points and the bump map.
 
 M7 is vertical with a 64 nm pitch. On the floorplan built around a 152 um slice, 2,375
@@ -711,12 +711,17 @@ estimate. The outline was therefore set from the measured area instead
    * - Outline with 0.54 um margins
      - 146.34 x 132.30 um
 
+The outline was then frozen with the RTL, from the routed slice of run slice-11: 5,056.2 um2
+of cells and 4,564.6 um2 of SRAM need a core of 18,152 um2 at 53%. The frozen outline is
+143.01 x 128.97 um, still 14.04 um wider than tall (``runs/slice-12-freeze-outline.rst``).
+Its core keeps one row and five sites from each die edge, so it holds 475 rows of 2,638
+sites (142.45 x 128.25 um, 18,270 um2).
+
 The die follows from two slices plus the spine in each direction. Its side is
-2 x 146.34 + 12 + 2 x 2.16 = 309.0 um (the 2.16 um are the top's core margins), and the
-arm is 12 + 2 x 14.04 = 40.1 um tall (``runs/top-02-floorplan-and-grid.rst`` derives the
-die the same way from the slice abstract). Utilization is measured on the routed slice as
-cells (buffers and taps included, fill and decap not) plus SRAMs over the core, and must
-not exceed 53%. The placed slice is at 48.7%. The outline is frozen at RTL freeze.
+2 x 143.01 + 12 + 2 x 2.16 = 302.34 um, rounded down to whole sites as 302.29 um (the
+2.16 um are the top's core margins), and the arm is 40.0 um tall. Utilization is
+measured on the routed slice as cells (buffers and taps included, fill and decap not)
+plus SRAMs over the core, and must not exceed 53%.
 
 The top's own cells came to about 24,000 at first synthesis (3,718 um2) against the
 18,000 planned (``runs/top-01-first-synthesis.rst``), mostly flops of the bus and the

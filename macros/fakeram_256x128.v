@@ -56,6 +56,12 @@ module fakeram_256x128 (
       end
       whole = {whole[2039:0], "."};
       length = length + 1;
+      // The sign-off's flattened netlists put u_ before each flattened instance name, so a doubled u_ counts once.
+      for (p = length - 5; p >= 0; p = p - 1)
+        if (((whole >> (8 * p)) & 40'hffffffffff) == ".u_u_") begin
+          whole = ((whole >> (8 * (p + 4))) << (8 * (p + 2))) | (whole & ((2048'd1 << (8 * (p + 2))) - 1));
+          length = length - 2;
+        end
       item = ".";
       size = 1;
       for (i = 255; i >= -1; i = i - 1) begin
