@@ -219,8 +219,11 @@ from ``scan_in`` stays timed, and ``scan_out`` keeps its 415 ps output budget. T
 chip's own constraints should do the same: the east slices' chains start on the west edge,
 about 300 um away, and do not meet the functional budget. The ``shift``
 constraints time ``scan_en`` switching between shift and capture. The chip must bring it
-to the pin within 4 ns of the ``clk`` edge (and of the ``hclk`` edge for the AHB chain),
-and hold it for 0 ns after, and the block's own trees take the rest of the 10 ns cycle.
+to the pin within 4 ns of the ``clk`` edge and hold it for 0 ns after, and the block's own
+trees take the rest of the 10 ns cycle. Its paths to the AHB chain's flops on ``hclk``
+are crossings between the two asynchronous clocks, and the 833.3 ps bound that the
+block's constraints put on every crossing cannot hold a 4 ns budget, so those paths fail
+their bound (open in the README).
 
 MBIST runs at speed in ``func``, started from software.
 

@@ -51,15 +51,9 @@ set_output_delay {*}$bus_edge -max 4000 $bus_outputs
 set_output_delay {*}$bus_edge -min 0 $bus_outputs
 
 # SCAN ENABLE
-# scan_en reaches the flops of both clocks, so it has the port budget against
-# each clock's own edge. The clocks stay asynchronous in shift, so the budget
-# against one clock does not bind the other clock's flops.
-set_input_delay {*}$bus_edge -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$bus_edge -min 0 -add_delay [get_ports scan_en]
-# Each clock's flops are timed from scan_en against their own edge above.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-# The same, for the core flops against the budget on hclk.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is free and given against clk with the other core inputs. Its paths
+# to the AHB chain's flops on hclk are crossings, and keep the 833.3 ps bound
+# below, which its 4 ns budget cannot meet.
 
 # CLOCK CROSSINGS
 # The two clocks stay asynchronous in shift. Paths into the synchronizers keep the bound of the functional mode,
