@@ -49,8 +49,10 @@ passed, and so did ``goals`` with the new outline limit. ``gatesim`` failed the 
 The planted faults were named by instance path (``u_slice0.u_tag0``), and the
 sign-off's flattened netlists put ``u_`` before each flattened name
 (``\u_u_tag0.u_macro``), so no slice macro took its fault. The SRAM models now count
-a doubled ``u_`` once when they match names. A second whole run on the same layout
-follows in the table below.
+a doubled ``u_`` once when they match names. The second whole run on the same layout,
+at commit 145e146, took 24 minutes on 6 cores beside the top's routing::
+
+   SIGNOFF PASS fvc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ================================ ============ ============ ============
 figure                           run 11       run 12       limit
@@ -58,10 +60,24 @@ figure                           run 11       run 12       limit
 die                              19,360.8 um2 18,444 um2   18,450 um2
 utilization (routed)             50.47%       52.69%       53%
 setup WNS func SS                +14.1 ps     +8.4 ps      0
-hold WNS FF                      +6.5 ps      +6.7 ps      0
+setup WNS func TT / FF           +214.8 ps /  +178.7 ps /  0
+                                 +268.8 ps    +238.0 ps
+hold WNS FF / TT / SS            +6.5 / +15.7 +6.7 / +12.4 0
+                                 / +27.1 ps   / +20.3 ps
+setup WNS shift SS               +5,761.9 ps  +527.5 ps    0
+clock-pin slew (TT)              40.8 ps      36.6 ps      60 ps
+worst slew (FF)                  306.4 ps     296.9 ps     320 ps
+IR drop VDD / VSS                0.267 /      0.311 /      0.4%
+                                 0.265%       0.264%
+mutants, all / control           28/30, 19/20 30/30, 19/20 85%, 70%
+coverage, lines / branches       98.2 / 97.7% 100 / 100%   90%
 cells (synthesis)                29,591       29,736       46,000
 power (workload, TT)             n/a          36.6 mW      n/a
 ================================ ============ ============ ============
+
+Shift setup fell from +5.8 ns to +527.5 ps because ``scan_en`` is now free in ``shift``
+with an input delay of 7 ns, the top's 3 ns share included (design review K1). The
+worst path is the slice's own tree, ``scan_en`` to ``u_plru.g_set[35].bits[2]/SE``.
 
 The ``mutants`` check now kills the BIST fail-flag mutants of the tag and verdict
 wrappers with the planted faults. Its one survivor is the control mutant of
