@@ -342,7 +342,9 @@ followed, are below.
        the top. The slice allows the top's tree 3 ns (input delay 7 ns), and the top's
        repair after global routing times ``scan_en`` against 5.9 ns.
      - ``signoff`` timing in ``shift`` at SS and FF on both levels, and the ``shift`` run
-       of ``scripts/flat_timing final``.
+       of ``scripts/flat_timing final``. slice-12 passes (+527.5 ps at SS), and flat
+       timing of top-10 reaches the slices' flops with +167.4 ps. Not closed: the 93
+       AHB-chain flops on ``hclk`` miss by 4.58 ns under the 833.3 ps crossing bound.
    * - K2
      - serious
      - A flow hitting at the port's full rate in the slice of a draining queue. Releases
@@ -382,8 +384,9 @@ followed, are below.
        ended at 0.
      - ``top-drc``: the router's check over the whole database on two grids half a tile
        apart, and the named nets routed again before GDS.
-     - The check finds the marker on top-09's database and none on the slice. The
-       reroute has not yet run on a layout with a marker.
+     - The check finds the marker on top-09's database and none on the slice. On top-10
+       it found the one M6 short of K6 and started the reroute, which was stopped for
+       time.
    * - K6
      - moderate
      - The bus patch redrew bus wires after routing. The slice's M6 obstruction leaves
@@ -392,7 +395,9 @@ followed, are below.
      - M6 is blocked over each slice's whole outline, and the arm box starts at the first
        gcell row wholly in the arm. The patch is retired.
      - A route of the 576 south bits alone kept every bit on its pin's M7 track (63
-       markers without the fix). The full route of top-10.
+       markers without the fix). Not closed: top-10's full route left
+       ``nbr_out_data[300]`` on M6 0.2 um inside ``u_slice3``, shorted to the new
+       blockage.
    * - K7
      - moderate
      - A bus register at the west die edge shared a leaf with sinks 60 to 84 um east, and
@@ -402,14 +407,15 @@ followed, are below.
        span), and registers more than 20 um from their leaf get a leaf of their own. A
        leaf check stops the tree stage if any register is over 25 um from its buffer.
      - The tree on top-09's placement: worst register clock pin 66.5 to 25.2 ps at TT.
-       Sign-off's clock check on top-10.
+       Sign-off's clock check passes on top-10.
    * - K8
      - moderate
      - Flat timing read the bus inputs 35 ps worse than the top's sign-off. Its port
        budgets counted from the mean over every register of the flat design, the 28,100
        slice registers included, where the top's constraints count from the top's own.
      - ``scripts/flat_timing`` counts from the mean over the top's own registers.
-     - Flat timing of top-09: bus hold -18.4 to +20.1 ps at SS.
+     - Flat timing of top-09: bus hold -18.4 to +20.1 ps at SS. Top-10: func hold
+       +25.5 ps at SS.
    * - K9
      - serious
      - ``u_slice0/u_tag0.bist_fail`` to the top's ``bist_fail_q`` missed hold by 24.5 ps at
@@ -419,7 +425,8 @@ followed, are below.
      - Hold budgets of every slice port from the top tree's arrival (interface,
        integration notes). The top's flow takes the slices' early delays at 0.80, so that
        its hold repair covers the gap.
-     - The hold figures of ``scripts/flat_timing final`` on top-10.
+     - ``scripts/flat_timing final`` on top-10: func hold +5.4 ps at FF, inside a slice,
+       and every slice output group holds by 13 ps or more at FF.
    * - K10
      - minor
      - The flat run reported no clock insertion or skew across the levels, which the
@@ -427,6 +434,14 @@ followed, are below.
      - ``scripts/flat_timing`` reports insertion at every level and skew across each
        slice port group at SS and FF.
      - Flat timing of top-09 and top-10.
+   * - K11
+     - serious
+     - On the 302.3 um die the north counter table's VSS dropped 19.9% (139 mV) in
+       top-10's sign-off. The SRAM grid over it holds VDD M6 straps and no VSS ones, and
+       only one pair of core M5 straps crosses the 8.36 um table, where the old die had
+       two.
+     - None yet.
+     - Sign-off's ``ir`` check on top-10. Not closed.
 
 Not reached
 -----------

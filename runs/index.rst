@@ -5,8 +5,8 @@ One row a run that decided something, oldest first. Setup figures are func at
 SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
 database with ideal clocks and placement's wire estimate up to slice-06 and
 top-04, after the tree with propagated clocks from slice-07 and top-05, and
-from the sign-off command's extraction for slice-08 to slice-11 and top-07c
-to top-09b (top-08 from a sign-off run that the machine's stop cut short). Top figures
+from the sign-off command's extraction for slice-08 to slice-12 and top-07c
+to top-10 (top-08 from a sign-off run that the machine's stop cut short). Top figures
 rest on the slice's views and leave out paths inside the slices. DRC is the
 router's marker count and the sign-off deck's verdict; n/a where the stage has
 none.
@@ -43,7 +43,12 @@ top-07c   pins clear straps, signoff       final       +10.2    0        -19.8  
 top-08    views with wires, Vt-swap ECO    routed      -1.2     n/a      -5.4      0        2   n/a
 top-09a   clean build, setup at grt        final       +18.5    0        -10.1     0        0   32,519 cells
 top-09b   leaf moves, repair at grt        final       +2.8     0        +1.5      0        1   32,695 cells
+slice-12  freeze outline, release share    final       +8.4     0        +6.7      0        0   52.7% util
+top-10    freeze outline, closure fixes    final (*)   +11.4    0        +6.1      0        1   32,911 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
-The records: slice-01 to slice-11 and top-01 to top-09 beside this file. The
+(*) top-10's figures are from its ECO database finished by hand, because the flow's
+router check stopped at the one M6 short; see its record.
+
+The records: slice-01 to slice-12 and top-01 to top-10 beside this file. The
 sign-off command's recorded figures are in ``signoff.csv``.
