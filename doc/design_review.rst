@@ -437,9 +437,9 @@ followed, are below.
    * - K11
      - serious
      - On the 302.3 um die the north counter table's VSS dropped 19.9% (139 mV) in
-       top-10's sign-off. The SRAM grid over it holds VDD M6 straps and no VSS ones, and
-       only one pair of core M5 straps crosses the 8.36 um table, where the old die had
-       two.
+       top-10's sign-off. No VSS M7 strap crosses either counter table on this die,
+       and the SRAM grid's VSS M6 straps were dropped, because only one pair of core M5
+       straps crosses each 8.36 um table (two on the old die).
      - None yet.
      - Sign-off's ``ir`` check on top-10. Not closed.
 

@@ -83,11 +83,24 @@ every other check        passes: mutants 30 of 30 and 20 of 20,
                          coverage 99.8% and 99.5%, power 193.5 mW
 ======================== =========================================== ==========
 
-The VSS drop is new on this die. Over the north counter table the sign-off
-database holds 25 M6 straps of VDD from the SRAM grid and none of VSS, and no
-V5 of VSS, so the table's VSS current leaves through its two M5 straps. On this
-die only one pair of the core's M5 straps crosses each 8.36 um table, where the
-old die had two. Why pdngen left out the VSS straps was not found.
+The VSS drop is new on this die. Over both counter tables the database holds 25
+M6 straps of VDD from the SRAM grid and none of VSS. pdngen trims each of these
+straps to the M5 straps that it meets, and on this die only one pair of the
+core's M5 straps crosses each 8.36 um table (two on the old die), so the VSS
+straps had one connection and were dropped. The tables' VSS current then leaves
+through two M5 straps.
+
+Two trials on the floorplan alone (``make top-floorplan``, not committed) show
+that this is not the whole cause. With M5 straps of the SRAM grid's own at half
+the core's pitch, 25 VSS M6 straps and 75 V5 vias of each net appeared over each
+table. But the M6 straps still span only 150.9 to 156.4 um, between the outer M5
+straps, and the two nearest VSS M7 straps lie at 147.34 to 147.89 um and 157.58
+to 158.13 um, just off the table (148.60 to 156.96 um), so no VSS M6 strap over
+a table reaches M7. A VDD M7 strap (152.46 to 153.01 um) crosses both tables.
+On the old die the tables stood 3.3 um further east and a strap of each net
+crossed them. A halo of 2 um in x changed nothing. The fix needs the tables and
+the M7 strap pattern in phase, so that a strap of each net crosses every table,
+or M5 straps of the SRAM grid that reach the neighbouring VSS straps.
 
 Flat timing
 -----------

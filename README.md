@@ -87,8 +87,10 @@ The misses of the latest layouts stand in `signoff/pending` or in run top-10.
   blockage over `u_slice3`, 0.2 um inside the slice's west edge (top-10). The flow's
   router check (`top-drc`) found it and began a whole detailed route of that net, which
   was stopped for time, so the flow has made no GDS of this layout.
-- `fvc_top` IR: VSS 19.9% (139 mV) at the north counter table (limit 2.0%). Over that
-  table the SRAM grid holds VDD M6 straps and no VSS ones on this die.
+- `fvc_top` IR: VSS 19.9% (139 mV) at the north counter table (limit 2.0%). On this die
+  no VSS M7 strap crosses either counter table, and pdngen dropped the SRAM grid's VSS
+  M6 straps there (runs/top-10 gives the trials on the floorplan). The tables and the
+  M7 strap pattern must be put in phase.
 - `fvc_top` shift setup: `scan_en` reaches the AHB chain's 93 flops on `hclk` as a
   crossing, and the 833.3 ps bound that the specification's limits allow on crossings
   cannot hold its 4 ns budget (-4.58 ns SS). Timing it against `hclk` needs either a cut
