@@ -440,8 +440,10 @@ followed, are below.
        top-10's sign-off. No VSS M7 strap crosses either counter table on this die,
        and the SRAM grid's VSS M6 straps were dropped, because only one pair of core M5
        straps crosses each 8.36 um table (two on the old die).
-     - None yet.
-     - Sign-off's ``ir`` check on top-10. Not closed.
+     - The M7 strap pattern moves east by whole tracks until a strap of each net
+       crosses both tables.
+     - On the new floorplan each table has 25 M6 straps and 25 V6 vias of each net.
+       Sign-off's ``ir`` check on a routed top has not been run. Not closed.
 
 Not reached
 -----------

@@ -53,6 +53,10 @@ CHECKS_BAD_LIST = \
   "flat_timing|ends in u_slice0: setup -|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed" \
   $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_clock|registers have no clock arrival|env FLAT_MODES=func FLAT_TOP_NETLIST=$(CHECKS_BAD)/top_clock_cut.v scripts/flat_timing final")
 
+# The first hclk register's clock is cut in a copy of the top's final netlist.
+CHECKS_CLOCK_CUT = sed -E '0,/\.CLK\(clknet_[0-9_]+leaf_hclk\)/s//.CLK(clock_cut)/' \
+  $(BUILD)/signoff/fvc_top/layout/final.v > $(CHECKS_BAD)/top_clock_cut.v && grep -q clock_cut $(CHECKS_BAD)/top_clock_cut.v
+
 checks-bad: scan-flush-bad
 	@rm -rf $(CHECKS_BAD) && mkdir -p $(CHECKS_BAD)/constraints $(CHECKS_BAD)/logs
 	sed -E 's/\.(Y|Q|QN)\(lkp_ready\)/.\1(lkp_ready_cut)/' $(BUILD)/fvc_top/out/synth.v > $(CHECKS_BAD)/top_lkp_ready_cut.v
@@ -64,8 +68,7 @@ checks-bad: scan-flush-bad
 	  signoff/fvc_top.bumps.toml > $(CHECKS_BAD)/bumps_nets_swapped.toml
 	sed 's/-period 833.3/-period 400/' flow/constraints/fvc_top_func.sdc > $(CHECKS_BAD)/constraints/fvc_top_func.sdc
 	cp flow/constraints/fvc_top_shift.sdc $(CHECKS_BAD)/constraints/
-	$(if $(filter final,$(CHECKS_STAGE)),sed -E '0,/\.CLK\(clknet_[0-9_]+leaf_hclk\)/s//.CLK(clock_cut)/' \
-	  $(BUILD)/signoff/fvc_top/layout/final.v > $(CHECKS_BAD)/top_clock_cut.v && grep -q clock_cut $(CHECKS_BAD)/top_clock_cut.v)
+	$(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_CLOCK_CUT))
 	@status=0; \
 	while IFS='|' read -r name reason command; do \
 	  if CHECKS_WORK=$(CHECKS_BAD) $$command > $(CHECKS_BAD)/logs/$$name.log 2>&1; then \

@@ -99,8 +99,16 @@ to 158.13 um, just off the table (148.60 to 156.96 um), so no VSS M6 strap over
 a table reaches M7. A VDD M7 strap (152.46 to 153.01 um) crosses both tables.
 On the old die the tables stood 3.3 um further east and a strap of each net
 crossed them. A halo of 2 um in x changed nothing. The fix needs the tables and
-the M7 strap pattern in phase, so that a strap of each net crosses every table,
-or M5 straps of the SRAM grid that reach the neighbouring VSS straps.
+the M7 strap pattern in phase, so that a strap of each net crosses every table.
+
+``flow/fvc_top/pdn.tcl`` now moves the M7 pattern east by whole tracks until a
+strap's west edge lies 0.5 um inside the tables' west edge (commit after e29cbef).
+On the floorplan that this makes, a VSS strap (149.14 to 149.68 um) and a VDD strap
+(154.26 to 154.80 um) cross both tables, and each table has 25 M6 straps, 25 V5
+and 25 V6 vias of each net. ``check_floorplan.py top`` passes on the new
+placement, placement's repair ended without a setup miss as before, and
+``make top-ir TOP_IR_STAGE=placed`` reads 1.48% on VDD and 1.43% on VSS. The
+routed top and its sign-off on this grid have not been run.
 
 Flat timing
 -----------
@@ -126,8 +134,8 @@ Next
 ----
 
 * Keep bus bits off M6 at the slices' edges (the short at ``nbr_out_data[300]``).
-* Give the counter tables both nets' M6 straps. ``top-ir`` read VSS at 1.55% on
-  the placed database with the same grid, so its model of the tables differs from
-  the sign-off's, and that needs finding too.
+* Route and sign off the top on the moved M7 pattern. ``top-ir`` read VSS at 1.55%
+  on top-10's placed database, so its model of the tables differs from the
+  sign-off's, and that needs finding too.
 * ``scan_en`` into the AHB chain: the crossing bound and the 4 ns budget cannot
   both hold (open in the README).

@@ -21,6 +21,22 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
 set m7_track [lindex [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX] 0]
 set m7_offset [expr {(2000 + ($m7_track - [$core xMin]) % 64 + 64) / double($dbu)}]
+# The counter tables in the channel meet the grid above them only through
+# M7, so a strap of each net must cross each 8.36 um table. On the 302.3 um
+# die none of VSS did, and the north table's VSS dropped 19.9% (top-10). The
+# pattern moves east by whole tracks until a strap's west edge lies 0.5 um
+# inside the tables' west edge, and the next strap then also crosses them.
+set table_lefts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend table_lefts [[$inst getBBox] xMin]
+  }
+}
+set table_left [lindex [lsort -integer $table_lefts] 0]
+set strap_left [expr {[$core xMin] + round($m7_offset * $dbu) - 272}]
+set m7_shift [expr {(($table_left + 500 - $strap_left) % 5120 + 5120) % 5120}]
+set m7_shift [expr {(($m7_shift + 63) / 64) * 64}]
+set m7_offset [expr {$m7_offset + $m7_shift / double($dbu)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset $m7_offset
 
 # M8 and M9 carry power only. M9 pairs repeat every 10 um, with a pair centred

@@ -89,8 +89,9 @@ The misses of the latest layouts stand in `signoff/pending` or in run top-10.
   was stopped for time, so the flow has made no GDS of this layout.
 - `fvc_top` IR: VSS 19.9% (139 mV) at the north counter table (limit 2.0%). On this die
   no VSS M7 strap crosses either counter table, and pdngen dropped the SRAM grid's VSS
-  M6 straps there (runs/top-10 gives the trials on the floorplan). The tables and the
-  M7 strap pattern must be put in phase.
+  M6 straps there (runs/top-10 gives the trials on the floorplan). The flow now puts the
+  M7 strap pattern in phase with the tables (a strap of each net crosses both on the
+  new floorplan and placement), but that grid has not yet been routed or signed off.
 - `fvc_top` shift setup: `scan_en` reaches the AHB chain's 93 flops on `hclk` as a
   crossing, and the 833.3 ps bound that the specification's limits allow on crossings
   cannot hold its 4 ns budget (-4.58 ns SS). Timing it against `hclk` needs either a cut
