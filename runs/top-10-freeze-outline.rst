@@ -43,9 +43,12 @@ to its last iteration::
 	srcs: obstruction:  net:nbr_out_data[300]
 	bbox = (157.2850, 277.1840) - (157.3550, 277.2160) on Layer M6
 
-The bit runs 0.2 um inside the west edge of ``u_slice3``, and the new M6
-blockage over the slice's outline is the obstruction. Why the router left M7
-there was not found. The ECO's swaps then took hold at FF from +1.7 to +6.1 ps
+The net's own M7 run (x 157.456 um) reaches its pin cleanly. Besides it the
+router left a loop: a second M7 segment at x 157.328 um and an M3 wire at
+x 157.329 um, both from y 170.7 to 277.2 um, joined by a via stack at the top.
+The M3 wire lies in the 0.17 um strip between ``u_slice3``'s outline (x from
+157.158 um) and the slice's own obstructions, which stop short of the outline,
+and the stack's M6 landing is the short against the top's new M6 blockage. The ECO's swaps then took hold at FF from +1.7 to +6.1 ps
 and mended 9 slew misses (46 swaps)::
 
    [INFO FLW-0950] eco round 1 (46 swaps): setup slow WNS 10.1 TNS 0.0, hold fast WNS 6.1 TNS 0.0, hold slow WNS 25.5, 0 slew misses
@@ -102,7 +105,7 @@ crossed them. A halo of 2 um in x changed nothing. The fix needs the tables and
 the M7 strap pattern in phase, so that a strap of each net crosses every table.
 
 ``flow/fvc_top/pdn.tcl`` now moves the M7 pattern east by whole tracks until a
-strap's west edge lies 0.5 um inside the tables' west edge (commit after e29cbef).
+strap's west edge lies 0.5 um inside the tables' west edge (commit d991971).
 On the floorplan that this makes, a VSS strap (149.14 to 149.68 um) and a VDD strap
 (154.26 to 154.80 um) cross both tables, and each table has 25 M6 straps, 25 V5
 and 25 V6 vias of each net. ``check_floorplan.py top`` passes on the new
@@ -133,7 +136,12 @@ up, skew 119.6 ps.
 Next
 ----
 
-* Keep bus bits off M6 at the slices' edges (the short at ``nbr_out_data[300]``).
+* ``flow/fvc_top/pre_global_route.tcl`` now also blocks M1 to M5 for 1 um inside
+  each slice's side and outer edges, which hold no pins (the commit after
+  d991971). With it and the moved M7 pattern, ``make top-grt`` placed and built
+  the tree again (19 register groups on leaves of their own, the leaf check
+  passed) and routed globally with no overflow and setup +12.2 ps at SS. The
+  detailed route has not been run.
 * Route and sign off the top on the moved M7 pattern. ``top-ir`` read VSS at 1.55%
   on top-10's placed database, so its model of the tables differs from the
   sign-off's, and that needs finding too.

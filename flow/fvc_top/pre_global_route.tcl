@@ -50,6 +50,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SLICE EDGES BELOW M6
+# The slice's own obstructions stop short of its outline, and in top-10 the
+# router ran an M3 loop of nbr_out_data[300] up the 0.2 um strip inside
+# u_slice3's west edge, whose via stack then shorted the M6 blockage. The
+# side and outer edges, which hold no pins, are blocked on M1 to M5 for
+# 1 um inside the outline, and the sides stop 2 um short of the pin edge.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set edge [expr {1 * [$block getDbUnitsPerMicron]}]
+set clear [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fvc_slice"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $die_middle} {
+    set strips [list \
+      [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $edge}]] \
+      [list [$box xMin] [$box yMin] [expr {[$box xMin] + $edge}] [expr {[$box yMax] - $clear}]] \
+      [list [expr {[$box xMax] - $edge}] [$box yMin] [$box xMax] [expr {[$box yMax] - $clear}]]]
+  } else {
+    set strips [list \
+      [list [$box xMin] [expr {[$box yMax] - $edge}] [$box xMax] [$box yMax]] \
+      [list [$box xMin] [expr {[$box yMin] + $clear}] [expr {[$box xMin] + $edge}] [$box yMax]] \
+      [list [expr {[$box xMax] - $edge}] [expr {[$box yMin] + $clear}] [$box xMax] [$box yMax]]]
+  }
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach strip $strips {
+      odb::dbObstruction_create $block $layer {*}$strip
+    }
+  }
+}
+
 # CONSTRAINTS AGAINST THIS LAYOUT'S TREE
 # The SDC written after the tree ties the port delays to the register that was
 # then nearest the mean clock arrival. Read afresh, they count from the mean

@@ -86,7 +86,10 @@ The misses of the latest layouts stand in `signoff/pending` or in run top-10.
 - `fvc_top` routing: one M6 short between the bus bit `nbr_out_data[300]` and the M6
   blockage over `u_slice3`, 0.2 um inside the slice's west edge (top-10). The flow's
   router check (`top-drc`) found it and began a whole detailed route of that net, which
-  was stopped for time, so the flow has made no GDS of this layout.
+  was stopped for time, so the flow has made no GDS of this layout. The cause is a
+  router loop in the 0.17 um strip between the slice's outline and its own
+  obstructions. The flow now blocks M1 to M5 along the slices' pinless edges; global
+  routing with it has no overflow, and detailed routing has not been run.
 - `fvc_top` IR: VSS 19.9% (139 mV) at the north counter table (limit 2.0%). On this die
   no VSS M7 strap crosses either counter table, and pdngen dropped the SRAM grid's VSS
   M6 straps there (runs/top-10 gives the trials on the floorplan). The flow now puts the
