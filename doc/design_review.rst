@@ -393,11 +393,13 @@ followed, are below.
        0.54 um lanes at its sides and 0.103 um at the die edge, and the bus guides' arm box
        reached up to a gcell row into the slices, so a bit could leave M7 over a slice.
      - M6 is blocked over each slice's whole outline, and the arm box starts at the first
-       gcell row wholly in the arm. The patch is retired.
+       gcell row wholly in the arm. The patch is retired. After top-10, M1 to M5 are also
+       blocked for 1 um along each slice's pinless edges.
      - A route of the 576 south bits alone kept every bit on its pin's M7 track (63
        markers without the fix). Not closed: top-10's full route left
-       ``nbr_out_data[300]`` on M6 0.2 um inside ``u_slice3``, shorted to the new
-       blockage.
+       ``nbr_out_data[300]`` with an M3 loop 0.17 um inside ``u_slice3``, whose via stack
+       shorted the new M6 blockage. The edge blockages have been taken only to global
+       routing (no overflow).
    * - K7
      - moderate
      - A bus register at the west die edge shared a leaf with sinks 60 to 84 um east, and

@@ -29,8 +29,13 @@ check stopped before GDS, as it must. To read the other checks, that database wa
 finished by hand and signed off: **SIGNOFF FAIL fvc_top**, with routing (the short),
 IR (VSS 19.9% at the north counter table) and shift setup (`scan_en` into the AHB chain)
 failing and every other check passing. The design as a whole is therefore **not signed
-off**. `make checks` is not passing (flat timing fails in shift). The sign-off figures
-are recorded in `runs/signoff.csv`.
+off**. `make checks` fails on flat timing (shift) and the IR sum (VSS, from the top's
+drop), and passes its other checks. `make checks-bad` passes. The sign-off figures are
+recorded in `runs/signoff.csv`. The flow fixes of commits d991971 and 5a17ffb (M7 strap
+phase over the counter tables, blockages along the slices' edges) have been taken only
+to global routing.
+
+`make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at commit 5a17ffb (about 16 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
