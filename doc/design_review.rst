@@ -338,13 +338,17 @@ followed, are below.
        dropped in the flow, so nothing timed its switch between shift and capture. Timed
        at last on top-09, its tree reached the east slices' flops 6.3 ns after the port at
        SS, over the 6 ns that the 10 ns cycle leaves after the 4 ns outside.
-     - The ``shift`` constraints leave ``scan_en`` free, against each clock's own edge at
-       the top. The slice allows the top's tree 3 ns (input delay 7 ns), and the top's
-       repair after global routing times ``scan_en`` against 5.9 ns.
+     - The ``shift`` constraints leave ``scan_en`` free, against ``clk`` at the top. The
+       slice allows the top's tree 3 ns (input delay 7 ns), and the top's repair after
+       global routing times ``scan_en`` against 5.9 ns. In ``shift`` both clocks come from
+       one scan clock, so paths between them are timed as synchronous, and hold is dropped
+       only from the crossings' launch registers into the other clock.
      - ``signoff`` timing in ``shift`` at SS and FF on both levels, and the ``shift`` run
-       of ``scripts/flat_timing final``. slice-12 passes (+527.5 ps at SS), and flat
-       timing of top-10 reaches the slices' flops with +167.4 ps. Not closed: the 93
-       AHB-chain flops on ``hclk`` miss by 4.58 ns under the 833.3 ps crossing bound.
+       of ``scripts/flat_timing final``. slice-12 passes (+527.5 ps at SS). With the
+       crossings timed as an 833.3 ps bound, top-10 missed by 4.58 ns at the 93 AHB-chain
+       flops on ``hclk``. With the synchronous clocks, the sign-off's timing checks pass
+       on top-10's database (shift setup +312.1 ps SS, hold +6.1 ps FF, run
+       top-10s).
    * - K2
      - serious
      - A flow hitting at the port's full rate in the slice of a draining queue. Releases

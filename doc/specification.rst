@@ -570,6 +570,13 @@ The top's sign-off and flat timing check the sum, which must reach every flop be
 next capture edge. ``scan_en`` is held for at least 0 ns after the edge, like every
 other input. The functional mode holds it low.
 
+In ``shift`` the chip drives ``clk`` and ``hclk`` from one scan clock, in phase at the
+block's pins. The ``shift`` constraints therefore time paths between the two clocks as
+synchronous at 10 ns, so ``scan_en`` reaches the AHB chain's flops on ``hclk`` under the
+same budget as the rest. Hold between the clocks is dropped only from the launch
+registers of the listed crossings, where a synchronizer or a qualified capture takes any
+arrival, and the test patterns must mask scan captures across the two clocks.
+
 Floorplan
 ---------
 

@@ -32,6 +32,10 @@ CHECKS_LIST = \
   "slice_utilization scripts/slice_utilization $(CHECKS_SLICE_ODB)" \
   "bump_map scripts/bump_map signoff/fvc_top.bumps.toml $(CHECKS_TOP_ODB)" \
   "ir_sum scripts/ir_sum $(BUILD)/signoff/fvc_slice/report.json $(BUILD)/signoff/fvc_top/report.json" \
+  "ir_map_slice_vdd scripts/ir_map $(BUILD)/signoff/fvc_slice VDD $(CHECKS_DIR)/fvc_slice_ir_VDD.png" \
+  "ir_map_slice_vss scripts/ir_map $(BUILD)/signoff/fvc_slice VSS $(CHECKS_DIR)/fvc_slice_ir_VSS.png" \
+  "ir_map_top_vdd scripts/ir_map $(BUILD)/signoff/fvc_top VDD $(CHECKS_DIR)/fvc_top_ir_VDD.png" \
+  "ir_map_top_vss scripts/ir_map $(BUILD)/signoff/fvc_top VSS $(CHECKS_DIR)/fvc_top_ir_VSS.png" \
   "flat_timing scripts/flat_timing $(CHECKS_STAGE)" \
   "scan_flush make --no-print-directory scan-flush"
 
@@ -50,6 +54,7 @@ CHECKS_BAD_LIST = \
   "slice_utilization|is over 53%|scripts/slice_utilization $(CHECKS_BAD)/slice_half_core.odb" \
   "bump_map|on no VDD M9 strap|scripts/bump_map $(CHECKS_BAD)/bumps_nets_swapped.toml $(BUILD)/fvc_top/out/placed.odb" \
   "ir_sum|is over 3%|scripts/ir_sum tests/cases/checks_ir_slice_report.json tests/cases/checks_ir_top_over_report.json" \
+  "ir_map|may be cut|scripts/ir_map tests/cases/ir_map_truncated VSS $(CHECKS_BAD)/ir_map_truncated.png" \
   "flat_timing|ends in u_slice0: setup -|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed" \
   $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_clock|registers have no clock arrival|env FLAT_MODES=func FLAT_TOP_NETLIST=$(CHECKS_BAD)/top_clock_cut.v scripts/flat_timing final")
 

@@ -11,3 +11,8 @@ doc:
 	    $$source $(DOC_BUILD)/$$(basename $$source .rst).html || { echo "doc: $$source failed" >&2; exit 1; }; \
 	done
 	@echo "doc: $(words $(DOC_SOURCES)) pages parsed"
+
+# The bump table in the integration notes, from the committed bump map and the top's layout.
+.PHONY: doc-bumps
+doc-bumps:
+	scripts/bump_map signoff/fvc_top.bumps.toml $(BUILD)/fvc_top/out/final.odb --table doc/bump_table.rst

@@ -45,10 +45,11 @@ top-09a   clean build, setup at grt        final       +18.5    0        -10.1  
 top-09b   leaf moves, repair at grt        final       +2.8     0        +1.5      0        1   32,695 cells
 slice-12  freeze outline, release share    final       +8.4     0        +6.7      0        0   52.7% util
 top-10    freeze outline, closure fixes    final (*)   +11.4    0        +6.1      0        1   32,911 cells
+top-10s   shift clocks synchronous         final (*)   +11.4    0        +6.1      n/a      n/a 32,911 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's figures are from its ECO database finished by hand, because the flow's
 router check stopped at the one M6 short; see its record.
 
-The records: slice-01 to slice-12 and top-01 to top-10 beside this file. The
+The records: slice-01 to slice-12, top-01 to top-10 and top-10-shift (run top-10s) beside this file. The
 sign-off command's recorded figures are in ``signoff.csv``.

@@ -52,13 +52,14 @@ set_output_delay {*}$bus_edge -min 0 $bus_outputs
 
 # SCAN ENABLE
 # scan_en is free and given against clk with the other core inputs. Its paths
-# to the AHB chain's flops on hclk are crossings, and keep the 833.3 ps bound
-# below, which its 4 ns budget cannot meet.
+# to the AHB chain's flops on hclk are timed like any other path between the
+# two clocks (below).
 
 # CLOCK CROSSINGS
-# The two clocks stay asynchronous in shift. Paths into the synchronizers keep the bound of the functional mode,
-# and their hold check is dropped because the synchronizer resolves any arrival.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# In shift the chip drives clk and hclk from one scan clock, in phase at the pins, so
+# paths between them are timed as synchronous at 10 ns, scan_en's among them.
+# Hold is dropped only from the launch registers of the listed crossings into the
+# other clock. A synchronizer or a qualified capture resolves any arrival there, and the
+# test patterns must mask scan captures across the two clocks.
+set_false_path -hold -from [get_cells {u_ahb_slave.req_q* u_ahb_slave.hresetn_launch_q* u_ahb_slave.addr_q* u_ahb_slave.write_q* u_ahb_slave.wdata_q*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_ahb_slave.ack_q* u_reset.core_rst_n* u_ahb_slave.result_rdata_q* u_ahb_slave.result_error_q*}] -to [get_clocks hclk]
