@@ -9,6 +9,7 @@ help:
 	@echo "flow:      flow (slice then top, to GDS), slice-* and top-* stages"
 	@echo "checks:    checks checks-bad scan-flush scan-flush-bad slice-check slice-check-bad ci"
 	@echo "sign-off:  signoff (both levels to GDS, the sign-off command on each, then the checks)"
+	@echo "hand-off:  handoff handoff-check handoff-bad"
 
 # The top is built on the routed slice's views, so it starts in a make of its own
 # once the slice has written them.

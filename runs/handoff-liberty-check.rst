@@ -1,0 +1,186 @@
+Hand-off views and the top's Liberty against flat timing
+========================================================
+
+``make handoff`` writes the views that chip integration reads into
+``build/handoff``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
+corner and the SDC of each mode, for ``fvc_slice`` and ``fvc_top``. This run
+took the slice's final database of run slice-12 and a copy of the top's final
+database of run top-10 (``HANDOFF_TOP_ODB``, ``HANDOFF_TOP_GDS`` and
+``HANDOFF_TOP_NETLIST`` pointed at the copy, because the flow was routing the
+top again). ``make handoff-check`` then compared the top's Liberty view with
+the flat netlist at SS, and again at FF (``HANDOFF_CHECK_CORNER=fast``).
+
+Views
+-----
+
+- GDS. The finish step had already merged the slices into the top's GDS, but
+  161 library cells held every shape twice: the slice's GDS brings the library
+  cells that it uses, and they were added over the platform's own copy. The
+  shapes are exact copies, so the geometry is unchanged, but the file grew
+  from 115.1 to 116.2 MB. ``flow/handoff/gds.py`` gives each such cell one
+  copy, and checks every cell under ``fvc_slice`` shape for shape and instance
+  for instance against the slice's own GDS. The five SRAM cells are empty
+  because the PDK has no layout for them.
+- Liberty and SPEF. Each level and corner has its own session, which extracts
+  the routed database with the platform's rules and via resistances and
+  reads the SPEF back. The functional constraints are read without
+  ``set_driving_cell`` and without ``set_load``. The load had to go as well:
+  ``write_timing_model`` adds the SDC's 10 fF on top of each output table's
+  own load index, and the slice's ``fwd_valid`` at SS read 350.3 ps at
+  1.44 fF against 322.2 ps without it. Derates and uncertainty made no
+  difference: apart from its name, the top's model was the same with and
+  without them. The platform has one extraction model, so the three SPEF
+  files of a level hold the same parasitics.
+- SDC. Each mode's own file is read on the routed database with the SS
+  parasitics, so that ``at_mean_arrival`` picks its register on the
+  propagated tree, and ``write_sdc`` writes it out with that register's clock
+  pin as ``-reference_pin``. The written file needs no helper. A second
+  session reads it alone and must give the same slacks:
+
+  =============== ========= ========= ======== ========
+  file            setup WNS setup TNS hold WNS hold TNS
+  =============== ========= ========= ======== ========
+  fvc_slice func  +8.38     0.00      +20.33   0.00
+  fvc_slice shift +527.47   0.00      +20.33   0.00
+  fvc_top func    +11.35    0.00      +25.48   0.00
+  fvc_top shift   +2,439.73 0.00      +25.48   0.00
+  =============== ========= ========= ======== ========
+
+  Slacks are in ps at SS with the SDC's own derates and uncertainty. Hold at
+  SS is given only to compare the two sessions. The func setup figures are
+  those that runs slice-12 and top-10 signed off (+8.4 and +11.4 ps).
+
+The slice's hand-off Liberty matches the flow's slice views
+(``flow/fvc_slice/views.tcl``) at every corner except that ``scan_en`` has
+no arcs, because the functional mode holds it low. ``make handoff-bad`` showed
+each guard refusing a bad input: a missing top database, a slice GDS with one
+shape taken out, and a written top SDC without its derates (setup WNS 61.21
+against 11.35 ps).
+
+Method of the check
+-------------------
+
+``flow/handoff/check.sdc`` sets every interface port's delay to zero from
+its clock's edge at the port, with the functional loads (10 fF, 20 fF on the
+inspection and install outputs), no driving cell, derate or uncertainty, and
+``scan_en`` low. An input's setup and hold are then the period less its
+worst setup slack and the negative of its worst hold slack. An output's
+latest and earliest arrival follow from its slacks in the same way. The view
+was timed alone in a wrapper with the same ports. The flat netlist was
+``fvc_top.v`` with the four ``fvc_slice.v`` under it and the SPEF of both
+levels at the same corner from this hand-off, in one OpenSTA session as in
+``scripts/flat_timing``. Every loaded driver had parasitics.
+
+Results at SS
+-------------
+
+All 1,908 interface ports were compared, except ``htrans[0]``, which no
+logic reads. Figures are in ps from the clock edge at the port.
+
+=================== ===== ============== ============== =============
+port                kind  view           flat           view - flat
+=================== ===== ============== ============== =============
+lkp_valid           in    -10.3 / 258.6  -10.3 / 258.6  0.0 / 0.0
+lkp_key[319]        in    -218.2 / 275.1 -218.2 / 275.1 0.0 / 0.0
+lkp_ready           out   626.4 / 614.8  630.3 / 600.3  -3.9 / +14.5
+fwd_ready           in    -25.8 / 261.0  -25.8 / 261.0  0.0 / 0.0
+fwd_valid           out   725.8 / 705.0  726.7 / 684.7  -0.9 / +20.3
+fwd_verdict[31]     out   633.2 / 613.3  637.3 / 600.7  -4.1 / +12.6
+insp_ready          in    -90.6 / 264.8  -90.6 / 264.8  0.0 / 0.0
+insp_context[63]    out   547.9 / 536.6  550.5 / 514.6  -2.6 / +22.0
+inst_signature[63]  in    -204.2 / 250.9 -204.2 / 250.9 0.0 / 0.0
+inst_ready          out   707.1 / 697.6  708.8 / 677.6  -1.7 / +20.0
+hsel                in    311.8 / -15.8  311.8 / -15.8  0.0 / 0.0
+hwdata[31]          in    64.6 / -19.8   64.6 / -19.8   0.0 / 0.0
+hrdata[0]           out   244.6 / 229.8  248.7 / 223.1  -4.1 / +6.7
+nbr_in_data[511]    in    -257.0 / 293.7 -257.0 / 293.7 0.0 / 0.0
+nbr_out_data[0]     out   651.3 / 636.8  657.9 / 627.7  -6.6 / +9.0
+nbr_out_data[300]   out   662.4 / 644.1  695.1 / 661.0  -32.7 / -16.9
+=================== ===== ============== ============== =============
+
+Inputs give setup / hold, outputs latest / earliest arrival. Over each
+interface's outputs the view was earlier than flat by 0.6 to 11.3 ps (lookup
+3.9, forward up to 11.3, inspection up to 4.6, install 1.7, AHB up to 5.8,
+neighbour bus 3.8 to 11.2 and 32.7 at ``nbr_out_data[300]``), and its
+earliest arrival later by 4.3 to 24.5 ps (16.9 ps earlier at
+``nbr_out_data[300]``). Every one of the 1,085 timed inputs agreed to
+0.05 ps.
+
+The inputs agree because a setup or hold arc of the view is a single value
+that the timer worked out on this same netlist and SPEF with no input slew,
+which is the condition of the check. The outputs differ for two reasons:
+
+- The view lumps the wire from the output buffer to the pin into the pin's
+  capacitance and drops its resistance. At ``fwd_handle[19]`` the flat
+  netlist has 51.5 ps of wire after a ``BUFx2`` and the view is 11.3 ps
+  early. At ``nbr_out_data[300]`` the wire takes 139.4 ps and the slew at
+  the pin is 471.2 ps against the view's 213.0 ps, so the view is 32.7 ps
+  early.
+- A Liberty arc has one table for each transition, and the model fills it
+  from the late analysis. The view gives ``fwd_valid`` 725.8 ps rising and
+  705.0 ps falling for both latest and earliest arrival. Flat, the same
+  transitions arrive at 726.7 and 705.8 ps at the latest and 706.9 and
+  684.7 ps at the earliest, since the early clock reaches the launching flop
+  12.0 ps sooner (403.9 against 415.9 ps).
+
+Results at FF
+-------------
+
+The inputs again agreed to 0.05 ps. The wire after the output buffer counts
+for more at FF, and the early clock less:
+
+=================== ===== ============== ============== =============
+port                kind  view           flat           view - flat
+=================== ===== ============== ============== =============
+lkp_key[319]        in    -157.7 / 187.2 -157.7 / 187.2 0.0 / 0.0
+lkp_ready           out   368.5 / 366.5  374.3 / 362.3  -5.8 / +4.2
+fwd_valid           out   411.7 / 411.0  412.5 / 400.2  -0.8 / +10.8
+fwd_handle[19]      out   362.0 / 360.2  377.4 / 366.3  -15.3 / -6.1
+insp_handle[2]      out   360.8 / 359.0  361.8 / 346.4  -1.0 / +12.6
+inst_ready          out   431.6 / 429.7  433.3 / 419.3  -1.7 / +10.4
+hrdata[0]           out   136.4 / 134.8  141.2 / 134.4  -4.8 / +0.4
+nbr_out_data[0]     out   379.6 / 375.7  387.7 / 375.5  -8.2 / +0.3
+nbr_out_data[300]   out   420.7 / 418.4  460.5 / 447.7  -39.8 / -29.3
+=================== ===== ============== ============== =============
+
+Over all outputs the view was 0.6 to 15.3 ps early at the latest arrival
+(39.8 ps at ``nbr_out_data[300]``), and its earliest arrival ran from
+6.1 ps early to 12.6 ps late (29.3 ps early at ``nbr_out_data[300]``).
+Each of the inspection and install outputs was 8.0 to 12.6 ps late.
+
+At the chip, both effects make the view optimistic: outputs reach the pins
+up to 15 ps later than the view says (40 ps at ``nbr_out_data[300]``), and
+up to 12.6 ps earlier at FF for hold (24.5 ps at SS). We would time the
+top's outputs flat at the chip, or keep that much margin on them.
+
+Run times
+---------
+
+One session at a time, 4 threads.
+
+========================================== ========
+step                                       time
+========================================== ========
+GDS (check and merge)                      23 s
+Liberty, SPEF and LEF, 6 sessions          285 s
+SDC and reading it back, 8 sessions        195 s
+``make handoff`` in all                    503 s
+view figures at SS / FF                    7 s / 6 s
+flat figures at SS / FF                    382 s / 362 s
+========================================== ========
+
+Not checked
+-----------
+
+- The TT view was written but not compared.
+- An input's setup and hold in the view are single values at zero input
+  slew. A real driver's slew at the chip was not tried.
+- The slice's Liberty was not compared with the slice's own netlist.
+- The views cover the functional mode only. ``scan_en``, ``scan_in``,
+  ``scan_out``, ``rst_n`` and ``hresetn`` were left out of the comparison.
+- The SRAMs' 10% derate for their typical-only views is not in either
+  level's Liberty, because ``write_timing_model`` leaves derates out. The
+  chip must apply it again.
+- The GDS with one copy of each library cell was not run through DRC or
+  LVS. Its geometry is the same as that of the GDS that the flow wrote.
+  The LEF files were not read back into a floorplan.
