@@ -240,6 +240,49 @@ MBIST runs at speed in ``func``, started from software.
 #. Poll ``STATUS`` until ``READY`` is 1, then load the contexts again, because MBIST and
    the initialization after it leave every table zero.
 
+Views
+-----
+
+``make handoff`` writes the views below into ``build/handoff`` from the final databases,
+which ``make flow`` builds (``build/fvc_slice/out/final.odb`` by ``make slice-final``,
+``build/fvc_top/out/final.odb`` by ``make top-final``). ``make handoff-check`` compares the
+top's Liberty with flat timing at SS, or at FF with ``HANDOFF_CHECK_CORNER=fast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - GDS
+     - ``fvc_top.gds``, ``fvc_slice.gds``
+     - The top holds the four slices, each checked shape for shape against the slice's
+       own GDS. The SRAM cells are empty, because the PDK has no layout for them.
+   * - LEF
+     - ``fvc_top.lef``, ``fvc_slice.lef``
+     - Abstracts from the routed databases
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - One session a corner, from the extracted layout and the ``func`` constraints
+       without driving cells or loads
+   * - Netlist
+     - ``fvc_top.v``, ``fvc_slice.v``
+     - The top instantiates ``fvc_slice`` four times
+   * - SPEF
+     - ``LEVEL_slow.spef`` and so on
+     - The platform has one extraction model, so the three corners hold the same
+       parasitics
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Each mode's constraints as written on the routed database, with the reference
+       register's clock pin resolved
+
+The top's Liberty gives the inputs' setup and hold as flat timing does. At the outputs
+it is optimistic, because the model lumps the wire after the output buffer into the pin
+capacitance, and each arc's early figure comes from the late analysis. The chip should
+time the block's outputs flat, or keep 15 ps of setup and 25 ps of hold margin on them
+(``runs/handoff-liberty-check.rst``). Neither Liberty carries the SRAMs' 10% derate.
+
 Software start-up
 -----------------
 
