@@ -402,8 +402,8 @@ followed, are below.
      - A route of the 576 south bits alone kept every bit on its pin's M7 track (63
        markers without the fix). Not closed: top-10's full route left
        ``nbr_out_data[300]`` with an M3 loop 0.17 um inside ``u_slice3``, whose via stack
-       shorted the new M6 blockage. The edge blockages have been taken only to global
-       routing (no overflow).
+       shorted the new M6 blockage. With the edge blockages, top-11's route left no
+       wire inside a slice's outline.
    * - K7
      - moderate
      - A bus register at the west die edge shared a leaf with sinks 60 to 84 um east, and
@@ -450,6 +450,17 @@ followed, are below.
        crosses both tables.
      - On the new floorplan each table has 25 M6 straps and 25 V6 vias of each net.
        Sign-off's ``ir`` check on a routed top has not been run. Not closed.
+
+   * - K12
+     - moderate
+     - top-11's route left one M4 line end of ``net7726`` 67 nm from the edge blockage at
+       ``u_slice3``'s west edge. The router takes a blockage as one wide shape, which
+       needs 72 nm, and rerouting the net on the whole database ended with the same
+       marker. The sign-off's routing check read it too.
+     - The flow's blockages steer the routers only, so ``top-drc`` takes them out before
+       its check. The wire is 355 nm from the slice's own obstruction.
+     - ``top-drc`` on top-11: no router marker once the blockages are out. The sign-off's
+       routing and DRC checks on the final database (run top-11).
 
 Not reached
 -----------

@@ -1,5 +1,18 @@
 read_db $::env(DRC_INPUT)
 set block [ord::get_db_block]
+
+# ROUTING BLOCKAGES
+# The blockages of pre_global_route.tcl steer the routers and are no layout,
+# so they are taken out before the check. A blockage is one wide shape to the
+# router, which keeps 72 nm from wide M4, and in the first route on the freeze
+# outline one M4 line end stopped 67 nm from the blockage at u_slice3's west
+# edge, though 355 nm from the slice's own obstruction. The wires are judged
+# against the slices' obstructions, as the deck judges the slices' metal.
+set blockages [$block getObstructions]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+utl::info FLW 985 "drc_repair: [llength $blockages] routing blockages taken out"
 set reports $::env(DRC_REPORTS)
 file mkdir $reports
 
