@@ -153,6 +153,36 @@ up to 15 ps later than the view says (40 ps at ``nbr_out_data[300]``), and
 up to 12.6 ps earlier at FF for hold (24.5 ps at SS). We would time the
 top's outputs flat at the chip, or keep that much margin on them.
 
+On top-11
+---------
+
+``make handoff`` and ``make handoff-check`` then ran on the default paths, the
+final databases of top-11 (flow at commit d0d5c96) and slice-12. The written
+SDCs read back with the same slacks (top func setup +14.65 ps, hold +27.62 ps
+at SS). At SS, the largest differences over each interface were:
+
+=========  =====  =============================  =============================
+interface  ports  latest, view - flat (ps)       earliest, view - flat (ps)
+=========  =====  =============================  =============================
+lkp out    1      -4.0 (``lkp_ready``)           +15.1
+fwd out    57     -14.8 (``fwd_verdict[29]``)    +19.9 (``fwd_valid``)
+insp out   153    -2.5                           +23.8 (``insp_context[50]``)
+inst out   1      -1.7 (``inst_ready``)          +21.0
+inst in    97     -7.5 (``inst_verdict[26]``)    +7.5 (``inst_verdict[16]``)
+ahb out    34     -9.4 (``hrdata[0]``)           +8.1 (``hreadyout``)
+nbr out    576    -11.6 (``nbr_out_data[286]``)  +13.3 (``nbr_out_data[289]``)
+others in  1,022  0.0                            0.0
+=========  =====  =============================  =============================
+
+``nbr_out_data[300]``, whose long wire made the 32.7 ps outlier on top-10, is
+routed straight on top-11. The install inputs now differ by up to 7.5 ps, the
+only inputs that do: the view's setup arc of ``inst_verdict[26]`` reads 7.5 ps
+less than flat. We have not traced that difference. The advice below stands
+with 15 ps of setup and 25 ps of hold margin on outputs, and the install inputs
+should keep 8 ps.
+
+The figures below are from the first run, on top-10's database.
+
 Run times
 ---------
 

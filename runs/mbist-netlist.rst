@@ -52,6 +52,27 @@ cannot use anyway. The gates around them are kept.
      - 83 s
      - 119 s
 
+Run on top-11
+-------------
+
+``make mbist-netlist`` then ran on the default paths, the final netlists of
+top-11 (flow at commit d0d5c96) and slice-12. The bench built in 1,001 s, the
+clean run took 83 s and the fault run 116 s, and both passed with the same
+lines as below::
+
+   clean run, every macro clean:
+       MBIST finished in about 2608 cycles, STATUS 0000000c, fail map 00000000
+       ...
+   MBIST NETLIST CLEAN PASS
+   fault run, stuck-at 05000031 then coupling 06120400:
+       planted faults: stuck-at bits in fail map 05000031, coupling faults in 06120400
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 05000031
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 06120400
+       ...
+   MBIST NETLIST FAULTS PASS
+
+The figures below are from the first runs, on top-10's netlist.
+
 Fault names
 -----------
 
@@ -129,6 +150,5 @@ Not checked
   the Liberty functions.
 * Only the ``mbist`` test was run on the netlists, and each model plants its
   fault at one fixed address and bit.
-* The target was not run on the top netlist of the next layout run. The whole
-  target takes 21 minutes from an empty build folder, most of it the C++
-  compile of the netlists (1,058 s with 4 jobs).
+* The whole target takes about 20 minutes from an empty build folder, most of
+  it the C++ compile of the netlists (1,058 s with 4 jobs).

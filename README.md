@@ -12,60 +12,76 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of runs/top-10 on the freeze outline: four slices around the arm, the counter tables in the channel; M1 to M6 and cell outlines, drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of run top-11 on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-The figures below come from the layouts of commit 5c7fcca (slice-12 and top-10), with
-the fault-name fix of commit 145e146 in the slice's second sign-off run. The RTL was
-frozen at commit 97612f7 and changed once since, at commit ee41850 (see below).
+Both levels are **signed off** on the freeze outline, each by a whole `signoff run`
+on the flow's own final database:
 
-`fvc_slice` is **signed off** on the freeze outline (143.01 x 128.97 um): its whole
-`signoff run` ended **SIGNOFF PASS fvc_slice** (28 checks), run slice-12.
+- **SIGNOFF PASS fvc_slice** (28 checks), run slice-12, layout of commit 5c7fcca, with the
+  fault-name fix of commit 145e146 in the run.
+- **SIGNOFF PASS fvc_top** (29 checks), run top-11, layout of commit d0d5c96.
 
-`fvc_top` is **not signed off**. Its layout on the freeze outline (302.29 um die,
-run top-10) was routed with one M6 short left on a bus bit, and the flow's new router
-check stopped before GDS, as it must. To read the other checks, that database was
-finished by hand and signed off: **SIGNOFF FAIL fvc_top**, with routing (the short),
-IR (VSS 19.9% at the north counter table) and shift setup (`scan_en` into the AHB chain)
-failing and every other check passing. The design as a whole is therefore **not signed
-off**. `make checks` fails on flat timing (shift) and the IR sum (VSS, from the top's
-drop), and passes its other checks. `make checks-bad` passes. The sign-off figures are
-recorded in `runs/signoff.csv`. The flow fixes of commits d991971 and 5a17ffb (M7 strap
-phase over the counter tables, blockages along the slices' edges) have been taken only
-to global routing.
+`make checks` on those layouts passes every check (four-state reset on RTL and netlists,
+SLVT share, slice utilization, bump map, IR sum and maps, flat timing, scan flush). The sign-off figures are recorded in
+`runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at commit
+ee41850 (see below).
 
-`make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at commit 5a17ffb (about 16 minutes).
+Not yet done: one `make signoff` from a clean checkout (empty `build/`) on these commits.
+Each stage of both levels has been run through the flow, but the two layouts above were
+built stage by stage over several sessions, the top's last stages (ECO, router check,
+GDS) on the databases of the stages before. The release (`signoff run --release` and the
+hand-off views from that clean run) waits for it.
+
+`make ci` was last run in a fresh clone with an empty HOME at commit 5a17ffb (6 passed, 0 failed); it is being run again on this commit.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | runs/slice-12 (signoff) | 5c7fcca |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | runs/slice-12 (signoff) | 5c7fcca |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | runs/slice-12 (signoff) | 5c7fcca |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | runs/slice-12 (signoff) | 5c7fcca |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | runs/slice-12 (signoff) | 5c7fcca |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | runs/slice-12 (signoff) | 5c7fcca |
-| slice DRC, LVS, routing | clean | pass | runs/slice-12 (signoff) | 5c7fcca |
-| slice static IR | 0.4% | VDD 0.311%, VSS 0.264% | runs/slice-12 (signoff) | 5c7fcca |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | slice-12 (signoff) | 5c7fcca |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | slice-12 (signoff) | 5c7fcca |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | slice-12 (signoff) | 5c7fcca |
+| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | slice-12 (signoff) | 5c7fcca |
+| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | slice-12 (signoff) | 5c7fcca |
+| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | slice-12 (signoff) | 5c7fcca |
+| slice DRC, LVS, routing | clean | pass | slice-12 (signoff) | 5c7fcca |
+| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | slice-12 (signoff) | 5c7fcca |
 | slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization | 5c7fcca |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | runs/top-10 (signoff) | 5c7fcca |
-| top setup, func | WNS >= 0 | +11.4 ps SS, +136.3 ps TT, +175.2 ps FF, TNS 0 | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| top hold, func | WNS >= 0 | +6.1 ps FF, +13.5 ps TT, +25.5 ps SS | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| top setup, shift | WNS >= 0 | **-4.58 ns SS, -4.05 ns FF** on 93 AHB-chain flops (`scan_en` under the 833.3 ps crossing bound); the rest passes | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| top clock | signoff clocks check | port registers within 27.1 ps of the mean (limit 41.7), clock-pin slew 28.7 ps at TT (limit 60); passes | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| top electrical | Liberty and SDC limits | worst slew 316.8 ps at SS (limit 320); passes | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| top DRC, LVS, routing | clean | **routing fails on one M6 short**, `nbr_out_data[300]` at (157.32, 277.20) um against the M6 blockage over `u_slice3`; DRC and LVS pass | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| top static IR at workload power | 2.0% | VDD 1.771% (passes); **VSS 19.896%** (139 mV at the north counter table); power 193.5 mW | runs/top-10 (signoff, finished by hand) | 5c7fcca |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.6% | scripts/slvt_share | 5c7fcca |
-| flat timing across levels | WNS >= 0 | func: setup +8.6 ps SS, hold +5.4 ps FF (+25.5 ps SS); **shift: -4,576.6 ps SS** at the AHB chain, the slices' `scan_en` paths +167.4 ps | scripts/flat_timing final | 5c7fcca |
-| clock insertion, flat (func) | reported | SS: top 357.2 to 485.5 ps, slices 300.8 to 422.7 ps, skew 184.7 ps; FF: top 218.7 to 301.6 ps, skew 119.6 ps | scripts/flat_timing final | 5c7fcca |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | top-11 (signoff) | d0d5c96 |
+| top setup, func | WNS >= 0 | +14.6 ps SS, +120.0 ps TT, +172.2 ps FF, TNS 0 | top-11 (signoff) | d0d5c96 |
+| top hold, func and shift | WNS >= 0 | +1.9 ps FF, +14.5 ps TT, +27.6 ps SS | top-11 (signoff) | d0d5c96 |
+| top setup, shift | WNS >= 0 | +507.9 ps SS (`scan_en` to `u_slice3`), +1,755.9 ps TT, +2,355.0 ps FF | top-11 (signoff) | d0d5c96 |
+| top clock | signoff clocks check | port registers within 29.8 ps of the mean (limit 41.7), clock-pin slew 26.0 ps at TT (limit 60) | top-11 (signoff) | d0d5c96 |
+| top electrical | Liberty and SDC limits | worst slew 317.5 ps at SS (limit 320) | top-11 (signoff) | d0d5c96 |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | top-11 (signoff) | d0d5c96 |
+| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.5 mW | top-11 (signoff) | d0d5c96 |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum | d0d5c96 |
+| SLVT share | at most 25% of cells | slice 9.1%, top 5.7% | scripts/slvt_share | d0d5c96 |
+| flat timing across levels | WNS >= 0 | func: setup +8.5 ps SS, +172.5 ps FF, hold +1.6 ps FF, +27.1 ps SS; shift: setup +352.2 ps SS, +2,279.3 ps FF, hold +1.6 ps FF; TNS 0 | scripts/flat_timing final | d0d5c96 |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 356.7 to 478.5 ps (skew 121.8), at all 34,625 registers 300.6 to 478.5 ps (177.8), `hclk` 88.1 to 106.0 ps (17.9); FF: 218.9 to 297.0 ps (78.2), 180.8 to 297.0 ps (116.2), `hclk` 53.7 to 65.6 ps (11.9) | scripts/flat_timing final | d0d5c96 |
+| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush | d0d5c96 |
 | held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` | 145e146 |
-| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, RTL and netlists | bench `mbist`, signoff gatesim | 145e146 |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | 145e146 |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | 145e146 |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | 145e146 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage | 145e146 |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants | 145e146 |
+| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | d0d5c96 |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | d0d5c96 |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | d0d5c96 |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | d0d5c96 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage | d0d5c96 |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants | d0d5c96 |
+
+The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
+`runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
+drawn by `scripts/ir_map` from the sign-off's solution in `make checks`.
+
+### Peak power
+
+Peak power is the bench's `workload` run, which the sign-off's power and IR checks
+simulate: 34,000 minimum-size (64-byte) packets offered back to back at the port's line
+rate (one idle cycle in 126, 1.19 Gpps at 1.2 GHz), a new flow in one packet of eight
+at random, each new flow inspected and installed 16 to 48 cycles later with no
+backpressure, so installs follow the inspection engine's output, and all 576 bits of the
+neighbour's bus random every cycle. The run also reads every counter word over AHB
+throughout, which the definition does not ask for, so its power (193.5 mW for the whole
+block, of which 36.6 mW in each slice) is slightly high.
 
 ## RTL freeze
 
@@ -86,36 +102,29 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-The misses of the latest layouts stand in `signoff/pending` or in run top-10.
-
-- `fvc_top` routing: one M6 short between the bus bit `nbr_out_data[300]` and the M6
-  blockage over `u_slice3`, 0.2 um inside the slice's west edge (top-10). The flow's
-  router check (`top-drc`) found it and began a whole detailed route of that net, which
-  was stopped for time, so the flow has made no GDS of this layout. The cause is a
-  router loop in the 0.17 um strip between the slice's outline and its own
-  obstructions. The flow now blocks M1 to M5 along the slices' pinless edges; global
-  routing with it has no overflow, and detailed routing has not been run.
-- `fvc_top` IR: VSS 19.9% (139 mV) at the north counter table (limit 2.0%). On this die
-  no VSS M7 strap crosses either counter table, and pdngen dropped the SRAM grid's VSS
-  M6 straps there (runs/top-10 gives the trials on the floorplan). The flow now puts the
-  M7 strap pattern in phase with the tables (a strap of each net crosses both on the
-  new floorplan and placement), but that grid has not yet been routed or signed off.
-- `fvc_top` shift setup: `scan_en` reaches the AHB chain's 93 flops on `hclk` as a
-  crossing, and the 833.3 ps bound that the specification's limits allow on crossings
-  cannot hold its 4 ns budget (-4.58 ns SS). Timing it against `hclk` needs either a cut
-  or a larger bound on those crossings, and the sign-off command refuses both. We list
-  it as a pending item of the limits.
-- The clock-pin slew and hold misses of top-09, the M3 corner spacing and the bus patch
-  are closed in the flow (design review K5 to K9); top-10's sign-off passes clocks and
-  func hold, and flat func timing passes.
+- One `make signoff` from a clean checkout has not been run on these commits (see
+  Status). Until it has, the two sign-off verdicts stand on layouts built stage by stage.
+- The top's hold margin at FF is 1.9 ps (top-11), where its ECO aims at 6 ps like the
+  slice's. The path runs from `u_fwd_arbiter.fwd_verdict[5]` straight into the scan input
+  of `u_init.slice_done_q[3]`, with both flops already on the slowest threshold voltage,
+  so the ECO's swaps cannot add to it. Only a hold buffer can, which needs a route. The
+  sign-off's hold check passes.
+- The top's Liberty view is optimistic at its outputs, by up to 15 ps late and 24 ps
+  early at SS, and by 7.5 ps at the install inputs
+  (runs/handoff-liberty-check.rst). The integration notes ask the chip for that margin.
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   cannot be seen at any port (design review K4). A hand-made mutant of the tag wrapper's
   fail-flag reset term also survives the bench, since a stale flag clears when MBIST
   starts; it is not in the default draw.
-- The top's sign-off of top-10 rests on a database finished by hand, outside the flow.
-  `make signoff` from a clean checkout has not been run on these commits.
+- `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
+  slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
+  why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
+  is the one that counts, and it passes on top-11.
+- The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
+  specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
+  drop figures somewhat high. We have not changed that.
 - The design is over the plan's size at both levels (slice 29,736 synthesized cells;
-  top 32,911 placed cells, fill left out), within the specification's limits of 46,000
+  top 32,864 placed cells, fill left out), within the specification's limits of 46,000
   and 36,000.
 
 ## Tools
@@ -134,7 +143,10 @@ OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, an
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` |
-| `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum, flat timing, scan flush); `make checks-bad` shows each failing on a bad input |
+| `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing, scan flush); `make checks-bad` shows each failing on a bad input |
+| `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode); `make handoff-check` compares the top's Liberty with flat timing |
+| `make mbist-netlist` | the bench's `mbist` run on the final netlists, clean and with planted faults; `make mbist-netlist-bad` shows it refusing bad logs |
+| `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
 | `make doc` | checks that every document parses |
 | `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png`, `fvc_top_routed.png`) |
 
