@@ -348,7 +348,8 @@ followed, are below.
        crossings timed as an 833.3 ps bound, top-10 missed by 4.58 ns at the 93 AHB-chain
        flops on ``hclk``. With the synchronous clocks, the sign-off's timing checks pass
        on top-10's database (shift setup +312.1 ps SS, hold +6.1 ps FF, run
-       top-10s).
+       top-10s) and on top-11 (+507.9 ps SS). Flat timing of top-11 in ``shift``:
+       +352.2 ps at SS, the AHB chain's flops with 4.49 ns to spare.
    * - K2
      - serious
      - A flow hitting at the port's full rate in the slice of a draining queue. Releases
@@ -432,7 +433,9 @@ followed, are below.
        integration notes). The top's flow takes the slices' early delays at 0.80, so that
        its hold repair covers the gap.
      - ``scripts/flat_timing final`` on top-10: func hold +5.4 ps at FF, inside a slice,
-       and every slice output group holds by 13 ps or more at FF.
+       and every slice output group holds by 13 ps or more at FF. On top-11 flat hold is
+       +1.6 ps at FF, from a slice's ``miss_*`` output into the inspection arbiter, and
+       the top's own ECO ends at +1.9 ps, short of its 6 ps aim (README, open items).
    * - K10
      - minor
      - The flat run reported no clock insertion or skew across the levels, which the
@@ -449,7 +452,9 @@ followed, are below.
      - The M7 strap pattern moves east by whole tracks until a strap of each net
        crosses both tables.
      - On the new floorplan each table has 25 M6 straps and 25 V6 vias of each net.
-       Sign-off's ``ir`` check on a routed top has not been run. Not closed.
+       Sign-off's ``ir`` check on top-11: VDD 1.602%, VSS 1.855% (limit 2.0%), the
+       worst points now at slice pins; ``scripts/ir_sum`` gives 2.391% and 2.649% at 1.25
+       times peak.
 
    * - K12
      - moderate
