@@ -328,8 +328,8 @@ top's Liberty with flat timing at SS, or at FF with ``HANDOFF_CHECK_CORNER=fast`
 The top's Liberty gives the inputs' setup and hold as flat timing does. At the outputs
 it is optimistic, because the model lumps the wire after the output buffer into the pin
 capacitance, and each arc's early figure comes from the late analysis. The chip should
-time the block's outputs flat, or keep 15 ps of setup and 25 ps of hold margin on them
-(``runs/handoff-liberty-check.rst``). Neither Liberty carries the SRAMs' 10% derate.
+time the block's outputs flat, or keep 15 ps of setup and 25 ps of hold margin on them,
+and 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). Neither Liberty carries the SRAMs' 10% derate.
 
 Software start-up
 -----------------

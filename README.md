@@ -34,7 +34,7 @@ built stage by stage over several sessions, the top's last stages (ECO, router c
 GDS) on the databases of the stages before. The release (`signoff run --release` and the
 hand-off views from that clean run) waits for it.
 
-`make ci` was last run in a fresh clone with an empty HOME at commit 5a17ffb (6 passed, 0 failed); it is being run again on this commit.
+`make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at commit 37a0755 (about 14 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
