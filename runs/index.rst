@@ -6,7 +6,7 @@ SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
 database with ideal clocks and placement's wire estimate up to slice-06 and
 top-04, after the tree with propagated clocks from slice-07 and top-05, and
 from the sign-off command's extraction for slice-08 to slice-12 and top-07c
-to top-10 (top-08 from a sign-off run that the machine's stop cut short). Top figures
+to top-11 (top-08 from a sign-off run that the machine's stop cut short). Top figures
 rest on the slice's views and leave out paths inside the slices. DRC is the
 router's marker count and the sign-off deck's verdict; n/a where the stage has
 none.
