@@ -48,11 +48,12 @@ top-10    freeze outline, closure fixes    final (*)   +11.4    0        +6.1   
 top-10s   shift clocks synchronous         final (*)   +11.4    0        +6.1      n/a      n/a 32,911 cells
 top-11a   new grid, ECO finished by hand   final (*)   +14.6    0        +1.9      0        1   32,864 cells
 top-11    blockages out before the check   final       +14.6    0        +1.9      0        0   32,864 cells
+top-12    trial: grt hold margin 10 ps     final       +17.6    0        +2.2      0        0   32,948 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
 flow's router check stopped at one marker; see their records.
 
-The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s) and top-11 (runs top-11a and top-11)
+The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s), top-11 (runs top-11a and top-11) and top-12-hold-margin (run top-12)
 beside this file, with handoff-liberty-check and mbist-netlist. The
 sign-off command's recorded figures are in ``signoff.csv``.

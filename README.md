@@ -108,7 +108,11 @@ reason from a report, a review or a failing test.
   slice's. The path runs from `u_fwd_arbiter.fwd_verdict[5]` straight into the scan input
   of `u_init.slice_done_q[3]`, with both flops already on the slowest threshold voltage,
   so the ECO's swaps cannot add to it. Only a hold buffer can, which needs a route. The
-  sign-off's hold check passes.
+  sign-off's hold check passes. A trial with 10 ps of hold repair at global routing
+  (runs/top-12-hold-margin.rst) held that path but ended at +2.2 ps at FF on the
+  neighbour bus inputs, which the sign-off reads 4 ps worse than the ECO, so the flow
+  keeps top-11's setting. A third attempt (a larger ECO margin on the bus inputs) has not
+  been run.
 - The top's Liberty view is optimistic at its outputs, by up to 15 ps late and 24 ps
   early at SS, and by 7.5 ps at the install inputs
   (runs/handoff-liberty-check.rst). The integration notes ask the chip for that margin.
