@@ -20,7 +20,7 @@ sites, 142.45 x 128.25 um (18,270 um2). The top's die follows at 302.29 um squar
 Run
 ---
 
-Commit ee41850 (8 threads, beside the helpers' experiments, so the machine was
+Commit ee41850 (8 threads, beside other experiments, so the machine was
 loaded up to 22 threads): synthesis 66 s, floorplan 61 s, placement 262 s, tree
 80 s, global and detailed routing 4,375 s, ECO 117 s, final 188 s, views 116 s.
 Global routing had no overflow. The detailed router's count went 12,065, 1,659,

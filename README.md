@@ -24,7 +24,8 @@ on the flow's own final database:
 - **SIGNOFF PASS fvc_top** (29 checks), run top-11, layout of commit d0d5c96.
 
 `make checks` on those layouts passes every check (four-state reset on RTL and netlists,
-SLVT share, slice utilization, bump map, IR sum and maps, flat timing, scan flush). The sign-off figures are recorded in
+SLVT share, slice utilization, bump map, IR sum and maps, flat timing, scan flush). `make checks-bad`
+sees every one of them refuse its bad input. The sign-off figures are recorded in
 `runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at commit
 ee41850 (see below).
 
