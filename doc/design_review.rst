@@ -467,6 +467,22 @@ followed, are below.
      - ``top-drc`` on top-11: no router marker once the blockages are out. The sign-off's
        routing and DRC checks on the final database (run top-11).
 
+   * - K13
+     - minor
+     - The top's ECO aims at 6 ps of hold at FF and read the neighbour bus inputs up to
+       6.9 ps better than the sign-off (top-12, top-13). ``vt_eco.tcl`` read its SDC
+       before the extracted parasitics, and ``at_mean_arrival`` then chose the port
+       budgets' reference register on estimated clock wires: 7.7 ps after the mean at
+       FF once extracted. With both corners loaded it still picks another register
+       than the sign-off does at FF alone (1.65 ps apart on top-14).
+     - Trial top-14: the ECO reads its SDC after the parasitics. Not in the flow, since
+       the slice's ECO runs the same script and both levels would need building and
+       signing off again; the release keeps top-11's ECO.
+     - Probe sessions on top-13's ECO and final databases
+       (runs/top-13-eco-hold-margin.rst); top-14's sign-off: hold +5.7 ps at FF, against
+       +1.9 ps in the release (runs/top-14-eco-reference.rst). The 6 ps aim is missed
+       after three attempts (README, open items).
+
 Not reached
 -----------
 

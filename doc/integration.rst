@@ -32,7 +32,8 @@ between them is inside the block, through two-flop synchronizers. The block's ti
 assumes 25 ps setup and 8 ps hold uncertainty on both clocks. The clock tree inside the
 block starts at the ``clk`` and ``hclk`` pins on the west edge. Its insertion delay is
 taken from the routed block and handed over with the Liberty view. Measured flat across
-both levels on top-11 (``scripts/flat_timing final``), from the pin to the registers:
+both levels in release 1.0, run rel-1.0 (``scripts/flat_timing final``; the same figures
+as on top-11), from the pin to the registers:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ both levels on top-11 (``scripts/flat_timing final``), from the pin to the regis
 
 The port budgets count from the mean arrival at the top's own registers. The registers on
 port paths lie within 29.8 ps of that mean at SS (the sign-off's clock check, run
-top-11).
+rel-1.0).
 
 Resets
 ------
@@ -211,9 +212,9 @@ limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the pac
 the bumps themselves is outside that budget.
 
 Peak power is the bench's ``workload`` run: 193.5 mW for the block at TT, of which
-36.6 mW in each slice (runs top-11 and slice-12). The limit is split between the levels
-as 2.0% from the bumps to the slices' pins and 0.4% inside a slice, at the workload's
-power, which is 3% at 1.25 times peak.
+36.6 mW in each slice (run rel-1.0; the same as top-11 and slice-12). The limit is split
+between the levels as 2.0% from the bumps to the slices' pins and 0.4% inside a slice, at
+the workload's power, which is 3% at 1.25 times peak.
 
 .. list-table::
    :header-rows: 1

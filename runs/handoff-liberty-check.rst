@@ -181,6 +181,22 @@ less than flat. We have not traced that difference. The advice below stands
 with 15 ps of setup and 25 ps of hold margin on outputs, and the install inputs
 should keep 8 ps.
 
+On release 1.0
+--------------
+
+In the release build (run rel-1.0, a clean clone of commit c4b30a2; record
+release-1.0), ``make handoff`` wrote every view in 6 minutes 30 seconds
+(GDS 18 s, Liberty, SPEF and LEF 214 s, SDC 157 s) and ``make handoff-check``
+took 6 minutes. Each SDC read back alone gave the same slacks as on top-11
+(top func setup +14.65 ps, hold +27.62 ps at SS; slice func +8.38 ps and
++20.33 ps), and every interface's largest differences at SS were the same as
+in the table above, to the tenth of a picosecond::
+
+   GROUP fwd output ports 57 largest late difference -14.8 at fwd_verdict[29], early 19.9 at fwd_valid
+   GROUP insp output ports 153 largest late difference -2.5 at insp_context[47], early 23.8 at insp_context[50]
+   GROUP inst input ports 97 largest late difference -7.5 at inst_verdict[26], early 7.5 at inst_verdict[16]
+   GROUP nbr_out output ports 576 largest late difference -11.6 at nbr_out_data[286], early 13.3 at nbr_out_data[289]
+
 The figures below are from the first run, on top-10's database.
 
 Run times

@@ -1,15 +1,14 @@
 Runs
 ====
 
-One row a run that decided something, oldest first. Setup figures are func at
-SS with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed
-database with ideal clocks and placement's wire estimate up to slice-06 and
-top-04, after the tree with propagated clocks from slice-07 and top-05, and
-from the sign-off command's extraction for slice-08 to slice-12 and top-07c
-to top-11 (top-08 from a sign-off run that the machine's stop cut short). Top figures
-rest on the slice's views and leave out paths inside the slices. DRC is the
-router's marker count and the sign-off deck's verdict; n/a where the stage has
-none.
+One row a run that decided something, oldest first. Setup figures are func at SS
+with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed database
+with ideal clocks and placement's wire estimate up to slice-06 and top-04, after
+the tree with propagated clocks from slice-07 and top-05, and from the sign-off
+command's extraction for slice-08 to slice-12, top-07c to top-14 and rel-1.0
+(top-08 from a sign-off run that the machine's stop cut short). Top figures rest
+on the slice's views and leave out paths inside the slices. DRC is the router's
+marker count and the sign-off deck's verdict; n/a where the stage has none.
 
 ========= ================================ =========== ======== ======== ========= ======== === ============
 run       what                             stage       WNS (ps) TNS (ps) hold (ps) overflow DRC area
@@ -49,11 +48,18 @@ top-10s   shift clocks synchronous         final (*)   +11.4    0        +6.1   
 top-11a   new grid, ECO finished by hand   final (*)   +14.6    0        +1.9      0        1   32,864 cells
 top-11    blockages out before the check   final       +14.6    0        +1.9      0        0   32,864 cells
 top-12    trial: grt hold margin 10 ps     final       +17.6    0        +2.2      0        0   32,948 cells
+top-13    trial: and ECO hold margin 10 ps final       +17.6    0        +3.3      0        0   32,948 cells
+top-14    trial: ECO reads SDC after SPEF  final (**)  +17.6    0        +5.7      0        0   32,948 cells
+rel-1.0   slice, clean make signoff        final       +8.4     0        +6.7      0        0   52.7% util
+rel-1.0   top, clean make signoff          final       +14.6    0        +1.9      0        0   32,864 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
 flow's router check stopped at one marker; see their records.
+(**) top-14 starts from top-13's routed database; its route counts are top-13's.
 
-The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s), top-11 (runs top-11a and top-11) and top-12-hold-margin (run top-12)
-beside this file, with handoff-liberty-check and mbist-netlist. The
-sign-off command's recorded figures are in ``signoff.csv``.
+The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s),
+top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
+top-14-eco-reference and release-1.0 (run rel-1.0) beside this file, with
+handoff-liberty-check and mbist-netlist. The sign-off command's recorded figures
+are in ``signoff.csv``.

@@ -71,6 +71,23 @@ lines as below::
        ...
    MBIST NETLIST FAULTS PASS
 
+Run on release 1.0
+------------------
+
+In the release build (run rel-1.0, a clean clone of commit c4b30a2, whose
+final netlists are the same files as top-11's and slice-12's), the bench built
+in 800 s, the clean run took 75 s and the fault run 112 s, with the same
+lines::
+
+   MBIST NETLIST CLEAN PASS
+   fault run, stuck-at 05000031 then coupling 06120400:
+       planted faults: stuck-at bits in fail map 05000031, coupling faults in 06120400
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 05000031
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 06120400
+       ...
+       BENCH PASS
+   MBIST NETLIST FAULTS PASS
+
 The figures below are from the first runs, on top-10's netlist.
 
 Fault names

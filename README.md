@@ -12,62 +12,59 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of run top-11 on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of release 1.0 (run rel-1.0, the same picture as top-11) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-Both levels are **signed off** on the freeze outline, each by a whole `signoff run`
-on the flow's own final database:
+Both levels are **signed off** on the freeze outline. Release 1.0 is commit c4b30a2:
+one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.0, 3 h 38 min
+of wall time) gave
 
-- **SIGNOFF PASS fvc_slice** (28 checks), run slice-12, layout of commit 5c7fcca, with the
-  fault-name fix of commit 145e146 in the run.
-- **SIGNOFF PASS fvc_top** (29 checks), run top-11, layout of commit d0d5c96.
+- **SIGNOFF PASS fvc_slice** (29 checks passed) and **SIGNOFF PASS fvc_top** (30 checks
+  passed), each a whole `signoff run` on the flow's own final database;
+- `make checks` passing every check (four-state reset on RTL and netlists, SLVT share,
+  slice utilization, bump map, IR sum and maps, flat timing, scan flush);
 
-`make checks` on those layouts passes every check (four-state reset on RTL and netlists,
-SLVT share, slice utilization, bump map, IR sum and maps, flat timing, scan flush). `make checks-bad`
-sees every one of them refuse its bad input. The sign-off figures are recorded in
-`runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at commit
-ee41850 (see below).
-
-Not yet done: one `make signoff` from a clean checkout (empty `build/`) on these commits.
-Each stage of both levels has been run through the flow, but the two layouts above were
-built stage by stage over several sessions, the top's last stages (ECO, router check,
-GDS) on the databases of the stages before. The release (`signoff run --release` and the
-hand-off views from that clean run) waits for it.
+and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
+Release 1.0 below). The figures below are that run's. They equal those of the runs
+slice-12 and top-11, which had built the layouts stage by stage over several sessions. `make checks-bad`
+sees every project check refuse its bad input. The sign-off figures are recorded in
+`runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at
+commit ee41850 (see below).
 
 `make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at commit 37a0755 (about 14 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | slice-12 (signoff) | 5c7fcca |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | slice-12 (signoff) | 5c7fcca |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | slice-12 (signoff) | 5c7fcca |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | slice-12 (signoff) | 5c7fcca |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | slice-12 (signoff) | 5c7fcca |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | slice-12 (signoff) | 5c7fcca |
-| slice DRC, LVS, routing | clean | pass | slice-12 (signoff) | 5c7fcca |
-| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | slice-12 (signoff) | 5c7fcca |
-| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization | 5c7fcca |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | top-11 (signoff) | d0d5c96 |
-| top setup, func | WNS >= 0 | +14.6 ps SS, +120.0 ps TT, +172.2 ps FF, TNS 0 | top-11 (signoff) | d0d5c96 |
-| top hold, func and shift | WNS >= 0 | +1.9 ps FF, +14.5 ps TT, +27.6 ps SS | top-11 (signoff) | d0d5c96 |
-| top setup, shift | WNS >= 0 | +507.9 ps SS (`scan_en` to `u_slice3`), +1,755.9 ps TT, +2,355.0 ps FF | top-11 (signoff) | d0d5c96 |
-| top clock | signoff clocks check | port registers within 29.8 ps of the mean (limit 41.7), clock-pin slew 26.0 ps at TT (limit 60) | top-11 (signoff) | d0d5c96 |
-| top electrical | Liberty and SDC limits | worst slew 317.5 ps at SS (limit 320) | top-11 (signoff) | d0d5c96 |
-| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | top-11 (signoff) | d0d5c96 |
-| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.5 mW | top-11 (signoff) | d0d5c96 |
-| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum | d0d5c96 |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.7% | scripts/slvt_share | d0d5c96 |
-| flat timing across levels | WNS >= 0 | func: setup +8.5 ps SS, +172.5 ps FF, hold +1.6 ps FF, +27.1 ps SS; shift: setup +352.2 ps SS, +2,279.3 ps FF, hold +1.6 ps FF; TNS 0 | scripts/flat_timing final | d0d5c96 |
-| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 356.7 to 478.5 ps (skew 121.8), at all 34,625 registers 300.6 to 478.5 ps (177.8), `hclk` 88.1 to 106.0 ps (17.9); FF: 218.9 to 297.0 ps (78.2), 180.8 to 297.0 ps (116.2), `hclk` 53.7 to 65.6 ps (11.9) | scripts/flat_timing final | d0d5c96 |
-| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush | d0d5c96 |
-| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` | 145e146 |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.0 (signoff) | c4b30a2 |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.0 (signoff) | c4b30a2 |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.0 (signoff) | c4b30a2 |
+| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.0 (signoff) | c4b30a2 |
+| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.0 (signoff) | c4b30a2 |
+| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.0 (signoff) | c4b30a2 |
+| slice DRC, LVS, routing | clean | pass | rel-1.0 (signoff) | c4b30a2 |
+| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.0 (signoff) | c4b30a2 |
+| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.0 | c4b30a2 |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.0 (signoff) | c4b30a2 |
+| top setup, func | WNS >= 0 | +14.6 ps SS, +120.0 ps TT, +172.2 ps FF, TNS 0 | rel-1.0 (signoff) | c4b30a2 |
+| top hold, func and shift | WNS >= 0 | +1.9 ps FF, +14.5 ps TT, +27.6 ps SS | rel-1.0 (signoff) | c4b30a2 |
+| top setup, shift | WNS >= 0 | +507.9 ps SS (`scan_en` to `u_slice3`), +1,755.9 ps TT, +2,355.0 ps FF | rel-1.0 (signoff) | c4b30a2 |
+| top clock | signoff clocks check | port registers within 29.8 ps of the mean (limit 41.7), clock-pin slew 26.0 ps at TT (limit 60) | rel-1.0 (signoff) | c4b30a2 |
+| top electrical | Liberty and SDC limits | worst slew 317.5 ps at SS (limit 320) | rel-1.0 (signoff) | c4b30a2 |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.0 (signoff) | c4b30a2 |
+| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.5 mW | rel-1.0 (signoff) | c4b30a2 |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum in rel-1.0 | c4b30a2 |
+| SLVT share | at most 25% of cells | slice 9.1%, top 5.7% | scripts/slvt_share in rel-1.0 | c4b30a2 |
+| flat timing across levels | WNS >= 0 | func: setup +8.5 ps SS, +172.5 ps FF, hold +1.6 ps FF, +27.1 ps SS; shift: setup +352.2 ps SS, +2,279.3 ps FF, hold +1.6 ps FF; TNS 0 | scripts/flat_timing final in rel-1.0 | c4b30a2 |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 356.7 to 478.5 ps (skew 121.8), at all 34,625 registers 300.6 to 478.5 ps (177.8), `hclk` 88.1 to 106.0 ps (17.9); FF: 218.9 to 297.0 ps (78.2), 180.8 to 297.0 ps (116.2), `hclk` 53.7 to 65.6 ps (11.9) | scripts/flat_timing final in rel-1.0 | c4b30a2 |
+| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.0 | c4b30a2 |
+| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.0 | c4b30a2 |
 | MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | d0d5c96 |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) | d0d5c96 |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) | d0d5c96 |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) | d0d5c96 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage | d0d5c96 |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants | d0d5c96 |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.0 | c4b30a2 |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.0 | c4b30a2 |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.0 | c4b30a2 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.0 | c4b30a2 |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.0 | c4b30a2 |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -83,6 +80,33 @@ backpressure, so installs follow the inspection engine's output, and all 576 bit
 neighbour's bus random every cycle. The run also reads every counter word over AHB
 throughout, which the definition does not ask for, so its power (193.5 mW for the whole
 block, of which 36.6 mW in each slice) is slightly high.
+
+## Release 1.0
+
+Release 1.0 is commit **c4b30a2**, and both levels are **signed off** in it. Every figure
+of the targets table above comes from that commit, built once from a fresh clone with
+an empty `build/` (run rel-1.0, record `runs/release-1.0.rst`):
+
+| step | result | wall time |
+|---|---|---|
+| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 3 h 38 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6) |
+| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 25 min |
+| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 31 min |
+| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing as on top-11 (runs/handoff-liberty-check.rst) | 6.5 min and 6 min |
+| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 17 min |
+
+The `--release` runs read the same databases as `make signoff`, and their figures are the
+same to the last digit. The clean build reproduced slice-12 and top-11: every sign-off
+item and figure but the simulator's run time is the same, and so are the final netlists,
+the slice's timing views and LEF, the bump map and the layout and IR pictures, byte for
+byte.
+
+At release, peak power (the `workload` run, see Peak power) is 193.5 mW for the block,
+36.6 mW of it in each slice. Static IR at that power is VDD 1.602% and VSS 1.855% at the
+top (limit 2.0%) and 0.311% and 0.264% in a slice (0.4%); `scripts/ir_sum` gives
+2.391% and 2.649% for the two levels together at 1.25 times peak (3%). The open items
+below go out with the release; the first, the top's hold margin, is a miss of the
+design's own 6 ps aim, not of a sign-off limit.
 
 ## RTL freeze
 
@@ -103,17 +127,20 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- One `make signoff` from a clean checkout has not been run on these commits (see
-  Status). Until it has, the two sign-off verdicts stand on layouts built stage by stage.
-- The top's hold margin at FF is 1.9 ps (top-11), where its ECO aims at 6 ps like the
-  slice's. The path runs from `u_fwd_arbiter.fwd_verdict[5]` straight into the scan input
-  of `u_init.slice_done_q[3]`, with both flops already on the slowest threshold voltage,
-  so the ECO's swaps cannot add to it. Only a hold buffer can, which needs a route. The
-  sign-off's hold check passes. A trial with 10 ps of hold repair at global routing
-  (runs/top-12-hold-margin.rst) held that path but ended at +2.2 ps at FF on the
-  neighbour bus inputs, which the sign-off reads 4 ps worse than the ECO, so the flow
-  keeps top-11's setting. A third attempt (a larger ECO margin on the bus inputs) has not
-  been run.
+- The top's hold margin at FF is 1.9 ps in the release (sign-off's hold check passes),
+  where its ECO aims at 6 ps like the slice's. The path runs from
+  `u_fwd_arbiter.fwd_verdict[5]` straight into the scan input of
+  `u_init.slice_done_q[3]`, with both flops already on the slowest threshold voltage, so
+  the ECO's swaps cannot add to it. Three attempts have missed the aim: top-11 (ECO hold
+  margin 6 ps, +1.9 ps), top-12 (hold repair at global routing with 10 ps in hand,
+  +2.2 ps on the neighbour bus inputs) and top-13 (that and an ECO hold margin of 10 ps,
+  +3.3 ps on the bus inputs). Top-13 traced why the ECO read the bus inputs better than
+  the sign-off: it read its constraints before the extracted parasitics, so the port
+  budgets' reference register was chosen on estimated clock wires, 7.7 ps late at FF
+  (runs/top-13-eco-hold-margin.rst). A fourth trial with the constraints read after the
+  parasitics, top-14, reached +5.7 ps at FF and +17.6 ps of setup at SS, still 0.3 ps
+  short (runs/top-14-eco-reference.rst). It is not in the flow: `vt_eco.tcl` serves the
+  slice too, so taking it needs both levels built and signed off again.
 - The top's Liberty view is optimistic at its outputs, by up to 15 ps late and 24 ps
   early at SS, and by 7.5 ps at the install inputs
   (runs/handoff-liberty-check.rst). The integration notes ask the chip for that margin.
@@ -124,7 +151,7 @@ reason from a report, a review or a failing test.
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
-  is the one that counts, and it passes on top-11.
+  is the one that counts, and it passes in rel-1.0.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
@@ -147,7 +174,7 @@ OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, an
 | `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then `make checks` |
 | `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing, scan flush); `make checks-bad` shows each failing on a bad input |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode); `make handoff-check` compares the top's Liberty with flat timing |
 | `make mbist-netlist` | the bench's `mbist` run on the final netlists, clean and with planted faults; `make mbist-netlist-bad` shows it refusing bad logs |
