@@ -32,7 +32,8 @@ sees every project check refuse its bad input. The sign-off figures are recorded
 `runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at
 commit ee41850 (see below).
 
-`make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at commit 37a0755 (about 14 minutes).
+`make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at the release
+commit c4b30a2 (10 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
