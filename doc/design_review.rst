@@ -481,7 +481,9 @@ followed, are below.
      - Probe sessions on top-13's ECO and final databases
        (runs/top-13-eco-hold-margin.rst); top-14's sign-off: hold +5.7 ps at FF, against
        +1.9 ps in the release (runs/top-14-eco-reference.rst). The 6 ps aim is missed
-       after three attempts (README, open items).
+       after three attempts (README, open items). Trial top-15 (46 ps of bus hold margin
+       after the tree) held +7.6 ps but broke the slew limit on 21 ``scan_en`` pins
+       (runs/top-15-bus-hold-margin.rst).
 
 Not reached
 -----------

@@ -52,6 +52,7 @@ top-13    trial: and ECO hold margin 10 ps final       +17.6    0        +3.3   
 top-14    trial: ECO reads SDC after SPEF  final (**)  +17.6    0        +5.7      0        0   32,948 cells
 rel-1.0   slice, clean make signoff        final       +8.4     0        +6.7      0        0   52.7% util
 rel-1.0   top, clean make signoff          final       +14.6    0        +1.9      0        0   32,864 cells
+top-15    trial: bus hold margin 46 ps     final       +12.5    0        +7.6      0        0   33,287 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
@@ -60,6 +61,6 @@ flow's router check stopped at one marker; see their records.
 
 The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s),
 top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
-top-14-eco-reference and release-1.0 (run rel-1.0) beside this file, with
-handoff-liberty-check and mbist-netlist. The sign-off command's recorded figures
-are in ``signoff.csv``.
+top-14-eco-reference, top-15-bus-hold-margin and release-1.0 (run rel-1.0)
+beside this file, with handoff-liberty-check and mbist-netlist. The sign-off
+command's recorded figures are in ``signoff.csv``.

@@ -140,8 +140,11 @@ reason from a report, a review or a failing test.
   budgets' reference register was chosen on estimated clock wires, 7.7 ps late at FF
   (runs/top-13-eco-hold-margin.rst). A fourth trial with the constraints read after the
   parasitics, top-14, reached +5.7 ps at FF and +17.6 ps of setup at SS, still 0.3 ps
-  short (runs/top-14-eco-reference.rst). It is not in the flow: `vt_eco.tcl` serves the
-  slice too, so taking it needs both levels built and signed off again.
+  short (runs/top-14-eco-reference.rst). A fifth trial, top-15, added 46 ps of bus hold
+  margin after the tree (40 in the flow) and reached +7.6 ps at FF, but left 21 `scan_en`
+  pins at 337.5 ps of slew at SS against 320 ps, so it does not sign off
+  (runs/top-15-bus-hold-margin.rst). Neither trial is in the flow: `vt_eco.tcl` serves
+  the slice too, so taking them needs both levels built and signed off again.
 - The top's Liberty view is optimistic at its outputs, by up to 15 ps late and 24 ps
   early at SS, and by 7.5 ps at the install inputs
   (runs/handoff-liberty-check.rst). The integration notes ask the chip for that margin.
