@@ -101,8 +101,10 @@ top-route: top-grt
 
 # The last timing misses are mended on the routed database by
 # threshold-voltage swaps only (flow/common/vt_eco.tcl), applied by
-# vt_apply.tcl, so that no wire changes.
-TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
+# vt_apply.tcl, so that no wire changes. Its hold margin is 10 ps (6 until
+# top-13): sign-off at FF alone read hold up to 1.65 ps below the ECO's
+# two-corner session (runs/top-14-eco-reference.rst).
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_OUT)/routed.odb $(TOP_LATE) flow/common/vt_eco.tcl flow/common/vt_apply.tcl,\
 	  rm -f $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_swaps.txt && \

@@ -3,10 +3,6 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(FVC_FLOW)/common/flow_rules.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # AN ECO THAT KEEPS EVERY WIRE
@@ -57,6 +53,14 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# The constraints come after the parasitics: at_mean_arrival picks the port
+# budgets' reference register from the clock arrivals of the moment, and on
+# top-13 (read before the parasitics) it took one 7.7 ps late at FF, so that
+# the ECO read the bus inputs' hold 6.9 ps better than sign-off did.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(FVC_FLOW)/common/flow_rules.sdc
+set_propagated_clock [all_clocks]
 
 # Worst and total negative slack from the paths themselves: after
 # replace_cell, worst_slack kept reading -872.5 ps at SS from a path that the

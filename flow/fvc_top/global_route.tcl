@@ -12,18 +12,30 @@
 # -89.5 ps here (first global route of top-09). On top-08 the global route
 # read setup within 1.1 ps of the routed layout's extraction. Setup is
 # repaired here with 10 ps in hand.
-# Then hold, with 5 ps in hand, on every path but those from the bus inputs:
+# Then hold, with 10 ps in hand (5 until top-12), on every path but those
+# from the bus inputs:
 # the bus bits, held back from this route, read as wires of no length, and
-# the tree step has repaired them with 40 ps in hand. On the first layout of
+# the tree step has repaired them with 46 ps in hand. On the first layout of
 # top-09 sign-off read 9 hold misses at FF (-10.1 ps at the port register
 # u_dispatch.ins_signature[14]) that only the routed clock leaf showed.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
 set_false_path -hold -from [get_ports nbr_in_*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 unset_path_exceptions -hold -from [get_ports nbr_in_*]
+# Setup repair keeps the buffers that the slew repair has placed
+# (-skip_buffer_removal). On top-15 its UnbufferMove removed place7613, a
+# BUFx5 that drove 47 scan-enable pins in u_fwd_arbiter.gen_fifo[3], and
+# left its driver place7614 (BUFx6f, SLVT) with 94 of them, which read under
+# the limit here and 337.5 ps routed at SS (limit 320, SIGNOFF FAIL on
+# electrical). repair_design run again after the timing repair only sized
+# that driver up to BUFx8 (LVT), which top-15's extracted wires read at
+# 321.6 ps (why its 20% margin let that pass is not traced).
+# Slew and capacitance are still repaired once more, for the nets that the
+# hold buffers and the resized cells changed.
+repair_design_helper
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
