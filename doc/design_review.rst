@@ -435,7 +435,10 @@ followed, are below.
      - ``scripts/flat_timing final`` on top-10: func hold +5.4 ps at FF, inside a slice,
        and every slice output group holds by 13 ps or more at FF. On top-11 flat hold is
        +1.6 ps at FF, from a slice's ``miss_*`` output into the inspection arbiter, and
-       the top's own ECO ends at +1.9 ps, short of its 6 ps aim (README, open items).
+       the top's own ECO ends at +1.9 ps, short of its 6 ps aim. In release 1.1 (run
+       rel-1.1) flat hold is +4.8 ps at FF on a path inside the top, +5.5 ps inside a
+       slice, and every slice output group holds by 7.5 ps or more at FF (``bist_fail``)
+       (README, open items).
    * - K10
      - minor
      - The flat run reported no clock insertion or skew across the levels, which the
@@ -475,15 +478,18 @@ followed, are below.
        budgets' reference register on estimated clock wires: 7.7 ps after the mean at
        FF once extracted. With both corners loaded it still picks another register
        than the sign-off does at FF alone (1.65 ps apart on top-14).
-     - Trial top-14: the ECO reads its SDC after the parasitics. Not in the flow, since
-       the slice's ECO runs the same script and both levels would need building and
-       signing off again; the release keeps top-11's ECO.
+     - The ECO reads its SDC after the parasitics (trial top-14). With it, hold repair
+       at global routing and the ECO keep 10 ps in hand, and the bus inputs 46 ps after
+       the tree (trial top-15); setup repair at global routing keeps the slew buffers
+       (trial top-16). In the flow since commit 5c1d47f, release 1.1.
      - Probe sessions on top-13's ECO and final databases
        (runs/top-13-eco-hold-margin.rst); top-14's sign-off: hold +5.7 ps at FF, against
        +1.9 ps in the release (runs/top-14-eco-reference.rst). The 6 ps aim is missed
-       after three attempts (README, open items). Trial top-15 (46 ps of bus hold margin
+       after three attempts (top-11 to top-13). Trial top-15 (46 ps of bus hold margin
        after the tree) held +7.6 ps but broke the slew limit on 21 ``scan_en`` pins
-       (runs/top-15-bus-hold-margin.rst).
+       (runs/top-15-bus-hold-margin.rst). Release 1.1's clean build (run rel-1.1):
+       SIGNOFF PASS, hold +7.7 ps at FF, setup +8.7 ps at SS, worst slew 319.7 ps at SS
+       (runs/top-16-slew-buffers.rst, runs/release-1.1.rst).
 
 Not reached
 -----------

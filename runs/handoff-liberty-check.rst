@@ -181,6 +181,31 @@ less than flat. We have not traced that difference. The advice below stands
 with 15 ps of setup and 25 ps of hold margin on outputs, and the install inputs
 should keep 8 ps.
 
+On release 1.1
+--------------
+
+In the release 1.1 build (run rel-1.1, a clean clone of commit 5c1d47f;
+record release-1.1), ``make handoff`` wrote every view in 9 minutes 44 seconds
+and ``make handoff-check`` took 9 minutes 18 seconds, both beside the two
+``--release`` runs (20 threads on 15 cores). Each SDC read back alone gave the
+slacks of the release's sign-off (top func setup +8.75 ps, hold +28.28 ps at SS;
+slice func +8.38 ps and +20.33 ps, as in release 1.0). The largest differences
+at SS, against release 1.0's::
+
+   GROUP lkp output ports 1 largest late difference -5.0 at lkp_ready, early 14.2 at lkp_ready
+   GROUP fwd output ports 57 largest late difference -11.4 at fwd_verdict[27], early 20.1 at fwd_valid
+   GROUP insp output ports 153 largest late difference -2.6 at insp_context[44], early 24.6 at insp_context[4]
+   GROUP inst output ports 1 largest late difference -1.6 at inst_ready, early 21.5 at inst_ready
+   GROUP inst input ports 97 largest late difference -7.0 at inst_signature[58], early 7.1 at inst_signature[48]
+   GROUP ahb output ports 34 largest late difference -9.6 at hrdata[0], early 8.2 at hreadyout
+   GROUP nbr_out output ports 576 largest late difference -11.0 at nbr_out_data[286], early 13.9 at nbr_out_data[287]
+
+The input groups other than ``inst`` stay within 0.05 ps. The outputs' late
+differences are up to 11.4 ps (14.8 in release 1.0) and their early ones up to
+24.6 ps (23.8), and the install inputs' 7.1 ps (7.5). The advice above (15 ps of
+setup and 25 ps of hold margin on outputs, 8 ps on the install inputs) still
+covers them, with 0.4 ps to spare on the early side.
+
 On release 1.0
 --------------
 

@@ -71,6 +71,24 @@ lines as below::
        ...
    MBIST NETLIST FAULTS PASS
 
+Run on release 1.1
+------------------
+
+In the release 1.1 build (run rel-1.1, a clean clone of commit 5c1d47f; its
+top netlist has release 1.1's hold buffers and its slice netlist one flop on
+another threshold voltage), the bench built in 996 s, the clean run took 86 s
+and the fault run 116 s, beside the top's ``--release`` run, with the same
+fail maps as in release 1.0::
+
+   MBIST NETLIST CLEAN PASS
+   fault run, stuck-at 05000031 then coupling 06120400:
+       planted faults: stuck-at bits in fail map 05000031, coupling faults in 06120400
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 05000031
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 06120400
+       ...
+       BENCH PASS
+   MBIST NETLIST FAULTS PASS
+
 Run on release 1.0
 ------------------
 

@@ -12,12 +12,12 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of release 1.0 (run rel-1.0, the same picture as top-11) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of release 1.1 (run rel-1.1) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-Both levels are **signed off** on the freeze outline. Release 1.0 is commit c4b30a2:
-one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.0, 3 h 38 min
+Both levels are **signed off** on the freeze outline. Release 1.1 is commit 5c1d47f:
+one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.1, 3 h 33 min
 of wall time) gave
 
 - **SIGNOFF PASS fvc_slice** (29 checks passed) and **SIGNOFF PASS fvc_top** (30 checks
@@ -26,46 +26,48 @@ of wall time) gave
   slice utilization, bump map, IR sum and maps, flat timing, scan flush);
 
 and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
-Release 1.0 below). The figures below are that run's. They equal those of the runs
-slice-12 and top-11, which had built the layouts stage by stage over several sessions. `make checks-bad`
-sees every project check refuse its bad input. The sign-off figures are recorded in
+Release 1.1 below). The figures below are that run's. Release 1.1 takes the top's hold
+at FF from +1.9 ps (release 1.0, commit c4b30a2) to +7.7 ps in its sign-off, over the
+design's 6 ps aim; flat timing reads that path at +4.8 ps (see Open items). Its flow
+changes are in runs/top-16-slew-buffers.rst. `make checks-bad` sees every
+project check refuse its bad input. The sign-off figures are recorded in
 `runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at
 commit ee41850 (see below).
 
 `make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at the release
-commit c4b30a2 (10 minutes).
+commit 5c1d47f (15 minutes, beside the release build's top flow).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.0 (signoff) | c4b30a2 |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.0 (signoff) | c4b30a2 |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.0 (signoff) | c4b30a2 |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.0 (signoff) | c4b30a2 |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.0 (signoff) | c4b30a2 |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.0 (signoff) | c4b30a2 |
-| slice DRC, LVS, routing | clean | pass | rel-1.0 (signoff) | c4b30a2 |
-| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.0 (signoff) | c4b30a2 |
-| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.0 | c4b30a2 |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.0 (signoff) | c4b30a2 |
-| top setup, func | WNS >= 0 | +14.6 ps SS, +120.0 ps TT, +172.2 ps FF, TNS 0 | rel-1.0 (signoff) | c4b30a2 |
-| top hold, func and shift | WNS >= 0 | +1.9 ps FF, +14.5 ps TT, +27.6 ps SS | rel-1.0 (signoff) | c4b30a2 |
-| top setup, shift | WNS >= 0 | +507.9 ps SS (`scan_en` to `u_slice3`), +1,755.9 ps TT, +2,355.0 ps FF | rel-1.0 (signoff) | c4b30a2 |
-| top clock | signoff clocks check | port registers within 29.8 ps of the mean (limit 41.7), clock-pin slew 26.0 ps at TT (limit 60) | rel-1.0 (signoff) | c4b30a2 |
-| top electrical | Liberty and SDC limits | worst slew 317.5 ps at SS (limit 320) | rel-1.0 (signoff) | c4b30a2 |
-| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.0 (signoff) | c4b30a2 |
-| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.5 mW | rel-1.0 (signoff) | c4b30a2 |
-| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum in rel-1.0 | c4b30a2 |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.7% | scripts/slvt_share in rel-1.0 | c4b30a2 |
-| flat timing across levels | WNS >= 0 | func: setup +8.5 ps SS, +172.5 ps FF, hold +1.6 ps FF, +27.1 ps SS; shift: setup +352.2 ps SS, +2,279.3 ps FF, hold +1.6 ps FF; TNS 0 | scripts/flat_timing final in rel-1.0 | c4b30a2 |
-| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 356.7 to 478.5 ps (skew 121.8), at all 34,625 registers 300.6 to 478.5 ps (177.8), `hclk` 88.1 to 106.0 ps (17.9); FF: 218.9 to 297.0 ps (78.2), 180.8 to 297.0 ps (116.2), `hclk` 53.7 to 65.6 ps (11.9) | scripts/flat_timing final in rel-1.0 | c4b30a2 |
-| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.0 | c4b30a2 |
-| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.0 | c4b30a2 |
-| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | d0d5c96 |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.0 | c4b30a2 |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.0 | c4b30a2 |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.0 | c4b30a2 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.0 | c4b30a2 |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.0 | c4b30a2 |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.1 (signoff) | 5c1d47f |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.1 (signoff) | 5c1d47f |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.1 (signoff) | 5c1d47f |
+| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.1 (signoff) | 5c1d47f |
+| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.1 (signoff) | 5c1d47f |
+| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.1 (signoff) | 5c1d47f |
+| slice DRC, LVS, routing | clean | pass | rel-1.1 (signoff) | 5c1d47f |
+| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.1 (signoff) | 5c1d47f |
+| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.1 | 5c1d47f |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.1 (signoff) | 5c1d47f |
+| top setup, func | WNS >= 0 | +8.7 ps SS, +114.8 ps TT, +162.0 ps FF, TNS 0 | rel-1.1 (signoff) | 5c1d47f |
+| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +7.7 ps FF, +17.0 ps TT, +28.3 ps SS | rel-1.1 (signoff) | 5c1d47f |
+| top setup, shift | WNS >= 0 | +502.8 ps SS (`scan_en` to `u_slice3`), +1,767.2 ps TT, +2,381.3 ps FF | rel-1.1 (signoff) | 5c1d47f |
+| top clock | signoff clocks check | port registers within 31.2 ps of the mean (limit 41.7), clock-pin slew 26.6 ps at TT (limit 60) | rel-1.1 (signoff) | 5c1d47f |
+| top electrical | Liberty and SDC limits | worst slew 319.7 ps at SS (limit 320) | rel-1.1 (signoff) | 5c1d47f |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.1 (signoff) | 5c1d47f |
+| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.7 mW | rel-1.1 (signoff) | 5c1d47f |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum in rel-1.1 | 5c1d47f |
+| SLVT share | at most 25% of cells | slice 9.1%, top 5.6% | scripts/slvt_share in rel-1.1 | 5c1d47f |
+| flat timing across levels | WNS >= 0 | func: setup +7.4 ps SS, +193.4 ps FF, hold +4.8 ps FF, +28.0 ps SS; shift: setup +343.9 ps SS, +2,292.0 ps FF, hold +4.8 ps FF; TNS 0 | scripts/flat_timing final in rel-1.1 | 5c1d47f |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 356.2 to 480.1 ps (skew 124.0), at all 34,625 registers 300.5 to 480.1 ps (179.6), `hclk` 88.4 to 105.6 ps (17.2); FF: 218.3 to 298.6 ps (80.3), 180.7 to 298.6 ps (117.9), `hclk` 53.8 to 65.2 ps (11.4) | scripts/flat_timing final in rel-1.1 | 5c1d47f |
+| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.1 | 5c1d47f |
+| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.1 | 5c1d47f |
+| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 5c1d47f |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.1 | 5c1d47f |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.1 | 5c1d47f |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.1 | 5c1d47f |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.1 | 5c1d47f |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.1 | 5c1d47f |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -79,35 +81,41 @@ rate (one idle cycle in 126, 1.19 Gpps at 1.2 GHz), a new flow in one packet of 
 at random, each new flow inspected and installed 16 to 48 cycles later with no
 backpressure, so installs follow the inspection engine's output, and all 576 bits of the
 neighbour's bus random every cycle. The run also reads every counter word over AHB
-throughout, which the definition does not ask for, so its power (193.5 mW for the whole
+throughout, which the definition does not ask for, so its power (193.7 mW for the whole
 block, of which 36.6 mW in each slice) is slightly high.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit **c4b30a2**, and both levels are **signed off** in it. Every figure
+Release 1.1 is commit **5c1d47f**, and both levels are **signed off** in it. Every figure
 of the targets table above comes from that commit, built once from a fresh clone with
-an empty `build/` (run rel-1.0, record `runs/release-1.0.rst`):
+an empty `build/` (run rel-1.1, record `runs/release-1.1.rst`):
 
 | step | result | wall time |
 |---|---|---|
-| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 3 h 38 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6) |
-| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 25 min |
-| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 31 min |
-| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing as on top-11 (runs/handoff-liberty-check.rst) | 6.5 min and 6 min |
-| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 17 min |
+| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 3 h 33 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6) |
+| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 28 min |
+| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 38 min |
+| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 9.7 min and 9.3 min |
+| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 20 min |
 
-The `--release` runs read the same databases as `make signoff`, and their figures are the
-same to the last digit. The clean build reproduced slice-12 and top-11: every sign-off
-item and figure but the simulator's run time is the same, and so are the final netlists,
-the slice's timing views and LEF, the bump map and the layout and IR pictures, byte for
-byte.
+The `--release` runs read the same databases as `make signoff`, and every item and
+figure of their reports is the same but the simulator's run time. The hand-off and netlist MBIST ran beside them, so their times
+are longer than in release 1.0.
 
-At release, peak power (the `workload` run, see Peak power) is 193.5 mW for the block,
+At release, peak power (the `workload` run, see Peak power) is 193.7 mW for the block,
 36.6 mW of it in each slice. Static IR at that power is VDD 1.602% and VSS 1.855% at the
 top (limit 2.0%) and 0.311% and 0.264% in a slice (0.4%); `scripts/ir_sum` gives
 2.391% and 2.649% for the two levels together at 1.25 times peak (3%). The open items
-below go out with the release; the first, the top's hold margin, is a miss of the
-design's own 6 ps aim, not of a sign-off limit.
+below go out with the release.
+
+Release 1.1 replaces release 1.0 (commit c4b30a2, run rel-1.0, `runs/release-1.0.rst`),
+which was signed off on both levels too, with the top's hold at FF at +1.9 ps, short of
+the design's 6 ps aim. Three attempts had missed that aim (top-11 to top-13) and two
+trials had come close (top-14, +5.7 ps; top-15, +7.6 ps with a slew failure). Release
+1.1 takes top-15's settings and keeps the buffers that the setup repair at global routing
+had taken out (trial top-16). Its slice differs from release 1.0's by one cell, a scan
+flop of `s4_verdict[22]` on RVT in place of LVT, which the slice's ECO now chooses with
+its reference register taken on extracted wires; every slice figure above is unchanged.
 
 ## RTL freeze
 
@@ -128,26 +136,24 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- The top's hold margin at FF is 1.9 ps in the release (sign-off's hold check passes),
-  where its ECO aims at 6 ps like the slice's. The path runs from
-  `u_fwd_arbiter.fwd_verdict[5]` straight into the scan input of
-  `u_init.slice_done_q[3]`, with both flops already on the slowest threshold voltage, so
-  the ECO's swaps cannot add to it. Three attempts have missed the aim: top-11 (ECO hold
-  margin 6 ps, +1.9 ps), top-12 (hold repair at global routing with 10 ps in hand,
-  +2.2 ps on the neighbour bus inputs) and top-13 (that and an ECO hold margin of 10 ps,
-  +3.3 ps on the bus inputs). Top-13 traced why the ECO read the bus inputs better than
-  the sign-off: it read its constraints before the extracted parasitics, so the port
-  budgets' reference register was chosen on estimated clock wires, 7.7 ps late at FF
-  (runs/top-13-eco-hold-margin.rst). A fourth trial with the constraints read after the
-  parasitics, top-14, reached +5.7 ps at FF and +17.6 ps of setup at SS, still 0.3 ps
-  short (runs/top-14-eco-reference.rst). A fifth trial, top-15, added 46 ps of bus hold
-  margin after the tree (40 in the flow) and reached +7.6 ps at FF, but left 21 `scan_en`
-  pins at 337.5 ps of slew at SS against 320 ps, so it does not sign off
-  (runs/top-15-bus-hold-margin.rst). Neither trial is in the flow: `vt_eco.tcl` serves
-  the slice too, so taking them needs both levels built and signed off again.
-- The top's Liberty view is optimistic at its outputs, by up to 15 ps late and 24 ps
-  early at SS, and by 7.5 ps at the install inputs
-  (runs/handoff-liberty-check.rst). The integration notes ask the chip for that margin.
+- Flat timing reads the top's worst hold at FF at +4.8 ps, 2.9 ps below the top's own
+  sign-off (+7.7 ps) on the same path (`u_insp_arbiter` FIFO entry to the scan input of
+  `u_nbr_bus.first_data_q[407]`), and so under the 6 ps aim; inside the slices it reads
+  +5.5 ps where the slice alone reads +6.7 ps. The difference on the top's path is in
+  the launching clock: the leaf net `clknet_leaf_8_clk`, which also feeds `u_slice1`'s
+  clock pin, loads its driver with 6.3 fF in the flat session against 15.0 fF in the
+  top's sign-off, so the launch arrives 2.9 ps earlier. It is one of the 1,233 nets
+  that cross a slice edge, which each level's SPEF annotates only in part in the flat
+  session (`scripts/flat_timing` counts them). The flat script does not join the two
+  parts, so its figure on such nets is the less complete one; we have not measured
+  which is closer on that net (run rel-1.1).
+- The top's worst slew at SS is 319.7 ps against the 320 ps limit (`_25883_/Y`, run
+  rel-1.1). The ECO mends slew misses by the driver's threshold voltage against the
+  limit itself, with no margin.
+- The top's Liberty view is optimistic at its outputs, by up to 11.4 ps late and 24.6 ps
+  early at SS, and by 7.1 ps at the install inputs (run rel-1.1,
+  runs/handoff-liberty-check.rst). The integration notes ask the chip for 15 ps, 25 ps
+  and 8 ps of margin there.
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   cannot be seen at any port (design review K4). A hand-made mutant of the tag wrapper's
   fail-flag reset term also survives the bench, since a stale flag clears when MBIST
@@ -155,12 +161,12 @@ reason from a report, a review or a failing test.
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
-  is the one that counts, and it passes in rel-1.0.
+  is the one that counts, and it passes in rel-1.1.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
 - The design is over the plan's size at both levels (slice 29,736 synthesized cells;
-  top 32,864 placed cells, fill left out), within the specification's limits of 46,000
+  top 33,292 placed cells, fill left out), within the specification's limits of 46,000
   and 36,000.
 
 ## Tools
