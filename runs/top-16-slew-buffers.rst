@@ -14,7 +14,8 @@ slew repair saw the merged net again. The global route's own count against the
 limit (FLW-0934) read no pin over 320 ps, so that estimate was about 5% low
 on the routed wires. Top-15's record named
 ``place7610`` and ``place7612`` as the branch's buffers; the probe shows
-``place7614`` driving the failing pins.
+``place7614`` driving the worst pin (``gen_entry[0].data_q[44]``), and the
+other 20 were not traced one by one.
 
 Two changes went into ``flow/fvc_top/global_route.tcl``:
 
