@@ -110,8 +110,13 @@ The net ``clknet_leaf_8_clk``, which drives ``delaybuf_0_clk`` on that path and
 15.0 fF in the sign-off, so the leaf buffer is 1.5 ps faster and the next
 buffer sees a sharper edge. That net crosses a slice edge; the flat script
 reads each level's SPEF and counts 1,233 such nets as partly annotated. It does
-not join the two parts, and we have not measured which reading is closer on
-that net. The README lists it as open. Inside the slices, flat hold at FF is
+not join the two parts. Read from the two SPEF files at FF, the net has
+1.49 fF of wire in the top's part (``*D_NET`` total) and 5.97 fF in the
+slice's (its ``clk`` net), and its three input pins (``delaybuf_0_clk`` and the
+slice's two BUFx16f clock buffers) 2.7 fF each in the FF Liberty, about 15.6 fF
+together: the sign-off's 15.0 fF (the top's part and the slice view's 11.4 fF
+clock pin) is the closer reading, and the flat figure for this path is low.
+The README lists it as open. Inside the slices, flat hold at FF is
 +5.5 ps (the slice alone: +6.7 ps).
 
 IR, from ``scripts/ir_sum`` and ``scripts/ir_map`` (the same figures as

@@ -144,9 +144,11 @@ reason from a report, a review or a failing test.
   clock pin, loads its driver with 6.3 fF in the flat session against 15.0 fF in the
   top's sign-off, so the launch arrives 2.9 ps earlier. It is one of the 1,233 nets
   that cross a slice edge, which each level's SPEF annotates only in part in the flat
-  session (`scripts/flat_timing` counts them). The flat script does not join the two
-  parts, so its figure on such nets is the less complete one; we have not measured
-  which is closer on that net (run rel-1.1).
+  session (`scripts/flat_timing` counts them); the flat script does not join the two
+  parts. Read from the two SPEF files, that net has 1.49 fF of wire at the top and
+  5.97 fF inside the slice, and its three input pins about 8.1 fF at FF in Liberty,
+  about 15.6 fF together, so the sign-off's reading is the closer one there and the flat
+  figure for this path is low (run rel-1.1). The flat script is unchanged.
 - The top's worst slew at SS is 319.7 ps against the 320 ps limit (`_25883_/Y`, run
   rel-1.1). The ECO mends slew misses by the driver's threshold voltage against the
   limit itself, with no margin.
