@@ -35,7 +35,8 @@ project check refuse its bad input. The sign-off figures are recorded in
 commit ee41850 (see below).
 
 `make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at the release
-commit 5c1d47f (15 minutes, beside the release build's top flow).
+commit 5c1d47f (15 minutes, beside the release build's top flow), and again at c8f5d71,
+which changes only records and notes (14 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
