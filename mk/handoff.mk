@@ -117,7 +117,7 @@ handoff-mode-verify:
 # check.sdc. Both are netlists without a layout, so they are timed in OpenSTA
 # itself.
 HANDOFF_CHECK_CORNER ?= slow
-HANDOFF_STA = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_FLOW=$(CURDIR)/flow/handoff \
+HANDOFF_STA = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_FLOW=$(CURDIR)/flow/handoff HANDOFF_ROOT=$(CURDIR) \
   HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) sta -no_init -no_splash -threads 4 -exit
 handoff-check:
 	$(call handoff_need,$(addprefix $(HANDOFF_DIR)/,fvc_top_$(HANDOFF_CHECK_CORNER).lib fvc_top.v fvc_slice.v \

@@ -39,13 +39,12 @@ if {[llength [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]] == 0
 }
 
 # PARASITICS
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  if {![read_spef -path $slice $::env(SLICE_SPEF)]} {
-    refuse "read_spef -path $slice $::env(SLICE_SPEF) failed"
-  }
-}
-if {![read_spef $::env(TOP_SPEF)]} {
-  refuse "read_spef $::env(TOP_SPEF) failed"
+# One SPEF of the flat design from scripts/spef_join, in which each net that crosses
+# a slice edge is one D_NET of the top's part and the slice's part. Read per level
+# (read_spef -path for each slice, then the top), the timer kept one part of such a
+# net and left the other out.
+if {![read_spef $::env(FLAT_SPEF)]} {
+  refuse "read_spef $::env(FLAT_SPEF) failed"
 }
 
 # CLOCK ARRIVAL
@@ -144,8 +143,7 @@ if {$::env(FLAT_PROPAGATED)} {
 
 # ANNOTATION
 # Unloaded inputs (scan ports before stitching) have no parasitics and are not counted.
-# Nets that cross a slice boundary count as partially annotated, because each level's
-# SPEF holds its own part of them.
+# With the parts joined, no net should count as partially annotated.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -187,12 +185,20 @@ report_tns
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   set inside [get_cells $slice/*]
   foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -to $inside -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -to $inside -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
       refuse "no $side path ends in $slice"
     }
     puts [format "FLAT_PART %s %s %.1f" $slice $side [sta::time_sta_ui [$path slack]]]
   }
+}
+set top_ends [concat [get_cells -filter "ref_name != fvc_slice" *] [all_outputs]]
+foreach side {max min} {
+  set path [lindex [find_timing_paths -path_delay $side -to $top_ends -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    refuse "no $side path ends at the top's own registers or outputs"
+  }
+  puts [format "FLAT_PART top %s %.1f %s" $side [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
 }
 puts "FLAT_WORST max $ends(max)"
 puts "FLAT_WORST min $ends(min)"

@@ -22,13 +22,17 @@ if {[llength $slices] != 4 || [get_property [lindex $slices 0] ref_name] ne "fvc
 }
 
 # PARASITICS
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  if {![read_spef -path $slice $out/fvc_slice_$corner.spef]} {
-    error "handoff: read_spef -path $slice failed"
-  }
+# One SPEF of the flat design, whose nets across the slice edges are joined
+# (scripts/spef_join, as in scripts/flat_timing): read per level, the timer
+# kept one part of each such net and left the other out.
+set flat_spef $work/flat_$corner.spef
+if {[catch {exec python3 $::env(HANDOFF_ROOT)/scripts/spef_join $out/fvc_top_$corner.spef \
+        $out/fvc_slice_$corner.spef $flat_spef} joined]} {
+  error "handoff: spef_join stopped: $joined"
 }
-if {![read_spef $out/fvc_top_$corner.spef]} {
-  error "handoff: read_spef of the top failed"
+puts $joined
+if {![read_spef $flat_spef]} {
+  error "handoff: read_spef of $flat_spef failed"
 }
 
 # Drivers without parasitics are allowed only where nothing loads them: the
