@@ -124,7 +124,59 @@ foreach net $clock_nets {
     odb::dbNet_destroy $net
   }
 }
-if {$own > 0} {
+
+# SLICE CLOCK PINS
+# The tree builder hangs each slice's clk pin on a leaf of the macro tree at a
+# branch point. On release 1.1 the leaves of u_slice0 and u_slice2 stood 34 um
+# from their pins and that of u_slice3 20 um: the pin's 11.4 fF came through
+# 1.7 kohm of wire to u_slice0, and flat timing, with the net's top and slice
+# parts joined, read hold inside u_slice0 at FF +4.1 ps and inside u_slice2
+# +5.7 ps, against +6.7 ps in u_slice1, whose leaf stands 3 um from its pin,
+# and in the slice's own sign-off, which drives the pin with a BUFx4. A slice
+# whose leaf stands more than 10 um from its pin gets a copy of that leaf
+# beside the pin, fed from the leaf's input net: the pin keeps its level and
+# the long wire becomes the inner net's, ending on a buffer input.
+set slice_leaves 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "fvc_slice"} continue
+  set clock_pin [$slice findITerm clk]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 927 "post_cts: [$slice getName]/clk is not driven by a clock buffer"
+  }
+  set leaf [$driver getInst]
+  lassign [$clock_pin getAvgXY] ok pin_x pin_y
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set far [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  if {$far <= 10 * $dbu} {
+    utl::info FLW 928 [format "post_cts: %s/clk on %s, %.1f um away, kept" [$slice getName] [$leaf getName] \
+      [expr {$far / double($dbu)}]]
+    continue
+  }
+  set master [$leaf getMaster]
+  set copy [odb::dbInst_create $block $master "clkbuf_[$slice getName]"]
+  set copy_net [odb::dbNet_create $block "clknet_[$slice getName]"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $clock_pin disconnect
+  $clock_pin connect $copy_net
+  # Beside the pin, outside the slice edge that holds it.
+  set box [$slice getBBox]
+  set x [expr {$pin_x - [$master getWidth] / 2}]
+  if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+    set y [expr {[$box yMax] + $dbu}]
+  } else {
+    set y [expr {[$box yMin] - $dbu - [$master getHeight]}]
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr slice_leaves
+  utl::info FLW 929 [format "post_cts: %s/clk on clkbuf_%s, a copy of %s that stood %.1f um away" \
+    [$slice getName] [$slice getName] [$leaf getName] [expr {$far / double($dbu)}]]
+}
+if {$own > 0 || $slice_leaves > 0} {
   detailed_placement
 }
 
