@@ -25,6 +25,9 @@ gp_slice=build/fvc_slice/results/asap7/fvc_slice/base/3_3_place_gp.odb
 step slice_function signoff run signoff/fvc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/slice_function" &
 step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function" &
 
+# SPEF JOIN of the flat timing check, on hand-written files
+step spef_join tests/unit/spef_join_run.sh &
+
 # SLICE THROUGH GLOBAL PLACEMENT, then the top from its synthesized netlist
 # The top's view of the slice comes from the globally placed slice, which has its final ports.
 (
@@ -37,7 +40,7 @@ wait
 
 passed=0
 failed=0
-for name in slice_function top_function slice_flow slice_early top_synth top_early; do
+for name in slice_function top_function spef_join slice_flow slice_early top_synth top_early; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL $name (did not run)")
   echo "$status"
   tail -n 4 "$out/$name.log" 2>/dev/null | sed 's/^/    /'
