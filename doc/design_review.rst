@@ -437,8 +437,8 @@ followed, are below.
        +1.6 ps at FF, from a slice's ``miss_*`` output into the inspection arbiter, and
        the top's own ECO ends at +1.9 ps, short of its 6 ps aim. In release 1.1 (run
        rel-1.1) flat hold is +4.8 ps at FF on a path inside the top, +5.5 ps inside a
-       slice, and every slice output group holds by 7.5 ps or more at FF (``bist_fail``)
-       (README, open items).
+       slice, and every slice output group holds by 7.5 ps or more at FF (``bist_fail``),
+       with each level's SPEF read on its own (K14).
    * - K10
      - minor
      - The flat run reported no clock insertion or skew across the levels, which the
@@ -490,6 +490,36 @@ followed, are below.
        (runs/top-15-bus-hold-margin.rst). Release 1.1's clean build (run rel-1.1):
        SIGNOFF PASS, hold +7.7 ps at FF, setup +8.7 ps at SS, worst slew 319.7 ps at SS
        (runs/top-16-slew-buffers.rst, runs/release-1.1.rst).
+
+   * - K14
+     - moderate
+     - Flat timing read each level's SPEF on its own (``read_spef -path`` for each
+       slice, then the top's), so each of the 1,233 nets that cross a slice edge had
+       only one of its two parts in the timer. The leaf that feeds ``u_slice1`` counted
+       6.3 fF where its two parts and pins hold about 15.6 fF, and release 1.1's flat
+       hold at FF read +4.8 ps on a top path that the top's sign-off reads +7.7 ps.
+     - ``scripts/spef_join`` joins each such net into one D_NET of both parts;
+       ``scripts/flat_timing`` and the hand-off's Liberty check read the joined file.
+     - ``tests/unit/spef_join_run.sh`` (a ``make ci`` step) on hand-written files, with
+       a broken file refused. On release 1.1's layouts (run flat-1.1,
+       runs/flat-join.rst) no driver is left partially annotated; the top's path reads
+       +6.3 ps and hold inside ``u_slice0`` +4.1 ps (K15).
+   * - K15
+     - moderate
+     - The top's tree hung each slice's clk pin on a leaf of the macro tree at a
+       branch point, 40 um from the pins of ``u_slice0`` and ``u_slice2`` (1.68 kohm of
+       wire before the pin's 11.4 fF) and 31 um from ``u_slice3``'s. The slice is
+       signed off with a BUFx4 at its port. Flat hold inside ``u_slice0`` at FF read
+       +4.1 ps, against +6.7 ps in its own sign-off and inside ``u_slice1``, whose leaf
+       stands 9 um away. The top's sign-off cannot see it: the slice's Liberty view
+       gives one clock insertion figure whatever the edge at the pin.
+     - ``flow/fvc_top/post_cts.tcl`` gives a slice whose leaf stands more than 10 um
+       from its pin a copy of that leaf beside the pin, fed from the leaf's input net.
+     - Trial top-17 (runs/top-17-slice-clock-leaves.rst): flat hold +6.7 ps at FF in
+       each slice and +7.2 ps at the top, flat setup +10.6 ps at SS; the top's sign-off
+       setup +13.8 ps at SS and hold +8.6 ps at FF. Release 1.2's clean build (run
+       rel-1.2, runs/release-1.2.rst) has the same top netlist and figures, with SIGNOFF
+       PASS on both levels.
 
 Not reached
 -----------

@@ -32,8 +32,8 @@ between them is inside the block, through two-flop synchronizers. The block's ti
 assumes 25 ps setup and 8 ps hold uncertainty on both clocks. The clock tree inside the
 block starts at the ``clk`` and ``hclk`` pins on the west edge. Its insertion delay is
 taken from the routed block and handed over with the Liberty view. Measured flat across
-both levels in release 1.1, run rel-1.1 (``scripts/flat_timing final``), from the pin to
-the registers:
+both levels in release 1.2, run rel-1.2 (``scripts/flat_timing final``, one SPEF with the
+nets across the slice edges joined), from the pin to the registers:
 
 .. list-table::
    :header-rows: 1
@@ -42,18 +42,18 @@ the registers:
      - SS: insertion (skew)
      - FF: insertion (skew)
    * - ``clk``, the top's 6,513
-     - 356.2 to 480.1 ps (124.0 ps), mean 419.3 ps
-     - 218.3 to 298.6 ps (80.3 ps), mean 258.3 ps
+     - 361.8 to 484.4 ps (122.6 ps), mean 422.1 ps
+     - 224.7 to 297.2 ps (72.5 ps), mean 259.8 ps
    * - ``clk``, all 34,625 with the slices'
-     - 300.5 to 480.1 ps (179.6 ps)
-     - 180.7 to 298.6 ps (117.9 ps)
+     - 326.9 to 484.4 ps (157.5 ps)
+     - 199.9 to 297.2 ps (97.3 ps)
    * - ``hclk``, 93
-     - 88.4 to 105.6 ps (17.2 ps)
-     - 53.8 to 65.2 ps (11.4 ps)
+     - 88.9 to 106.1 ps (17.2 ps)
+     - 54.0 to 65.3 ps (11.3 ps)
 
 The port budgets count from the mean arrival at the top's own registers. The registers on
-port paths lie within 31.2 ps of that mean at SS (the sign-off's clock check, run
-rel-1.1).
+port paths lie within 32.9 ps of that mean at SS (the sign-off's clock check, run
+rel-1.2).
 
 Resets
 ------
@@ -211,8 +211,8 @@ checkerboard. The bump map is handed over with the GDS. The block meets its stat
 limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
 the bumps themselves is outside that budget.
 
-Peak power is the bench's ``workload`` run: 193.7 mW for the block at TT, of which
-36.6 mW in each slice (run rel-1.1). The limit is split
+Peak power is the bench's ``workload`` run: 193.6 mW for the block at TT, of which
+36.6 mW in each slice (run rel-1.2). The limit is split
 between the levels as 2.0% from the bumps to the slices' pins and 0.4% inside a slice, at
 the workload's power, which is 3% at 1.25 times peak.
 
@@ -228,7 +228,7 @@ the workload's power, which is 3% at 1.25 times peak.
      - 0.389% at (94.7, 58.9) um
      - 2.391%
    * - VSS
-     - 2.318% at ``u_slice2`` (73.7, 237.1) um
+     - 2.319% at ``u_slice2`` (73.7, 237.1) um
      - 0.330% at ``u_descriptor`` (31.2, 21.1) um
      - 2.649%
 

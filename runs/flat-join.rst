@@ -1,5 +1,5 @@
 Flat timing with the nets across the slice edges joined (run flat-1.1)
-=====================================================================
+======================================================================
 
 Release 1.1's flat timing read the top's worst hold at FF at +4.8 ps, against
 +7.7 ps in the top's own sign-off on the same path (``u_insp_arbiter`` FIFO

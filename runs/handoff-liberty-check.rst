@@ -181,6 +181,42 @@ less than flat. We have not traced that difference. The advice below stands
 with 15 ps of setup and 25 ps of hold margin on outputs, and the install inputs
 should keep 8 ps.
 
+On release 1.2
+--------------
+
+From release 1.2 the check's flat side reads one SPEF in which each net
+across a slice edge is one D_NET of its two parts (``scripts/spef_join``,
+runs/flat-join.rst); before, it read each level's SPEF on its own, which left
+one part of those nets out. In the release 1.2 build (run rel-1.2, a clean
+clone of commit 6ae028a; record release-1.2), ``make handoff`` wrote every view
+in 9 minutes 30 seconds and ``make handoff-check`` took 10 minutes 57 seconds,
+both beside the top's sign-off and ``--release`` runs. Each SDC read back alone
+gave the slacks of the release's sign-off (top func setup +13.82 ps, hold
++24.98 ps at SS; slice func +8.38 ps and +20.33 ps, as in releases 1.0 and
+1.1). The largest differences at SS::
+
+   GROUP lkp output ports 1 largest late difference -4.5 at lkp_ready, early 14.5 at lkp_ready
+   GROUP fwd output ports 57 largest late difference -13.0 at fwd_verdict[23], early 19.9 at fwd_valid
+   GROUP insp output ports 153 largest late difference -2.5 at insp_context[47], early 24.6 at insp_signature[49]
+   GROUP inst output ports 1 largest late difference -1.6 at inst_ready, early 21.3 at inst_ready
+   GROUP inst input ports 97 largest late difference -0.0 at inst_signature[63], early 0.0 at inst_valid
+   GROUP ahb output ports 34 largest late difference -8.0 at hrdata[0], early 8.2 at hreadyout
+   GROUP nbr_out output ports 576 largest late difference -11.9 at nbr_out_data[286], early 14.1 at nbr_out_data[287]
+
+Every input group, the install inputs now included, stays within 0.05 ps. To
+tell the reading from the layout, the check with the joined SPEF also ran on
+release 1.1's hand-off views (10 minutes; its output groups read as
+before, to the tenth of a picosecond)::
+
+   GROUP inst input ports 97 largest late difference -1.8 at inst_signature[58], early 1.2 at inst_signature[50]
+
+So 5.9 ps of the install inputs' 7.1 ps in release 1.1 came from the split
+reading, and the rest went with release 1.2's tree. The outputs' late
+differences are up to 13.0 ps and their early ones up to 24.6 ps; the advice
+of 15 ps of setup and 25 ps of hold margin on outputs still covers them, with
+0.4 ps to spare on the early side. The install inputs need no margin of
+their own on this reading; the integration notes keep the 8 ps.
+
 On release 1.1
 --------------
 

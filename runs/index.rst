@@ -5,8 +5,8 @@ One row a run that decided something, oldest first. Setup figures are func at SS
 with 5% OCV and 25 ps uncertainty, hold is func at FF, on the placed database
 with ideal clocks and placement's wire estimate up to slice-06 and top-04, after
 the tree with propagated clocks from slice-07 and top-05, and from the sign-off
-command's extraction for slice-08 to slice-12, top-07c to top-16, rel-1.0 and
-rel-1.1 (top-08 from a sign-off run that the machine's stop cut short). Top figures rest
+command's extraction for slice-08 to slice-12, top-07c to top-17, flat-1.1 and the
+releases (top-08 from a sign-off run that the machine's stop cut short). Top figures rest
 on the slice's views and leave out paths inside the slices. DRC is the router's
 marker count and the sign-off deck's verdict; n/a where the stage has none.
 
@@ -56,17 +56,24 @@ top-15    trial: bus hold margin 46 ps     final       +12.5    0        +7.6   
 top-16    trial: repair keeps slew buffers final (+)   +8.7     0        +7.7      0        0   33,292 cells
 rel-1.1   slice, clean make signoff        final       +8.4     0        +6.7      0        0   52.7% util
 rel-1.1   top, clean make signoff          final       +8.7     0        +7.7      0        0   33,292 cells
+flat-1.1  flat timing, joined SPEF         final (++)  +6.8     0        +4.1      n/a      n/a 33,292 cells
+top-17    trial: leaf beside slice clk pin final (+)   +13.8    0        +8.6      0        0   33,211 cells
+rel-1.2   slice, clean make signoff        final       +8.4     0        +6.7      0        0   52.7% util
+rel-1.2   top, clean make signoff          final       +13.8    0        +8.6      0        0   33,211 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
 flow's router check stopped at one marker; see their records.
 (**) top-14 starts from top-13's routed database; its route counts are top-13's.
-(+) top-16 ran only the sign-off's timing, electrical and clock groups; its DRC column
-is the router's check.
+(+) top-16 and top-17 ran only the sign-off's timing, electrical and clock groups; their
+DRC column is the router's check.
+(++) flat-1.1 is ``scripts/flat_timing final`` on rel-1.1's layouts, both levels flat, with
+the paths inside the slices; it made no layout.
 
 The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s),
 top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
-top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, release-1.0
-(run rel-1.0) and release-1.1 (run rel-1.1)
+top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, flat-join
+(run flat-1.1), top-17-slice-clock-leaves, release-1.0 (run rel-1.0), release-1.1
+(run rel-1.1) and release-1.2 (run rel-1.2)
 beside this file, with handoff-liberty-check and mbist-netlist. The sign-off
 command's recorded figures are in ``signoff.csv``.

@@ -71,6 +71,23 @@ lines as below::
        ...
    MBIST NETLIST FAULTS PASS
 
+Run on release 1.2
+------------------
+
+In the release 1.2 build (run rel-1.2, a clean clone of commit 6ae028a; its
+slice netlist is release 1.1's, and its top netlist has release 1.2's tree and
+hold buffers), the bench built in 1,428 s, the clean run took 87 s and the
+fault run 124 s, beside the top's sign-off and ``--release`` runs, with the
+same fail maps as in releases 1.0 and 1.1::
+
+   MBIST NETLIST CLEAN PASS
+   fault run, stuck-at 05000031 then coupling 06120400:
+       planted faults: stuck-at bits in fail map 05000031, coupling faults in 06120400
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 05000031
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 06120400
+       BENCH PASS
+   MBIST NETLIST FAULTS PASS
+
 Run on release 1.1
 ------------------
 

@@ -1,7 +1,8 @@
 Release 1.0 (run rel-1.0): one clean ``make signoff`` at commit c4b30a2
 =========================================================================
 
-Release 1.1 (runs/release-1.1.rst) replaces this release.
+Release 1.1 (runs/release-1.1.rst) replaced this release, and release 1.2
+(runs/release-1.2.rst) replaces that.
 
 The release was built once from a fresh clone of commit c4b30a2 with an empty
 ``build/`` (a link to a new folder), on the 15-core machine, by::

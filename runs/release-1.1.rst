@@ -1,6 +1,11 @@
 Release 1.1 (run rel-1.1): one clean ``make signoff`` at commit 5c1d47f
 =========================================================================
 
+Release 1.2 (runs/release-1.2.rst) replaces this release. Its flat figures
+below were read with each level's SPEF on its own; read with the nets across
+the slice edges joined, this layout holds +4.1 ps at FF inside ``u_slice0``
+(run flat-1.1, runs/flat-join.rst).
+
 Release 1.1 takes the top's flow changes of trials top-14 to top-16 (the ECO
 reads its constraints after the extracted parasitics, 10 ps of hold in hand at
 global routing and in the ECO, 46 ps on the bus inputs after the tree, and the

@@ -12,13 +12,13 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of release 1.1 (run rel-1.1) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of release 1.2 (run rel-1.2) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-Both levels are **signed off** on the freeze outline. Release 1.1 is commit 5c1d47f:
-one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.1, 3 h 33 min
-of wall time) gave
+Both levels are **signed off** on the freeze outline. Release 1.2 is commit 6ae028a:
+one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.2, 4 h 17 min
+of wall time, part of it beside other runs) gave
 
 - **SIGNOFF PASS fvc_slice** (29 checks passed) and **SIGNOFF PASS fvc_top** (30 checks
   passed), each a whole `signoff run` on the flow's own final database;
@@ -26,49 +26,53 @@ of wall time) gave
   slice utilization, bump map, IR sum and maps, flat timing, scan flush);
 
 and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
-Release 1.1 below). The figures below are that run's. Release 1.1 takes the top's hold
-at FF from +1.9 ps (release 1.0, commit c4b30a2) to +7.7 ps in its sign-off, over the
-design's 6 ps aim; flat timing reads that path at +4.8 ps (see Open items). Its flow
-changes are in runs/top-16-slew-buffers.rst. `make checks-bad` sees every
-project check refuse its bad input. The sign-off figures are recorded in
+Release 1.2 below). The figures below are that run's. Flat timing now reads one SPEF in
+which each net across a slice edge is joined (`scripts/spef_join`); read per level, it
+had left one part of those nets out. Read so, release 1.1's layout held only +4.1 ps at
+FF inside `u_slice0`, whose clock pin hung on a leaf 40 um away. Release 1.2 gives each
+slice's pin a clock leaf beside it: flat hold at FF is +6.7 ps inside every slice and
++7.2 ps at the top, over the design's 6 ps aim, and the top's own sign-off reads setup
++13.8 ps at SS and hold +8.6 ps at FF (records `runs/flat-join.rst`,
+`runs/top-17-slice-clock-leaves.rst`, `runs/release-1.2.rst`). `make checks-bad` sees
+every project check refuse its bad input. The sign-off figures are recorded in
 `runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at
 commit ee41850 (see below).
 
-`make ci` passes: 6 passed, 0 failed, in a fresh clone with an empty HOME at the release
-commit 5c1d47f (15 minutes, beside the release build's top flow), and again at c8f5d71,
-which changes only records and notes (14 minutes).
+`make ci` passes: 7 passed, 0 failed, in a fresh clone with an empty HOME at commit
+2ce0a1e, which adds the `spef_join` unit test to it and changes no flow file after the
+release commit (16 minutes, beside the release build's top flow).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.1 (signoff) | 5c1d47f |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.1 (signoff) | 5c1d47f |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.1 (signoff) | 5c1d47f |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.1 (signoff) | 5c1d47f |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.1 (signoff) | 5c1d47f |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.1 (signoff) | 5c1d47f |
-| slice DRC, LVS, routing | clean | pass | rel-1.1 (signoff) | 5c1d47f |
-| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.1 (signoff) | 5c1d47f |
-| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.1 | 5c1d47f |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.1 (signoff) | 5c1d47f |
-| top setup, func | WNS >= 0 | +8.7 ps SS, +114.8 ps TT, +162.0 ps FF, TNS 0 | rel-1.1 (signoff) | 5c1d47f |
-| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +7.7 ps FF, +17.0 ps TT, +28.3 ps SS | rel-1.1 (signoff) | 5c1d47f |
-| top setup, shift | WNS >= 0 | +502.8 ps SS (`scan_en` to `u_slice3`), +1,767.2 ps TT, +2,381.3 ps FF | rel-1.1 (signoff) | 5c1d47f |
-| top clock | signoff clocks check | port registers within 31.2 ps of the mean (limit 41.7), clock-pin slew 26.6 ps at TT (limit 60) | rel-1.1 (signoff) | 5c1d47f |
-| top electrical | Liberty and SDC limits | worst slew 319.7 ps at SS (limit 320) | rel-1.1 (signoff) | 5c1d47f |
-| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.1 (signoff) | 5c1d47f |
-| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.7 mW | rel-1.1 (signoff) | 5c1d47f |
-| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum in rel-1.1 | 5c1d47f |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.6% | scripts/slvt_share in rel-1.1 | 5c1d47f |
-| flat timing across levels | WNS >= 0 | func: setup +7.4 ps SS, +193.4 ps FF, hold +4.8 ps FF, +28.0 ps SS; shift: setup +343.9 ps SS, +2,292.0 ps FF, hold +4.8 ps FF; TNS 0 | scripts/flat_timing final in rel-1.1 | 5c1d47f |
-| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 356.2 to 480.1 ps (skew 124.0), at all 34,625 registers 300.5 to 480.1 ps (179.6), `hclk` 88.4 to 105.6 ps (17.2); FF: 218.3 to 298.6 ps (80.3), 180.7 to 298.6 ps (117.9), `hclk` 53.8 to 65.2 ps (11.4) | scripts/flat_timing final in rel-1.1 | 5c1d47f |
-| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.1 | 5c1d47f |
-| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.1 | 5c1d47f |
-| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 5c1d47f |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.1 | 5c1d47f |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.1 | 5c1d47f |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.1 | 5c1d47f |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.1 | 5c1d47f |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.1 | 5c1d47f |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.2 (signoff) | 6ae028a |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.2 (signoff) | 6ae028a |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.2 (signoff) | 6ae028a |
+| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.2 (signoff) | 6ae028a |
+| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.2 (signoff) | 6ae028a |
+| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.2 (signoff) | 6ae028a |
+| slice DRC, LVS, routing | clean | pass | rel-1.2 (signoff) | 6ae028a |
+| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.2 (signoff) | 6ae028a |
+| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.2 | 6ae028a |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.2 (signoff) | 6ae028a |
+| top setup, func | WNS >= 0 | +13.8 ps SS, +124.6 ps TT, +182.0 ps FF, TNS 0 | rel-1.2 (signoff) | 6ae028a |
+| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +8.6 ps FF, +17.5 ps TT, +25.0 ps SS | rel-1.2 (signoff) | 6ae028a |
+| top setup, shift | WNS >= 0 | +447.8 ps SS (`scan_en` to `u_slice3`), +1,757.2 ps TT, +2,380.3 ps FF | rel-1.2 (signoff) | 6ae028a |
+| top clock | signoff clocks check | port registers within 32.9 ps of the mean (limit 41.7), clock-pin slew 26.9 ps at TT (limit 60) | rel-1.2 (signoff) | 6ae028a |
+| top electrical | Liberty and SDC limits | worst slew 318.1 ps at SS (limit 320) | rel-1.2 (signoff) | 6ae028a |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.2 (signoff) | 6ae028a |
+| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.6 mW | rel-1.2 (signoff) | 6ae028a |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum in rel-1.2 | 6ae028a |
+| SLVT share | at most 25% of cells | slice 9.1%, top 5.6% | scripts/slvt_share in rel-1.2 | 6ae028a |
+| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF | func: setup +10.6 ps SS (+13.7 at the top's own registers), +182.4 ps FF, hold +6.7 ps FF (each slice; +7.2 at the top), +25.0 ps SS; shift: setup +294.6 ps SS, +2,291.6 ps FF, hold +6.7 ps FF; TNS 0 | scripts/flat_timing final in rel-1.2 | 6ae028a |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 361.8 to 484.4 ps (skew 122.6), at all 34,625 registers 326.9 to 484.4 ps (157.5), `hclk` 88.9 to 106.1 ps (17.2); FF: 224.7 to 297.2 ps (72.5), 199.9 to 297.2 ps (97.3), `hclk` 54.0 to 65.3 ps (11.3) | scripts/flat_timing final in rel-1.2 | 6ae028a |
+| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.2 | 6ae028a |
+| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.2 | 6ae028a |
+| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 6ae028a |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.2 | 6ae028a |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.2 | 6ae028a |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.2 | 6ae028a |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.2 | 6ae028a |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.2 | 6ae028a |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -82,41 +86,38 @@ rate (one idle cycle in 126, 1.19 Gpps at 1.2 GHz), a new flow in one packet of 
 at random, each new flow inspected and installed 16 to 48 cycles later with no
 backpressure, so installs follow the inspection engine's output, and all 576 bits of the
 neighbour's bus random every cycle. The run also reads every counter word over AHB
-throughout, which the definition does not ask for, so its power (193.7 mW for the whole
+throughout, which the definition does not ask for, so its power (193.6 mW for the whole
 block, of which 36.6 mW in each slice) is slightly high.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit **5c1d47f**, and both levels are **signed off** in it. Every figure
+Release 1.2 is commit **6ae028a**, and both levels are **signed off** in it. Every figure
 of the targets table above comes from that commit, built once from a fresh clone with
-an empty `build/` (run rel-1.1, record `runs/release-1.1.rst`):
+an empty `build/` (run rel-1.2, record `runs/release-1.2.rst`):
 
 | step | result | wall time |
 |---|---|---|
-| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 3 h 33 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6) |
-| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 28 min |
-| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 38 min |
-| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 9.7 min and 9.3 min |
-| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 20 min |
+| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 4 h 17 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6; other runs beside it, see the record) |
+| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 35 min (4 threads, beside the top's flow) |
+| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 79 min (4 threads, beside the top's sign-off and the hand-off) |
+| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 9.5 min and 11.0 min |
+| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 27 min |
+| `make checks-bad` | every project check refused its bad input, flat timing's two cases with the joined SPEF | 15 min |
 
-The `--release` runs read the same databases as `make signoff`, and every item and
-figure of their reports is the same but the simulator's run time. The hand-off and netlist MBIST ran beside them, so their times
-are longer than in release 1.0.
-
-At release, peak power (the `workload` run, see Peak power) is 193.7 mW for the block,
+At release, peak power (the `workload` run, see Peak power) is 193.6 mW for the block,
 36.6 mW of it in each slice. Static IR at that power is VDD 1.602% and VSS 1.855% at the
 top (limit 2.0%) and 0.311% and 0.264% in a slice (0.4%); `scripts/ir_sum` gives
 2.391% and 2.649% for the two levels together at 1.25 times peak (3%). The open items
 below go out with the release.
 
-Release 1.1 replaces release 1.0 (commit c4b30a2, run rel-1.0, `runs/release-1.0.rst`),
-which was signed off on both levels too, with the top's hold at FF at +1.9 ps, short of
-the design's 6 ps aim. Three attempts had missed that aim (top-11 to top-13) and two
-trials had come close (top-14, +5.7 ps; top-15, +7.6 ps with a slew failure). Release
-1.1 takes top-15's settings and keeps the buffers that the setup repair at global routing
-had taken out (trial top-16). Its slice differs from release 1.0's by one cell, a scan
-flop of `s4_verdict[22]` on RVT in place of LVT, which the slice's ECO now chooses with
-its reference register taken on extracted wires; every slice figure above is unchanged.
+Release 1.2 replaces release 1.1 (commit 5c1d47f, run rel-1.1, `runs/release-1.1.rst`),
+which was signed off on both levels too. Its slice is release 1.1's, byte for byte in
+its netlist and timing views. Its top differs in the tree: each slice's clk pin that
+stood more than 10 um from its clock leaf (three of the four) hangs on a copy of that
+leaf beside the pin (trial top-17). Release 1.1 met the 6 ps hold aim in the top's own
+sign-off (+7.7 ps) but, read with the joined SPEF, not inside `u_slice0` in flat timing
+(+4.1 ps, run flat-1.1). Release 1.0 (commit c4b30a2, `runs/release-1.0.rst`) was
+signed off with the top's hold at FF at +1.9 ps.
 
 ## RTL freeze
 
@@ -137,26 +138,23 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Flat timing reads the top's worst hold at FF at +4.8 ps, 2.9 ps below the top's own
-  sign-off (+7.7 ps) on the same path (`u_insp_arbiter` FIFO entry to the scan input of
-  `u_nbr_bus.first_data_q[407]`), and so under the 6 ps aim; inside the slices it reads
-  +5.5 ps where the slice alone reads +6.7 ps. The difference on the top's path is in
-  the launching clock: the leaf net `clknet_leaf_8_clk`, which also feeds `u_slice1`'s
-  clock pin, loads its driver with 6.3 fF in the flat session against 15.0 fF in the
-  top's sign-off, so the launch arrives 2.9 ps earlier. It is one of the 1,233 nets
-  that cross a slice edge, which each level's SPEF annotates only in part in the flat
-  session (`scripts/flat_timing` counts them); the flat script does not join the two
-  parts. Read from the two SPEF files, that net has 1.49 fF of wire at the top and
-  5.97 fF inside the slice, and its three input pins about 8.1 fF at FF in Liberty,
-  about 15.6 fF together, so the sign-off's reading is the closer one there and the flat
-  figure for this path is low (run rel-1.1). The flat script is unchanged.
-- The top's worst slew at SS is 319.7 ps against the 320 ps limit (`_25883_/Y`, run
-  rel-1.1). The ECO mends slew misses by the driver's threshold voltage against the
+- A slow edge at a slice's clock pin is seen only by flat timing. The slice is signed
+  off with a BUFx4 at its clk port, and its Liberty view gives its clock insertion as
+  one figure (`min_clock_tree_path`), whatever the edge at the pin, so the top's
+  sign-off reads no change when the top's wire to the pin grows. On release 1.1's
+  layout the leaves of three slices stood 31 to 41 um from their pins and flat hold
+  inside `u_slice0` was +4.1 ps at FF (run flat-1.1). The top's flow now keeps each
+  pin's leaf within 10 um (`flow/fvc_top/post_cts.tcl`), and flat timing reads +6.7 ps
+  inside each slice (run rel-1.2). Only flat timing would catch a regression, and it fails
+  only on negative slack, so a fall under the 6 ps aim would show in its figures alone.
+- The top's worst slew at SS is 318.1 ps against the 320 ps limit (`place6122/Y`, run
+  rel-1.2). The ECO mends slew misses by the driver's threshold voltage against the
   limit itself, with no margin.
-- The top's Liberty view is optimistic at its outputs, by up to 11.4 ps late and 24.6 ps
-  early at SS, and by 7.1 ps at the install inputs (run rel-1.1,
-  runs/handoff-liberty-check.rst). The integration notes ask the chip for 15 ps, 25 ps
-  and 8 ps of margin there.
+- The top's Liberty view is optimistic at its outputs, by up to 13.0 ps late and 24.6 ps
+  early at SS (run rel-1.2, runs/handoff-liberty-check.rst). The integration notes ask
+  the chip for 15 ps and 25 ps of margin there, and keep 8 ps on the install inputs,
+  which now read within 0.05 ps (7.1 ps in release 1.1, 5.9 ps of it from reading each
+  level's SPEF on its own).
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   cannot be seen at any port (design review K4). A hand-made mutant of the tag wrapper's
   fail-flag reset term also survives the bench, since a stale flag clears when MBIST
@@ -164,12 +162,12 @@ reason from a report, a review or a failing test.
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
-  is the one that counts, and it passes in rel-1.1.
+  is the one that counts, and it passes in rel-1.2.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
 - The design is over the plan's size at both levels (slice 29,736 synthesized cells;
-  top 33,292 placed cells, fill left out), within the specification's limits of 46,000
+  top 33,211 placed cells, fill left out), within the specification's limits of 46,000
   and 36,000.
 
 ## Tools
@@ -183,7 +181,7 @@ OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, an
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the slice flow through global placement with its checks, `signoff run --early` on each level |
+| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` unit test, the slice flow through global placement with its checks, `signoff run --early` on each level |
 | `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
