@@ -330,7 +330,10 @@ The top's Liberty gives the inputs' setup and hold as flat timing does. At the o
 it is optimistic, because the model lumps the wire after the output buffer into the pin
 capacitance, and each arc's early figure comes from the late analysis. The chip should
 time the block's outputs flat, or keep 15 ps of setup and 25 ps of hold margin on them,
-and 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). Neither Liberty carries the SRAMs' 10% derate.
+and 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). On
+release 1.2 the outputs differ by up to 13.0 ps late and 24.6 ps early at SS, and the
+install inputs by less than 0.05 ps; the 8 ps on the install inputs stay from release
+1.1's reading. Neither Liberty carries the SRAMs' 10% derate.
 
 Software start-up
 -----------------
