@@ -40,7 +40,8 @@ commit ee41850 (see below).
 
 `make ci` passes: 7 passed, 0 failed, in a fresh clone with an empty HOME at commit
 2ce0a1e, which adds the `spef_join` unit test to it and changes no flow file after the
-release commit (16 minutes, beside the release build's top flow).
+release commit (16 minutes, beside the release build's top flow), and again at b944971,
+which changes only records and notes (15 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
