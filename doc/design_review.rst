@@ -372,8 +372,17 @@ followed, are below.
        without it.
      - ``mbist``: a stuck-at and a coupling fault in one macro of each of the five kinds,
        read back as exactly those bits of ``MBIST_FAIL`` with ``MBIST_PASS`` clear. The
-       tag wrapper's reset term of its flag still survives, because a stale flag clears
-       when MBIST starts.
+       bench cannot see a wrapper whose flag misses its reset term, because the fail map
+       takes the flags only when a run ends and a new run clears them first, and the
+       sign-off refuses a bench that reads the slices' ports from inside the top. The
+       unit benches read the flags at the wrappers' own ports: the slice's
+       (``tests/unit/slice/fvc_slice_tb.sv``, case ``bist``) plants faults in a tag way,
+       the verdict store and the descriptor store, and the top's
+       (``tests/unit/fvc_top_sram_tb.sv``) in the counter and context stores, and each
+       then needs the flags clear after a core reset alone. With the reset term taken
+       out of each of the five wrappers in turn (a copy of the RTL, by hand) the bench
+       failed each time (``fail flags ... still set after a core reset``). Both benches
+       are ``make ci`` steps.
    * - K4
      - minor
      - An access offered in the first cycle of a core reset's clear or of an MBIST start.
@@ -520,6 +529,16 @@ followed, are below.
        setup +13.8 ps at SS and hold +8.6 ps at FF. Release 1.2's clean build (run
        rel-1.2, runs/release-1.2.rst) has the same top netlist and figures, with SIGNOFF
        PASS on both levels.
+   * - K16
+     - minor
+     - Flat timing failed only on negative slack. A slower edge at a slice's clock pin
+       (K15) is seen by no level's own sign-off, so a flat hold at FF under the 6 ps aim
+       would have passed every check.
+     - ``scripts/flat_timing final`` also fails when the worst hold at FF, in either
+       mode, is under 6 ps.
+     - On release 1.2's layouts the check passes at +6.7 ps in func and shift. ``make
+       checks-bad`` gives it the top's func constraints with 12 ps of hold uncertainty in
+       place of 8, and it fails with ``worst hold 2.7 ps is under the 6 ps aim``.
 
 Not reached
 -----------

@@ -28,6 +28,12 @@ step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,cove
 # SPEF JOIN of the flat timing check, on hand-written files
 step spef_join tests/unit/spef_join_run.sh &
 
+# UNIT BENCHES of the slice and of the top's units
+(
+  step unit_slice tests/unit/slice/run.sh build/rtl_slice/unit
+  step unit_top env BUILD=build tests/unit/fvc_top_run.sh
+) &
+
 # SLICE THROUGH GLOBAL PLACEMENT, then the top from its synthesized netlist
 # The top's view of the slice comes from the globally placed slice, which has its final ports.
 (
@@ -40,7 +46,7 @@ wait
 
 passed=0
 failed=0
-for name in slice_function top_function spef_join slice_flow slice_early top_synth top_early; do
+for name in slice_function top_function spef_join unit_slice unit_top slice_flow slice_early top_synth top_early; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL $name (did not run)")
   echo "$status"
   tail -n 4 "$out/$name.log" 2>/dev/null | sed 's/^/    /'

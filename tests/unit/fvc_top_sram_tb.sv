@@ -116,6 +116,17 @@ module fvc_top_sram_tb;
     access(1'b0, 20, 1'b0);
     expect_fail(1'b1, 1'b0, "stuck bit");
 
+    // Both flags set, then a core reset alone must clear them
+    u_context.u_macro.mem[40][2] = 1'b1;
+    access(1'b0, 40, 1'b0);
+    expect_fail(1'b1, 1'b1, "stuck bits in both");
+    bist_mode = 1'b0;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    expect_fail(1'b0, 1'b0, "cleared by a core reset");
+
     $display("sram wrappers: %0d errors", errors);
     if (errors == 0) begin
       $display("BENCH PASS");

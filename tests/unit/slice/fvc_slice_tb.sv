@@ -948,6 +948,35 @@ module fvc_slice_tb;
     dut.u_descriptor.u_macro.fault_address = -1;
     @(negedge clk);
     bist_mode = 1'b0;
+
+    // Faults in one wrapper of each kind, whose flags a core reset alone must then clear
+    clocks(3);
+    dut.u_tag1.u_macro.fault_address = 90;
+    dut.u_tag1.u_macro.fault_bit = 7;
+    dut.u_verdict.u_macro.fault_address = 5;
+    dut.u_verdict.u_macro.fault_bit = 100;
+    dut.u_descriptor.u_macro.fault_address = 250;
+    dut.u_descriptor.u_macro.fault_bit = 30;
+    @(negedge clk);
+    bist_mode = 1'b1;
+    clocks(3);
+    march(flags);
+    if (flags != 6'b110010) begin
+      fail($sformatf("MBIST faults on tag way 1, the verdict and the descriptor store reported as %b", flags));
+    end
+    dut.u_tag1.u_macro.fault_address = -1;
+    dut.u_verdict.u_macro.fault_address = -1;
+    dut.u_descriptor.u_macro.fault_address = -1;
+    @(negedge clk);
+    bist_mode = 1'b0;
+    clocks(3);
+    if (bist_fail != 6'b110010) begin
+      fail($sformatf("fail flags %b after MBIST ended, expected 110010", bist_fail));
+    end
+    reset_slice(4);
+    if (bist_fail != 6'd0) begin
+      fail($sformatf("fail flags %b still set after a core reset", bist_fail));
+    end
     lookups.delete();
     installs.delete();
     fwd_credit_due.delete();
