@@ -43,6 +43,15 @@ commit ee41850 (see below).
 release commit (16 minutes, beside the release build's top flow), and again at b944971,
 which changes only records and notes (15 minutes).
 
+Commit 9a177d7 adds tests and checks after the release and changes no RTL, constraint or
+flow file. The unit benches of the slice and of the top's units now read the MBIST fail
+flags at the wrappers' ports after a core reset (design review K3) and run in `make ci`,
+and flat timing also fails when its hold at FF is under the 6 ps aim (K16). On release
+1.2's build, `make checks` passed every check at that commit and `make checks-bad` saw
+each refuse its bad input, the new hold-aim case included (38 minutes for both). `make ci`
+passed at 9a177d7 with 9 steps passed and 0 failed, in a fresh clone with an empty HOME
+(16 minutes).
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.2 (signoff) | 6ae028a |
@@ -146,8 +155,8 @@ reason from a report, a review or a failing test.
   layout the leaves of three slices stood 31 to 41 um from their pins and flat hold
   inside `u_slice0` was +4.1 ps at FF (run flat-1.1). The top's flow now keeps each
   pin's leaf within 10 um (`flow/fvc_top/post_cts.tcl`), and flat timing reads +6.7 ps
-  inside each slice (run rel-1.2). Only flat timing would catch a regression, and it fails
-  only on negative slack, so a fall under the 6 ps aim would show in its figures alone.
+  inside each slice (run rel-1.2). Only flat timing would catch a regression. It now fails
+  when hold at FF falls under the 6 ps aim, so such a fall stops `make checks`.
 - The top's worst slew at SS is 318.1 ps against the 320 ps limit (`place6122/Y`, run
   rel-1.2). The ECO mends slew misses by the driver's threshold voltage against the
   limit itself, with no margin.
@@ -157,9 +166,10 @@ reason from a report, a review or a failing test.
   which now read within 0.05 ps (7.1 ps in release 1.1, 5.9 ps of it from reading each
   level's SPEF on its own).
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
-  cannot be seen at any port (design review K4). A hand-made mutant of the tag wrapper's
-  fail-flag reset term also survives the bench, since a stale flag clears when MBIST
-  starts; it is not in the default draw.
+  cannot be seen at any port (design review K4). A hand-made mutant that drops a memory
+  wrapper's fail-flag reset term survives the top-level bench too, since a stale flag
+  clears when MBIST starts. It is not in the default draw, and the unit benches catch it
+  in each of the five wrappers (K3).
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
@@ -182,7 +192,7 @@ OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, an
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` unit test, the slice flow through global placement with its checks, `signoff run --early` on each level |
+| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` unit test, the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level |
 | `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
