@@ -390,7 +390,18 @@ followed, are below.
      - None needed. The clear resets every valid flop, queue and count in that cycle, and
        the initialization or MBIST then rewrites every tag.
      - ``mbist``: hits and installs into one slice while the clear steps across three core
-       resets and two MBIST starts. The mutant still survives, since no port can see it.
+       resets and two MBIST starts. The mutant survives the top-level bench. ``make
+       formal`` proves that it changes no output of the slice as long as every BIST read
+       is of an address written since ``bist_mode`` rose, as March C- does (induction on
+       a miter of both copies, with the memories related at one symbolic row; it starts
+       from one arbitrary state shared by both in the first cycle of a clear, and holds
+       ``scan_en`` low). Without that rule the mutant shows at the slice's ports: an install
+       whose tag write falls in the first cycle of a core reset's clear is written, and a
+       BIST read of that set before any BIST write sees the tag. The slice unit bench's
+       case ``clear_write`` does this, moving the reset one cycle at each step, and
+       fails on the mutant (``a tag was written after the clear began``). The sign-off
+       cannot run that bench, since it reads the slice's internal signals, so its mutant
+       record keeps the survivor.
    * - K5
      - moderate
      - top-09's second layout had one M3 corner-to-corner spacing (M3.S.6) between two via

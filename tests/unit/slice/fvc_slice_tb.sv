@@ -1001,6 +1001,68 @@ module fvc_slice_tb;
     check_idle_state();
   endtask
 
+  // INSTALL WRITE IN THE FIRST CYCLE OF A CLEAR
+  // A core reset whose clear starts in the cycle of an install's tag write must drop the write.
+  // MBIST started during the reset keeps the initialization from running, so a BIST read of the
+  // set, with no BIST write before it, shows whether a tag was written. The reset falls one cycle
+  // later at each step, and one step must start its clear in the cycle of the write.
+  task automatic test_clear_write();
+    bit met_write = 1'b0;
+    for (int lag = 0; lag < 6; lag++) begin
+      key_t flow;
+      bit written = 1'b0;
+      logic [5:0] flags;
+      reset_slice(16);
+      wait_ready();
+      new_flow(flow, 40 + lag);
+      queue_install(flow, flow_verdict[flow], cycle);
+      do @(negedge clk); while (!dut.issue_read);
+      for (int step = 0; step < 12; step++) begin
+        if (step == lag) begin
+          rst_n = 1'b0;
+        end
+        @(negedge clk);
+        if (dut.clear_q) begin
+          met_write |= dut.s3_read;
+          break;
+        end
+        written |= dut.issue_write;
+      end
+      clocks(3);
+      @(negedge clk);
+      bist_mode = 1'b1;
+      clocks(2);
+      @(negedge clk);
+      rst_n = 1'b1;
+      clocks(3);
+      @(negedge clk);
+      bist_ce = 1'b1;
+      bist_we = 1'b0;
+      bist_addr = 8'(40 + lag);
+      bist_data = 1'b0;
+      @(negedge clk);
+      bist_ce = 1'b0;
+      clocks(6);
+      flags = bist_fail;
+      $display("clear_write: reset %0d cycles after the install's read, tag written before the clear %0d, tag flags %b",
+               lag, written, flags[3:0]);
+      if (written && flags[3:0] == 4'd0) begin
+        fail($sformatf("reset %0d cycles after the install's read: the tag written before the clear reads as zero", lag));
+      end
+      if (!written && flags[3:0] != 4'd0) begin
+        fail($sformatf("reset %0d cycles after the install's read: a tag was written after the clear began (flags %b)", lag, flags));
+      end
+      @(negedge clk);
+      bist_mode = 1'b0;
+      installs.delete();
+      wait_ready();
+    end
+    if (!met_write) begin
+      fail("no step started its clear in the cycle of the install's write");
+    end
+    check_idle_state();
+  endtask
+
   // One flow at line rate, installed after 200 cycles, must drain and then hit at full rate.
   task automatic test_drain();
     key_t flow;
@@ -1319,6 +1381,7 @@ module fvc_slice_tb;
     if (test == "all" || test == "rate") test_rate();
     if (test == "all" || test == "drain") test_drain();
     if (test == "all" || test == "bist") test_bist();
+    if (test == "all" || test == "clear_write") test_clear_write();
     if (test == "all" || test == "random") test_random(20000, 80, 0);
     if (test == "all" || test == "hot") test_random(20000, 12, 0);
     if (test == "all" || test == "reinstall") test_random(10000, 40, 30);

@@ -166,7 +166,11 @@ reason from a report, a review or a failing test.
   which now read within 0.05 ps (7.1 ps in release 1.1, 5.9 ps of it from reading each
   level's SPEF on its own).
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
-  cannot be seen at any port (design review K4). A hand-made mutant that drops a memory
+  stays a survivor in the sign-off's record, since the top-level bench cannot see it.
+  `make formal` proves it changes no slice output while BIST reads only addresses
+  written since `bist_mode` rose, as March C- does. A BIST read before any write does
+  show it at the slice's ports, and the slice unit bench's case `clear_write` catches it
+  that way (design review K4). A hand-made mutant that drops a memory
   wrapper's fail-flag reset term survives the top-level bench too, since a stale flag
   clears when MBIST starts. It is not in the default draw, and the unit benches catch it
   in each of the five wrappers (K3).
@@ -185,8 +189,9 @@ reason from a report, a review or a failing test.
 
 The project needs these installed tools: `signoff` (the sign-off command; only SIGNOFF
 PASS from it is sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, and, for
-`make model` only, the Debian package rumur.
+OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog,
+SymbiYosys with z3 and yices for `make formal`, and, for `make model` only, the Debian
+package rumur.
 
 ## Use
 
@@ -200,6 +205,7 @@ OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, an
 | `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing, scan flush); `make checks-bad` shows each failing on a bad input |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode); `make handoff-check` compares the top's Liberty with flat timing |
 | `make mbist-netlist` | the bench's `mbist` run on the final netlists, clean and with planted faults; `make mbist-netlist-bad` shows it refusing bad logs |
+| `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
 | `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
 | `make doc` | checks that every document parses |
 | `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png`, `fvc_top_routed.png`) |
