@@ -75,5 +75,6 @@ top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
 top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, flat-join
 (run flat-1.1), top-17-slice-clock-leaves, release-1.0 (run rel-1.0), release-1.1
 (run rel-1.1) and release-1.2 (run rel-1.2)
-beside this file, with handoff-liberty-check and mbist-netlist. The sign-off
+beside this file, with handoff-liberty-check, mbist-netlist and formal-clear-q (the proof of
+the slice's ``clear_q`` mutant, which made no layout). The sign-off
 command's recorded figures are in ``signoff.csv``.

@@ -50,7 +50,9 @@ and flat timing also fails when its hold at FF is under the 6 ps aim (K16). On r
 1.2's build, `make checks` passed every check at that commit and `make checks-bad` saw
 each refuse its bad input, the new hold-aim case included (38 minutes for both). `make ci`
 passed at 9a177d7 with 9 steps passed and 0 failed, in a fresh clone with an empty HOME
-(16 minutes).
+(16 minutes). Commit 4648de1 adds the proof of the slice's `clear_q` mutant (`make formal`,
+PROVED in 916 s, runs/formal-clear-q.rst) and the unit bench case that catches it at the
+slice's ports. `make ci` passed there too, 9 of 9 (16 minutes, beside the proof).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
