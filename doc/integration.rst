@@ -86,7 +86,9 @@ Port timing
 Budgets are the share of the cycle outside the block, given as input and output delay
 against the clock at the block's pins. The minimum delay is 0 on every port. The block's
 timing runs drive each input with a ``BUFx4_ASAP7_75t_L`` and load each output with the
-capacitance below.
+capacitance below. Each input accepts an edge of up to 200 ps (10 to 90%) at its pin at
+every corner, which the Liberty views give as its ``max_transition``; their setup and hold
+constraints are tables over the input's transition from 0 to 200 ps.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +297,8 @@ Views
 ``make handoff`` writes the views below into ``build/handoff`` from the final databases,
 which ``make flow`` builds (``build/fvc_slice/out/final.odb`` by ``make slice-final``,
 ``build/fvc_top/out/final.odb`` by ``make top-final``). ``make handoff-check`` compares the
-top's Liberty with flat timing at SS, or at FF with ``HANDOFF_CHECK_CORNER=fast``.
+top's Liberty with flat timing at SS, or at FF with ``HANDOFF_CHECK_CORNER=fast``, with
+no input transition or with the one that ``HANDOFF_CHECK_TRANSITION`` gives in ps.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +316,10 @@ top's Liberty with flat timing at SS, or at FF with ``HANDOFF_CHECK_CORNER=fast`
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - One session a corner, from the extracted layout and the ``func`` constraints
-       without driving cells or loads
+       without driving cells or loads. Each is written at input transitions of 0, 50,
+       100 and 200 ps and joined (``flow/common/liberty_slew.py``): every setup and
+       hold constraint is a table over the input's transition, and every data input has
+       a ``max_transition`` of 200 ps
    * - Netlist
      - ``fvc_top.v``, ``fvc_slice.v``
      - The top instantiates ``fvc_slice`` four times
@@ -360,7 +366,8 @@ Not checked
   resets have no arcs in it, and their shift timing rests on the block's own ``shift``
   constraints and the 4 ns outside budget.
 * The TT Liberty was written but not compared with flat timing. Inputs were compared at
-  zero input slew only.
+  0, 100 and 150 ps of input transition at SS only, on release 1.2's layout with the
+  joined views (runs/top-18-slice-input-slew.rst).
 * The SRAMs have typical views only, derated by 10% in the block's timing. The Liberty
   views leave that derate out.
 * The SRAM cells in the GDS are empty, because the PDK has no layout for them, so DRC and

@@ -505,6 +505,15 @@ specification gives what each port does in each reset and each reset's minimum l
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks at
 10 ns).
 
+Every data input of either level accepts an edge of up to 200 ps (10 to 90%) at its pin,
+at every corner: the inputs' transition budget. Each level's Liberty view gives it as the
+input's ``max_transition`` and gives the input's setup and hold as tables over its
+transition at 0, 50, 100 and 200 ps, so that the level above is held to the budget by its
+own sign-off and reads the constraint at the edge that its wires give. A level's own
+sign-off drives its inputs with a ``BUFx4_ASAP7_75t_L``. Flat timing holds every pin of
+the whole design within its library's slew and capacitance limits (320 ps and the
+cells' own), since a slow edge at a slice pin is inside neither level's own sign-off.
+
 Scan and clock gating
 ---------------------
 

@@ -57,7 +57,8 @@ CHECKS_BAD_LIST = \
   "ir_map|may be cut|scripts/ir_map tests/cases/ir_map_truncated VSS $(CHECKS_BAD)/ir_map_truncated.png" \
   "flat_timing|ends in u_slice0: setup -|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed" \
   $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_clock|registers have no clock arrival|env FLAT_MODES=func FLAT_TOP_NETLIST=$(CHECKS_BAD)/top_clock_cut.v scripts/flat_timing final") \
-  $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_aim|under the 6 ps aim|env FLAT_MODES=func FLAT_CONSTRAINTS=$(CHECKS_BAD)/hold_aim scripts/flat_timing final")
+  $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_aim|under the 6 ps aim|env FLAT_MODES=func FLAT_CONSTRAINTS=$(CHECKS_BAD)/hold_aim scripts/flat_timing final") \
+  $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_slew|over the slew limit|env FLAT_MODES=func FLAT_CONSTRAINTS=$(CHECKS_BAD)/slew_limit scripts/flat_timing final")
 
 # The first hclk register's clock is cut in a copy of the top's final netlist.
 CHECKS_CLOCK_CUT = sed -E '0,/\.CLK\(clknet_[0-9_]+leaf_hclk\)/s//.CLK(clock_cut)/' \
@@ -79,6 +80,10 @@ checks-bad: scan-flush-bad
 	mkdir -p $(CHECKS_BAD)/hold_aim
 	sed 's/-hold 8 /-hold 12 /' flow/constraints/fvc_top_func.sdc > $(CHECKS_BAD)/hold_aim/fvc_top_func.sdc
 	grep -q -- '-hold 12 ' $(CHECKS_BAD)/hold_aim/fvc_top_func.sdc
+	@# A 150 ps slew limit on every pin, under the slews that the design has.
+	mkdir -p $(CHECKS_BAD)/slew_limit
+	{ cat flow/constraints/fvc_top_func.sdc; echo 'set_max_transition 150 [current_design]'; } \
+	  > $(CHECKS_BAD)/slew_limit/fvc_top_func.sdc
 	@status=0; \
 	while IFS='|' read -r name reason command; do \
 	  if CHECKS_WORK=$(CHECKS_BAD) $$command > $(CHECKS_BAD)/logs/$$name.log 2>&1; then \

@@ -29,7 +29,7 @@ SLICE_ROUTE_INPUTS = $(SLICE_OUT)/cts.odb flow/common/supplies.tcl flow/fvc_slic
 SLICE_ECO_INPUTS = $(SLICE_OUT)/routed.odb flow/fvc_slice/eco.tcl flow/fvc_slice/tree.sdc flow/common/flow_rules.sdc \
   flow/common/vt_eco.tcl flow/common/vt_apply.tcl flow/fvc_slice/flow.sdc
 SLICE_FINAL_INPUTS = $(SLICE_OUT)/eco.odb flow/fvc_slice/fill.tcl
-SLICE_VIEWS_INPUTS = $(SLICE_OUT)/final.odb flow/fvc_slice/views.tcl flow/fvc_slice/views.sdc
+SLICE_VIEWS_INPUTS = $(SLICE_OUT)/final.odb flow/fvc_slice/views.tcl flow/fvc_slice/views.sdc flow/common/liberty_slew.py
 
 # A stage runs again only when the hash of its inputs changes. The stamp
 # holds that hash, and is removed first so that a failed run repeats. A
@@ -132,16 +132,26 @@ slice-final: slice-eco
 	  $(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	  for kind in odb gds v def sdc; do cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_OUT)/final.$$kind || exit 1; done)
 
-# Views for the top, one corner to a session.
+# Views for the top, one corner to a session, each written at every input
+# transition of SLICE_INPUT_TRANSITIONS (ps) and joined into one view whose
+# constraints are tables over those transitions; the last is the inputs'
+# transition budget, each data input's max_transition (run slice-13).
+SLICE_INPUT_TRANSITIONS := 0 50 100 200
 SLICE_VIEWS = $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fvc_slice/views.tcl \
-  VIEW_INPUT=$(SLICE_OUT)/final.odb VIEW_SDC=$(CURDIR)/flow/fvc_slice/views.sdc VIEW_OUTPUT=$(SLICE_OUT)
+  VIEW_INPUT=$(SLICE_OUT)/final.odb VIEW_SDC=$(CURDIR)/flow/fvc_slice/views.sdc VIEW_OUTPUT=$(SLICE_OUT) \
+  VIEW_TRANSITIONS='$(SLICE_INPUT_TRANSITIONS)'
 slice-views: slice-final
 	$(call slice_stage,views,$(SLICE_VIEWS_INPUTS),VIEWS,\
+	  rm -f $(SLICE_OUT)/fvc_slice_*.lib && \
 	  $(SLICE_VIEWS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow && \
 	  $(SLICE_VIEWS) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical && \
 	  $(SLICE_VIEWS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast && \
+	  for corner in slow typical fast; do \
+	    $(PYTHON_EXE) flow/common/liberty_slew.py $(SLICE_OUT)/fvc_slice_$$corner.lib $(lastword $(SLICE_INPUT_TRANSITIONS)) \
+	      $(foreach slew,$(SLICE_INPUT_TRANSITIONS),$(slew)=$(SLICE_OUT)/fvc_slice_$${corner}_at$(slew).lib) || exit 1; \
+	  done && \
 	  for view in fvc_slice.lef fvc_slice_slow.lib fvc_slice_typical.lib fvc_slice_fast.lib; do \
-	    test -s $(SLICE_OUT)/$$view || { echo "slice-views: $$view is missing"; exit 1; }; done)
+	    test -s $(SLICE_OUT)/$$view || { echo "slice-views: $$view is missing"; exit 1; }; done,$(SLICE_INPUT_TRANSITIONS))
 
 flow-slice: slice-views
 

@@ -10,6 +10,9 @@ HANDOFF_TOP_ODB ?= $(abspath $(BUILD))/fvc_top/out/final.odb
 HANDOFF_TOP_GDS ?= $(abspath $(BUILD))/fvc_top/out/final.gds
 HANDOFF_TOP_NETLIST ?= $(abspath $(BUILD))/fvc_top/out/final.v
 HANDOFF_CORNERS := slow typical fast
+# Each Liberty view's constraints are tables over these input transitions (ps);
+# the last is the inputs' transition budget, as in the slice's own views.
+HANDOFF_TRANSITIONS := 0 50 100 200
 HANDOFF_MODES := func shift
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -82,7 +85,12 @@ handoff-view:
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_session,$(HANDOFF_LEVEL)_$(HANDOFF_CORNER),HANDOFF_LEVEL=$(HANDOFF_LEVEL) \
 	  HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_ODB=$(HANDOFF_LEVEL_ODB) \
-	  HANDOFF_SDC=$(CURDIR)/flow/constraints/$(HANDOFF_LEVEL)_func.sdc $(HANDOFF_RUN) flow/handoff/views.tcl)
+	  HANDOFF_SDC=$(CURDIR)/flow/constraints/$(HANDOFF_LEVEL)_func.sdc HANDOFF_TRANSITIONS='$(HANDOFF_TRANSITIONS)' \
+	  $(HANDOFF_RUN) flow/handoff/views.tcl)
+	$(PYTHON_EXE) flow/common/liberty_slew.py $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(HANDOFF_CORNER).lib \
+	  $(lastword $(HANDOFF_TRANSITIONS)) \
+	  $(foreach slew,$(HANDOFF_TRANSITIONS),$(slew)=$(HANDOFF_LOGS)/$(HANDOFF_LEVEL)_$(HANDOFF_CORNER)_at$(slew).lib)
+	$(call handoff_need,$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(HANDOFF_CORNER).lib)
 
 # SDC
 # Each mode's constraints as read on the routed database, written back with
@@ -117,17 +125,20 @@ handoff-mode-verify:
 # check.sdc. Both are netlists without a layout, so they are timed in OpenSTA
 # itself.
 HANDOFF_CHECK_CORNER ?= slow
+HANDOFF_CHECK_TRANSITION ?= 0
+HANDOFF_CHECK_LABEL = $(HANDOFF_CHECK_CORNER)$(if $(filter-out 0,$(HANDOFF_CHECK_TRANSITION)),_at$(HANDOFF_CHECK_TRANSITION))
 HANDOFF_STA = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_FLOW=$(CURDIR)/flow/handoff HANDOFF_ROOT=$(CURDIR) \
-  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) sta -no_init -no_splash -threads 4 -exit
+  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) HANDOFF_CHECK_TRANSITION=$(HANDOFF_CHECK_TRANSITION) \
+  sta -no_init -no_splash -threads 4 -exit
 handoff-check:
 	$(call handoff_need,$(addprefix $(HANDOFF_DIR)/,fvc_top_$(HANDOFF_CHECK_CORNER).lib fvc_top.v fvc_slice.v \
 	  fvc_top_$(HANDOFF_CHECK_CORNER).spef fvc_slice_$(HANDOFF_CHECK_CORNER).spef))
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/check
-	@rm -f $(HANDOFF_DIR)/check/liberty_*_$(HANDOFF_CHECK_CORNER).txt
-	$(call handoff_session,liberty_figures_$(HANDOFF_CHECK_CORNER),$(HANDOFF_STA) flow/handoff/liberty_figures.tcl)
-	$(call handoff_session,liberty_check_$(HANDOFF_CHECK_CORNER),$(HANDOFF_STA) flow/handoff/liberty_check.tcl)
-	@grep -E '^(PORT|GROUP|UNTIMED) ' $(HANDOFF_LOGS)/liberty_check_$(HANDOFF_CHECK_CORNER).log
-	$(call handoff_need,$(HANDOFF_DIR)/check/liberty_check_$(HANDOFF_CHECK_CORNER).txt)
+	@rm -f $(HANDOFF_DIR)/check/liberty_*_$(HANDOFF_CHECK_LABEL).txt
+	$(call handoff_session,liberty_figures_$(HANDOFF_CHECK_LABEL),$(HANDOFF_STA) flow/handoff/liberty_figures.tcl)
+	$(call handoff_session,liberty_check_$(HANDOFF_CHECK_LABEL),$(HANDOFF_STA) flow/handoff/liberty_check.tcl)
+	@grep -E '^(PORT|GROUP|UNTIMED) ' $(HANDOFF_LOGS)/liberty_check_$(HANDOFF_CHECK_LABEL).log
+	$(call handoff_need,$(HANDOFF_DIR)/check/liberty_check_$(HANDOFF_CHECK_LABEL).txt)
 
 # Each hand-off guard is seen to refuse a bad input: a missing database, a
 # slice GDS with one shape taken out, and a written SDC that lost its derates.

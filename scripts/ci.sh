@@ -25,8 +25,10 @@ gp_slice=build/fvc_slice/results/asap7/fvc_slice/base/3_3_place_gp.odb
 step slice_function signoff run signoff/fvc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/slice_function" &
 step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function" &
 
-# SPEF JOIN of the flat timing check, on hand-written files
+# SPEF JOIN of the flat timing check, and the join of the views written at several input
+# transitions, on hand-written files
 step spef_join tests/unit/spef_join_run.sh &
+step liberty_slew env BUILD=build tests/unit/liberty_slew_run.sh &
 
 # UNIT BENCHES of the slice and of the top's units
 (
@@ -46,7 +48,7 @@ wait
 
 passed=0
 failed=0
-for name in slice_function top_function spef_join unit_slice unit_top slice_flow slice_early top_synth top_early; do
+for name in slice_function top_function spef_join liberty_slew unit_slice unit_top slice_flow slice_early top_synth top_early; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL $name (did not run)")
   echo "$status"
   tail -n 4 "$out/$name.log" 2>/dev/null | sed 's/^/    /'

@@ -181,6 +181,33 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_tns
 
+# ELECTRICAL
+# A slice's input pin lies between the two sign-offs: the slice's own drives it from
+# a BUFx4, and the top's reads the slice's view, whose inputs had no transition limit
+# before run top-18. On release 1.2's layout, 154 pins inside the slices, each the
+# first cell after an input, were over the library's 320 ps at SS, up to 1,030 ps.
+# Flat, every pin is held to its library's slew and capacitance limits.
+foreach {check name} {max_slew slew max_capacitance capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check
+  set worst [sta::redirect_string_end]
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set violators [sta::redirect_string_end]
+  set pin ""
+  foreach line [split $worst "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack]} break
+  }
+  if {$pin eq ""} {
+    refuse "report_check_types -$check gave no worst pin"
+  }
+  set count [llength [lsearch -all [split $violators "\n"] *(VIOLATED)*]]
+  foreach line [lrange [lsearch -all -inline [split $violators "\n"] *(VIOLATED)*] 0 9] {
+    puts "FLAT_ELECTRICAL_OVER $name [string trim $line]"
+  }
+  puts [format "FLAT_ELECTRICAL %s over %d worst %s %s limit %s" $name $count $pin $value $limit]
+}
+
 # BY PART
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   set inside [get_cells $slice/*]

@@ -43,7 +43,17 @@ utl::info FLW 950 "views: $cuts cut resistances from setRC.tcl, parasitics read 
 report_checks -unconstrained -to [get_ports fwd_valid] -format full
 
 # VIEWS
-write_timing_model -library_name fvc_slice_$corner -cell_name fvc_slice $::env(VIEW_OUTPUT)/fvc_slice_$corner.lib
+# One view for each input transition in VIEW_TRANSITIONS (ps), the last of them
+# the inputs' transition budget. write_timing_model gives each setup and hold
+# arc one value at the SDC's input transition, so flow/common/liberty_slew.py
+# joins these views into one whose constraints are tables over the input's
+# transition, with the budget as each input's max_transition (run slice-13).
+set data_inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] [get_ports clk]]
+foreach transition $::env(VIEW_TRANSITIONS) {
+    set_input_transition $transition $data_inputs
+    write_timing_model -library_name fvc_slice_$corner -cell_name fvc_slice \
+        $::env(VIEW_OUTPUT)/fvc_slice_${corner}_at$transition.lib
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUTPUT)/fvc_slice.lef
 }

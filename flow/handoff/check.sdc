@@ -20,3 +20,8 @@ set_output_delay 0 -clock clk [get_ports {lkp_ready fwd_valid fwd_handle* fwd_ve
   insp_signature* insp_context* inst_ready nbr_out_*}]
 set_input_delay 0 -clock hclk [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_output_delay 0 -clock hclk [get_ports {hreadyout hrdata* hresp}]
+
+# INPUT TRANSITION
+# The same on both sides: 0 ps unless HANDOFF_CHECK_TRANSITION gives one, so
+# that the views' constraint tables are compared away from their first point.
+set_input_transition $::env(HANDOFF_CHECK_TRANSITION) [delete_from_list [all_inputs] [get_ports {clk hclk}]]

@@ -3,13 +3,15 @@ source $::env(HANDOFF_FLOW)/port_figures.tcl
 set out $::env(HANDOFF_DIR)
 set work $out/check
 set corner $::env(HANDOFF_CORNER)
+# The figures of one corner and input transition go to files of their own.
+set label $corner[expr {$::env(HANDOFF_CHECK_TRANSITION) == 0 ? "" : "_at$::env(HANDOFF_CHECK_TRANSITION)"}]
 
 # FLAT NETLIST AT ONE CORNER
 # The slice netlist is read first, so that the top's four instances link to
 # it. No slice Liberty is read.
 read_corner_libraries $corner {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_128x64}
 foreach file [list $out/fvc_slice.v $out/fvc_top.v $out/fvc_slice_$corner.spef $out/fvc_top_$corner.spef \
-    $work/liberty_figures_$corner.txt] {
+    $work/liberty_figures_$label.txt] {
   need_file $file
 }
 read_verilog $out/fvc_slice.v
@@ -63,7 +65,7 @@ read_sdc $::env(HANDOFF_FLOW)/check.sdc
 
 # FIGURES
 set view {}
-set file [open $work/liberty_figures_$corner.txt]
+set file [open $work/liberty_figures_$label.txt]
 foreach line [split [string trim [read $file]] "\n"] {
   dict set view [lindex $line 0] [lrange $line 1 end]
 }
@@ -88,7 +90,7 @@ proc interface {port} {
   return ahb
 }
 set groups {}
-set file [open $work/liberty_check_$corner.txt w]
+set file [open $work/liberty_check_$label.txt w]
 dict for {port figures} $flat {
   lassign $figures direction clock flat_late flat_early
   lassign [dict get $view $port] - - view_late view_early
@@ -122,4 +124,4 @@ dict for {key sides} $groups {
   puts [format "GROUP %s %s ports %d largest late difference %.1f at %s, early %.1f at %s" {*}$key \
     [dict get $groups_count $key] {*}[dict get $sides late] {*}[dict get $sides early]]
 }
-puts "HANDOFF flat and Liberty figures of [dict size $flat] ports at $corner in $work/liberty_check_$corner.txt, $unannotated unloaded drivers without parasitics"
+puts "HANDOFF flat and Liberty figures of [dict size $flat] ports at $corner in $work/liberty_check_$label.txt, $unannotated unloaded drivers without parasitics"

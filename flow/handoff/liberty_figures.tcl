@@ -3,6 +3,8 @@ source $::env(HANDOFF_FLOW)/port_figures.tcl
 set out $::env(HANDOFF_DIR)
 set work $out/check
 set corner $::env(HANDOFF_CORNER)
+# The figures of one corner and input transition go to files of their own.
+set label $corner[expr {$::env(HANDOFF_CHECK_TRANSITION) == 0 ? "" : "_at$::env(HANDOFF_CHECK_TRANSITION)"}]
 
 # TOP VIEW
 # The view alone, placed in a wrapper whose ports carry the same names.
@@ -36,7 +38,7 @@ read_sdc $::env(HANDOFF_FLOW)/check.sdc
 
 # FIGURES
 set figures [port_figures]
-set file [open $work/liberty_figures_$corner.txt w]
+set file [open $work/liberty_figures_$label.txt w]
 puts $file [join $figures "\n"]
 close $file
-puts "HANDOFF Liberty figures of [llength $figures] ports at $corner in $work/liberty_figures_$corner.txt"
+puts "HANDOFF Liberty figures of [llength $figures] ports at $corner in $work/liberty_figures_$label.txt"

@@ -49,13 +49,37 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # VIEWS
+# One view for each input transition in HANDOFF_TRANSITIONS (ps), which
+# flow/common/liberty_slew.py then joins into ${level}_$corner.lib, whose
+# constraints are tables over the input's transition and whose data inputs
+# have the last transition, the inputs' budget, as their max_transition.
 set library $out/${level}_$corner.lib
 file delete $library
-write_timing_model -library_name ${level}_$corner -cell_name $level $library
-need_file $library
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+if {[llength $clock_ports] == 0 || [llength $data_inputs] == 0} {
+  error "handoff: clock ports {$clock_ports}, [llength $data_inputs] data inputs"
+}
+foreach transition $::env(HANDOFF_TRANSITIONS) {
+  set_input_transition $transition $data_inputs
+  set part $out/logs/${level}_${corner}_at$transition.lib
+  file delete $part
+  write_timing_model -library_name ${level}_$corner -cell_name $level $part
+  need_file $part
+}
 if {$corner eq "slow"} {
   file delete $out/$level.lef
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   need_file $out/$level.lef
 }
-puts "HANDOFF $level $corner [file tail $library] [file size $library] bytes, [file tail $spef] [file size $spef] bytes"
+puts "HANDOFF $level $corner [llength $::env(HANDOFF_TRANSITIONS)] views at $::env(HANDOFF_TRANSITIONS) ps of input transition, [file tail $spef] [file size $spef] bytes"
