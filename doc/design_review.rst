@@ -550,6 +550,37 @@ followed, are below.
      - On release 1.2's layouts the check passes at +6.7 ps in func and shift. ``make
        checks-bad`` gives it the top's func constraints with 12 ps of hold uncertainty in
        place of 8, and it fails with ``worst hold 2.7 ps is under the 6 ps aim``.
+   * - K17
+     - moderate
+     - A slice's input pin was held to no slew limit. The slice's own sign-off drives
+       it from a BUFx4, and its Liberty view gave its inputs no ``max_transition``, so
+       the top's flow and sign-off left slow edges there. On release 1.2's layout 157
+       slice pins read over the library's 320 ps at SS in the top's sign-off netlist
+       (``u_slice1/scan_in[3]`` 1,030.5 ps; 144 of them install bits, each one net from
+       one driver to all four slices), and flat timing read 154 pins inside the slices
+       over 320 ps. No check failed.
+     - The slice's views give every data input a ``max_transition`` of 200 ps, the
+       inputs' transition budget (``flow/common/liberty_slew.py``), so the top's flow
+       repairs to it and the top's sign-off checks it. ``scripts/flat_timing`` fails on
+       any pin over its library's slew or capacitance limit.
+     - Flat timing on release 1.2 fails with ``slew over the limit at 154 pins`` at SS
+       and 52 at FF. Trial top-18 (runs/top-18-slice-input-slew.rst): the top's
+       sign-off passes timing, electrical and clocks with the budget at every slice
+       pin, worst slew 291.4 ps at SS. ``make checks-bad`` gives flat timing a 150 ps
+       limit on every pin, and it fails.
+   * - K18
+     - moderate
+     - Each Liberty view gave an input's setup and hold as one value, worked out at no
+       input transition. At 200 ps the slice's slow view needs up to 69.9 ps more setup
+       and 69.8 ps less hold, and the top's (which the chip reads) 47.4 and 47.7 ps, so
+       the level above read its slack optimistic by that much at a slow edge.
+     - Each view is written at input transitions of 0, 50, 100 and 200 ps and joined:
+       every constraint is a table over the input's transition, up to the budget.
+     - ``tests/unit/liberty_slew_run.sh`` (``make ci``) reads a joined view in OpenSTA
+       at 150 ps and at 250 ps, and sees views that differ beyond their constraints
+       refused. ``make handoff-check`` with ``HANDOFF_CHECK_TRANSITION`` set to 100 and
+       150 ps on release 1.2's layout: the top's view is within 1.8 ps of flat timing at
+       every input (runs/top-18-slice-input-slew.rst).
 
 Not reached
 -----------

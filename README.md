@@ -38,6 +38,20 @@ every project check refuse its bad input. The sign-off figures are recorded in
 `runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at
 commit ee41850 (see below).
 
+**Since release 1.2, a flat electrical check finds a miss in it.** Commit c39c115 gives
+every data input of either level a transition budget of 200 ps: each Liberty view gives it
+as the input's `max_transition`, and its setup and hold as tables over the input's
+transition (0 to 200 ps) in place of one value at no transition. It also makes flat
+timing hold every pin to its library's slew and capacitance limits. On release 1.2's
+layouts that check fails: 154 pins inside the slices are over the library's 320 ps at SS
+(52 at FF), up to 1,030.4 ps at `u_slice1/hold5154/A`, the first cell after a slice input
+that the top drives from far away (run flat-1.2). Neither level's own sign-off sees a
+slice pin from both sides, so SIGNOFF PASS stands on both levels while `make checks`
+fails. Trial top-18 (runs/top-18-slice-input-slew.rst) laid the top out again on the
+budgeted slice views: its sign-off passes timing, electrical and clocks (setup +17.9 ps
+at SS, hold +7.0 ps at FF, worst slew 291.4 ps), and flat timing passes with no pin over
+a limit. Release 1.3 is the clean build of that commit (run rel-1.3).
+
 `make ci` passes: 7 passed, 0 failed, in a fresh clone with an empty HOME at commit
 2ce0a1e, which adds the `spef_join` unit test to it and changes no flow file after the
 release commit (16 minutes, beside the release build's top flow), and again at b944971,
@@ -150,6 +164,10 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
+- Release 1.2 breaks the library's slew limit inside the slices (154 pins at SS, up to
+  1,030.4 ps against 320; run flat-1.2), which only flat timing sees. The slice's views
+  now carry a 200 ps input transition budget that the top's flow and sign-off meet (trial
+  top-18); release 1.3 carries the fix.
 - A slow edge at a slice's clock pin is seen only by flat timing. The slice is signed
   off with a BUFx4 at its clk port, and its Liberty view gives its clock insertion as
   one figure (`min_clock_tree_path`), whatever the edge at the pin, so the top's
@@ -199,13 +217,13 @@ package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` unit test, the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level |
+| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` and `liberty_slew` unit tests, the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level |
 | `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then `make checks` |
-| `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing with its 6 ps hold aim at FF, scan flush); `make checks-bad` shows each failing on a bad input |
-| `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode); `make handoff-check` compares the top's Liberty with flat timing |
+| `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing with its 6 ps hold aim at FF and every pin within its library's slew and capacitance limits, scan flush); `make checks-bad` shows each failing on a bad input |
+| `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each Liberty view's constraints as tables over the input transition up to the 200 ps budget; `make handoff-check` compares the top's Liberty with flat timing, at an input transition that `HANDOFF_CHECK_TRANSITION` gives |
 | `make mbist-netlist` | the bench's `mbist` run on the final netlists, clean and with planted faults; `make mbist-netlist-bad` shows it refusing bad logs |
 | `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
 | `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
