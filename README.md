@@ -66,7 +66,8 @@ each refuse its bad input, the new hold-aim case included (38 minutes for both).
 passed at 9a177d7 with 9 steps passed and 0 failed, in a fresh clone with an empty HOME
 (16 minutes). Commit 4648de1 adds the proof of the slice's `clear_q` mutant (`make formal`,
 PROVED in 916 s, runs/formal-clear-q.rst) and the unit bench case that catches it at the
-slice's ports. `make ci` passed there too, 9 of 9 (16 minutes, beside the proof).
+slice's ports. `make ci` passed there too, 9 of 9 (16 minutes, beside the proof). At 71be3b3, which adds the join of the Liberty views as a tenth step, `make ci` passed
+10 of 10 in a fresh clone with an empty HOME (21 minutes, beside the release 1.3 build).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
