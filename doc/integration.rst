@@ -32,7 +32,7 @@ between them is inside the block, through two-flop synchronizers. The block's ti
 assumes 25 ps setup and 8 ps hold uncertainty on both clocks. The clock tree inside the
 block starts at the ``clk`` and ``hclk`` pins on the west edge. Its insertion delay is
 taken from the routed block and handed over with the Liberty view. Measured flat across
-both levels in release 1.2, run rel-1.2 (``scripts/flat_timing final``, one SPEF with the
+both levels in release 1.3, run rel-1.3 (``scripts/flat_timing final``, one SPEF with the
 nets across the slice edges joined), from the pin to the registers:
 
 .. list-table::
@@ -42,18 +42,18 @@ nets across the slice edges joined), from the pin to the registers:
      - SS: insertion (skew)
      - FF: insertion (skew)
    * - ``clk``, the top's 6,513
-     - 361.8 to 484.4 ps (122.6 ps), mean 422.1 ps
-     - 224.7 to 297.2 ps (72.5 ps), mean 259.8 ps
+     - 364.6 to 486.2 ps (121.6 ps), mean 423.4 ps
+     - 224.4 to 308.8 ps (84.4 ps), mean 260.8 ps
    * - ``clk``, all 34,625 with the slices'
-     - 326.9 to 484.4 ps (157.5 ps)
-     - 199.9 to 297.2 ps (97.3 ps)
+     - 326.0 to 486.2 ps (160.2 ps)
+     - 199.3 to 308.8 ps (109.5 ps)
    * - ``hclk``, 93
-     - 88.9 to 106.1 ps (17.2 ps)
-     - 54.0 to 65.3 ps (11.3 ps)
+     - 86.5 to 102.9 ps (16.4 ps)
+     - 52.4 to 63.1 ps (10.7 ps)
 
 The port budgets count from the mean arrival at the top's own registers. The registers on
-port paths lie within 32.9 ps of that mean at SS (the sign-off's clock check, run
-rel-1.2).
+port paths lie within 31.3 ps of that mean at SS (the sign-off's clock check, run
+rel-1.3).
 
 Resets
 ------
@@ -213,8 +213,8 @@ checkerboard. The bump map is handed over with the GDS. The block meets its stat
 limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
 the bumps themselves is outside that budget.
 
-Peak power is the bench's ``workload`` run: 193.6 mW for the block at TT, of which
-36.6 mW in each slice (run rel-1.2). The limit is split
+Peak power is the bench's ``workload`` run: 194.0 mW for the block at TT, of which
+36.6 mW in each slice (run rel-1.3). The limit is split
 between the levels as 2.0% from the bumps to the slices' pins and 0.4% inside a slice, at
 the workload's power, which is 3% at 1.25 times peak.
 
@@ -228,11 +228,11 @@ the workload's power, which is 3% at 1.25 times peak.
    * - VDD
      - 2.003% at ``u_slice3`` (228.7, 236.7) um
      - 0.389% at (94.7, 58.9) um
-     - 2.391%
+     - 2.392%
    * - VSS
      - 2.319% at ``u_slice2`` (73.7, 237.1) um
      - 0.330% at ``u_descriptor`` (31.2, 21.1) um
-     - 2.649%
+     - 2.650%
 
 The maps are ``runs/fvc_top_ir_VDD.png`` and the like, drawn by ``scripts/ir_map``.
 
@@ -337,7 +337,7 @@ it is optimistic, because the model lumps the wire after the output buffer into 
 capacitance, and each arc's early figure comes from the late analysis. The chip should
 time the block's outputs flat, or keep 15 ps of setup and 25 ps of hold margin on them,
 and 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). On
-release 1.2 the outputs differ by up to 13.0 ps late and 24.6 ps early at SS, and the
+release 1.3 the outputs differ by up to 12.5 ps late and 24.1 ps early at SS, and the
 install inputs by less than 0.05 ps; the 8 ps on the install inputs stay from release
 1.1's reading. Neither Liberty carries the SRAMs' 10% derate.
 
@@ -367,7 +367,8 @@ Not checked
   constraints and the 4 ns outside budget.
 * The TT Liberty was written but not compared with flat timing. Inputs were compared at
   0, 100 and 150 ps of input transition at SS only, on release 1.2's layout with the
-  joined views (runs/top-18-slice-input-slew.rst).
+  joined views (runs/top-18-slice-input-slew.rst), and at 0 and 150 ps on release 1.3's
+  (runs/handoff-liberty-check.rst).
 * The SRAMs have typical views only, derated by 10% in the block's timing. The Liberty
   views leave that derate out.
 * The SRAM cells in the GDS are empty, because the PDK has no layout for them, so DRC and

@@ -181,6 +181,42 @@ less than flat. We have not traced that difference. The advice below stands
 with 15 ps of setup and 25 ps of hold margin on outputs, and the install inputs
 should keep 8 ps.
 
+On release 1.3
+--------------
+
+From release 1.3 each Liberty view of both levels is joined from four written at
+0, 50, 100 and 200 ps of input transition (``flow/common/liberty_slew.py``): every
+input's setup and hold is a table over its transition, and every data input has a
+``max_transition`` of 200 ps (runs/top-18-slice-input-slew.rst). In the release
+1.3 build (run rel-1.3, a clean clone of commit c39c115; record release-1.3),
+``make handoff`` wrote every view in 13 minutes 47 seconds and ``make
+handoff-check`` took 11 minutes, beside the top's sign-off and ``--release`` run.
+The largest differences at SS with no input transition::
+
+   GROUP lkp output ports 1 largest late difference -5.4 at lkp_ready, early 13.8 at lkp_ready
+   GROUP fwd output ports 57 largest late difference -12.5 at fwd_verdict[28], early 20.2 at fwd_valid
+   GROUP insp output ports 153 largest late difference -4.6 at insp_context[12], early 24.1 at insp_handle[17]
+   GROUP inst output ports 1 largest late difference -1.7 at inst_ready, early 20.4 at inst_ready
+   GROUP ahb output ports 34 largest late difference -8.9 at hrdata[12], early 8.1 at hresp
+   GROUP nbr_out output ports 576 largest late difference -11.4 at nbr_out_data[286], early 14.7 at nbr_out_data[298]
+
+and every input group within 0.05 ps. ``make handoff-check
+HANDOFF_CHECK_TRANSITION=150`` (8 minutes 26 seconds) sets 150 ps on every data
+input on both sides, between two points of the tables; the outputs read the same,
+and the inputs::
+
+   GROUP lkp input ports 359 largest late difference -1.6 at lkp_handle[1], early 1.5 at lkp_key[239]
+   GROUP fwd input ports 1 largest late difference -0.6 at fwd_ready, early 0.6 at fwd_ready
+   GROUP insp input ports 1 largest late difference -0.8 at insp_ready, early 0.7 at insp_ready
+   GROUP inst input ports 97 largest late difference -1.5 at inst_signature[1], early 1.5 at inst_signature[1]
+   GROUP ahb input ports 51 largest late difference -0.9 at hsel, early 0.9 at hsel
+   GROUP nbr_in input ports 576 largest late difference -1.0 at nbr_in_data[315], early 1.1 at nbr_in_data[143]
+
+The outputs' late differences are up to 12.5 ps and their early ones up to
+24.1 ps, within the 15 ps of setup and 25 ps of hold margin that the
+integration notes ask for. The inputs need no margin of their own at any edge
+up to the budget; the 8 ps on the install inputs stay.
+
 On release 1.2
 --------------
 

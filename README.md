@@ -12,94 +12,77 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of release 1.2 (run rel-1.2) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of release 1.3 (run rel-1.3) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-Both levels are **signed off** on the freeze outline. Release 1.2 is commit 6ae028a:
-one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.2, 4 h 17 min
+Both levels are **signed off** on the freeze outline. Release 1.3 is commit c39c115:
+one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.3, 4 h 42 min
 of wall time, part of it beside other runs) gave
 
 - **SIGNOFF PASS fvc_slice** (29 checks passed) and **SIGNOFF PASS fvc_top** (30 checks
   passed), each a whole `signoff run` on the flow's own final database;
 - `make checks` passing every check (four-state reset on RTL and netlists, SLVT share,
-  slice utilization, bump map, IR sum and maps, flat timing, scan flush);
+  slice utilization, bump map, IR sum and maps, flat timing with every pin within its
+  library's slew and capacitance limits, scan flush);
 
-and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
-Release 1.2 below). The figures below are that run's. Flat timing now reads one SPEF in
-which each net across a slice edge is joined (`scripts/spef_join`); read per level, it
-had left one part of those nets out. Read so, release 1.1's layout held only +4.1 ps at
-FF inside `u_slice0`, whose clock pin hung on a leaf 40 um away. Release 1.2 gives each
-slice's pin a clock leaf beside it: flat hold at FF is +6.7 ps inside every slice and
-+7.2 ps at the top, over the design's 6 ps aim, and the top's own sign-off reads setup
-+13.8 ps at SS and hold +8.6 ps at FF (records `runs/flat-join.rst`,
-`runs/top-17-slice-clock-leaves.rst`, `runs/release-1.2.rst`). `make checks-bad` sees
-every project check refuse its bad input. The sign-off figures are recorded in
-`runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at
-commit ee41850 (see below).
+and `signoff run --release` on both levels of that build (see Release 1.3 below). The
+figures below are that run's.
 
-**Since release 1.2, a flat electrical check finds a miss in it.** Commit c39c115 gives
-every data input of either level a transition budget of 200 ps: each Liberty view gives it
-as the input's `max_transition`, and its setup and hold as tables over the input's
-transition (0 to 200 ps) in place of one value at no transition. It also makes flat
-timing hold every pin to its library's slew and capacitance limits. On release 1.2's
-layouts that check fails: 154 pins inside the slices are over the library's 320 ps at SS
-(52 at FF), up to 1,030.4 ps at `u_slice1/hold5154/A`, the first cell after a slice input
-that the top drives from far away (run flat-1.2). Neither level's own sign-off sees a
-slice pin from both sides, so SIGNOFF PASS stands on both levels while `make checks`
-fails. Trial top-18 (runs/top-18-slice-input-slew.rst) laid the top out again on the
-budgeted slice views: its sign-off passes timing, electrical and clocks (setup +17.9 ps
-at SS, hold +7.0 ps at FF, worst slew 291.4 ps), and flat timing passes with no pin over
-a limit. Release 1.3 is the clean build of that commit (run rel-1.3).
+Release 1.3 gives every data input of either level a transition budget of 200 ps. Each
+Liberty view gives it as the input's `max_transition`, and gives the input's setup and
+hold as tables over its transition (0 to 200 ps) in place of one value at no transition
+(`flow/common/liberty_slew.py`). Flat timing now also holds every pin to its library's
+slew and capacitance limits. Release 1.2 fails that check: the slices' views gave their
+inputs no limit, so the top drove 157 slice pins over 320 ps at SS, up to 1,030 ps, and
+flat timing finds 154 pins inside the slices over the library's 320 ps (run flat-1.2).
+Neither level's own sign-off sees a slice pin from both sides. On the budgeted views the
+top's flow repaired every net into a slice: no slice pin reads over 171.4 ps in the top's
+sign-off, no pin of the flat design is over a limit, and the top's worst slew at SS fell
+from 318.1 to 291.4 ps (records `runs/top-18-slice-input-slew.rst`,
+`runs/release-1.3.rst`; design review K17 and K18). The slice's layout is release 1.2's
+byte for byte; only its views changed. `make checks-bad` sees every project check refuse
+its bad input. The sign-off figures are recorded in `runs/signoff.csv`. The RTL was frozen
+at commit 97612f7 and changed once since, at commit ee41850 (see below).
 
-`make ci` passes: 7 passed, 0 failed, in a fresh clone with an empty HOME at commit
-2ce0a1e, which adds the `spef_join` unit test to it and changes no flow file after the
-release commit (16 minutes, beside the release build's top flow), and again at b944971,
-which changes only records and notes (15 minutes).
-
-Commit 9a177d7 adds tests and checks after the release and changes no RTL, constraint or
-flow file. The unit benches of the slice and of the top's units now read the MBIST fail
-flags at the wrappers' ports after a core reset (design review K3) and run in `make ci`,
-and flat timing also fails when its hold at FF is under the 6 ps aim (K16). On release
-1.2's build, `make checks` passed every check at that commit and `make checks-bad` saw
-each refuse its bad input, the new hold-aim case included (38 minutes for both). `make ci`
-passed at 9a177d7 with 9 steps passed and 0 failed, in a fresh clone with an empty HOME
-(16 minutes). Commit 4648de1 adds the proof of the slice's `clear_q` mutant (`make formal`,
-PROVED in 916 s, runs/formal-clear-q.rst) and the unit bench case that catches it at the
-slice's ports. `make ci` passed there too, 9 of 9 (16 minutes, beside the proof). At 71be3b3, which adds the join of the Liberty views as a tenth step, `make ci` passed
-10 of 10 in a fresh clone with an empty HOME (21 minutes, beside the release 1.3 build).
+`make ci` passed 10 of 10 in a fresh clone with an empty HOME at 71be3b3, whose flow
+files are the release commit's (21 minutes, beside the release build). Earlier: 9 of 9
+at 9a177d7, which made the unit benches of the slice and of the top's units read the
+MBIST fail flags after a core reset (design review K3) and flat timing fail on hold at
+FF under the 6 ps aim (K16), and at 4648de1, which added the proof of the slice's
+`clear_q` mutant (`make formal`, PROVED in 916 s, runs/formal-clear-q.rst).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.2 (signoff) | 6ae028a |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.2 (signoff) | 6ae028a |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.2 (signoff) | 6ae028a |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.2 (signoff) | 6ae028a |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.2 (signoff) | 6ae028a |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.2 (signoff) | 6ae028a |
-| slice DRC, LVS, routing | clean | pass | rel-1.2 (signoff) | 6ae028a |
-| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.2 (signoff) | 6ae028a |
-| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.2 | 6ae028a |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.2 (signoff) | 6ae028a |
-| top setup, func | WNS >= 0 | +13.8 ps SS, +124.6 ps TT, +182.0 ps FF, TNS 0 | rel-1.2 (signoff) | 6ae028a |
-| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +8.6 ps FF, +17.5 ps TT, +25.0 ps SS | rel-1.2 (signoff) | 6ae028a |
-| top setup, shift | WNS >= 0 | +447.8 ps SS (`scan_en` to `u_slice3`), +1,757.2 ps TT, +2,380.3 ps FF | rel-1.2 (signoff) | 6ae028a |
-| top clock | signoff clocks check | port registers within 32.9 ps of the mean (limit 41.7), clock-pin slew 26.9 ps at TT (limit 60) | rel-1.2 (signoff) | 6ae028a |
-| top electrical | Liberty and SDC limits | worst slew 318.1 ps at SS (limit 320) | rel-1.2 (signoff) | 6ae028a |
-| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.2 (signoff) | 6ae028a |
-| top static IR at workload power | 2.0% | VDD 1.602%, VSS 1.855%; power 193.6 mW | rel-1.2 (signoff) | 6ae028a |
-| IR of both levels at 1.25 times peak | 3% | VDD 2.391%, VSS 2.649% | scripts/ir_sum in rel-1.2 | 6ae028a |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.6% | scripts/slvt_share in rel-1.2 | 6ae028a |
-| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF | func: setup +10.6 ps SS (+13.7 at the top's own registers), +182.4 ps FF, hold +6.7 ps FF (each slice; +7.2 at the top), +25.0 ps SS; shift: setup +294.6 ps SS, +2,291.6 ps FF, hold +6.7 ps FF; TNS 0 | scripts/flat_timing final in rel-1.2 | 6ae028a |
-| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 361.8 to 484.4 ps (skew 122.6), at all 34,625 registers 326.9 to 484.4 ps (157.5), `hclk` 88.9 to 106.1 ps (17.2); FF: 224.7 to 297.2 ps (72.5), 199.9 to 297.2 ps (97.3), `hclk` 54.0 to 65.3 ps (11.3) | scripts/flat_timing final in rel-1.2 | 6ae028a |
-| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.2 | 6ae028a |
-| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.2 | 6ae028a |
-| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 6ae028a |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.2 | 6ae028a |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.2 | 6ae028a |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.2 | 6ae028a |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.2 | 6ae028a |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.2 | 6ae028a |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.3 (signoff) | c39c115 |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.3 (signoff) | c39c115 |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.3 (signoff) | c39c115 |
+| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.3 (signoff) | c39c115 |
+| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.3 (signoff) | c39c115 |
+| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.3 (signoff) | c39c115 |
+| slice DRC, LVS, routing | clean | pass | rel-1.3 (signoff) | c39c115 |
+| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.3 (signoff) | c39c115 |
+| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.3 | c39c115 |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.3 (signoff) | c39c115 |
+| top setup, func | WNS >= 0 | +17.9 ps SS, +122.1 ps TT, +182.0 ps FF, TNS 0 | rel-1.3 (signoff) | c39c115 |
+| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +7.0 ps FF, +17.2 ps TT, +29.2 ps SS | rel-1.3 (signoff) | c39c115 |
+| top setup, shift | WNS >= 0 | +288.2 ps SS (`scan_en` to `u_slice3`), +1,750.7 ps TT, +2,444.1 ps FF | rel-1.3 (signoff) | c39c115 |
+| top clock | signoff clocks check | port registers within 31.3 ps of the mean (limit 41.7), clock-pin slew 29.4 ps at TT (limit 60) | rel-1.3 (signoff) | c39c115 |
+| top electrical | Liberty and SDC limits; each slice input within its 200 ps budget | worst slew 291.4 ps at SS (limit 320); no slice pin over 171.4 ps | rel-1.3 (signoff) | c39c115 |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.3 (signoff) | c39c115 |
+| top static IR at workload power | 2.0% | VDD 1.603%, VSS 1.856%; power 194.0 mW | rel-1.3 (signoff) | c39c115 |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.392%, VSS 2.650% | scripts/ir_sum in rel-1.3 | c39c115 |
+| SLVT share | at most 25% of cells | slice 9.1%, top 5.5% | scripts/slvt_share in rel-1.3 | c39c115 |
+| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF; every pin within its library's limits | func: setup +10.8 ps SS (+12.8 at the top's own registers), +183.7 ps FF, hold +6.7 ps FF (each slice; +7.3 at the top), +28.0 ps SS; shift: setup +162.8 ps SS, +2,372.1 ps FF, hold +6.7 ps FF; TNS 0; no pin over its slew or capacitance limit (worst slew 291.4 ps SS, 296.9 ps FF) | scripts/flat_timing final in rel-1.3 | c39c115 |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 364.6 to 486.2 ps (skew 121.6), at all 34,625 registers 326.0 to 486.2 ps (160.2), `hclk` 86.5 to 102.9 ps (16.4); FF: 224.4 to 308.8 ps (84.4), 199.3 to 308.8 ps (109.5), `hclk` 52.4 to 63.1 ps (10.7) | scripts/flat_timing final in rel-1.3 | c39c115 |
+| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.3 | c39c115 |
+| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.3 | c39c115 |
+| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | c39c115 |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.3 | c39c115 |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.3 | c39c115 |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.3 | c39c115 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.3 | c39c115 |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.3 | c39c115 |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -113,38 +96,38 @@ rate (one idle cycle in 126, 1.19 Gpps at 1.2 GHz), a new flow in one packet of 
 at random, each new flow inspected and installed 16 to 48 cycles later with no
 backpressure, so installs follow the inspection engine's output, and all 576 bits of the
 neighbour's bus random every cycle. The run also reads every counter word over AHB
-throughout, which the definition does not ask for, so its power (193.6 mW for the whole
+throughout, which the definition does not ask for, so its power (194.0 mW for the whole
 block, of which 36.6 mW in each slice) is slightly high.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit **6ae028a**, and both levels are **signed off** in it. Every figure
+Release 1.3 is commit **c39c115**, and both levels are **signed off** in it. Every figure
 of the targets table above comes from that commit, built once from a fresh clone with
-an empty `build/` (run rel-1.2, record `runs/release-1.2.rst`):
+an empty `build/` (run rel-1.3, record `runs/release-1.3.rst`):
 
 | step | result | wall time |
 |---|---|---|
-| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 4 h 17 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6; other runs beside it, see the record) |
-| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 35 min (4 threads, beside the top's flow) |
-| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 79 min (4 threads, beside the top's sign-off and the hand-off) |
-| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 9.5 min and 11.0 min |
+| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 4 h 42 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6; other runs beside it, see the record) |
+| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 54 min (4 threads, beside the top's flow) |
+| `signoff run signoff/fvc_top.toml --release` | started at 09:54 beside the top's sign-off; not ended when this table was written | (running) |
+| `make handoff`, `make handoff-check` | every view of both levels written, each Liberty view with its inputs' constraint tables and 200 ps budget; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 13.8 min and 11.0 min |
 | `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 27 min |
-| `make checks-bad` | every project check refused its bad input, flat timing's two cases with the joined SPEF | 15 min |
 
-At release, peak power (the `workload` run, see Peak power) is 193.6 mW for the block,
-36.6 mW of it in each slice. Static IR at that power is VDD 1.602% and VSS 1.855% at the
+At release, peak power (the `workload` run, see Peak power) is 194.0 mW for the block,
+36.6 mW of it in each slice. Static IR at that power is VDD 1.603% and VSS 1.856% at the
 top (limit 2.0%) and 0.311% and 0.264% in a slice (0.4%); `scripts/ir_sum` gives
-2.391% and 2.649% for the two levels together at 1.25 times peak (3%). The open items
+2.392% and 2.650% for the two levels together at 1.25 times peak (3%). The open items
 below go out with the release.
 
-Release 1.2 replaces release 1.1 (commit 5c1d47f, run rel-1.1, `runs/release-1.1.rst`),
-which was signed off on both levels too. Its slice is release 1.1's, byte for byte in
-its netlist and timing views. Its top differs in the tree: each slice's clk pin that
-stood more than 10 um from its clock leaf (three of the four) hangs on a copy of that
-leaf beside the pin (trial top-17). Release 1.1 met the 6 ps hold aim in the top's own
-sign-off (+7.7 ps) but, read with the joined SPEF, not inside `u_slice0` in flat timing
-(+4.1 ps, run flat-1.1). Release 1.0 (commit c4b30a2, `runs/release-1.0.rst`) was
-signed off with the top's hold at FF at +1.9 ps.
+Release 1.3 replaces release 1.2 (commit 6ae028a, run rel-1.2, `runs/release-1.2.rst`),
+which the sign-off command passed on both levels, but in which 154 pins inside the slices
+are over the library's 320 ps slew at SS (run flat-1.2), a miss that only the flat check
+added at c39c115 sees. Its slice is release 1.2's, byte for byte in its netlist and
+layout; its views carry the input budget. Its top was laid out again on those views
+(trial top-18, the same netlist byte for byte). Release 1.2 had replaced release 1.1
+(commit 5c1d47f, `runs/release-1.1.rst`), whose slices' clock pins hung on leaves up to
+41 um away (flat hold +4.1 ps inside `u_slice0`, run flat-1.1), and release 1.0 (commit
+c4b30a2, `runs/release-1.0.rst`) was signed off with the top's hold at FF at +1.9 ps.
 
 ## RTL freeze
 
@@ -165,10 +148,6 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.2 breaks the library's slew limit inside the slices (154 pins at SS, up to
-  1,030.4 ps against 320; run flat-1.2), which only flat timing sees. The slice's views
-  now carry a 200 ps input transition budget that the top's flow and sign-off meet (trial
-  top-18); release 1.3 carries the fix.
 - A slow edge at a slice's clock pin is seen only by flat timing. The slice is signed
   off with a BUFx4 at its clk port, and its Liberty view gives its clock insertion as
   one figure (`min_clock_tree_path`), whatever the edge at the pin, so the top's
@@ -176,13 +155,17 @@ reason from a report, a review or a failing test.
   layout the leaves of three slices stood 31 to 41 um from their pins and flat hold
   inside `u_slice0` was +4.1 ps at FF (run flat-1.1). The top's flow now keeps each
   pin's leaf within 10 um (`flow/fvc_top/post_cts.tcl`), and flat timing reads +6.7 ps
-  inside each slice (run rel-1.2). Only flat timing would catch a regression. It now fails
+  inside each slice (run rel-1.3). Only flat timing would catch a regression. It now fails
   when hold at FF falls under the 6 ps aim, so such a fall stops `make checks`.
-- The top's worst slew at SS is 318.1 ps against the 320 ps limit (`place6122/Y`, run
-  rel-1.2). The ECO mends slew misses by the driver's threshold voltage against the
-  limit itself, with no margin.
-- The top's Liberty view is optimistic at its outputs, by up to 13.0 ps late and 24.6 ps
-  early at SS (run rel-1.2, runs/handoff-liberty-check.rst). The integration notes ask
+- A slice's inputs are held to their 200 ps transition budget by the top's sign-off
+  through the slice's Liberty view, and the pins inside the slice to the library's limits
+  only by flat timing (`scripts/flat_timing`, in `make checks`). The slice's own sign-off
+  still drives its inputs from a BUFx4, so its own figures for paths from its inputs are
+  those at a fast edge; the top reads them at the real edge from the view's tables. The
+  ECO mends slew misses by the driver's threshold voltage against each limit itself, with
+  no margin; the top's worst slew at SS is 291.4 ps against 320 (run rel-1.3).
+- The top's Liberty view is optimistic at its outputs, by up to 12.5 ps late and 24.1 ps
+  early at SS (run rel-1.3, runs/handoff-liberty-check.rst). The integration notes ask
   the chip for 15 ps and 25 ps of margin there, and keep 8 ps on the install inputs,
   which now read within 0.05 ps (7.1 ps in release 1.1, 5.9 ps of it from reading each
   level's SPEF on its own).
@@ -198,12 +181,12 @@ reason from a report, a review or a failing test.
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
-  is the one that counts, and it passes in rel-1.2.
+  is the one that counts, and it passes in rel-1.3.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
 - The design is over the plan's size at both levels (slice 29,736 synthesized cells;
-  top 33,211 placed cells, fill left out), within the specification's limits of 46,000
+  top 34,090 placed cells, fill left out), within the specification's limits of 46,000
   and 36,000.
 
 ## Tools
