@@ -62,6 +62,8 @@ rel-1.2   slice, clean make signoff        final       +8.4     0        +6.7   
 rel-1.2   top, clean make signoff          final       +13.8    0        +8.6      0        0   33,211 cells
 flat-1.2  flat electrical on rel-1.2       final (++)  +10.6    0        +6.7      n/a      n/a 154 pins > 320 ps
 top-18    trial: slice input slew budget   final (+)   +17.9    0        +7.0      0        0   34,090 cells
+rel-1.3   slice, clean make signoff        final       +8.4     0        +6.7      0        0   52.7% util
+rel-1.3   top, clean make signoff          final       +17.9    0        +7.0      0        0   34,090 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
@@ -78,7 +80,8 @@ The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s),
 top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
 top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, flat-join
 (run flat-1.1), top-17-slice-clock-leaves, top-18-slice-input-slew (runs flat-1.2 and top-18),
-release-1.0 (run rel-1.0), release-1.1 (run rel-1.1) and release-1.2 (run rel-1.2)
+release-1.0 (run rel-1.0), release-1.1 (run rel-1.1), release-1.2 (run rel-1.2) and
+release-1.3 (run rel-1.3)
 beside this file, with handoff-liberty-check, mbist-netlist and formal-clear-q (the proof of
 the slice's ``clear_q`` mutant, which made no layout). The sign-off
 command's recorded figures are in ``signoff.csv``.

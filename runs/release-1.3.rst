@@ -14,6 +14,7 @@ was built once from a fresh clone of commit c39c115 with an empty ``build/``
    signoff run signoff/fvc_top.toml --release -j 4 --out build/signoff_release/fvc_top
    make handoff; make handoff-check; make mbist-netlist
    make handoff-check HANDOFF_CHECK_TRANSITION=150
+   make checks-bad
 
 ``make signoff`` took 16,943 s (4 h 42 min) of wall time. Other runs shared the
 cores for most of it: trial top-18's detailed route and sign-off and its flat
@@ -39,6 +40,18 @@ Verdicts, from the logs::
         bump_map, ir_sum, ir_map_slice_vdd, ir_map_slice_vss, ir_map_top_vdd,
         ir_map_top_vss, flat_timing, scan_flush
    MAKE_SIGNOFF_RC=0 WALL_S=16943
+
+The ``--release`` runs (54 and 81 minutes at 4 threads, the slice's beside the
+top's flow, the top's beside its sign-off, the checks and the hand-off) gave the
+same verdicts::
+
+   SIGNOFF PASS fvc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check passed on release 1.2's figures in ``runs/signoff.csv``. The
+top's changed figures were then recorded by ``signoff run signoff/fvc_top.toml
+--record --only placement,routing,power,slack`` on the same build (10 minutes;
+5 figures changed: cell area, hold and setup slack, power and wire length).
 
 The slice is release 1.2's: its final netlist is the same byte for byte, and
 every figure of its sign-off report is the same but the simulator's run time.
@@ -116,3 +129,19 @@ setup and 25 ps of hold margin that the integration notes ask for.
 ``make mbist-netlist`` (27 min) ended in ``MBIST NETLIST CLEAN PASS`` and
 ``MBIST NETLIST FAULTS PASS`` with the fail maps 05000031 and 06120400, as in
 the earlier releases.
+
+Bad inputs
+----------
+
+``make checks-bad`` (29 minutes, beside the top's ``--release`` run) saw every
+project check refuse its bad input, the new flat slew case included::
+
+   PASS flat_timing refused it: flat_timing: func SS: ends in u_slice0: setup -363.0 hold 39.8 ps
+   PASS flat_timing_clock refused it: FLAT_ERROR 1 registers have no clock arrival or more than one clock, such as _40530_/CLK
+   PASS flat_timing_aim refused it: flat_timing: func FF: worst hold 2.7 ps is under the 6 ps aim
+   PASS flat_timing_slew refused it: flat_timing: func SS: over the slew limit: scan_out[3]                           150.00  436.71 -286.71 (VIOLATED)
+
+The slew case's first line names an output port: under a 150 ps limit on every
+pin, ``scan_out[3]`` reads 436.7 ps at SS into its 10 fF load. No limit applies
+to the top's output ports in the project's constraints, so the real check does
+not judge it.

@@ -26,7 +26,8 @@ of wall time, part of it beside other runs) gave
   slice utilization, bump map, IR sum and maps, flat timing with every pin within its
   library's slew and capacitance limits, scan flush);
 
-and `signoff run --release` on both levels of that build (see Release 1.3 below). The
+and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
+Release 1.3 below). The
 figures below are that run's.
 
 Release 1.3 gives every data input of either level a transition budget of 200 ps. Each
@@ -109,9 +110,10 @@ an empty `build/` (run rel-1.3, record `runs/release-1.3.rst`):
 |---|---|---|
 | `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 4 h 42 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6; other runs beside it, see the record) |
 | `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 54 min (4 threads, beside the top's flow) |
-| `signoff run signoff/fvc_top.toml --release` | started at 09:54 beside the top's sign-off; not ended when this table was written | (running) |
+| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 81 min (4 threads, beside the top's sign-off, the checks and the hand-off) |
 | `make handoff`, `make handoff-check` | every view of both levels written, each Liberty view with its inputs' constraint tables and 200 ps budget; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 13.8 min and 11.0 min |
 | `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 27 min |
+| `make checks-bad` | every project check refused its bad input, the new flat slew case included | 29 min |
 
 At release, peak power (the `workload` run, see Peak power) is 194.0 mW for the block,
 36.6 mW of it in each slice. Static IR at that power is VDD 1.603% and VSS 1.856% at the
@@ -182,6 +184,10 @@ reason from a report, a review or a failing test.
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
   is the one that counts, and it passes in rel-1.3.
+- No limit holds the edge at the top's output ports: the project's constraints set none,
+  and the libraries' limits apply to cell pins only. `make checks-bad` showed
+  `scan_out[3]` at 436.7 ps at SS into its 10 fF load (run rel-1.3), a shift-mode output
+  at 100 MHz. The chip's timing of the outputs reads the edge from the Liberty view.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
