@@ -27,8 +27,7 @@ of wall time, part of it beside other runs) gave
   library's slew and capacitance limits, scan flush);
 
 and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
-Release 1.3 below). The
-figures below are that run's.
+Release 1.3 below). The figures below are that run's.
 
 Release 1.3 gives every data input of either level a transition budget of 200 ps. Each
 Liberty view gives it as the input's `max_transition`, and gives the input's setup and
