@@ -21,6 +21,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_load 20 [get_ports {insp_* inst_*} -filter "direction == output"]
+# Every output gives its receiver at most the 200 ps edge that the slices' inputs accept.
+set_max_transition 200 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]

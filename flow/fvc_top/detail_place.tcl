@@ -10,6 +10,39 @@
 source $::env(FVC_FLOW)/common/constraints.tcl
 source $::env(LAYER_PARASITICS_FILE)
 
+# OUTPUT PORT DRIVERS
+# The outputs have a transition limit at their load (constraints), which
+# repair_design does not read. Port buffering left each output's buffer by
+# its register, up to 144 um from the pin, and in top-18 63 outputs read over
+# 200 ps at SS, scan_out[3] 436.7 ps. Each driver is moved next to its pin
+# here, so that the port sees the buffer's own edge, and repair_design meets
+# the library's limit on the wire ahead of it. The bus outputs stay at the
+# arm's edge (resize.tcl).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match nbr_* [$bterm getName]]} continue
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+    error "detail_place: output [$bterm getName] is not driven by one buffer"
+  }
+  set inst [lindex $drivers 0]
+  set master [$inst getMaster]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 956 "detail_place: $moved output drivers moved to their pins"
+
 # Pins over the slew limit on the estimate, leaving out the clock nets. A
 # name that cannot be found again counts as a miss.
 proc signal_slew_misses {} {
