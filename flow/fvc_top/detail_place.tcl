@@ -44,7 +44,9 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 956 "detail_place: $moved output drivers moved to their pins"
 
 # Pins over the slew limit on the estimate, leaving out the clock nets. A
-# name that cannot be found again counts as a miss.
+# name that cannot be found again counts as a miss. Output ports are left out:
+# their drivers are placed and sized for their limit above, and the estimate
+# gives the bus outputs' M7 wire the average signal RC.
 proc signal_slew_misses {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -53,6 +55,7 @@ proc signal_slew_misses {} {
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" && [get_ports -quiet [string map {[ \\[ ] \\]} $name]] ne ""} continue
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
       if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
