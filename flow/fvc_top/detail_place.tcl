@@ -55,7 +55,7 @@ proc signal_slew_misses {} {
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq "" && [get_ports -quiet [string map {[ \\[ ] \\]} $name]] ne ""} continue
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} continue
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
       if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
