@@ -15,7 +15,7 @@
 # Then hold, with 10 ps in hand (5 until top-12), on every path but those
 # from the bus inputs:
 # the bus bits, held back from this route, read as wires of no length, and
-# the tree step has repaired them with 52 ps in hand. On the first layout of
+# the tree step has repaired them with 58 ps in hand. On the first layout of
 # top-09 sign-off read 9 hold misses at FF (-10.1 ps at the port register
 # u_dispatch.ins_signature[14]) that only the routed clock leaf showed.
 estimate_parasitics -global_routing

@@ -329,12 +329,14 @@ utl::info FLW 945 [format "post_cts: %d clock gates delayed, clk mean %.1f ps at
 # REPAIR AGAINST THE BUILT TREE
 # The SRAM clock pins get their leaf twins in the common script, which then
 # repairs setup and hold.
-# Hold at the bus inputs is repaired with 52 ps in hand (flow.sdc reads
+# Hold at the bus inputs is repaired with 58 ps in hand (flow.sdc reads
 # ::fvc_bus_hold_margin). With 40 ps, top-14 met hold at FF on those paths by
-# 5.7 ps against the 6 ps aim; with 46, top-18 met it by 7.0 ps and top-19,
-# whose placement moved the output buffers, by 2.3 ps at
-# u_nbr_bus.first_data_q[468], where every cell of the path was already at
-# the slowest threshold voltage and the ECO had nothing left to swap.
+# 5.7 ps against the 6 ps aim. With 46, top-18 met it by 7.0 ps, and top-19,
+# whose placement moved the output buffers, missed it by 0.3 ps at
+# u_nbr_bus.first_data_q[468] (its ECO read +2.3 ps, and every cell of the
+# path was already at the slowest threshold voltage). The 12 ps added cover
+# that swing of 7.3 ps between placements and the 6 ps aim. The bus inputs
+# had at least 88.7 ps of setup slack at SS in top-19.
 # Placement's estimate reads each bit's wire from its
 # pin at the south edge to its first register at the platform's average
 # signal RC, and the routed bit runs on M7: on the layout of top-07 the
@@ -353,7 +355,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 946 "post_cts: [llength $bus_port_nets] bus port nets held in the repair"
-set ::fvc_bus_hold_margin 52
+set ::fvc_bus_hold_margin 58
 source $::env(FVC_FLOW)/common/post_cts.tcl
 unset ::fvc_bus_hold_margin
 foreach net $bus_port_nets {
