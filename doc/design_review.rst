@@ -581,6 +581,19 @@ followed, are below.
        refused. ``make handoff-check`` with ``HANDOFF_CHECK_TRANSITION`` set to 100 and
        150 ps on release 1.2's layout: the top's view is within 1.8 ps of flat timing at
        every input (runs/top-18-slice-input-slew.rst).
+   * - K19
+     - minor
+     - No limit held the edge at the top's outputs, and port buffering left each output's
+       buffer by its register. On release 1.3's layout 63 of 843 outputs read over
+       200 ps at SS and two over 320 ps (``scan_out[3]`` 436.7 ps, its buffer 138 um
+       from the pin; ``fwd_verdict[30]`` 314.3 ps). No check failed. ``repair_design``
+       does not read a limit on a port.
+     - The top's constraints give every output a ``max_transition`` of 200 ps. The
+       flow moves each output's buffer next to its pin, and makes each bus output's
+       buffer a ``BUFx6f`` for its M7 wire across the slice.
+     - The top's sign-off checks every output against the limit. Trial top-19
+       (runs/top-19-output-edges.rst): no output over 200 ps in either mode, worst
+       152.2 ps at SS on the bus, with the electrical group passing.
 
 Not reached
 -----------
