@@ -10,42 +10,58 @@
 source $::env(FVC_FLOW)/common/constraints.tcl
 source $::env(LAYER_PARASITICS_FILE)
 
-# OUTPUT PORT DRIVERS
+# OUTPUT PORT BUFFERS
 # The outputs have a transition limit at their load (constraints), which
 # repair_design does not read. Port buffering left each output's buffer by
 # its register, up to 144 um from the pin, and in top-18 63 outputs read over
-# 200 ps at SS, scan_out[3] 436.7 ps. Each driver is moved next to its pin
-# here, so that the port sees the buffer's own edge, and repair_design meets
-# the library's limit on the wire ahead of it. The bus outputs stay at the
-# arm's edge (resize.tcl).
+# 200 ps at SS, scan_out[3] 436.7 ps. Each output more than 20 um from its
+# buffer gets a BUFx2 of its own next to the pin, so that the port sees that
+# buffer's edge. The buffer by the register keeps the wire, as a BUFx12f where
+# the wire is longer than 40 um. Moving that buffer to the pin instead (top-19
+# and top-20) left the wire to the register's or the slice's own driver, and
+# in top-20 two scan_out wires from u_slice2 read 357.9 ps at SS (limit 320),
+# which the global route's repair had not buffered. The bus outputs stay at
+# the arm's edge (resize.tcl).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set moved 0
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+set resized 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [string match nbr_* [$bterm getName]]} continue
+  set net [$bterm getNet]
   set drivers {}
-  foreach iterm [[$bterm getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend drivers [$iterm getInst]
     }
   }
-  if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+  if {[llength $drivers] != 1 || ![regexp {^BUFx([0-9]+)f?(_ASAP7_75t_\w+)$} \
+      [[[lindex $drivers 0] getMaster] getName] -> strength flavour]} {
     error "detail_place: output [$bterm getName] is not driven by one buffer"
   }
-  set inst [lindex $drivers 0]
-  set master [$inst getMaster]
+  set driver [lindex $drivers 0]
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr moved
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+  if {$distance <= 20} continue
+  if {$distance > 40 && $strength < 12} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx12f$flavour]
+    incr resized
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$pin_buffer getWidth]) / double($dbu)}]
+  set y [expr {min(max($pin_y - [$pin_buffer getHeight] / 2, [$core yMin]), [$core yMax] - [$pin_buffer getHeight]) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell [$pin_buffer getName] -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_wire]
+  [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+  incr added
 }
-utl::info FLW 956 "detail_place: $moved output drivers moved to their pins"
+utl::info FLW 956 "detail_place: $added output buffers put by their pins, $resized wire drivers made BUFx12f"
 
 # Pins over the slew limit on the estimate, leaving out the clock nets. A
 # name that cannot be found again counts as a miss. Output ports are left out:
-# their drivers are placed and sized for their limit above, and the estimate
+# their buffers are placed and sized for their limit above, and the estimate
 # gives the bus outputs' M7 wire the average signal RC.
 proc signal_slew_misses {} {
   sta::redirect_string_begin
