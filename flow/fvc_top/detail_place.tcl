@@ -27,7 +27,7 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set pin_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set added 0
-set resized 0
+set wire_drivers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [string match nbr_* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -47,8 +47,7 @@ foreach bterm [$block getBTerms] {
   set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
   if {$distance <= 20} continue
   if {$distance > 40 && $strength < 12} {
-    $driver swapMaster [[ord::get_db] findMaster BUFx12f$flavour]
-    incr resized
+    lappend wire_drivers $driver BUFx12f$flavour
   }
   set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$pin_buffer getWidth]) / double($dbu)}]
   set y [expr {min(max($pin_y - [$pin_buffer getHeight] / 2, [$core yMin]), [$core yMax] - [$pin_buffer getHeight]) / double($dbu)}]
@@ -57,7 +56,13 @@ foreach bterm [$block getBTerms] {
   [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
   incr added
 }
-utl::info FLW 956 "detail_place: $added output buffers put by their pins, $resized wire drivers made BUFx12f"
+# The drivers are resized once every buffer is in, because insert_buffer
+# refuses to run on parasitics that a swap has left behind (EST-0104).
+foreach {driver master} $wire_drivers {
+  $driver swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 956 "detail_place: $added output buffers put by their pins,\
+  [expr {[llength $wire_drivers] / 2}] wire drivers made BUFx12f"
 
 # Pins over the slew limit on the estimate, leaving out the clock nets. A
 # name that cannot be found again counts as a miss. Output ports are left out:
