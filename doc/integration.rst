@@ -88,7 +88,10 @@ against the clock at the block's pins. The minimum delay is 0 on every port. The
 timing runs drive each input with a ``BUFx4_ASAP7_75t_L`` and load each output with the
 capacitance below. Each input accepts an edge of up to 200 ps (10 to 90%) at its pin at
 every corner, which the Liberty views give as its ``max_transition``; their setup and hold
-constraints are tables over the input's transition from 0 to 200 ps.
+constraints are tables over the input's transition from 0 to 200 ps. Release 1.3 sets no
+limit on the outputs' edges, which reach 436.7 ps at SS on ``scan_out[3]`` and 314.3 ps on
+``fwd_verdict[30]`` (63 outputs over 200 ps). The flow after it holds every output to
+200 ps at its load, which is not yet in a release.
 
 .. list-table::
    :header-rows: 1

@@ -516,8 +516,8 @@ cells' own), since a slow edge at a slice pin is inside neither level's own sign
 
 Every output of the block gives the same 200 ps at most at its load (10 fF, 20 fF on the
 inspection and install outputs), which the top's constraints set as the output's
-``max_transition``, so that the top's sign-off checks it. Each output's buffer stands
-next to its pin, except on the bus, whose output buffers drive the M7 wire across a slice
+``max_transition``, so that the top's sign-off checks it. Each output has a buffer next
+to its pin, except on the bus, whose output buffers drive the M7 wire across a slice
 from the arm's edge and are sized for it.
 
 Scan and clock gating
