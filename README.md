@@ -45,6 +45,23 @@ byte for byte; only its views changed. `make checks-bad` sees every project chec
 its bad input. The sign-off figures are recorded in `runs/signoff.csv`. The RTL was frozen
 at commit 97612f7 and changed once since, at commit ee41850 (see below).
 
+### After release 1.3
+
+The commits after release 1.3 change the top's flow to give every output of the top a
+200 ps transition limit at its load (design review K19). They have not had a clean
+`make signoff`, so release 1.3 stays the signed-off state, and `make signoff` at this
+commit is not yet known to pass. On release 1.3's layout 63 of the 843 outputs are over
+200 ps at SS and two over 320 ps (`scan_out[3]` 436.7 ps, `fwd_verdict[30]` 314.3 ps),
+because port buffering left each output's buffer by its register, up to 144 um from the
+pin, and the library limits do not reach a port. The trials so far, each laid out on
+release 1.3's slice and read by the sign-off's timing, electrical and clock groups:
+
+| trial | commit | change | result |
+|---|---|---|---|
+| top-19 | a9988f6 | the constraints' limit; each output's buffer moved to its pin, each bus output's buffer a BUFx6f | every output within the limit, worst 152.2 ps at SS; hold at FF missed by 0.3 ps at a bus input (`runs/top-19-output-edges.rst`) |
+| top-20 | 61ea602 | bus inputs' hold margin at the tree 58 ps in place of 46 | hold +10.0 ps at FF, setup +13.7 ps at SS; two pins over the 320 ps slew limit at SS (357.8 ps), the inputs of two moved `scan_out` buffers, whose wires from `u_slice2` the repair did not buffer (`runs/top-20-bus-hold-margin-58.rst`) |
+| top-21 | 1f71557 | a BUFx2 of each output's own by its pin, the buffer by the register kept on the wire (BUFx12f past 40 um) | not yet read |
+
 `make ci` passed 10 of 10 in a fresh clone with an empty HOME at 71be3b3, whose flow
 files are the release commit's (21 minutes, beside the release build). Earlier: 9 of 9
 at 9a177d7, which made the unit benches of the slice and of the top's units read the
@@ -183,10 +200,14 @@ reason from a report, a review or a failing test.
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
   is the one that counts, and it passes in rel-1.3.
-- No limit holds the edge at the top's output ports: the project's constraints set none,
-  and the libraries' limits apply to cell pins only. `make checks-bad` showed
-  `scan_out[3]` at 436.7 ps at SS into its 10 fF load (run rel-1.3), a shift-mode output
-  at 100 MHz. The chip's timing of the outputs reads the edge from the Liberty view.
+- In release 1.3 no limit holds the edge at the top's output ports: its constraints set
+  none, and the libraries' limits apply to cell pins only. `scan_out[3]` reads 436.7 ps at
+  SS into its 10 fF load and `fwd_verdict[30]` 314.3 ps (run rel-1.3). The flow after the
+  release sets a 200 ps limit (see After release 1.3), which no clean build has yet met.
+- With the bus outputs' buffers made BUFx6f (trial top-19), the top's Liberty view reads
+  those outputs up to 21.6 ps early against flat timing at SS (`nbr_out_data[276]`),
+  over the 15 ps of setup margin that the integration notes ask for at the outputs; the
+  other outputs come within 1.9 ps (`runs/top-19-output-edges.rst`).
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
