@@ -54,4 +54,11 @@ estimate, which missed here. Commit f7dd091 keeps the buffer by the
 register on the wire, as a ``BUFx12f`` where the wire is longer than 40 um,
 and puts a ``BUFx2`` of the output's own next to its pin (trial top-21).
 
-Not run: the other sign-off groups, flat timing and the project's checks.
+``scripts/flat_timing final`` on this layout and release 1.3's slice (10
+minutes) fails on the same two pins only (362.3 ps and 360.3 ps at SS, on the
+joined SPEF). Its other figures meet every aim: func setup +10.9 ps at SS
+(+14.1 ps at the top's registers), hold +6.7 ps at FF inside each slice and
++9.3 ps at the top's (``u_nbr_bus.first_data_q[461]``), +27.2 ps at SS; shift
+setup +170.8 ps at SS, hold +6.7 ps at FF.
+
+Not run: the other sign-off groups and the project's other checks.
