@@ -589,11 +589,14 @@ followed, are below.
        from the pin; ``fwd_verdict[30]`` 314.3 ps). No check failed. ``repair_design``
        does not read a limit on a port.
      - The top's constraints give every output a ``max_transition`` of 200 ps. The
-       flow moves each output's buffer next to its pin, and makes each bus output's
-       buffer a ``BUFx6f`` for its M7 wire across the slice.
-     - The top's sign-off checks every output against the limit. Trial top-19
-       (runs/top-19-output-edges.rst): no output over 200 ps in either mode, worst
-       152.2 ps at SS on the bus, with the electrical group passing.
+       flow puts a buffer of each output's own next to its pin, keeps the buffer by
+       the register on the wire (a ``BUFx12f`` past 40 um), and makes each bus
+       output's buffer a ``BUFx6f`` for its M7 wire across the slice.
+     - The top's sign-off checks every output against the limit. Trial top-21
+       (runs/top-21-output-pin-buffers.rst): no output over 200 ps in either mode,
+       worst 170.4 ps at SS on the bus, with the timing, electrical and clock groups
+       passing. Not yet in a clean build. Trials top-19 and top-20, which moved the
+       register's buffer to the pin, failed hold and then slew.
 
 Not reached
 -----------

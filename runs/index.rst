@@ -66,12 +66,13 @@ rel-1.3   slice, clean make signoff        final       +8.4     0        +6.7   
 rel-1.3   top, clean make signoff          final       +17.9    0        +7.0      0        0   34,090 cells
 top-19    trial: output transition limit   final (+)   +11.8    0        -0.3      0        0   33,887 cells
 top-20    bus hold 58 ps; 2 pins > 320 ps  final (+)   +13.7    0        +10.0     0        0   34,470 cells
+top-21    trial: output pin buffers        final (+)   +13.2    0        +8.5      0        0   34,513 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
 flow's router check stopped at one marker; see their records.
 (**) top-14 starts from top-13's routed database; its route counts are top-13's.
-(+) top-16 to top-20 ran only the sign-off's timing, electrical and clock groups; their
+(+) top-16 to top-21 ran only the sign-off's timing, electrical and clock groups; their
 DRC column is the router's check.
 (++) flat-1.1 and flat-1.2 are ``scripts/flat_timing final`` on rel-1.1's and rel-1.2's
 layouts, both levels flat, with the paths inside the slices; they made no layout. flat-1.2
@@ -81,7 +82,7 @@ c39c115) and fails it: its area column gives the pins over the slew limit at SS.
 The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s),
 top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
 top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, flat-join
-(run flat-1.1), top-17-slice-clock-leaves, top-18-slice-input-slew (runs flat-1.2 and top-18), top-19-output-edges, top-20-bus-hold-margin-58,
+(run flat-1.1), top-17-slice-clock-leaves, top-18-slice-input-slew (runs flat-1.2 and top-18), top-19-output-edges, top-20-bus-hold-margin-58, top-21-output-pin-buffers,
 release-1.0 (run rel-1.0), release-1.1 (run rel-1.1), release-1.2 (run rel-1.2) and
 release-1.3 (run rel-1.3)
 beside this file, with handoff-liberty-check, mbist-netlist and formal-clear-q (the proof of

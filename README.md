@@ -60,7 +60,14 @@ release 1.3's slice and read by the sign-off's timing, electrical and clock grou
 |---|---|---|---|
 | top-19 | a9988f6 | the constraints' limit; each output's buffer moved to its pin, each bus output's buffer a BUFx6f | every output within the limit, worst 152.2 ps at SS; hold at FF missed by 0.3 ps at a bus input (`runs/top-19-output-edges.rst`) |
 | top-20 | 61ea602 | bus inputs' hold margin at the tree 58 ps in place of 46 | hold +10.0 ps at FF, setup +13.7 ps at SS; two pins over the 320 ps slew limit at SS (357.8 ps), the inputs of two moved `scan_out` buffers, whose wires from `u_slice2` the repair did not buffer (`runs/top-20-bus-hold-margin-58.rst`) |
-| top-21 | 1f71557 | a BUFx2 of each output's own by its pin, the buffer by the register kept on the wire (BUFx12f past 40 um) | not yet read |
+| top-21 | 1f71557 | a BUFx2 of each output's own by its pin, the buffer by the register kept on the wire (BUFx12f past 40 um) | the three groups pass: every output within the limit (worst 170.4 ps at SS, on the bus), setup +13.2 ps at SS, hold +8.5 ps at FF, worst slew 311.5 ps at SS (`runs/top-21-output-pin-buffers.rst`); flat timing passes (setup +10.8 ps at SS, hold +6.7 ps at FF, no pin over a limit) |
+
+Top-21 has not had the sign-off's other groups, the project's other checks or the
+hand-off, and the flow at this commit has not had a clean `make signoff` and
+`signoff run --release`, which are the next step. `make ci` has not run since these
+changes; of its steps, only the top's `signoff run --early` was run again on them
+(SIGNOFF PARTIAL with its 4 checks passed, on the routed slice's views in place of the
+abstract).
 
 `make ci` passed 10 of 10 in a fresh clone with an empty HOME at 71be3b3, whose flow
 files are the release commit's (21 minutes, beside the release build). Earlier: 9 of 9
@@ -203,7 +210,8 @@ reason from a report, a review or a failing test.
 - In release 1.3 no limit holds the edge at the top's output ports: its constraints set
   none, and the libraries' limits apply to cell pins only. `scan_out[3]` reads 436.7 ps at
   SS into its 10 fF load and `fwd_verdict[30]` 314.3 ps (run rel-1.3). The flow after the
-  release sets a 200 ps limit (see After release 1.3), which no clean build has yet met.
+  release sets a 200 ps limit (see After release 1.3), which trial top-21 meets and no
+  clean build has yet run.
 - With the bus outputs' buffers made BUFx6f (trial top-19), the top's Liberty view reads
   those outputs up to 21.6 ps early against flat timing at SS (`nbr_out_data[276]`),
   over the 15 ps of setup margin that the integration notes ask for at the outputs; the
