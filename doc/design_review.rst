@@ -592,11 +592,12 @@ followed, are below.
        flow puts a buffer of each output's own next to its pin, keeps the buffer by
        the register on the wire (a ``BUFx12f`` past 40 um), and makes each bus
        output's buffer a ``BUFx6f`` for its M7 wire across the slice.
-     - The top's sign-off checks every output against the limit. Trial top-21
-       (runs/top-21-output-pin-buffers.rst): no output over 200 ps in either mode,
-       worst 170.4 ps at SS on the bus, with the timing, electrical and clock groups
-       passing. Not yet in a clean build. Trials top-19 and top-20, which moved the
-       register's buffer to the pin, failed hold and then slew.
+     - The top's sign-off checks every output against the limit. Release 1.4 (run
+       rel-1.4, runs/release-1.4.rst): SIGNOFF PASS fvc_top with no output over
+       200 ps in either mode, worst 170.4 ps at SS on the bus, and flat timing with
+       no pin over a limit. Trials top-19 and top-20, which moved the register's
+       buffer to the pin, failed hold and then slew (runs/top-19-output-edges.rst,
+       runs/top-20-bus-hold-margin-58.rst).
 
 Not reached
 -----------

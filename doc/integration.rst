@@ -32,7 +32,7 @@ between them is inside the block, through two-flop synchronizers. The block's ti
 assumes 25 ps setup and 8 ps hold uncertainty on both clocks. The clock tree inside the
 block starts at the ``clk`` and ``hclk`` pins on the west edge. Its insertion delay is
 taken from the routed block and handed over with the Liberty view. Measured flat across
-both levels in release 1.3, run rel-1.3 (``scripts/flat_timing final``, one SPEF with the
+both levels in release 1.4, run rel-1.4 (``scripts/flat_timing final``, one SPEF with the
 nets across the slice edges joined), from the pin to the registers:
 
 .. list-table::
@@ -42,18 +42,18 @@ nets across the slice edges joined), from the pin to the registers:
      - SS: insertion (skew)
      - FF: insertion (skew)
    * - ``clk``, the top's 6,513
-     - 364.6 to 486.2 ps (121.6 ps), mean 423.4 ps
-     - 224.4 to 308.8 ps (84.4 ps), mean 260.8 ps
+     - 360.5 to 484.5 ps (124.1 ps), mean 420.3 ps
+     - 222.9 to 298.7 ps (75.8 ps), mean 258.7 ps
    * - ``clk``, all 34,625 with the slices'
-     - 326.0 to 486.2 ps (160.2 ps)
-     - 199.3 to 308.8 ps (109.5 ps)
+     - 323.3 to 484.5 ps (161.3 ps)
+     - 197.4 to 298.7 ps (101.3 ps)
    * - ``hclk``, 93
-     - 86.5 to 102.9 ps (16.4 ps)
-     - 52.4 to 63.1 ps (10.7 ps)
+     - 86.9 to 104.2 ps (17.3 ps)
+     - 52.6 to 64.2 ps (11.6 ps)
 
 The port budgets count from the mean arrival at the top's own registers. The registers on
-port paths lie within 31.3 ps of that mean at SS (the sign-off's clock check, run
-rel-1.3).
+port paths lie within 21.9 ps of that mean at SS (the sign-off's clock check, run
+rel-1.4).
 
 Resets
 ------
@@ -88,10 +88,11 @@ against the clock at the block's pins. The minimum delay is 0 on every port. The
 timing runs drive each input with a ``BUFx4_ASAP7_75t_L`` and load each output with the
 capacitance below. Each input accepts an edge of up to 200 ps (10 to 90%) at its pin at
 every corner, which the Liberty views give as its ``max_transition``; their setup and hold
-constraints are tables over the input's transition from 0 to 200 ps. Release 1.3 sets no
-limit on the outputs' edges, which reach 436.7 ps at SS on ``scan_out[3]`` and 314.3 ps on
-``fwd_verdict[30]`` (63 outputs over 200 ps). The flow after it holds every output to
-200 ps at its load, which is not yet in a release.
+constraints are tables over the input's transition from 0 to 200 ps. Each output's edge is
+held to 200 ps at its load at every corner, so the chip's receivers see at most that. In
+release 1.4 the slowest is ``nbr_out_data[279]`` with 170.4 ps at SS, 154.3 ps at TT and
+145.9 ps at FF (run rel-1.4). Release 1.3 set no limit on the outputs, and its edges reach
+436.7 ps at SS on ``scan_out[3]`` (63 outputs over 200 ps).
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +217,8 @@ checkerboard. The bump map is handed over with the GDS. The block meets its stat
 limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
 the bumps themselves is outside that budget.
 
-Peak power is the bench's ``workload`` run: 194.0 mW for the block at TT, of which
-36.6 mW in each slice (run rel-1.3). The limit is split
+Peak power is the bench's ``workload`` run: 194.5 mW for the block at TT, of which
+36.6 mW in each slice (run rel-1.4). The limit is split
 between the levels as 2.0% from the bumps to the slices' pins and 0.4% inside a slice, at
 the workload's power, which is 3% at 1.25 times peak.
 
@@ -229,13 +230,13 @@ the workload's power, which is 3% at 1.25 times peak.
      - Slice at 1.25 x peak
      - Sum (``scripts/ir_sum``)
    * - VDD
-     - 2.003% at ``u_slice3`` (228.7, 236.7) um
+     - 2.004% at ``u_slice3`` (228.7, 236.7) um
      - 0.389% at (94.7, 58.9) um
-     - 2.392%
+     - 2.393%
    * - VSS
-     - 2.319% at ``u_slice2`` (73.7, 237.1) um
+     - 2.320% at ``u_slice2`` (73.7, 237.1) um
      - 0.330% at ``u_descriptor`` (31.2, 21.1) um
-     - 2.650%
+     - 2.651%
 
 The maps are ``runs/fvc_top_ir_VDD.png`` and the like, drawn by ``scripts/ir_map``.
 
@@ -338,11 +339,14 @@ no input transition or with the one that ``HANDOFF_CHECK_TRANSITION`` gives in p
 The top's Liberty gives the inputs' setup and hold as flat timing does. At the outputs
 it is optimistic, because the model lumps the wire after the output buffer into the pin
 capacitance, and each arc's early figure comes from the late analysis. The chip should
-time the block's outputs flat, or keep 15 ps of setup and 25 ps of hold margin on them,
-and 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). On
-release 1.3 the outputs differ by up to 12.5 ps late and 24.1 ps early at SS, and the
-install inputs by less than 0.05 ps; the 8 ps on the install inputs stay from release
-1.1's reading. Neither Liberty carries the SRAMs' 10% derate.
+time the block's outputs flat, or keep 25 ps of setup margin on the bus outputs
+(``nbr_out_*``), 15 ps on the other outputs, 30 ps of hold margin on every output, and
+8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). On
+release 1.4 the bus outputs, whose buffers drive their M7 wire across a slice, read up
+to 16.5 ps early at SS and 19.0 ps at FF; every other output reads within 3.9 ps on the
+late side, since its own buffer stands by its pin; the early side reads up to 25.1 ps
+late at SS (``insp_handle[15]``). The install inputs agree within 0.05 ps; the 8 ps on
+them stay from release 1.1's reading. Neither Liberty carries the SRAMs' 10% derate.
 
 Software start-up
 -----------------
@@ -370,8 +374,9 @@ Not checked
   constraints and the 4 ns outside budget.
 * The TT Liberty was written but not compared with flat timing. Inputs were compared at
   0, 100 and 150 ps of input transition at SS only, on release 1.2's layout with the
-  joined views (runs/top-18-slice-input-slew.rst), and at 0 and 150 ps on release 1.3's
-  (runs/handoff-liberty-check.rst).
+  joined views (runs/top-18-slice-input-slew.rst), at 0 and 150 ps on release 1.3's, and
+  at 0 ps at SS and FF on release 1.4's (runs/handoff-liberty-check.rst). Release 1.4's
+  inputs were not compared at a transition other than 0 ps.
 * The SRAMs have typical views only, derated by 10% in the block's timing. The Liberty
   views leave that derate out.
 * The SRAM cells in the GDS are empty, because the PDK has no layout for them, so DRC and

@@ -181,6 +181,43 @@ less than flat. We have not traced that difference. The advice below stands
 with 15 ps of setup and 25 ps of hold margin on outputs, and the install inputs
 should keep 8 ps.
 
+On release 1.4
+--------------
+
+From release 1.4 every output but the bus's has a ``BUFx2`` of its own next to
+its pin, and each bus output's buffer by its register is a ``BUFx6f`` that
+drives the M7 wire across a slice (runs/top-21-output-pin-buffers.rst). In the
+release 1.4 build (run rel-1.4, a clean clone of commit 66de3a2; record
+release-1.4), ``make handoff`` wrote every view in 7 minutes 23 seconds and
+``make handoff-check`` took 7 minutes 53 seconds at SS and 6 minutes
+12 seconds at FF (``HANDOFF_CHECK_CORNER=fast``). Each SDC read back alone gave
+the release's sign-off slacks (top func setup +13.22 ps, hold +27.60 ps at
+SS). The largest differences with no input transition:
+
+=======  =====  =================================  ===================================
+outputs  ports  SS: late, early (ps)               FF: late, early (ps)
+=======  =====  =================================  ===================================
+lkp      1      -1.2, +20.0 (``lkp_ready``)        -1.1, +10.5
+fwd      57     -1.0, +21.7 (``fwd_handle[14]``)   -0.9, +11.6
+insp     153    -3.9, +25.1 (``insp_handle[15]``)  -3.1, +12.1
+inst     1      -2.0, +21.0                        -1.9, +10.7
+ahb      34     -1.7, +13.4                        -1.4, +6.3
+nbr_out  576    -16.5, +12.7                       -19.0, -7.9 (``nbr_out_data[286]``)
+=======  =====  =================================  ===================================
+
+Every input group agreed within 0.05 ps at both corners. With the buffer by the
+pin, the late side of every output but the bus now agrees within 3.9 ps (12.5 ps
+in release 1.3): the wire that the view lumps into the pin's load is at most
+about 20 um long. The bus outputs still read up to 16.5 ps early at SS and 19.0 ps
+at FF (``nbr_out_data[286]``), because their buffer drives the wire across the
+slice; the stronger ``BUFx6f`` makes its own delay a larger part of the arc
+(top-19 read 21.6 ps on another placement). That is over the 15 ps of setup
+margin asked until release 1.3, and the early side's 25.1 ps at SS
+(``insp_handle[15]``) is 0.1 ps over the 25 ps of hold margin. From release 1.4
+the integration notes ask for 25 ps of setup margin on the bus outputs, 15 ps
+on the other outputs and 30 ps of hold margin on every output, or flat timing
+at the chip.
+
 On release 1.3
 --------------
 

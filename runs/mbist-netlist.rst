@@ -71,6 +71,23 @@ lines as below::
        ...
    MBIST NETLIST FAULTS PASS
 
+Run on release 1.4
+------------------
+
+In the release 1.4 build (run rel-1.4, a clean clone of commit 66de3a2; its
+slice netlist is release 1.3's, and its top netlist has release 1.4's output
+buffers), the bench built in 743 s, the clean run took 74 s and the fault run
+106 s, beside the top's ``--release`` run and ``make checks``, with the same fail maps as in the
+earlier releases (release 1.3's run is in runs/release-1.3.rst)::
+
+   MBIST NETLIST CLEAN PASS
+   fault run, stuck-at 05000031 then coupling 06120400:
+       planted faults: stuck-at bits in fail map 05000031, coupling faults in 06120400
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 05000031
+       MBIST finished in about 2605 cycles, STATUS 00000004, fail map 06120400
+       BENCH PASS
+   MBIST NETLIST FAULTS PASS
+
 Run on release 1.2
 ------------------
 

@@ -12,12 +12,12 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of release 1.3 (run rel-1.3) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of release 1.4 (run rel-1.4) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-Both levels are **signed off** on the freeze outline. Release 1.3 is commit c39c115:
-one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.3, 4 h 42 min
+Both levels are **signed off** on the freeze outline. Release 1.4 is commit 66de3a2:
+one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.4, 2 h 53 min
 of wall time, part of it beside other runs) gave
 
 - **SIGNOFF PASS fvc_slice** (29 checks passed) and **SIGNOFF PASS fvc_top** (30 checks
@@ -27,86 +27,75 @@ of wall time, part of it beside other runs) gave
   library's slew and capacitance limits, scan flush);
 
 and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
-Release 1.3 below). The figures below are that run's.
+Release 1.4 below). The figures below are that run's.
 
-Release 1.3 gives every data input of either level a transition budget of 200 ps. Each
-Liberty view gives it as the input's `max_transition`, and gives the input's setup and
-hold as tables over its transition (0 to 200 ps) in place of one value at no transition
-(`flow/common/liberty_slew.py`). Flat timing now also holds every pin to its library's
-slew and capacitance limits. Release 1.2 fails that check: the slices' views gave their
-inputs no limit, so the top drove 157 slice pins over 320 ps at SS, up to 1,030 ps, and
-flat timing finds 154 pins inside the slices over the library's 320 ps (run flat-1.2).
-Neither level's own sign-off sees a slice pin from both sides. On the budgeted views the
-top's flow repaired every net into a slice: no slice pin reads over 171.4 ps in the top's
-sign-off, no pin of the flat design is over a limit, and the top's worst slew at SS fell
-from 318.1 to 291.4 ps (records `runs/top-18-slice-input-slew.rst`,
-`runs/release-1.3.rst`; design review K17 and K18). The slice's layout is release 1.2's
-byte for byte; only its views changed. `make checks-bad` sees every project check refuse
-its bad input. The sign-off figures are recorded in `runs/signoff.csv`. The RTL was frozen
-at commit 97612f7 and changed once since, at commit ee41850 (see below).
-
-### After release 1.3
-
-The commits after release 1.3 change the top's flow to give every output of the top a
-200 ps transition limit at its load (design review K19). They have not had a clean
-`make signoff`, so release 1.3 stays the signed-off state, and `make signoff` at this
-commit is not yet known to pass. On release 1.3's layout 63 of the 843 outputs are over
-200 ps at SS and two over 320 ps (`scan_out[3]` 436.7 ps, `fwd_verdict[30]` 314.3 ps),
-because port buffering left each output's buffer by its register, up to 144 um from the
-pin, and the library limits do not reach a port. The trials so far, each laid out on
-release 1.3's slice and read by the sign-off's timing, electrical and clock groups:
+Release 1.4 gives every output of the top a 200 ps transition limit at its load (design
+review K19). On release 1.3's layout 63 of the 843 outputs were over 200 ps at SS and two
+over 320 ps (`scan_out[3]` 436.7 ps, `fwd_verdict[30]` 314.3 ps), because port buffering
+left each output's buffer by its register, up to 144 um from the pin, and the library
+limits do not reach a port. Both modes' top constraints now set the limit, so the top's
+sign-off checks every output. The top's flow puts a BUFx2 of each output's own next to
+its pin where its buffer stands more than 20 um away, keeps the buffer by the register on
+the wire (a BUFx12f past 40 um), makes each bus output's buffer a BUFx6f for its M7 wire
+across a slice, and holds the bus inputs with 58 ps of hold margin at the tree. In
+release 1.4 no output is over 200 ps in either mode, the slowest `nbr_out_data[279]` at
+170.4 ps at SS. Three trials, each laid out on release 1.3's slice and read by the
+sign-off's timing, electrical and clock groups, led to it:
 
 | trial | commit | change | result |
 |---|---|---|---|
 | top-19 | a9988f6 | the constraints' limit; each output's buffer moved to its pin, each bus output's buffer a BUFx6f | every output within the limit, worst 152.2 ps at SS; hold at FF missed by 0.3 ps at a bus input (`runs/top-19-output-edges.rst`) |
 | top-20 | 61ea602 | bus inputs' hold margin at the tree 58 ps in place of 46 | hold +10.0 ps at FF, setup +13.7 ps at SS; two pins over the 320 ps slew limit at SS (357.8 ps), the inputs of two moved `scan_out` buffers, whose wires from `u_slice2` the repair did not buffer (`runs/top-20-bus-hold-margin-58.rst`) |
-| top-21 | 1f71557 | a BUFx2 of each output's own by its pin, the buffer by the register kept on the wire (BUFx12f past 40 um) | the three groups pass: every output within the limit (worst 170.4 ps at SS, on the bus), setup +13.2 ps at SS, hold +8.5 ps at FF, worst slew 311.5 ps at SS (`runs/top-21-output-pin-buffers.rst`); flat timing passes (setup +10.8 ps at SS, hold +6.7 ps at FF, no pin over a limit) |
+| top-21 | 1f71557 | a BUFx2 of each output's own by its pin, the buffer by the register kept on the wire (BUFx12f past 40 um) | the three groups pass: every output within the limit (worst 170.4 ps at SS, on the bus), setup +13.2 ps at SS, hold +8.5 ps at FF, worst slew 311.5 ps at SS (`runs/top-21-output-pin-buffers.rst`); flat timing passes |
 
-Top-21 has not had the sign-off's other groups, the project's other checks or the
-hand-off, and the flow at this commit has not had a clean `make signoff` and
-`signoff run --release`, which are the next step. `make ci` has not run since these
-changes; of its steps, only the top's `signoff run --early` was run again on them
-(SIGNOFF PARTIAL with its 4 checks passed, on the routed slice's views in place of the
-abstract).
+Release 1.4's top is trial top-21's netlist byte for byte, and its slice is release 1.3's
+byte for byte. Release 1.3 had given every data input of either level a 200 ps
+transition budget, which each Liberty view gives as the input's `max_transition`, with
+the input's setup and hold as tables over its transition (`flow/common/liberty_slew.py`),
+and made flat timing hold every pin to its library's slew and capacitance limits (design
+review K17 and K18, `runs/top-18-slice-input-slew.rst`). `make checks-bad` sees every
+project check refuse its bad input. The sign-off figures are recorded in
+`runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at commit
+ee41850 (see below).
 
-`make ci` passed 10 of 10 in a fresh clone with an empty HOME at 71be3b3, whose flow
-files are the release commit's (21 minutes, beside the release build). Earlier: 9 of 9
-at 9a177d7, which made the unit benches of the slice and of the top's units read the
-MBIST fail flags after a core reset (design review K3) and flat timing fail on hold at
-FF under the 6 ps aim (K16), and at 4648de1, which added the proof of the slice's
-`clear_q` mutant (`make formal`, PROVED in 916 s, runs/formal-clear-q.rst).
+`make ci` passed 10 of 10 in a fresh clone of 66de3a2 with an empty HOME (9 minutes 36
+seconds, beside the release build). Earlier: 10 of 10 at 71be3b3 (release 1.3's flow
+files), and 9 of 9 at 9a177d7, which made the unit benches of the slice and of the top's
+units read the MBIST fail flags after a core reset (design review K3) and flat timing
+fail on hold at FF under the 6 ps aim (K16), and at 4648de1, which added the proof of the
+slice's `clear_q` mutant (`make formal`, PROVED in 916 s, runs/formal-clear-q.rst).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.3 (signoff) | c39c115 |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.3 (signoff) | c39c115 |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.3 (signoff) | c39c115 |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.3 (signoff) | c39c115 |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.3 (signoff) | c39c115 |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.3 (signoff) | c39c115 |
-| slice DRC, LVS, routing | clean | pass | rel-1.3 (signoff) | c39c115 |
-| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.3 (signoff) | c39c115 |
-| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.3 | c39c115 |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.3 (signoff) | c39c115 |
-| top setup, func | WNS >= 0 | +17.9 ps SS, +122.1 ps TT, +182.0 ps FF, TNS 0 | rel-1.3 (signoff) | c39c115 |
-| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +7.0 ps FF, +17.2 ps TT, +29.2 ps SS | rel-1.3 (signoff) | c39c115 |
-| top setup, shift | WNS >= 0 | +288.2 ps SS (`scan_en` to `u_slice3`), +1,750.7 ps TT, +2,444.1 ps FF | rel-1.3 (signoff) | c39c115 |
-| top clock | signoff clocks check | port registers within 31.3 ps of the mean (limit 41.7), clock-pin slew 29.4 ps at TT (limit 60) | rel-1.3 (signoff) | c39c115 |
-| top electrical | Liberty and SDC limits; each slice input within its 200 ps budget | worst slew 291.4 ps at SS (limit 320); no slice pin over 171.4 ps | rel-1.3 (signoff) | c39c115 |
-| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.3 (signoff) | c39c115 |
-| top static IR at workload power | 2.0% | VDD 1.603%, VSS 1.856%; power 194.0 mW | rel-1.3 (signoff) | c39c115 |
-| IR of both levels at 1.25 times peak | 3% | VDD 2.392%, VSS 2.650% | scripts/ir_sum in rel-1.3 | c39c115 |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.5% | scripts/slvt_share in rel-1.3 | c39c115 |
-| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF; every pin within its library's limits | func: setup +10.8 ps SS (+12.8 at the top's own registers), +183.7 ps FF, hold +6.7 ps FF (each slice; +7.3 at the top), +28.0 ps SS; shift: setup +162.8 ps SS, +2,372.1 ps FF, hold +6.7 ps FF; TNS 0; no pin over its slew or capacitance limit (worst slew 291.4 ps SS, 296.9 ps FF) | scripts/flat_timing final in rel-1.3 | c39c115 |
-| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 364.6 to 486.2 ps (skew 121.6), at all 34,625 registers 326.0 to 486.2 ps (160.2), `hclk` 86.5 to 102.9 ps (16.4); FF: 224.4 to 308.8 ps (84.4), 199.3 to 308.8 ps (109.5), `hclk` 52.4 to 63.1 ps (10.7) | scripts/flat_timing final in rel-1.3 | c39c115 |
-| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.3 | c39c115 |
-| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.3 | c39c115 |
-| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | c39c115 |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.3 | c39c115 |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.3 | c39c115 |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.3 | c39c115 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.3 | c39c115 |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.3 | c39c115 |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.4 (signoff) | 66de3a2 |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.4 (signoff) | 66de3a2 |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.4 (signoff) | 66de3a2 |
+| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.4 (signoff) | 66de3a2 |
+| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.4 (signoff) | 66de3a2 |
+| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.4 (signoff) | 66de3a2 |
+| slice DRC, LVS, routing | clean | pass | rel-1.4 (signoff) | 66de3a2 |
+| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.4 (signoff) | 66de3a2 |
+| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.4 | 66de3a2 |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.4 (signoff) | 66de3a2 |
+| top setup, func | WNS >= 0 | +13.2 ps SS, +124.3 ps TT, +177.7 ps FF, TNS 0 | rel-1.4 (signoff) | 66de3a2 |
+| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +8.5 ps FF, +17.4 ps TT, +27.6 ps SS | rel-1.4 (signoff) | 66de3a2 |
+| top setup, shift | WNS >= 0 | +335.7 ps SS (`scan_en` to `u_slice3`), +1,715.4 ps TT, +2,380.0 ps FF | rel-1.4 (signoff) | 66de3a2 |
+| top clock | signoff clocks check | port registers within 21.9 ps of the mean (limit 41.7), clock-pin slew 27.9 ps at TT (limit 60) | rel-1.4 (signoff) | 66de3a2 |
+| top electrical | Liberty and SDC limits; each slice input within its 200 ps budget; each output within 200 ps at its load | worst slew 311.5 ps at SS (limit 320, an ICG enable in `u_dispatch`); no slice pin over its budget; no output over 200 ps, slowest `nbr_out_data[279]` 170.4 ps at SS, 154.3 ps TT, 145.9 ps FF | rel-1.4 (signoff; the SS output figure by our own OpenSTA session on its database) | 66de3a2 |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.4 (signoff) | 66de3a2 |
+| top static IR at workload power | 2.0% | VDD 1.604%, VSS 1.856%; power 194.5 mW | rel-1.4 (signoff) | 66de3a2 |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.393%, VSS 2.651% | scripts/ir_sum in rel-1.4 | 66de3a2 |
+| SLVT share | at most 25% of cells | slice 9.1%, top 5.4% | scripts/slvt_share in rel-1.4 | 66de3a2 |
+| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF; every pin within its library's limits | func: setup +10.8 ps SS (+13.8 at the top's own registers), +174.0 ps FF, hold +6.7 ps FF (each slice; +8.4 at the top), +27.6 ps SS; shift: setup +215.7 ps SS, +2,306.1 ps FF, hold +6.7 ps FF; TNS 0; no pin over its slew or capacitance limit (worst slew 311.5 ps SS, 296.9 ps FF) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 360.5 to 484.5 ps (skew 124.1), at all 34,625 registers 323.3 to 484.5 ps (161.3), `hclk` 86.9 to 104.2 ps (17.3); FF: 222.9 to 298.7 ps (75.8), 197.4 to 298.7 ps (101.3), `hclk` 52.6 to 64.2 ps (11.6) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
+| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.4 | 66de3a2 |
+| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.4 | 66de3a2 |
+| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 66de3a2 |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.4 | 66de3a2 |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -120,38 +109,40 @@ rate (one idle cycle in 126, 1.19 Gpps at 1.2 GHz), a new flow in one packet of 
 at random, each new flow inspected and installed 16 to 48 cycles later with no
 backpressure, so installs follow the inspection engine's output, and all 576 bits of the
 neighbour's bus random every cycle. The run also reads every counter word over AHB
-throughout, which the definition does not ask for, so its power (194.0 mW for the whole
-block, of which 36.6 mW in each slice) is slightly high.
+throughout, which the definition does not ask for, so its power (194.5 mW for the whole
+block in release 1.4, of which 36.6 mW in each slice) is slightly high.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit **c39c115**, and both levels are **signed off** in it. Every figure
+Release 1.4 is commit **66de3a2**, and both levels are **signed off** in it. Every figure
 of the targets table above comes from that commit, built once from a fresh clone with
-an empty `build/` (run rel-1.3, record `runs/release-1.3.rst`):
+an empty `build/` (run rel-1.4, record `runs/release-1.4.rst`):
 
 | step | result | wall time |
 |---|---|---|
-| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 4 h 42 min (both flows at 8 threads, the slice's sign-off beside the top's flow at 6; other runs beside it, see the record) |
-| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 54 min (4 threads, beside the top's flow) |
-| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 81 min (4 threads, beside the top's sign-off, the checks and the hand-off) |
-| `make handoff`, `make handoff-check` | every view of both levels written, each Liberty view with its inputs' constraint tables and 200 ps budget; the top's Liberty against flat timing within the margins that the integration notes ask for (runs/handoff-liberty-check.rst) | 13.8 min and 11.0 min |
-| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 27 min |
-| `make checks-bad` | every project check refused its bad input, the new flat slew case included | 29 min |
+| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 2 h 53 min (both flows at 8 threads, the slice's sign-off beside the top's flow; other runs beside it, see the record) |
+| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 27 min (4 threads, beside the top's flow) |
+| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 55 min (4 threads, beside the top's sign-off, the checks, the hand-off and `make checks-bad`) |
+| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing at SS and FF: inputs within 0.05 ps, outputs other than the bus within 3.9 ps late, bus outputs up to 19.0 ps early at FF, within the margins that the integration notes now ask for (runs/handoff-liberty-check.rst) | 7.4 min, 7.9 min at SS and 6.2 min at FF |
+| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 15 min |
+| `make checks-bad` | every project check refused its bad input | 20 min |
 
-At release, peak power (the `workload` run, see Peak power) is 194.0 mW for the block,
-36.6 mW of it in each slice. Static IR at that power is VDD 1.603% and VSS 1.856% at the
+At release, peak power (the `workload` run, see Peak power) is 194.5 mW for the block,
+36.6 mW of it in each slice. Static IR at that power is VDD 1.604% and VSS 1.856% at the
 top (limit 2.0%) and 0.311% and 0.264% in a slice (0.4%); `scripts/ir_sum` gives
-2.392% and 2.650% for the two levels together at 1.25 times peak (3%). The open items
+2.393% and 2.651% for the two levels together at 1.25 times peak (3%). The open items
 below go out with the release.
 
-Release 1.3 replaces release 1.2 (commit 6ae028a, run rel-1.2, `runs/release-1.2.rst`),
-which the sign-off command passed on both levels, but in which 154 pins inside the slices
-are over the library's 320 ps slew at SS (run flat-1.2), a miss that only the flat check
-added at c39c115 sees. Its slice is release 1.2's, byte for byte in its netlist and
-layout; its views carry the input budget. Its top was laid out again on those views
-(trial top-18, the same netlist byte for byte). Release 1.2 had replaced release 1.1
-(commit 5c1d47f, `runs/release-1.1.rst`), whose slices' clock pins hung on leaves up to
-41 um away (flat hold +4.1 ps inside `u_slice0`, run flat-1.1), and release 1.0 (commit
+Release 1.4 replaces release 1.3 (commit c39c115, run rel-1.3, `runs/release-1.3.rst`),
+which the sign-off command passed on both levels, but which held no limit on the top's
+output edges: 63 of its 843 outputs read over 200 ps at SS, `scan_out[3]` 436.7 ps. Its
+slice is release 1.3's, byte for byte in its netlist and layout, and its top was laid out
+again with the output buffers (trial top-21, the same netlist byte for byte). Release 1.3
+had replaced release 1.2 (commit 6ae028a, `runs/release-1.2.rst`), in which 154 pins
+inside the slices are over the library's 320 ps slew at SS (run flat-1.2), a miss that
+only the flat check added at c39c115 sees. Release 1.2 had replaced release 1.1 (commit
+5c1d47f, `runs/release-1.1.rst`), whose slices' clock pins hung on leaves up to 41 um
+away (flat hold +4.1 ps inside `u_slice0`, run flat-1.1), and release 1.0 (commit
 c4b30a2, `runs/release-1.0.rst`) was signed off with the top's hold at FF at +1.9 ps.
 
 ## RTL freeze
@@ -180,7 +171,7 @@ reason from a report, a review or a failing test.
   layout the leaves of three slices stood 31 to 41 um from their pins and flat hold
   inside `u_slice0` was +4.1 ps at FF (run flat-1.1). The top's flow now keeps each
   pin's leaf within 10 um (`flow/fvc_top/post_cts.tcl`), and flat timing reads +6.7 ps
-  inside each slice (run rel-1.3). Only flat timing would catch a regression. It now fails
+  inside each slice (run rel-1.4). Only flat timing would catch a regression. It now fails
   when hold at FF falls under the 6 ps aim, so such a fall stops `make checks`.
 - A slice's inputs are held to their 200 ps transition budget by the top's sign-off
   through the slice's Liberty view, and the pins inside the slice to the library's limits
@@ -188,12 +179,20 @@ reason from a report, a review or a failing test.
   still drives its inputs from a BUFx4, so its own figures for paths from its inputs are
   those at a fast edge; the top reads them at the real edge from the view's tables. The
   ECO mends slew misses by the driver's threshold voltage against each limit itself, with
-  no margin; the top's worst slew at SS is 291.4 ps against 320 (run rel-1.3).
-- The top's Liberty view is optimistic at its outputs, by up to 12.5 ps late and 24.1 ps
-  early at SS (run rel-1.3, runs/handoff-liberty-check.rst). The integration notes ask
-  the chip for 15 ps and 25 ps of margin there, and keep 8 ps on the install inputs,
-  which now read within 0.05 ps (7.1 ps in release 1.1, 5.9 ps of it from reading each
-  level's SPEF on its own).
+  no margin; the top's worst slew at SS is 311.5 ps against 320, at an ICG enable in
+  `u_dispatch` (run rel-1.4; 291.4 ps in release 1.3).
+- The top's Liberty view is optimistic at its outputs (run rel-1.4,
+  runs/handoff-liberty-check.rst). The bus outputs read up to 16.5 ps early at SS and
+  19.0 ps at FF (`nbr_out_data[286]`), because their BUFx6f drives the M7 wire across a
+  slice and the view lumps that wire into the pin's load; the other outputs, whose own
+  buffer stands by the pin, read within 3.9 ps. On the early side the view is up to
+  25.1 ps late at SS (`insp_handle[15]`), since each arc's early figure comes from the
+  late analysis. The integration notes ask the chip for 25 ps of setup margin on the bus
+  outputs, 15 ps on the others and 30 ps of hold margin on every output, or for flat
+  timing, and keep 8 ps on the install inputs, which read within 0.05 ps. A buffer of
+  each bus output's own at the north edge, in the rows between the slices and the die
+  edge, would take the wire out of the arc; it has not been tried, since the bus guides
+  and the reserved M7 tracks would have to reach it.
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   stays a survivor in the sign-off's record, since the top-level bench cannot see it.
   `make formal` proves it changes no slice output while BIST reads only addresses
@@ -206,21 +205,17 @@ reason from a report, a review or a failing test.
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
-  is the one that counts, and it passes in rel-1.3.
-- In release 1.3 no limit holds the edge at the top's output ports: its constraints set
-  none, and the libraries' limits apply to cell pins only. `scan_out[3]` reads 436.7 ps at
-  SS into its 10 fF load and `fwd_verdict[30]` 314.3 ps (run rel-1.3). The flow after the
-  release sets a 200 ps limit (see After release 1.3), which trial top-21 meets and no
-  clean build has yet run.
-- With the bus outputs' buffers made BUFx6f (trial top-19), the top's Liberty view reads
-  those outputs up to 21.6 ps early against flat timing at SS (`nbr_out_data[276]`),
-  over the 15 ps of setup margin that the integration notes ask for at the outputs; the
-  other outputs come within 1.9 ps (`runs/top-19-output-edges.rst`).
+  is the one that counts, and it passes in rel-1.4.
+- The bus inputs' 58 ps of hold margin at the tree (`flow/fvc_top/post_cts.tcl`) was
+  chosen from two trials, not derived: at 46 ps trial top-19 missed hold at FF by 0.3 ps
+  at a bus input, and at 58 ps trial top-20 held +10.0 ps. Release 1.4 holds +8.5 ps at
+  FF at `nbr_in_data[461]` (run rel-1.4). Another placement may read a few picoseconds
+  less; flat timing's 6 ps aim would then stop `make checks`.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
 - The design is over the plan's size at both levels (slice 29,736 synthesized cells;
-  top 34,090 placed cells, fill left out), within the specification's limits of 46,000
+  top 34,513 placed cells, fill left out), within the specification's limits of 46,000
   and 36,000.
 
 ## Tools
