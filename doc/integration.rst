@@ -342,7 +342,7 @@ capacitance, and each arc's early figure comes from the late analysis. The chip 
 time the block's outputs flat, or keep 25 ps of setup margin on the bus outputs
 (``nbr_out_*``), 15 ps on the other outputs, 30 ps of hold margin on every output, and
 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). On
-release 1.4 the bus outputs, whose buffers drive their M7 wire across a slice, read up
+release 1.4 the bus outputs, whose buffers drive about 133 um of M7 to the pin, read up
 to 16.5 ps early at SS and 19.0 ps at FF; every other output reads within 3.9 ps on the
 late side, since its own buffer stands by its pin; the early side reads up to 25.1 ps
 late at SS (``insp_handle[15]``). The install inputs agree within 0.05 ps; the 8 ps on

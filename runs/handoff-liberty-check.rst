@@ -209,8 +209,10 @@ Every input group agreed within 0.05 ps at both corners. With the buffer by the
 pin, the late side of every output but the bus now agrees within 3.9 ps (12.5 ps
 in release 1.3): the wire that the view lumps into the pin's load is at most
 about 20 um long. The bus outputs still read up to 16.5 ps early at SS and 19.0 ps
-at FF (``nbr_out_data[286]``), because their buffer drives the wire across the
-slice; the stronger ``BUFx6f`` makes its own delay a larger part of the arc
+at FF (``nbr_out_data[286]``), because their buffer drives about 133 um of M7
+from the arm's edge to the pin, over a slice or, for the bits at the channel's
+x, up the channel (``nbr_out_data[286]`` is one of these, with 10.2 um of M6
+besides); the stronger ``BUFx6f`` makes its own delay a larger part of the arc
 (top-19 read 21.6 ps on another placement). That is over the 15 ps of setup
 margin asked until release 1.3, and the early side's 25.1 ps at SS
 (``insp_handle[15]``) is 0.1 ps over the 25 ps of hold margin. From release 1.4

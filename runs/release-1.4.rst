@@ -150,7 +150,7 @@ HANDOFF_CHECK_CORNER=fast`` (6 min 12 s) gave the bus outputs' late difference
 as -19.0 ps (``nbr_out_data[286]``) and every other output's within 3.1 ps.
 With a buffer by each pin, the outputs other than the bus read within 3.9 ps of
 flat timing on the late side (12.5 ps in release 1.3). The bus outputs' buffers
-still drive their M7 wire across a slice, which the view lumps into the pin's
+still drive about 133 um of M7 wire to the north edge, which the view lumps into the pin's
 load, so they read up to 19.0 ps early, over the 15 ps of setup margin that the
 integration notes asked for until now; the early side reads up to 25.1 ps late
 (``insp_handle[15]``), 0.1 ps over the 25 ps of hold margin asked. The

@@ -183,16 +183,20 @@ reason from a report, a review or a failing test.
   `u_dispatch` (run rel-1.4; 291.4 ps in release 1.3).
 - The top's Liberty view is optimistic at its outputs (run rel-1.4,
   runs/handoff-liberty-check.rst). The bus outputs read up to 16.5 ps early at SS and
-  19.0 ps at FF (`nbr_out_data[286]`), because their BUFx6f drives the M7 wire across a
-  slice and the view lumps that wire into the pin's load; the other outputs, whose own
+  19.0 ps at FF (`nbr_out_data[286]`), because their BUFx6f drives the M7 wire to the
+  north edge, over a slice or up the channel, and the view lumps that wire into the
+  pin's load; the other outputs, whose own
   buffer stands by the pin, read within 3.9 ps. On the early side the view is up to
   25.1 ps late at SS (`insp_handle[15]`), since each arc's early figure comes from the
   late analysis. The integration notes ask the chip for 25 ps of setup margin on the bus
   outputs, 15 ps on the others and 30 ps of hold margin on every output, or for flat
   timing, and keep 8 ps on the install inputs, which read within 0.05 ps. A buffer of
-  each bus output's own at the north edge, in the rows between the slices and the die
-  edge, would take the wire out of the arc; it has not been tried, since the bus guides
-  and the reserved M7 tracks would have to reach it.
+  each bus output's own at the north edge would take the wire out of the arc, but the
+  floorplan has no rows there: the slices reach 2.3 um from the die edge, and above
+  y = 290 um rows exist only in the channel (x 146.2 to 156.1 um), so all but a few bus
+  bits would need a new floorplan. Each bus output's wire is about 133 um of M7 from its
+  buffer at the arm's edge to its pin; `nbr_out_data[286]`, the worst, also has 10.2 um
+  of M6 (read from the rel-1.4 database by an OpenROAD session of our own, not committed).
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   stays a survivor in the sign-off's record, since the top-level bench cannot see it.
   `make formal` proves it changes no slice output while BIST reads only addresses
