@@ -158,9 +158,11 @@ input in the same cycle, so no path runs through the block from an input to an o
 Inside the block, the slices' ports are timed against the slice's own mean clock arrival,
 while the top's registers on the other side are clocked later. The table gives the hold
 each slice output needs after the slice's mean, from the top tree's arrivals measured
-flat on top-09 (``scripts/flat_timing final``). The slice's inputs need none, because the
-top launches them at most 9.9 ps before the slice's mean, well inside a flop's
-clock-to-output. The top's flow meets these budgets by hold repair on the top's side.
+flat in release 1.4 (run rel-1.4, ``scripts/flat_timing final``). The slice's inputs need
+none, because the top launches them at most 15.8 ps before the slice's mean (``req_*`` at
+SS), well inside a flop's clock-to-output. The top's flow meets these budgets by hold
+repair on the top's side, and flat timing shows them met (hold at the top's registers
++8.4 ps at FF, +27.6 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -169,23 +171,23 @@ clock-to-output. The top's flow meets these budgets by hold repair on the top's 
      - Top registers after the slice's clock pin (SS / FF)
      - Hold needed after the slice's mean (SS / FF)
    * - ``bist_fail``
-     - 247 to 280 ps / 147 to 175 ps
-     - 98.0 ps / 71.5 ps
+     - 253.6 to 270.3 ps / 157.8 to 172.4 ps
+     - 76.0 ps / 57.7 ps
    * - ``fwd_*``
-     - 126 to 278 ps / 78 to 170 ps
-     - 94.0 ps / 60.9 ps
+     - 123.5 to 277.5 ps / 77.7 to 178.0 ps
+     - 79.0 ps / 59.3 ps
    * - ``miss_*``
-     - 119 to 267 ps / 68 to 163 ps
-     - 88.8 ps / 57.9 ps
+     - 133.0 to 287.9 ps / 81.2 to 175.7 ps
+     - 75.8 ps / 59.4 ps
    * - ``req_space``
-     - 237 to 263 ps / 140 to 162 ps
-     - 78.0 ps / 55.3 ps
+     - 240.9 to 259.5 ps / 145.1 to 158.5 ps
+     - 56.3 ps / 41.0 ps
    * - ``ins_space``
-     - 246 to 263 ps / 146 to 161 ps
-     - 76.4 ps / 53.9 ps
+     - 252.5 to 259.5 ps / 155.0 to 161.5 ps
+     - 60.3 ps / 44.6 ps
    * - ``scan_out``
-     - 246 to 263 ps / 146 to 160 ps
-     - 72.1 ps / 48.3 ps
+     - 253.2 to 258.0 ps / 152.5 to 158.9 ps
+     - 55.8 ps / 36.8 ps
 
 Pins and layers
 ---------------

@@ -240,7 +240,7 @@ package rumur.
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then `make checks` |
 | `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing with its 6 ps hold aim at FF and every pin within its library's slew and capacitance limits, scan flush); `make checks-bad` shows each failing on a bad input |
-| `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each Liberty view's constraints as tables over the input transition up to the 200 ps budget; `make handoff-check` compares the top's Liberty with flat timing, at an input transition that `HANDOFF_CHECK_TRANSITION` gives |
+| `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each Liberty view's constraints as tables over the input transition up to the 200 ps budget; `make handoff-check` compares the top's Liberty with flat timing at SS (at FF with `HANDOFF_CHECK_CORNER=fast`), at an input transition that `HANDOFF_CHECK_TRANSITION` gives |
 | `make mbist-netlist` | the bench's `mbist` run on the final netlists, clean and with planted faults; `make mbist-netlist-bad` shows it refusing bad logs |
 | `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
 | `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
