@@ -59,7 +59,8 @@ project check refuse its bad input. The sign-off figures are recorded in
 ee41850 (see below).
 
 `make ci` passed 10 of 10 in a fresh clone of 66de3a2 with an empty HOME (9 minutes 36
-seconds, beside the release build). Earlier: 10 of 10 at 71be3b3 (release 1.3's flow
+seconds, beside the release build), and again at 454cf00, which changes documents only
+(10 minutes 11 seconds). Earlier: 10 of 10 at 71be3b3 (release 1.3's flow
 files), and 9 of 9 at 9a177d7, which made the unit benches of the slice and of the top's
 units read the MBIST fail flags after a core reset (design review K3) and flat timing
 fail on hold at FF under the 6 ps aim (K16), and at 4648de1, which added the proof of the
