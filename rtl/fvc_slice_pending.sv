@@ -1,6 +1,7 @@
 // Pending-flow table and the release engine that walks the draining entries' holding queues.
 module fvc_slice_pending #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES    = 16,
+  parameter int DRAIN_TURN = 4  // releases per entry while another entry drains
 ) (
   input  logic               clk,
   input  logic               clear,
@@ -59,6 +60,9 @@ module fvc_slice_pending #(
   logic [31:0]        current_verdict;
   logic [7:0]         head_now;
   logic               free_now;
+  logic [$clog2(DRAIN_TURN)-1:0] turn_count_q;
+  logic               others_draining_q;
+  logic               rotate;
 
   // PRIORITY PICK
   // A prefix OR in doubling steps keeps the pick to a few levels instead of a ripple.
@@ -192,10 +196,30 @@ module fvc_slice_pending #(
   assign free_now = current_valid & ~read_q & (current_head == current_tail) & ~|(current & hold_select) & ~(append & |(current & pointer_select));
   assign freeing = {ENTRIES{free_now}} & current;
 
+  // TURNS
+  // The engine leaves an entry after DRAIN_TURN releases whenever another entry drains, and comes back to
+  // it in round-robin order. Without this, appends to the current entry keep its queue from emptying
+  // and every other draining entry waits without bound.
+  assign rotate = release_read & (turn_count_q == DRAIN_TURN - 1) & others_draining_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      turn_count_q <= '0;
+      others_draining_q <= 1'b0;
+    end else begin
+      others_draining_q <= |(draining & ~current);
+      if (!current_valid) begin
+        turn_count_q <= '0;
+      end else if (release_read) begin
+        turn_count_q <= turn_count_q + 1'b1;
+      end
+    end
+  end
+
   // NEXT ENTRY TO DRAIN
   // Round robin from the entry last served, so that installs to low entries cannot starve a high one.
   // The mask and the pick are registered, and a pick is taken only if its entry is still draining.
-  // That costs an idle cycle after each free but keeps the search off the engine's own loop.
+  // That costs an idle cycle after each free or turn but keeps the search off the engine's own loop.
   always_ff @(posedge clk) begin
     if (clear) begin
       after_q <= '0;
@@ -225,7 +249,7 @@ module fvc_slice_pending #(
     end else begin
       read_q <= release_read;
       read_address_q <= release_address;
-      if (free_now) begin
+      if (free_now || rotate) begin
         current_valid <= 1'b0;
       end else if (!current_valid && (draining & pick_q) != '0) begin
         current_valid <= 1'b1;

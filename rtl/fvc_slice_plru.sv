@@ -10,10 +10,27 @@ module fvc_slice_plru (
 
   // Bit 0 points to the older half, bit 1 to the older of ways 0 and 1, bit 2 to the older of ways 2 and 3.
   logic [2:0]   tree [256];
+  logic [2:0]   stored_tree;
   logic [2:0]   read_tree;
   logic [255:0] touch_select;
 
-  assign read_tree = tree[read_set];
+  // READ
+  // A touch of the same set in this cycle is written only at its end, so it is forwarded into the
+  // read. Otherwise an install in S2 would choose its victim without the use of a hit just ahead.
+  assign stored_tree = tree[read_set];
+
+  always_comb begin
+    read_tree = stored_tree;
+    if (touch && touch_set == read_set) begin
+      read_tree[0] = ~touch_way[1];
+      if (touch_way[1]) begin
+        read_tree[2] = ~touch_way[0];
+      end else begin
+        read_tree[1] = ~touch_way[0];
+      end
+    end
+  end
+
   assign lru_way = read_tree[0] ? {1'b1, read_tree[2]} : {1'b0, read_tree[1]};
 
   // TOUCH
