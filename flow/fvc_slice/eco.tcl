@@ -9,8 +9,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# The flow leaves scan_en free so that the chains' hold paths are seen, but
-# both modes hold it constant, so its setup paths are left out here.
+# The flow leaves scan_en free so that the chains' hold paths are seen. Its
+# setup paths at the functional clock are left out, because func holds it
+# low and shift times its switch at 10 ns.
 set_false_path -setup -from [get_ports scan_en]
 
 # A round routes the whole slice again (about 50 minutes), so it starts
