@@ -10,10 +10,12 @@ sources[counters]="rtl/fvc_counters.sv rtl/fvc_sram_counter.sv macros/fakeregfil
 sources[ports]="rtl/fvc_fwd_arbiter.sv rtl/fvc_insp_arbiter.sv rtl/fvc_credit_fifo.sv rtl/fvc_context.sv rtl/fvc_sram_context.sv rtl/fvc_clock_gate.sv macros/icg_model.v macros/fakeram7_128x64.v"
 sources[sram]="rtl/fvc_sram_counter.sv rtl/fvc_sram_context.sv macros/fakeregfile_128x64.v macros/fakeram7_128x64.v"
 sources[latency]="$(ls rtl/*.sv macros/*.v | tr '\n' ' ')"
+sources[registers]="${sources[latency]}"
+sources[one_slice]="${sources[latency]}"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(hash counters ports sram latency latency_icarus)
+  benches=(hash counters ports sram latency latency_icarus registers one_slice)
 fi
 
 status=0
