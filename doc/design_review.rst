@@ -360,9 +360,9 @@ followed, are below.
        release while a queue drains, S1 starts no lookup until the next release. The wait
        is at most 48 + 5k cycles for the k-th held packet.
      - ``backpressure``: 32, 40 and 64 held packets under hits at 125 in 126 cycles and
-       every cycle, worst wait 4k + 4, the hitting flow at 0.77 lookups per cycle during
-       the drain. With the share removed the run fails at k = 5 (300 cycles against 73).
-       ``workload`` keeps 0.9921.
+       every cycle, every held packet within 48 + 5k (260 cycles at k = 64 against 368),
+       the hitting flow at 0.77 lookups per cycle during the drain. With the share removed
+       the run fails at k = 5 (300 cycles against 73). ``workload`` keeps 0.9921.
    * - K3
      - moderate
      - No test made a memory fail, so the BIST fail flags of the slice's tag and verdict

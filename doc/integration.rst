@@ -362,11 +362,13 @@ Software start-up
 
 All accesses must be 32-bit words (``hsize`` 2) at word-aligned addresses. The 64-bit
 sequences share one holding and one sample register, so only one master may run them at a
-time. Each access takes wait states (5 for a ``STATUS`` read, 8 for a counter low-word
-read and 9 for a counter high-word write with no traffic), and a counter access can take
-up to about 90 more behind the forced lookup bubble under full traffic. It costs the
-lookup port at most one cycle, and only after it has waited 256 cycles for a gap in the
-lookups. ``hrdata`` keeps the last result between accesses.
+time. Each access takes wait states. With no traffic and an idle cycle before it, a
+``STATUS`` read takes 5, a counter low-word read 7 to 8 and a counter high-word write 8 to
+9, depending on the phase between the clocks, and a read right behind another transfer
+takes one more. A counter access can take up to about 90 more behind the forced lookup
+bubble under full traffic. It costs the lookup port at most one cycle, and only after it
+has waited 256 cycles for a gap in the lookups. ``hrdata`` keeps the last result between
+accesses.
 
 Not checked
 -----------

@@ -261,7 +261,7 @@ holds one flop and a wire. ``scan_*`` has 4 ns in ``shift``.
    * - ``req_space``
      - out
      - 5
-     - Free places in the 16-place request queue, 0 in reset, initialization and MBIST
+     - Free places in the 16-place request queue
      - 400 ps
    * - ``ins_valid``
      - in
@@ -281,7 +281,7 @@ holds one flop and a wire. ``scan_*`` has 4 ns in ``shift``.
    * - ``ins_space``
      - out
      - 3
-     - Free places in the 4-place install queue, 0 in reset, initialization and MBIST
+     - Free places in the 4-place install queue
      - 400 ps
    * - ``fwd_valid``
      - out
@@ -367,14 +367,16 @@ holds one flop and a wire. ``scan_*`` has 4 ns in ``shift``.
      - 400 ps
 
 ``req_space`` and ``ins_space`` show the queue as of the previous cycle, counting a push
-in that cycle, and the top counts the requests it has sent that they do not show yet. In
-reset, initialization and MBIST the slice holds both at 0 and ``fwd_valid`` and
-``miss_valid`` low. ``req_space`` turns non-zero 259 cycles after ``rst_n`` rises at the
-slice. The ``bist_*`` ports have meaning only while ``bist_mode`` is high. The slice
-starts with 4 credits for each of ``fwd`` and ``miss`` after reset and after MBIST, and
-can spend a credit in the cycle its pulse arrives at the input flop. A request takes 6
-cycles from the slice's input flop to its output flop (input flop in cycle a, a hit's
-``fwd_valid`` in cycle a + 5). ``fvc_slice`` has one parameter, ``PENDING_ENTRIES``
+in that cycle, and the top counts the requests it has sent that they do not show yet. The
+slice holds both at 0, and ``fwd_valid`` and ``miss_valid`` low, from the third ``clk``
+edge at which ``rst_n`` is sampled low, or ``bist_mode`` high, at the slice's pin, until
+the initialization that follows has finished. A result may still leave in the two cycles
+before. ``req_space`` turns non-zero 259 cycles after ``rst_n`` rises at the slice. The
+``bist_*`` ports have meaning only while ``bist_mode`` is high. The slice starts with 4
+credits for each of ``fwd`` and ``miss`` after reset and after MBIST, and can spend a
+credit in the cycle its pulse arrives at the input flop. A request takes 6 cycles from
+the slice's input flop to its output flop (input flop in cycle a, a hit's ``fwd_valid``
+in cycle a + 5). ``fvc_slice`` has one parameter, ``PENDING_ENTRIES``
 (default 16, legal from 16 to 30), and is instantiated without an override.
 
 Lookups and results
@@ -407,8 +409,10 @@ Lookups and results
 * The wait of a held packet is bounded while ``fwd_ready`` stays high and the other
   slices send no forward results. The k-th packet held for a flow (k from 1) leaves on
   the forward port at most 48 + 5k cycles after the transfer of the install that its
-  flow's queue drains on. This holds for any offered load into the slice up to one
-  lookup a cycle, and so at the port's 1.19 Gpps (125 lookups in 126 cycles at 1.2 GHz).
+  flow's queue drains on. Here k counts every packet appended to the flow's entry, also
+  those appended after the install. This holds for any offered load into the slice up to
+  one lookup a cycle, and so at the port's 1.19 Gpps (125 lookups in 126 cycles at
+  1.2 GHz).
   The 48 cycles cover ``INSTALL_SETTLE``, the 8 places of the slice's forward queue and
   the path to the port. Below an offered load of one lookup in two cycles the share
   rarely acts, because the forward queue then has places left over for releases.
@@ -550,13 +554,16 @@ Responses
 
 A transfer is an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high. IDLE and
 BUSY get a zero-wait OKAY. Every transfer takes wait states, because the registers sit in
-the core domain, and its response comes within 128 ``hclk`` cycles. An ERROR response is
-always two cycles, the first with ``hreadyout`` low and the second with it high, and
-``hresp`` high in both. ``hrdata`` holds the result of the last access that reached the
-core until the next one ends: the read data after an OKAY read, and zero after a write or
-a table access refused by the core. ``hresetn`` zeroes it.
+the core domain. An ERROR response is always two cycles, the first with ``hreadyout`` low
+and the second with it high, and ``hresp`` high in both.
 
-.. list-table:: Wait states with no traffic (``ahb`` run)
+``hrdata`` takes the result of an access that reached the core in the ``hclk`` cycle
+before its response (OKAY or ERROR) begins, and keeps it until the next such access. The
+result is the read data of an OKAY read, and zero after a write or a table access refused
+by the core. An ERROR for the size or alignment, or while the slave sees the core in
+reset, comes from the slave itself and leaves ``hrdata`` unchanged. ``hresetn`` zeroes it.
+
+.. list-table:: Wait states with no traffic, over the phase between the clocks (``registers`` unit bench)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -564,23 +571,53 @@ a table access refused by the core. ``hresetn`` zeroes it.
      - Read
      - Write
    * - ``CTRL``, ``STATUS``, ``ID`` and other registers below 0x400
-     - 5 to 6
+     - 5
      - 6
    * - Counter, low word (read samples the table, write fills the holding register)
-     - 8
+     - 7 to 8
      - 6
    * - Counter, high word (read from the sample, write stores the table word)
-     - 5 to 6
-     - 9
+     - 5
+     - 8 to 9
    * - Context, low word
-     - 7
+     - 6 to 7
      - 6
    * - Context, high word
      - 5
-     - 8
+     - 7 to 8
+
+The figures hold for an access after at least one idle cycle, at any phase. The top's
+``registers`` unit bench (``tests/unit/fvc_top_run.sh registers``) runs each kind at every
+phase of ``clk`` against ``hclk`` in 1 ps steps, and the lower figure of a range shows
+only within a few picoseconds of the phases at which the edges of the two clocks meet. A
+read whose address phase falls in the last cycle of the transfer before it takes one more
+wait state, because the slave raises its request only once the previous acknowledge has
+fallen.
 
 A counter access that must wait for a forced lookup bubble takes up to about 90 more wait
 states (95 in all in the ``ahb`` run).
+
+The data phase of a transfer ends within 6 ``hclk`` cycles plus 275 ``clk`` cycles after
+its address phase, at any ratio of the clocks. The bound adds up the handshake:
+
+* The slave raises its request within 1 ``hclk`` cycle and 3 ``clk`` cycles. A write
+  first takes its data, and an access right behind another waits for the previous
+  acknowledge to fall.
+* The core acknowledges within 272 ``clk`` cycles of the request. This is the counter
+  access that waits for its forced bubble (see One class): 5 cycles through the request
+  synchronizer and the register block, 256 cycles of waiting, 4 until the hole reaches the
+  counter pipeline and 7 through the pipeline and back. Every other access takes less.
+* The response ends within 5 ``hclk`` cycles of the acknowledge (up to 3 until the slave
+  sees it, the cycle in which ``hrdata`` first shows the result, and the response).
+
+At the stated clocks the bound is 97 ``hclk`` cycles, so every transfer ends within 128.
+The one exception is the first access after an AHB reset that cut an access already taken
+by the core. The core finishes the cut access before it takes the next one, which can add
+up to 272 ``clk`` cycles (188 ``hclk`` cycles in all at the stated clocks). Under hits at
+line rate with no gap the ``registers`` unit bench measures a longest data phase of 96
+``hclk`` cycles at the stated clocks and 554 with a 5 ns ``clk``. A counter read right
+after an AHB reset of the minimum length, which cut another counter read 10 to 40 ``hclk``
+cycles into its data phase, took 140 to 170 ``hclk`` cycles at the stated clocks.
 
 A transfer gets ERROR, and changes nothing, in these cases:
 
@@ -733,12 +770,12 @@ AHB reset alone
 ~~~~~~~~~~~~~~~
 
 Traffic, counting, initialization and MBIST go on untouched. The slave's side of the
-handshake is cleared and its request falls. An access in progress is not answered. If
-the core had already taken it, it runs to completion there and its result is dropped, so
-a write cut by ``hresetn`` may or may not take effect. It never takes effect twice, and
-its result is never given to a later access. The
-first access after ``hresetn`` ends is served normally. The holding and sample registers
-keep their values.
+handshake is cleared and its request falls. An access in progress is not answered. If the
+core had already taken it, it runs to completion there and its result is dropped, so a
+write cut by ``hresetn`` may or may not take effect. It never takes effect twice, and its
+result is never given to a later access. The first access after ``hresetn`` ends is served
+normally, once the core has finished the cut access (see Responses). The holding and
+sample registers keep their values.
 
 Both resets
 ~~~~~~~~~~~

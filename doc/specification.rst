@@ -767,14 +767,52 @@ A slice spends one issue slot per lookup and two per install. A held packet cost
 descriptor write and a later read but no issue slot. In the workload (one packet per
 cycle, one new flow in eight) each slice sees 1/4 lookup and 1/32 install per cycle, so
 S1 is busy 0.25 + 2/32 = 31% of the time and the block keeps one packet per cycle in and
-out.
+out. With every lookup in one slice, an install costs the port about 2.25 lookup cycles,
+because ``lkp_ready`` waits for 8 free places in the slice's request queue and the queue
+then runs dry for a cycle after about one install in four. The top's ``one_slice`` unit
+bench (``tests/unit/fvc_top_run.sh one_slice``) measures 2.25 at one install in 64 cycles
+and at one in 32.
 
 A single flow at line rate is the hard case. If it has Q packets held and F free
-descriptors when its install arrives, appends continue until the free count falls below
-the drain mark, after which S1 stops and the engine reads every cycle. The entry frees
-about Q + 2 (F - 32) cycles after the install, plus the pipeline. S1 is stopped for the
-last Q + F - 32 of those cycles, and the whole port stalls with it, once per inspection
-of such a flow.
+descriptors when its install arrives, appends continue after the install, and the engine
+can read only in a cycle without one. The release share makes such cycles. After three
+cycles without a release S1 stops, the lookups in S2 to S4 still append for three
+cycles, and the engine then reads in the four cycles before the lookups issued after its
+first release reach S4. In every ten cycles the flow gets six lookups and the engine four
+releases, so the free count falls by one descriptor in about five cycles, and the port
+takes about 0.6 lookups per cycle. The drain stop sets about 5 (F - 40) cycles after the
+install, because about 8 descriptors go in the 14 cycles before the first release. S1 is
+then stopped until the queue is empty, for about Q + F - 32 cycles plus the pipeline, and
+the whole port stalls with it, once per inspection of such a flow.
+
+.. list-table:: One flow offered in every cycle, all to slice 0, times from the install's transfer (``one_slice`` unit bench)
+   :header-rows: 1
+
+   * - Q held at the install
+     - F free
+     - Drain stop after (cycles)
+     - Entry freed after (cycles)
+     - Port stall (cycles)
+   * - 5
+     - 249
+     - 1,052
+     - 1,279
+     - 237
+   * - 30
+     - 224
+     - 931
+     - 1,160
+     - 238
+   * - 60
+     - 194
+     - 781
+     - 1,010
+     - 238
+   * - 120
+     - 134
+     - 481
+     - 710
+     - 238
 
 Queue and credit depths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -803,7 +841,8 @@ We set it at 32, an eighth of the descriptor store. We
 expect the workload to hold far fewer than the 224 packets per slice that would bring the
 free count down to the mark (an estimate until the ``workload`` run measures it), so
 lookups keep issuing through every drain. A flow at line rate reaches it about
-F - 32 cycles after its install, and the stop then lasts until its queue is empty.
+5 (F - 40) cycles after its install (see Throughput), and the stop then lasts until its
+queue is empty.
 
 Verification
 ------------

@@ -90,7 +90,7 @@ slice's `clear_q` mutant (`make formal`, PROVED in 916 s, runs/formal-clear-q.rs
 | flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF; every pin within its library's limits | func: setup +10.8 ps SS (+13.8 at the top's own registers), +174.0 ps FF, hold +6.7 ps FF (each slice; +8.4 at the top), +27.6 ps SS; shift: setup +215.7 ps SS, +2,306.1 ps FF, hold +6.7 ps FF; TNS 0; no pin over its slew or capacitance limit (worst slew 311.5 ps SS, 296.9 ps FF) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
 | clock insertion and skew, flat | reported | SS: `clk` at the top's registers 360.5 to 484.5 ps (skew 124.1), at all 34,625 registers 323.3 to 484.5 ps (161.3), `hclk` 86.9 to 104.2 ps (17.3); FF: 222.9 to 298.7 ps (75.8), 197.4 to 298.7 ps (101.3), `hclk` 52.6 to 64.2 ps (11.6) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
 | scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.4 | 66de3a2 |
-| held packet's wait under hits at line rate | 48 + 5k cycles | worst 4k + 4 (k = 64: 260 of 368 cycles) | bench `backpressure` (signoff) in rel-1.4 | 66de3a2 |
+| held packet's wait under hits at line rate | 48 + 5k cycles | every held packet within it; at k = 64, 260 of 368 cycles | bench `backpressure` (signoff) in rel-1.4 | 66de3a2 |
 | MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 66de3a2 |
 | hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.4 | 66de3a2 |
 | neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
