@@ -409,9 +409,14 @@ Lookups and results
 * The wait of a held packet is bounded while ``fwd_ready`` stays high and the other
   slices send no forward results. The k-th packet held for a flow (k from 1) leaves on
   the forward port at most 48 + 5k cycles after the transfer of the install that its
-  flow's queue drains on. Here k counts every packet appended to the flow's entry, also
-  those appended after the install. This holds for any offered load into the slice up to
-  one lookup a cycle, and so at the port's 1.19 Gpps (125 lookups in 126 cycles at
+  flow's queue drains on, while it is the only entry of its slice draining. Here k counts
+  every packet appended to the flow's entry, also those appended after the install. When
+  other entries of the slice drain too, the bound is 48 + 5k + 22 (D - 1) ceil(k / 4)
+  cycles, where D is the largest number of the slice's entries draining at once between
+  the install and the packet's departure. The slice serves its draining entries in turns
+  of at most four releases, and each other entry's turn takes at most four release places
+  and two cycles to change entries. These bounds hold for any offered load into the slice
+  up to one lookup a cycle, and so at the port's 1.19 Gpps (125 lookups in 126 cycles at
   1.2 GHz).
   The 48 cycles cover ``INSTALL_SETTLE``, the 8 places of the slice's forward queue and
   the path to the port. Below an offered load of one lookup in two cycles the share

@@ -220,9 +220,12 @@ Release engine
 ~~~~~~~~~~~~~~
 
 The release engine walks the queues of draining entries one entry at a time, taking them
-in round-robin order from the entry last served. The pick is registered, which costs an
-idle cycle after each free. The descriptor SRAM has one port, and the appends from S4
-have it first. The engine reads a descriptor in every cycle without an append write,
+in round-robin order from the entry last served. It stays on an entry until the entry is
+freed or, while another entry drains, until it has made ``DRAIN_TURN`` (4) releases from
+it. A turn cannot wait for the queue to empty, because a flow that keeps arriving keeps
+its queue filled and would hold the engine without bound. The pick is registered, which
+costs an idle cycle after each free or turn. The descriptor SRAM has one port, and the
+appends from S4 have it first. The engine reads a descriptor in every cycle without an append write,
 provided a forward place is left over after the lookups' reservations (rule 5). Each read
 sends the held handle to the forward queue with the verdict that the entry holds in that
 cycle and returns the head descriptor to the free map. The next pointer goes from the read
@@ -291,8 +294,9 @@ models under ``make model`` are written against them.
 #. One install per slice is in progress at a time, as described above. Two installs to
    one set therefore never write a verdict row read before the other's write.
 #. The release engine reads a descriptor in every cycle without an append write and with
-   a forward place left over. Lookups keep issuing during a drain, and S1 stops them only
-   under the drain stop and the release share.
+   a forward place left over, and serves the draining entries in turns of at most four
+   releases. Lookups keep issuing during a drain, and S1 stops them only under the drain
+   stop and the release share.
 
 Allocate-and-match loop
 ~~~~~~~~~~~~~~~~~~~~~~~
