@@ -855,7 +855,8 @@ The specification and an SV transaction model (``tb/fvc_model.sv``) come before 
 The top-level testbench checks every output against that model, and the slice is tested in
 place by the same bench. Its runs are listed in ``tb/plusargs.txt``: ``workload``,
 ``latency``, ``install_race``, ``single_flow``, ``overflow``, ``backpressure``,
-``resets``, ``ahb``, ``mbist`` and ``cache``. ``make bench`` runs them all. The bench
+``resets``, ``ahb``, ``mbist``, ``cache``, ``release_turns`` and ``lru_race``.
+``make bench`` runs them all. The bench
 prints ``hit_latency_cycles`` (``latency`` run only), ``bus_latency_cycles``,
 ``lookups_per_cycle`` and ``results_per_cycle``. Two Murphi models, the install and
 release protocol and the slice pipeline cycle by cycle, run under ``make model`` and are

@@ -2885,6 +2885,378 @@ module fvc_tb;
     return 0;
   endfunction
 
+  // RELEASE TURNS
+  // Queues of one slice drain together while the other slices are quiet and fwd_ready stays high.
+  // The k-th held packet of a flow must leave within RELEASE_BASE + RELEASE_STEP * k +
+  // RELEASE_TURN * (D - 1) * ceil(k / RELEASE_TURN_SIZE) cycles of the transfer of its install, where
+  // D is the largest number of the slice's entries draining at one time in that span.
+  localparam int RELEASE_TURN = 22;
+  localparam int RELEASE_TURN_SIZE = 4;
+  localparam int TURN_WAIT = 400;
+
+  int turns_worst_margin = 1000000;
+  int turns_widest = 0;
+  longint turns_checked = 0;
+
+  function automatic int turn_bound(input int k, input int draining);
+    return RELEASE_BASE + RELEASE_STEP * k +
+           RELEASE_TURN * (draining - 1) * ((k + RELEASE_TURN_SIZE - 1) / RELEASE_TURN_SIZE);
+  endfunction
+
+  // Lookups of one flow accepted from first_accept on that did not go to inspection, in acceptance order.
+  function automatic void flow_packets(input logic [319:0] key, input longint first_accept,
+                                       ref int unsigned handles[$]);
+    handles.delete();
+    foreach (accepted_key[handle])
+      if (accepted_key[handle] == key && lookup_accept_cycle[handle] >= first_accept && !went_to_inspection(handle))
+        handles.push_back(handle);
+    handles.sort with (lookup_accept_cycle[item]);
+  endfunction
+
+  function automatic int inspections_since(input logic [319:0] key, input longint first_accept);
+    int count = 0;
+    foreach (accepted_key[handle])
+      if (accepted_key[handle] == key && lookup_accept_cycle[handle] >= first_accept && went_to_inspection(handle))
+        count++;
+    return count;
+  endfunction
+
+  // Every packet of the case's flows against the bound of its flow's install. The held packets of a
+  // flow come first in acceptance order, so k is exact for them. A packet that hits after its
+  // entry has freed is not told apart at the ports and is held to the same bound, which it meets
+  // with room at these rates. The ports do not show D either, so each entry is taken to drain from
+  // its install's transfer to the last departure of its flow, which can only overstate D.
+  task automatic judge_turns(input string what, input logic [319:0] keys[$], input longint opened,
+                             output int first_waits[$], output int worst_margin, output int widest);
+    longint starts[$];
+    longint ends[$];
+    int unsigned handles[$];
+    int owner[$];
+    int rank[$];
+    first_waits.delete();
+    worst_margin = 1000000;
+    widest = 0;
+
+    foreach (keys[f]) begin
+      logic [63:0] signature = signature_of(keys[f]);
+      int unsigned list[$];
+      longint last = 0;
+      flow_packets(keys[f], opened, list);
+      if (!install_accept_cycle.exists(signature)) begin
+        fail($sformatf("%s: flow %0d was never installed", what, f + 1));
+        return;
+      end
+      foreach (list[j]) begin
+        handles.push_back(list[j]);
+        owner.push_back(f);
+        rank.push_back(j + 1);
+        if (fwd_seen_cycle.exists(list[j]) && fwd_seen_cycle[list[j]] > last)
+          last = fwd_seen_cycle[list[j]];
+      end
+      starts.push_back(install_accept_cycle[signature]);
+      ends.push_back(last > install_accept_cycle[signature] ? last : install_accept_cycle[signature]);
+      first_waits.push_back(-1);
+    end
+
+    foreach (handles[i]) begin
+      int f = owner[i];
+      int k = rank[i];
+      longint out;
+      int waited;
+      int draining = 0;
+      int bound;
+      if (!fwd_seen_cycle.exists(handles[i]) || fwd_seen_cycle[handles[i]] < starts[f]) begin
+        fail($sformatf("%s: packet k = %0d of flow %0d never left after its install", what, k, f + 1));
+        continue;
+      end
+      out = fwd_seen_cycle[handles[i]];
+      waited = int'(out - starts[f]);
+
+      // largest overlap in the span, found at its start or at a later install
+      foreach (starts[point]) begin
+        longint at = (starts[point] > starts[f]) ? starts[point] : starts[f];
+        int overlap = 0;
+        if (starts[point] > out)
+          continue;
+        foreach (starts[g])
+          if (starts[g] <= at && ends[g] >= at)
+            overlap++;
+        if (overlap > draining)
+          draining = overlap;
+      end
+
+      bound = turn_bound(k, draining);
+      if (waited > bound)
+        fail($sformatf("%s: packet k = %0d of flow %0d left %0d cycles after its install, bound %0d with D = %0d", what,
+                       k, f + 1, waited, bound, draining));
+      if (bound - waited < worst_margin)
+        worst_margin = bound - waited;
+      if (draining > widest)
+        widest = draining;
+      if (k == 1)
+        first_waits[f] = waited;
+      turns_checked++;
+    end
+    if (worst_margin < turns_worst_margin)
+      turns_worst_margin = worst_margin;
+    if (widest > turns_widest)
+      turns_widest = widest;
+  endtask
+
+  // Two new flows of one slice, one lookup apart, then first_count more of the first and one of the
+  // second, all held. TURN_WAIT cycles later the first is installed and the second offset cycles after.
+  task automatic turns_idle(input int s, input int first_count, input int offset, output int second_wait,
+                            output int worst_margin);
+    logic [319:0] keys[$];
+    int unsigned list[$];
+    int first_waits[$];
+    int widest;
+    longint opened = cycle;
+    longint due;
+    longint spacing;
+    keys.push_back(random_key(s));
+    keys.push_back(random_key(s));
+
+    open_held_flow(keys[0]);
+    open_held_flow(keys[1]);
+    for (int i = 0; i < first_count; i++)
+      send(keys[0], 64);
+    send(keys[1], 64);
+    wait_lookups_sent();
+    wait_held(signature_of(keys[0]));
+    wait_held(signature_of(keys[1]));
+    wait_cycles(TURN_WAIT);
+
+    due = cycle + 2;
+    release_flow(signature_of(keys[0]), due);
+    release_flow(signature_of(keys[1]), due + offset);
+    drain();
+
+    spacing = install_accept_cycle[signature_of(keys[1])] - install_accept_cycle[signature_of(keys[0])];
+    if (spacing != offset)
+      fail($sformatf("slice %0d: the two installs were transferred %0d cycles apart, not %0d", s, spacing, offset));
+    foreach (keys[f])
+      if (inspections_since(keys[f], opened) != 1)
+        fail($sformatf("slice %0d: flow %0d went to inspection %0d times", s, f + 1, inspections_since(keys[f], opened)));
+    flow_packets(keys[0], opened, list);
+    if (list.size() != first_count)
+      fail($sformatf("slice %0d: %0d packets held for the first flow, expected %0d", s, list.size(), first_count));
+    judge_turns($sformatf("slice %0d, %0d held then 1 held %0d cycles later", s, first_count, offset), keys, opened,
+                first_waits, worst_margin, widest);
+    second_wait = first_waits[1];
+  endtask
+
+  // 12 packets of the first flow and 3 of the second are held. The first flow is then offered every
+  // spacing cycles for 5,000 cycles, installed 11 cycles after that starts, and the second flow 4
+  // cycles after the first.
+  task automatic turns_stream(input int s, input int spacing);
+    logic [319:0] keys[$];
+    int first_waits[$];
+    int worst_margin;
+    int widest;
+    int unsigned stream_first;
+    int unsigned stream[$];
+    longint opened = cycle;
+    longint start;
+    longint from;
+    keys.push_back(random_key(s));
+    keys.push_back(random_key(s));
+
+    open_held_flow(keys[0]);
+    open_held_flow(keys[1]);
+    for (int i = 0; i < 12; i++)
+      send(keys[0], 64);
+    for (int i = 0; i < 3; i++)
+      send(keys[1], 64);
+    wait_lookups_sent();
+    wait_held(signature_of(keys[0]));
+    wait_held(signature_of(keys[1]));
+    wait_cycles(TURN_WAIT);
+
+    from = cycle;
+    start = cycle + 4;
+    for (int i = 0; i < 5000 / spacing; i++)
+      send(keys[0], 64, start + spacing * i);
+    release_flow(signature_of(keys[0]), start + 10);
+    release_flow(signature_of(keys[1]), start + 14);
+
+    // the offer ends after 5,000 cycles, whatever was accepted
+    while (cycle < start + 5000)
+      @(posedge clk);
+    while (lookup_queue.size() > (lookup_presented ? 1 : 0))
+      void'(lookup_queue.pop_back());
+    wait_lookups_sent();
+    drain();
+
+    stream_first = first_lookup_after(keys[0], from);
+    if (install_accept_cycle[signature_of(keys[0])] - lookup_accept_cycle[stream_first] != 11 ||
+        install_accept_cycle[signature_of(keys[1])] - install_accept_cycle[signature_of(keys[0])] != 4)
+      fail($sformatf("slice %0d: installs transferred %0d and %0d cycles after the offer started, not 11 and 15", s,
+                     install_accept_cycle[signature_of(keys[0])] - lookup_accept_cycle[stream_first],
+                     install_accept_cycle[signature_of(keys[1])] - lookup_accept_cycle[stream_first]));
+    foreach (keys[f])
+      if (inspections_since(keys[f], opened) != 1)
+        fail($sformatf("slice %0d: flow %0d went to inspection %0d times", s, f + 1, inspections_since(keys[f], opened)));
+    judge_turns($sformatf("slice %0d, stream every %0d cycles", s, spacing), keys, opened, first_waits, worst_margin,
+                widest);
+    flow_packets(keys[0], from, stream);
+    $display("release turns: first flow offered every %0d cycles, %0d of its lookups accepted in 5,000 cycles: second flow's first packet left %0d cycles after its install (bound %0d), worst margin %0d, D up to %0d",
+             spacing, stream.size(), first_waits[1], turn_bound(1, 2), worst_margin, widest);
+  endtask
+
+  task automatic test_release_turns();
+    int second_wait;
+    int worst_margin;
+    int sweep_worst = 1000000;
+    int sweep_count = 0;
+    int sweep_second = 0;
+    fwd_ready_rate = 100;
+
+    // case A at 74 held packets, second install 1 to 3 cycles after the first
+    for (int offset = 1; offset <= 3; offset++) begin
+      turns_idle(offset % SLICES, 74, offset, second_wait, worst_margin);
+      $display("release turns: 74 held, second install %0d cycles later: its packet left %0d cycles after its install (bound %0d), worst margin %0d",
+               offset, second_wait, turn_bound(1, 2), worst_margin);
+    end
+
+    // case A over 60 to 159 held packets
+    for (int count = 60; count <= 159; count++) begin
+      turns_idle(count % SLICES, count, 1 + count % 3, second_wait, worst_margin);
+      $display("release turns: %0d held, second install %0d cycles later: its packet left %0d cycles after its install",
+               count, 1 + count % 3, second_wait);
+      if (worst_margin < sweep_worst) begin
+        sweep_worst = worst_margin;
+        sweep_count = count;
+      end
+      if (second_wait > sweep_second)
+        sweep_second = second_wait;
+    end
+    $display("release turns: 60 to 159 held, second flow's packet left at most %0d cycles after its install (bound %0d), worst margin %0d at %0d held",
+             sweep_second, turn_bound(1, 2), sweep_worst, sweep_count);
+
+    // case B, the first flow offered every other cycle and every cycle
+    turns_stream(1, 2);
+    turns_stream(2, 1);
+
+    $display("release turns: %0d packets checked, worst margin %0d cycles, D up to %0d", turns_checked,
+             turns_worst_margin, turns_widest);
+  endtask
+
+  // PSEUDO-LRU AGAINST A CLOSE INSTALL
+  // Flows A to D fill ways 0 to 3 of one set with every event INSTALL_SETTLE apart or more, which
+  // leaves the bits pointing at way 0. A hit of B and an install of a new flow E then come offset
+  // cycles apart, E's way choice in S3 one cycle after B's hit at an offset of 4. After a lookup of C
+  // and an install of a new flow F, every flow is looked up once. Either order of B's use and E's
+  // choice is correct. E first takes way 0 and F evicts E. B first moves the bits to way 2, so E
+  // evicts C and F evicts A. F never evicts B.
+  localparam int LRU_SPACING = INSTALL_SETTLE + 8;
+
+  task automatic lru_race(input int s, input int set, input int offset, output int order);
+    logic [319:0] keys[6];
+    logic [63:0] signatures[6];
+    bit probe_missed[6];
+    int unsigned handle_b;
+    int unsigned handle_c;
+    longint a;
+    longint probe_from;
+    string seen = "";
+    for (int f = 0; f < 6; f++) begin
+      bit fresh;
+      do begin
+        keys[f] = random_key(s, set);
+        signatures[f] = signature_of(keys[f]);
+        fresh = 1;
+        for (int g = 0; g < f; g++)
+          if (signatures[g][63:10] == signatures[f][63:10])
+            fresh = 0;
+      end while (!fresh);
+    end
+
+    // fill
+    for (int f = 0; f < 4; f++) begin
+      send(keys[f], 64);
+      drain();
+      wait_cycles(LRU_SPACING);
+    end
+
+    // B's hit against E's install
+    a = cycle + 10;
+    send(keys[1], 64, a);
+    schedule_install(signatures[4], verdict_of(signatures[4]), a + offset - 1);
+    wait_lookups_sent();
+    while (install_queue.size() > 0 || install_presented)
+      @(posedge clk);
+    handle_b = first_lookup_after(keys[1], a - 2);
+    if (install_accept_cycle[signatures[4]] - lookup_accept_cycle[handle_b] != offset)
+      fail($sformatf("slice %0d set %0d: E installed %0d cycles after B's lookup, not %0d", s, set,
+                     install_accept_cycle[signatures[4]] - lookup_accept_cycle[handle_b], offset));
+
+    // C, then F, then every flow
+    wait_cycles(LRU_SPACING);
+    hold_flows[signatures[2]] = 1;
+    send_and_wait(keys[2], handle_c);
+    wait_cycles(LRU_SPACING);
+    schedule_install(signatures[5], verdict_of(signatures[5]), cycle + 1);
+    while (install_queue.size() > 0 || install_presented)
+      @(posedge clk);
+    wait_cycles(LRU_SPACING);
+    probe_from = cycle;
+    for (int f = 0; f < 6; f++)
+      send(keys[f], 64);
+    wait_lookups_sent();
+    wait_cycles(60);
+    if (held_installs.exists(signatures[2]))
+      release_flow(signatures[2], cycle + 1);
+    hold_flows.delete(signatures[2]);
+    drain();
+
+    if (!went_forward(handle_b))
+      fail($sformatf("slice %0d set %0d: B's lookup against the install did not hit", s, set));
+    for (int f = 0; f < 6; f++) begin
+      probe_missed[f] = went_to_inspection(first_lookup_after(keys[f], probe_from));
+      if (probe_missed[f])
+        seen = {seen, $sformatf(" %c", 8'(65 + f))};
+    end
+    if (went_to_inspection(handle_c))
+      seen = {seen, " after C missed"};
+    if (!went_to_inspection(handle_c) && probe_missed[0] && !probe_missed[1] && !probe_missed[2] && !probe_missed[3] &&
+        probe_missed[4] && !probe_missed[5])
+      order = 1;
+    else if (went_to_inspection(handle_c) && probe_missed[0] && !probe_missed[1] && !probe_missed[2] &&
+             !probe_missed[3] && !probe_missed[4] && !probe_missed[5])
+      order = 2;
+    else begin
+      order = 0;
+      if (probe_missed[1])
+        seen = {seen, " (F evicted B)"};
+      fail($sformatf("slice %0d set %0d, E's install %0d cycles from B's hit: flows missing at the end:%s, which no order of B's hit and E's way choice gives",
+                     s, set, offset, seen));
+    end
+  endtask
+
+  task automatic test_lru_race();
+    bit used[SLICES][SETS];
+    int order;
+    engine_latency_min = LRU_SPACING;
+    engine_latency_max = LRU_SPACING;
+    for (int round = 0; round < 17; round++) begin
+      int s = round % SLICES;
+      int offset = (round < SLICES) ? 4 : round - SLICES - 4;
+      int set;
+      string outcome = "no order fits";
+      do
+        set = $urandom_range(SETS - 1);
+      while (used[s][set]);
+      used[s][set] = 1;
+      lru_race(s, set, offset, order);
+      if (order == 1)
+        outcome = "E chose first, F evicted E";
+      else if (order == 2)
+        outcome = "B's use came first, E evicted C and F evicted A";
+      $display("lru race: slice %0d set %0d, E's install %0d cycles from B's hit: %s", s, set, offset, outcome);
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2897,6 +3269,8 @@ module fvc_tb;
       "ahb": test_ahb();
       "mbist": test_mbist();
       "cache": test_cache();
+      "release_turns": test_release_turns();
+      "lru_race": test_lru_race();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2939,6 +3313,7 @@ module fvc_tb;
     case (test_name)
       "workload": watchdog_cycles = 120000;
       "resets": watchdog_cycles = 200000;
+      "release_turns": watchdog_cycles = 300000;
       default: watchdog_cycles = 150000;
     endcase
     reset_both();

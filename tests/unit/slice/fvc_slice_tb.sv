@@ -8,6 +8,7 @@ module fvc_slice_tb;
   typedef struct {
     key_t signature;
     int   handle;
+    int   due;
   } lookup_t;
 
   typedef struct {
@@ -148,7 +149,7 @@ module fvc_slice_tb;
   always @(negedge clk) begin
     req_valid <= 1'b0;
     lookup_sent_last <= 1'b0;
-    if (rst_n && lookups.size() != 0 && int'(req_space) > int'(lookup_sent_last) && ($urandom_range(99) >= lookup_gap_percent)) begin
+    if (rst_n && lookups.size() != 0 && lookups[0].due <= cycle && int'(req_space) > int'(lookup_sent_last) && ($urandom_range(99) >= lookup_gap_percent)) begin
       lookup_t item;
       item = lookups.pop_front();
       req_valid <= 1'b1;
@@ -160,10 +161,11 @@ module fvc_slice_tb;
     end
   end
 
-  task automatic queue_lookup(key_t signature);
+  task automatic queue_lookup(key_t signature, int due = 0);
     lookup_t item;
     item.signature = signature;
     item.handle = next_handle;
+    item.due = due;
     handle_signature[next_handle] = signature;
     if (!flow_sequence.exists(signature)) begin
       flow_sequence[signature] = 0;
@@ -449,20 +451,22 @@ module fvc_slice_tb;
     clocks(20);
   endtask
 
+  // Handles below oldest_open are done or forgotten, so the scans start there.
+  int oldest_open = 1;
+
   function automatic bit all_done();
-    foreach (handle_done[h]) begin
-      if (!handle_done[h]) begin
-        return 1'b0;
-      end
+    while (oldest_open < next_handle && (!handle_done.exists(oldest_open) || handle_done[oldest_open])) begin
+      oldest_open++;
     end
-    return 1'b1;
+    return oldest_open >= next_handle;
   endfunction
 
   function automatic int pending_handles();
     int count;
     count = 0;
-    foreach (handle_done[h]) begin
-      if (!handle_done[h]) begin
+    void'(all_done());
+    for (int h = oldest_open; h < next_handle; h++) begin
+      if (handle_done.exists(h) && !handle_done[h]) begin
         count++;
       end
     end
@@ -1345,6 +1349,425 @@ module fvc_slice_tb;
     check_idle_state();
   endtask
 
+  // RELEASE TURNS
+  // The bound at the slice's own ports. The top's install register in front of the slice and its
+  // forward output register behind it take one cycle each, so the slice gets two cycles less.
+  localparam int RELEASE_BASE = 46;
+  localparam int RELEASE_STEP = 5;
+  localparam int RELEASE_TURN = 22;
+  localparam int RELEASE_TURN_SIZE = 4;
+
+  bit handle_appended [int];
+  int handle_out_cycle [int];
+  int turns_worst_margin = 1000000;
+  int turns_widest = 0;
+  int turns_checked = 0;
+
+  // An append does not show at the ports, so k is counted from the appends in S4.
+  always @(posedge clk) begin
+    if (rst_n && !dut.clear_q && dut.s4_held) begin
+      handle_appended[int'(dut.s4_handle)] = 1'b1;
+    end
+    if (rst_n && fwd_valid) begin
+      handle_out_cycle[int'(fwd_handle)] = cycle;
+    end
+  end
+
+  function automatic int release_bound(int k, int draining);
+    return RELEASE_BASE + RELEASE_STEP * k + RELEASE_TURN * (draining - 1) * ((k + RELEASE_TURN_SIZE - 1) / RELEASE_TURN_SIZE);
+  endfunction
+
+  task automatic drop_queued_lookups();
+    while (lookups.size() != 0) begin
+      lookup_t item;
+      item = lookups.pop_back();
+      handle_done.delete(item.handle);
+    end
+  endtask
+
+  // Every packet appended to the flows' entries from first_handle on, against the bound of the
+  // install that its queue drained on. Each entry is taken to drain from its install to the last
+  // departure of its held packets, which can only overstate D.
+  task automatic judge_release(string what, key_t flows [$], int first_handle, output int worst, output int widest);
+    int index [key_t];
+    int start [$];
+    int finish [$];
+    int rank [$];
+    int reach [$];
+    int window_widest [$];
+    int busy [];
+    int low;
+    int high;
+    worst = 1000000;
+    widest = 0;
+    foreach (flows[f]) begin
+      if (!install_sent_cycle.exists(flow_verdict[flows[f]])) begin
+        fail($sformatf("%s: flow %h was never installed", what, flows[f]));
+        return;
+      end
+      index[flows[f]] = f;
+      start.push_back(install_sent_cycle[flow_verdict[flows[f]]]);
+      finish.push_back(install_sent_cycle[flow_verdict[flows[f]]]);
+      rank.push_back(0);
+      reach.push_back(install_sent_cycle[flow_verdict[flows[f]]]);
+      window_widest.push_back(0);
+    end
+
+    // drain intervals
+    for (int h = first_handle; h < next_handle; h++) begin
+      if (handle_appended.exists(h) && index.exists(handle_signature[h])) begin
+        int f;
+        f = index[handle_signature[h]];
+        if (!handle_out_cycle.exists(h)) begin
+          fail($sformatf("%s: held handle %0d never left", what, h));
+        end else if (handle_out_cycle[h] > finish[f]) begin
+          finish[f] = handle_out_cycle[h];
+        end
+      end
+    end
+    low = start[0];
+    high = finish[0];
+    foreach (flows[f]) begin
+      if (start[f] < low) low = start[f];
+      if (finish[f] > high) high = finish[f];
+    end
+    busy = new[high - low + 1];
+    foreach (flows[f]) begin
+      for (int t = start[f]; t <= finish[f]; t++) begin
+        busy[t - low]++;
+      end
+    end
+
+    // each held packet in append order of its flow
+    for (int h = first_handle; h < next_handle; h++) begin
+      if (handle_appended.exists(h) && index.exists(handle_signature[h]) && handle_out_cycle.exists(h)) begin
+        int f;
+        int k;
+        int waited;
+        int bound;
+        f = index[handle_signature[h]];
+        rank[f]++;
+        k = rank[f];
+        waited = handle_out_cycle[h] - start[f];
+        if (waited < 0) begin
+          fail($sformatf("%s: held handle %0d left before its install", what, h));
+          continue;
+        end
+        while (reach[f] <= handle_out_cycle[h]) begin
+          if (busy[reach[f] - low] > window_widest[f]) window_widest[f] = busy[reach[f] - low];
+          reach[f]++;
+        end
+        bound = release_bound(k, window_widest[f]);
+        if (waited > bound) begin
+          fail($sformatf("%s: held packet k = %0d of flow %h left %0d cycles after its install, bound %0d with D = %0d", what, k, flows[f], waited, bound, window_widest[f]));
+        end
+        if (bound - waited < worst) worst = bound - waited;
+        if (window_widest[f] > widest) widest = window_widest[f];
+        turns_checked++;
+      end
+    end
+    if (worst < turns_worst_margin) turns_worst_margin = worst;
+    if (widest > turns_widest) turns_widest = widest;
+  endtask
+
+  function automatic int appended_since(key_t flow, int first_handle);
+    int count;
+    count = 0;
+    for (int h = first_handle; h < next_handle; h++) begin
+      if (handle_appended.exists(h) && handle_signature[h] == flow) count++;
+    end
+    return count;
+  endfunction
+
+  // Two new flows one lookup apart, then count more packets of the first and one of the second, all
+  // held. 400 cycles later the first is installed and the second offset cycles after it.
+  task automatic turns_idle(int count, int offset, output int second_wait, output int worst);
+    key_t flows [$];
+    key_t flow;
+    int first_handle;
+    int last_handle;
+    int due;
+    int widest;
+    new_flow(flow, $urandom_range(255));
+    flows.push_back(flow);
+    do begin
+      new_flow(flow, $urandom_range(255));
+    end while (flow[9:2] == flows[0][9:2]);
+    flows.push_back(flow);
+    wait_ready();
+    first_handle = next_handle;
+    queue_lookup(flows[0]);
+    queue_lookup(flows[1]);
+    repeat (count) queue_lookup(flows[0]);
+    last_handle = next_handle;
+    queue_lookup(flows[1]);
+    while (lookups.size() != 0) @(posedge clk);
+    clocks(400);
+    due = cycle + 2;
+    queue_install(flows[0], flow_verdict[flows[0]], due);
+    queue_install(flows[1], flow_verdict[flows[1]], due + offset);
+    wait_quiet(3000);
+    if (install_sent_cycle[flow_verdict[flows[1]]] - install_sent_cycle[flow_verdict[flows[0]]] != offset) begin
+      fail($sformatf("installs sent %0d cycles apart, not %0d", install_sent_cycle[flow_verdict[flows[1]]] - install_sent_cycle[flow_verdict[flows[0]]], offset));
+    end
+    if (flow_misses[flows[0]] != 1 || flow_misses[flows[1]] != 1 || appended_since(flows[0], first_handle) != count || appended_since(flows[1], first_handle) != 1) begin
+      fail($sformatf("%0d held: flows missed %0d and %0d times and held %0d and %0d packets", count, flow_misses[flows[0]], flow_misses[flows[1]], appended_since(flows[0], first_handle), appended_since(flows[1], first_handle)));
+    end
+    judge_release($sformatf("%0d held, then 1 held %0d cycles later", count, offset), flows, first_handle, worst, widest);
+    second_wait = handle_out_cycle[last_handle] - install_sent_cycle[flow_verdict[flows[1]]];
+    check_idle_state();
+  endtask
+
+  task automatic test_turns();
+    int second_wait;
+    int worst;
+    int sweep_worst;
+    int sweep_second;
+    for (int offset = 1; offset <= 3; offset++) begin
+      turns_idle(74, offset, second_wait, worst);
+      $display("turns: 74 held, second install %0d cycles later: its packet left %0d cycles after its install, bound %0d, worst margin %0d", offset, second_wait, release_bound(1, 2), worst);
+    end
+    sweep_worst = 1000000;
+    sweep_second = 0;
+    for (int count = 60; count <= 159; count++) begin
+      turns_idle(count, 1 + count % 3, second_wait, worst);
+      if (worst < sweep_worst) sweep_worst = worst;
+      if (second_wait > sweep_second) sweep_second = second_wait;
+    end
+    $display("FIGURE turns_second_wait_worst %0d", sweep_second);
+    $display("FIGURE turns_worst_margin %0d", sweep_worst);
+  endtask
+
+  // 12 packets of the first flow and 3 of the second are held. The first flow is then offered every
+  // spacing cycles for 5,000 cycles, installed 11 cycles after that starts, and the second flow 4
+  // cycles after the first.
+  task automatic test_turns_stream(int spacing);
+    key_t flows [$];
+    key_t flow;
+    int first_handle;
+    int stream_handle;
+    int second_handle;
+    int start;
+    int worst;
+    int widest;
+    new_flow(flow, $urandom_range(255));
+    flows.push_back(flow);
+    do begin
+      new_flow(flow, $urandom_range(255));
+    end while (flow[9:2] == flows[0][9:2]);
+    flows.push_back(flow);
+    wait_ready();
+    first_handle = next_handle;
+    queue_lookup(flows[0]);
+    queue_lookup(flows[1]);
+    repeat (12) queue_lookup(flows[0]);
+    second_handle = next_handle;
+    repeat (3) queue_lookup(flows[1]);
+    while (lookups.size() != 0) @(posedge clk);
+    clocks(400);
+    start = cycle + 2;
+    queue_install(flows[0], flow_verdict[flows[0]], start + 11);
+    queue_install(flows[1], flow_verdict[flows[1]], start + 15);
+    stream_handle = next_handle;
+    for (int i = 0; i < 5000; i += spacing) begin
+      queue_lookup(flows[0], start + i);
+    end
+
+    // the offer ends after 5,000 cycles, whatever was taken
+    while (cycle < start + 5000) @(posedge clk);
+    drop_queued_lookups();
+    wait_quiet(20000);
+    if (install_sent_cycle[flow_verdict[flows[0]]] - handle_sent_cycle[stream_handle] != 11 || install_sent_cycle[flow_verdict[flows[1]]] - handle_sent_cycle[stream_handle] != 15) begin
+      fail("stream installs not sent 11 and 15 cycles after the stream started");
+    end
+    if (flow_misses[flows[0]] != 1 || flow_misses[flows[1]] != 1) begin
+      fail($sformatf("stream: flows missed %0d and %0d times", flow_misses[flows[0]], flow_misses[flows[1]]));
+    end
+    judge_release($sformatf("stream every %0d cycles", spacing), flows, first_handle, worst, widest);
+    $display("turns_stream: first flow offered every %0d cycles, %0d of its packets held, second flow's first packet left %0d cycles after its install, bound %0d",
+             spacing, appended_since(flows[0], first_handle), handle_out_cycle[second_handle] - install_sent_cycle[flow_verdict[flows[1]]], release_bound(1, 2));
+    $display("FIGURE turns_stream_every%0d_worst_margin %0d", spacing, worst);
+    check_idle_state();
+  endtask
+
+  // Every entry waits with packets held, all are installed back to back, and every flow is looked up
+  // once in gap cycles while they drain. The last flow takes the last entry with its first packet,
+  // because a full table starts no lookup.
+  task automatic test_turns_many(int gap);
+    key_t flows [$];
+    int held;
+    int base;
+    int first_handle;
+    int misses_before;
+    int worst;
+    int widest;
+    held = (220 - ENTRIES) / (ENTRIES - 1);
+    base = $urandom_range(255);
+    for (int i = 0; i < ENTRIES; i++) begin
+      key_t flow;
+      new_flow(flow, (base + 17 * i) % 256);
+      flows.push_back(flow);
+    end
+    wait_ready();
+    first_handle = next_handle;
+    misses_before = miss_count;
+    for (int i = 0; i < ENTRIES - 1; i++) queue_lookup(flows[i]);
+    for (int round = 0; round < held; round++) begin
+      for (int i = 0; i < ENTRIES - 1; i++) queue_lookup(flows[i]);
+    end
+    queue_lookup(flows[ENTRIES - 1]);
+    while (lookups.size() != 0) @(posedge clk);
+    clocks(100);
+    if (miss_count - misses_before != ENTRIES) begin
+      fail($sformatf("many: %0d flows went out as misses, expected %0d", miss_count - misses_before, ENTRIES));
+    end
+    foreach (flows[i]) begin
+      queue_install(flows[i], flow_verdict[flows[i]], cycle);
+    end
+    for (int i = 0; i < 600; i++) begin
+      if (i % gap == 0 && lookups.size() < 4) queue_lookup(flows[(i / gap) % ENTRIES]);
+      @(posedge clk);
+    end
+    wait_quiet(5000);
+    foreach (flows[i]) begin
+      if (flow_misses[flows[i]] != 1) fail($sformatf("many: flow %0d missed %0d times", i, flow_misses[flows[i]]));
+    end
+    judge_release($sformatf("%0d entries draining, lookups every %0d cycles", ENTRIES, gap), flows, first_handle, worst, widest);
+    $display("turns_many: %0d entries with %0d held each, lookups every %0d cycles while they drain: worst margin %0d, D up to %0d", ENTRIES, held, gap, worst, widest);
+    $display("FIGURE turns_many_every%0d_widest %0d", gap, widest);
+    check_idle_state();
+  endtask
+
+  // Flows come and go at random and wait 60 to 500 cycles for their installs, so several queues
+  // drain at once and take appends. The offered load changes every 1,000 lookups. The cache starts
+  // empty and no set gets more than four flows, so no flow is evicted and each drains once.
+  task automatic test_turns_random(int count);
+    key_t pool [$];
+    key_t flows [$];
+    int set_use [256];
+    key_t pick;
+    int gaps [6];
+    int first_handle;
+    int worst;
+    int widest;
+    gaps = '{0, 30, 0, 60, 10, 0};
+    reset_slice(16);
+    wait_ready();
+    foreach (set_use[s]) set_use[s] = 0;
+    auto_install = 1'b1;
+    install_delay_min = 60;
+    install_delay_max = 500;
+    first_handle = next_handle;
+    for (int i = 0; i < count; i++) begin
+      if (i % 1000 == 0) lookup_gap_percent = gaps[(i / 1000) % 6];
+      if (pool.size() < 10 || $urandom_range(23) == 0) begin
+        key_t flow;
+        int set;
+        do begin
+          set = $urandom_range(255);
+        end while (set_use[set] >= 4);
+        set_use[set]++;
+        new_flow(flow, set);
+        pool.push_back(flow);
+        if (pool.size() > 12) void'(pool.pop_front());
+      end
+      pick = pool[$urandom_range(pool.size() - 1)];
+      if (!flow_sequence.exists(pick)) flows.push_back(pick);
+      queue_lookup(pick);
+      while (lookups.size() > 8) @(posedge clk);
+    end
+    wait_quiet(20000);
+    auto_install = 1'b0;
+    lookup_gap_percent = 0;
+    install_delay_min = 20;
+    install_delay_max = 200;
+    foreach (flows[i]) begin
+      if (flow_misses[flows[i]] != 1) fail($sformatf("turns_random: flow %h missed %0d times", flows[i], flow_misses[flows[i]]));
+    end
+    judge_release("random", flows, first_handle, worst, widest);
+    $display("turns_random: %0d flows, %0d held packets checked in all turns cases, worst margin %0d here, D up to %0d", flows.size(), turns_checked, worst, widest);
+    $display("FIGURE turns_random_worst_margin %0d", worst);
+    $display("FIGURE turns_random_widest %0d", widest);
+    check_idle_state();
+  endtask
+
+  // PSEUDO-LRU AGAINST A CLOSE INSTALL
+  // Flows A to D fill ways 0 to 3 of one set with every event 40 cycles apart, so the bits point at
+  // way 0. B's request reaches the input flop at edge K and an install of a new flow E at K + offset.
+  // Then C is looked up, a new flow F is installed and every flow is looked up once, 40 cycles apart.
+  // Either order of B's use and E's choice is correct. E first takes way 0 and F evicts E. B first
+  // moves the bits to way 2, so E evicts C and F evicts A. F never evicts B.
+  task automatic test_lru_race();
+    for (int offset = -4; offset <= 5; offset++) begin
+      key_t flows [6];
+      int misses_earlier [6];
+      bit missed [6];
+      bit c_missed;
+      int when;
+      int handle_b;
+      string seen;
+      string outcome;
+      reset_slice(16);
+      wait_ready();
+      for (int f = 0; f < 6; f++) begin
+        new_flow(flows[f], 90);
+      end
+
+      // fill
+      for (int f = 0; f < 4; f++) begin
+        queue_lookup(flows[f]);
+        clocks(40);
+        queue_install(flows[f], flow_verdict[flows[f]], cycle);
+        clocks(40);
+      end
+
+      // B's hit against E's install
+      when = cycle + 10;
+      handle_b = next_handle;
+      queue_lookup(flows[1], when);
+      queue_install(flows[4], flow_verdict[flows[4]], when + offset);
+      clocks(60);
+      if (handle_sent_cycle[handle_b] != when || install_sent_cycle[flow_verdict[flows[4]]] != when + offset) begin
+        fail($sformatf("lru race: B sent in cycle %0d and E in %0d, planned %0d and %0d", handle_sent_cycle[handle_b], install_sent_cycle[flow_verdict[flows[4]]], when, when + offset));
+      end
+
+      // C, then F, then every flow
+      queue_lookup(flows[2]);
+      clocks(40);
+      c_missed = flow_misses[flows[2]] > 1;
+      queue_install(flows[5], flow_verdict[flows[5]], cycle);
+      clocks(40);
+      for (int f = 0; f < 6; f++) begin
+        misses_earlier[f] = flow_misses.exists(flows[f]) ? flow_misses[flows[f]] : 0;
+        queue_lookup(flows[f]);
+      end
+      clocks(60);
+      seen = "";
+      for (int f = 0; f < 6; f++) begin
+        missed[f] = flow_misses[flows[f]] > misses_earlier[f];
+        if (missed[f]) seen = {seen, $sformatf(" %c", 8'(65 + f))};
+      end
+      if (c_missed) seen = {seen, " after C missed"};
+      if (!c_missed && missed[0] && !missed[1] && !missed[2] && !missed[3] && missed[4] && !missed[5]) begin
+        outcome = "E chose first, F evicted E";
+      end else if (c_missed && missed[0] && !missed[1] && !missed[2] && !missed[3] && !missed[4] && !missed[5]) begin
+        outcome = "B's use came first, E evicted C and F evicted A";
+      end else begin
+        outcome = "no order fits";
+        if (missed[1]) seen = {seen, " (F evicted B)"};
+        fail($sformatf("lru race, E's install %0d cycles from B's request: flows missing at the end:%s, which no order of B's hit and E's way choice gives", offset, seen));
+      end
+      $display("lru_race: E's install %0d cycles from B's request: %s", offset, outcome);
+
+      // installs for the flows left waiting
+      for (int f = 0; f < 6; f++) begin
+        if (missed[f] || (f == 2 && c_missed)) queue_install(flows[f], flow_verdict[flows[f]], cycle);
+      end
+      wait_quiet(600);
+      check_idle_state();
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1388,6 +1811,17 @@ module fvc_slice_tb;
     if (test == "all" || test == "replace") test_replace();
     if (test == "all" || test == "evict") test_evict();
     if (test == "all" || test == "interrupts") test_interrupts();
+    if (test == "all" || test == "turns") test_turns();
+    if (test == "all" || test == "turns_stream") begin
+      test_turns_stream(2);
+      test_turns_stream(1);
+    end
+    if (test == "all" || test == "turns_many") begin
+      test_turns_many(1);
+      test_turns_many(2);
+    end
+    if (test == "all" || test == "turns_random") test_turns_random(12000);
+    if (test == "all" || test == "lru_race") test_lru_race();
     if (test == "all" || test == "reset") begin
       key_t flow;
       new_flow(flow, 5);
