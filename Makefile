@@ -7,7 +7,7 @@ all: flow
 help:
 	@echo "function:  sim bench model doc"
 	@echo "flow:      flow (slice then top, to GDS), slice-* and top-* stages"
-	@echo "checks:    checks checks-bad scan-flush scan-flush-bad slice-check slice-check-bad mbist-netlist mbist-netlist-bad formal formal-bad ci"
+	@echo "checks:    checks checks-bad scan-flush scan-flush-bad slice-check slice-check-bad mbist-netlist mbist-netlist-bad formal formal-bad model-synthesis model-synthesis-bad ci"
 	@echo "sign-off:  signoff (both levels to GDS, the sign-off command on each, then the checks)"
 	@echo "hand-off:  handoff handoff-check handoff-bad"
 

@@ -101,9 +101,6 @@ module fakeram_256x128 (
 
   wire stuck_active = stuck_planted && fault_clock < FAULT_CYCLES;
   wire coupling_active = coupling_planted && fault_clock >= FAULT_CYCLES && fault_clock < 2 * FAULT_CYCLES;
-`else
-  wire stuck_active = 1'b0;
-  wire coupling_active = 1'b0;
 `endif
 
   // Read returns the old word on a write, and the output holds while the macro is idle.
@@ -111,12 +108,16 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+`ifndef SYNTHESIS
         if (coupling_active && addr_in == AGGRESSOR_ADDRESS && !mem[addr_in][AGGRESSOR_BIT] && wd_in[AGGRESSOR_BIT])
           mem[VICTIM_ADDRESS][VICTIM_BIT] <= VICTIM_VALUE;
+`endif
       end
       rd_out <= mem[addr_in];
+`ifndef SYNTHESIS
       if (stuck_active && addr_in == STUCK_ADDRESS)
         rd_out[STUCK_BIT] <= STUCK_VALUE;
+`endif
     end
   end
 

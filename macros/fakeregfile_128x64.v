@@ -104,17 +104,16 @@ module fakeregfile_128x64 (
 
   wire stuck_active = stuck_planted && fault_clock < FAULT_CYCLES;
   wire coupling_active = coupling_planted && fault_clock >= FAULT_CYCLES && fault_clock < 2 * FAULT_CYCLES;
-`else
-  wire stuck_active = 1'b0;
-  wire coupling_active = 1'b0;
 `endif
 
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+`ifndef SYNTHESIS
       if (coupling_active && waddr_in == AGGRESSOR_ADDRESS && wmask_in[AGGRESSOR_BIT] &&
           !mem[waddr_in][AGGRESSOR_BIT] && wdata_in[AGGRESSOR_BIT])
         mem[VICTIM_ADDRESS][VICTIM_BIT] <= VICTIM_VALUE;
+`endif
     end
   end
 
@@ -122,8 +121,10 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+`ifndef SYNTHESIS
       if (stuck_active && raddr_in == STUCK_ADDRESS)
         rdata_out[STUCK_BIT] <= STUCK_VALUE;
+`endif
     end
   end
 

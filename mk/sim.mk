@@ -37,3 +37,26 @@ bench: $(SIM_BINARY)
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done < tb/plusargs.txt; \
 	exit $$status
+
+# SRAM MODELS UNDER SYNTHESIS
+# Each model must elaborate with SYNTHESIS defined in Icarus and in both Yosys front ends.
+# The bad input is the 256x64 model before its fault statements were guarded.
+MODEL_SYNTHESIS_DIR := $(BUILD)/model_synthesis
+
+.PHONY: model-synthesis model-synthesis-bad
+
+model-synthesis:
+	BUILD=$(BUILD) scripts/model_synthesis
+
+model-synthesis-bad:
+	@mkdir -p $(MODEL_SYNTHESIS_DIR)
+	@if BUILD=$(BUILD) scripts/model_synthesis tests/cases/macro_model_unguarded.v > $(MODEL_SYNTHESIS_DIR)/bad.out 2>&1; then \
+	  cat $(MODEL_SYNTHESIS_DIR)/bad.out; echo "model-synthesis-bad: FAIL, the unguarded model passed"; exit 1; \
+	fi; \
+	cat $(MODEL_SYNTHESIS_DIR)/bad.out; \
+	for tool in iverilog read_verilog read_slang; do \
+	  if ! grep -q "^FAIL $$tool .*AGGRESSOR_ADDRESS" $(MODEL_SYNTHESIS_DIR)/bad.out; then \
+	    echo "model-synthesis-bad: FAIL, $$tool did not refuse AGGRESSOR_ADDRESS"; exit 1; \
+	  fi; \
+	done; \
+	echo "model-synthesis-bad: PASS, every tool refused the unguarded model"

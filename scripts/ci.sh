@@ -30,6 +30,9 @@ step top_function signoff run signoff/fvc_top.toml --only lock,design,bench,cove
 step spef_join tests/unit/spef_join_run.sh &
 step liberty_slew env BUILD=build tests/unit/liberty_slew_run.sh &
 
+# SRAM MODELS elaborated under SYNTHESIS, as synthesis and formal tools read them
+step model_synthesis scripts/model_synthesis &
+
 # UNIT BENCHES of the slice and of the top's units
 (
   step unit_slice tests/unit/slice/run.sh build/rtl_slice/unit
@@ -48,7 +51,7 @@ wait
 
 passed=0
 failed=0
-for name in slice_function top_function spef_join liberty_slew unit_slice unit_top slice_flow slice_early top_synth top_early; do
+for name in slice_function top_function spef_join liberty_slew model_synthesis unit_slice unit_top slice_flow slice_early top_synth top_early; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo "FAIL $name (did not run)")
   echo "$status"
   tail -n 4 "$out/$name.log" 2>/dev/null | sed 's/^/    /'

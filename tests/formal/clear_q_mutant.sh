@@ -42,17 +42,16 @@ done
 rm -rf "$out"
 mkdir -p "$out/src"
 
-# MUTANT AND MACRO MODELS
+# MUTANT
 python3 tests/formal/miter_prepare.py mutant rtl/fvc_slice.sv "$out/src/fvc_slice_mutant.sv" "$old" "$new"
-for macro in fakeram_256x64 fakeram_256x128 fakeram7_256x32; do
-  python3 tests/formal/miter_prepare.py macro macros/$macro.v "$out/src/$macro.v"
-done
 
 # MITER NETLIST
 # Out-of-range reads are set to zero in both copies, as a gate netlist gives one fixed value.
+# The macro models are read under SYNTHESIS, which leaves their fault injection out.
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fvc_slice.json"))["files"]))')
-yosys -q -l "$out/elaborate.log" -p "read_slang ${defines:-} --top fvc_slice_miter tests/formal/fvc_slice_miter.sv tests/formal/icg_blackbox.v \
-  $rtl $out/src/fvc_slice_mutant.sv $out/src/*.v; hierarchy -top fvc_slice_miter; proc; flatten; opt_clean; \
+macros="macros/fakeram_256x64.v macros/fakeram_256x128.v macros/fakeram7_256x32.v"
+yosys -q -l "$out/elaborate.log" -p "read_slang -D SYNTHESIS ${defines:-} --top fvc_slice_miter tests/formal/fvc_slice_miter.sv tests/formal/icg_blackbox.v \
+  $rtl $out/src/fvc_slice_mutant.sv $macros; hierarchy -top fvc_slice_miter; proc; flatten; opt_clean; \
   memory_collect; memory_nordff; opt_clean; setundef -zero; write_json $out/miter_raw.json" \
   || { verdict "FAIL: the miter does not elaborate, see $out/elaborate.log"; exit 1; }
 python3 tests/formal/miter_prepare.py netlist "$out/miter_raw.json" "$out/miter.json" fvc_slice_miter u_orig u_mutant "$out/miter_zero.json" \

@@ -31,27 +31,6 @@ def mutant(source, target, old_line, new_line):
     print(f"mutant: {source}:{hits[0] + 1} '{old_line.strip()}' -> '{new_line.strip()}'")
 
 
-# MACRO MODEL WITHOUT FAULT INJECTION
-# The fault section and the two fault statements are cut out, which is what the model does
-# without its plusargs. Everything else is the macro's own text.
-def macro(source, target):
-    with open(source) as handle:
-        text = handle.read()
-    start = text.find("`ifndef SYNTHESIS")
-    end = text.find("`endif", start)
-    if start < 0 or end < 0 or text.count("`ifndef SYNTHESIS") != 1 or text.count("`endif") != 1:
-        fail(f"{source}: fault section not found exactly once")
-    text = text[:start] + text[end + len("`endif"):]
-    for pattern in (r"\n *if \(coupling_active &&[^\n]*\n[^\n]*;", r"\n *if \(stuck_active &&[^\n]*\n[^\n]*;"):
-        text, count = re.subn(pattern, "", text)
-        if count != 1:
-            fail(f"{source}: fault statement '{pattern}' found {count} times")
-    if re.search(r"stuck_active|coupling_active|plusargs\(", text):
-        fail(f"{source}: fault logic left in the model")
-    with open(target, "w") as handle:
-        handle.write(text)
-
-
 # CLOCK GATES AND FLOP PAIRS
 # Each ICG cell is removed and the flops on its gated clock get the ungated clock with the
 # enable ENA | SE, which is what the latch passes on at the rising edge when ENA and SE settle
@@ -264,8 +243,6 @@ if __name__ == "__main__":
     command = sys.argv[1] if len(sys.argv) > 1 else ""
     if command == "mutant" and len(sys.argv) == 6:
         mutant(*sys.argv[2:])
-    elif command == "macro" and len(sys.argv) == 4:
-        macro(*sys.argv[2:])
     elif command == "cover" and len(sys.argv) > 4:
         cover(*sys.argv[2:])
     elif command == "split" and len(sys.argv) == 6:
@@ -273,4 +250,4 @@ if __name__ == "__main__":
     elif command == "netlist" and len(sys.argv) in (7, 8):
         netlist(*sys.argv[2:])
     else:
-        fail("usage: mutant SOURCE TARGET OLD NEW | macro SOURCE TARGET | netlist IN OUT TOP FIRST SECOND [ZEROED]")
+        fail("usage: mutant SOURCE TARGET OLD NEW | netlist IN OUT TOP FIRST SECOND [ZEROED]")

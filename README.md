@@ -235,7 +235,7 @@ package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` and `liberty_slew` unit tests, the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level |
+| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` and `liberty_slew` unit tests, the SRAM models elaborated with `SYNTHESIS` defined in Icarus, Yosys `read_verilog` and `read_slang` (`make model-synthesis`, which `make model-synthesis-bad` shows refusing an unguarded model), the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level |
 | `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
