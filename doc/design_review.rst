@@ -129,8 +129,8 @@ Findings on the first plan
        die is about 270 um.
      - Partly. The outline was derived from the measured area (146.34 x 132.30 um, die
        309.0 um, ``runs/slice-06-outline-16-entries.rst``) and ``check_floorplan.py``
-       checks the slice's 53% and 14 um offset and the top's square die and 12 um
-       channels in ``make slice-check``. The placed slice is at 48.7%, and
+       checks the slice's 53% and 14 um offset in ``make slice-check`` and the top's
+       square die and 12 um channels in ``make checks``. The placed slice is at 48.7%, and
        ``scripts/slice_utilization`` reads 50.5% on the signed-off slice
        (``runs/slice-10-scan-enable.rst``).
    * - R7

@@ -863,4 +863,4 @@ release protocol and the slice pipeline cycle by cycle, run under ``make model``
 described in the holding and release protocol models. Project scripts cover the scan
 shift simulation, a four-state reset check, flat timing across the levels, the SLVT share
 (at most 25% of cells), slice utilization, IR summed over the levels, and the floorplan
-and scan rules in CI.
+and scan rules, the slice's in CI and the top's in ``make checks``.

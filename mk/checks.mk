@@ -37,7 +37,8 @@ CHECKS_LIST = \
   "ir_map_top_vdd scripts/ir_map $(BUILD)/signoff/fvc_top VDD $(CHECKS_DIR)/fvc_top_ir_VDD.png" \
   "ir_map_top_vss scripts/ir_map $(BUILD)/signoff/fvc_top VSS $(CHECKS_DIR)/fvc_top_ir_VSS.png" \
   "flat_timing scripts/flat_timing $(CHECKS_STAGE)" \
-  "scan_flush make --no-print-directory scan-flush"
+  "scan_flush make --no-print-directory scan-flush" \
+  "floorplan_top openroad -python -exit -threads 1 scripts/check_floorplan.py top $(CHECKS_TOP_ODB) flow/fvc_top/config.mk"
 
 .PHONY: checks checks-bad
 
@@ -55,6 +56,7 @@ CHECKS_BAD_LIST = \
   "bump_map|on no VDD M9 strap|scripts/bump_map $(CHECKS_BAD)/bumps_nets_swapped.toml $(BUILD)/fvc_top/out/placed.odb" \
   "ir_sum|is over 3%|scripts/ir_sum tests/cases/checks_ir_slice_report.json tests/cases/checks_ir_top_over_report.json" \
   "ir_map|may be cut|scripts/ir_map tests/cases/ir_map_truncated VSS $(CHECKS_BAD)/ir_map_truncated.png" \
+  "floorplan_top|pin lkp_valid is on the east edge|openroad -python -exit -threads 1 scripts/check_floorplan.py top $(CHECKS_BAD)/top_pin_moved.odb flow/fvc_top/config.mk" \
   "flat_timing|ends in u_slice0: setup -|env FLAT_CONSTRAINTS=$(CHECKS_BAD)/constraints scripts/flat_timing placed" \
   $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_clock|registers have no clock arrival|env FLAT_MODES=func FLAT_TOP_NETLIST=$(CHECKS_BAD)/top_clock_cut.v scripts/flat_timing final") \
   $(if $(filter final,$(CHECKS_STAGE)),"flat_timing_aim|under the 6 ps aim|env FLAT_MODES=func FLAT_CONSTRAINTS=$(CHECKS_BAD)/hold_aim scripts/flat_timing final") \
@@ -71,6 +73,8 @@ checks-bad: scan-flush-bad
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(BUILD)/fvc_slice/out/synth.v > $(CHECKS_BAD)/slice_all_slvt.v
 	openroad -no_init -python -exit -threads 1 tests/cases/checks_shrink_core.py \
 	  $(BUILD)/fvc_slice/out/placed.odb $(CHECKS_BAD)/slice_half_core.odb > $(CHECKS_BAD)/logs/shrink.log 2>&1
+	openroad -no_init -python -exit -threads 1 tests/cases/checks_move_pin.py \
+	  $(CHECKS_TOP_ODB) $(CHECKS_BAD)/top_pin_moved.odb > $(CHECKS_BAD)/logs/move_pin.log 2>&1
 	sed 's/^sources\.VDD/sources.SWAP/; s/^sources\.VSS/sources.VDD/; s/^sources\.SWAP/sources.VSS/' \
 	  signoff/fvc_top.bumps.toml > $(CHECKS_BAD)/bumps_nets_swapped.toml
 	sed 's/-period 833.3/-period 400/' flow/constraints/fvc_top_func.sdc > $(CHECKS_BAD)/constraints/fvc_top_func.sdc

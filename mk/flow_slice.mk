@@ -86,7 +86,7 @@ slice-check:
 	  openroad -python -exit scripts/check_floorplan.py top $(TOP_PLACED) \
 	    $(CURDIR)/flow/fvc_top/config.mk; \
 	else \
-	  echo "slice-check: the top is not placed yet, so only the slice was checked"; \
+	  echo "slice-check: top floorplan NOT CHECKED, because $(TOP_PLACED) does not exist"; \
 	fi
 
 slice-ci:
@@ -186,5 +186,8 @@ slice-check-bad:
 	  if openroad -python -exit scripts/check_floorplan.py top $(SLICE_BAD)/top_shifted.odb \
 	      $(CURDIR)/flow/fvc_top/config.mk; then \
 	    echo "slice-check-bad: check_floorplan.py passed a counter table off the arm"; exit 1; fi; \
+	  echo "slice-check-bad: every check refuses its bad input"; \
+	else \
+	  echo "slice-check-bad: the slice's checks refuse their bad inputs"; \
+	  echo "slice-check-bad: the top's bad inputs NOT RUN, because $(TOP_PLACED) does not exist"; \
 	fi
-	@echo "slice-check-bad: every check refuses its bad input"

@@ -1,4 +1,5 @@
 import fnmatch
+import os
 import re
 import sys
 
@@ -562,6 +563,11 @@ def main():
         print("usage: openroad -python -exit scripts/check_floorplan.py slice|top DATABASE CONFIG_MK")
         sys.exit(2)
     level, path, config_path = sys.argv[1:]
+    for name in (path, config_path):
+        if not os.path.isfile(name):
+            print("FAIL %s is missing" % name)
+            print("check_floorplan: %s not checked, so it fails" % level)
+            sys.exit(1)
     database = odb.read_db(odb.dbDatabase.create(), path)
     if database is None or database.getChip() is None:
         print("FAIL cannot read %s" % path)

@@ -235,12 +235,12 @@ package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` and `liberty_slew` unit tests, the SRAM models elaborated with `SYNTHESIS` defined in Icarus, Yosys `read_verilog` and `read_slang` (`make model-synthesis`, which `make model-synthesis-bad` shows refusing an unguarded model), the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level |
+| `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` and `liberty_slew` unit tests, the SRAM models elaborated with `SYNTHESIS` defined in Icarus, Yosys `read_verilog` and `read_slang` (`make model-synthesis`, which `make model-synthesis-bad` shows refusing an unguarded model), the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level. CI places no top, so its slice step prints that the top's floorplan was not checked |
 | `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then `make checks` |
-| `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing with its 6 ps hold aim at FF and every pin within its library's slew and capacitance limits, scan flush); `make checks-bad` shows each failing on a bad input |
+| `make checks` | the project's own checks of targets that signoff does not measure (four-state reset, SLVT share, slice utilization, bump map, IR sum and IR maps, flat timing with its 6 ps hold aim at FF and every pin within its library's slew and capacitance limits, scan flush, the top's floorplan by `scripts/check_floorplan.py top`); `make checks-bad` shows each failing on a bad input |
 | `make handoff` | the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each Liberty view's constraints as tables over the input transition up to the 200 ps budget; `make handoff-check` compares the top's Liberty with flat timing at SS (at FF with `HANDOFF_CHECK_CORNER=fast`), at an input transition that `HANDOFF_CHECK_TRANSITION` gives |
 | `make mbist-netlist` | the bench's `mbist` run on the final netlists, clean and with planted faults; `make mbist-netlist-bad` shows it refusing bad logs |
 | `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
