@@ -598,6 +598,58 @@ followed, are below.
        no pin over a limit. Trials top-19 and top-20, which moved the register's
        buffer to the pin, failed hold and then slew (runs/top-19-output-edges.rst,
        runs/top-20-bus-hold-margin-58.rst).
+   * - K20
+     - serious
+     - A draining entry's held packets could wait without bound behind another draining
+       entry. The release engine changed entries only when its entry was freed, and an
+       entry is freed only with its queue empty, so a flow that kept arriving at one
+       lookup in two cycles kept its queue filled and held the engine. With two flows
+       installed a cycle apart, the second flow's first packet left 5,018 cycles after its
+       install (bench ``release_turns``, one flow offered every other cycle), and 88 cycles
+       with no traffic and 74 packets ahead of it.
+     - The engine leaves an entry after ``DRAIN_TURN`` (4) releases while another entry
+       drains and takes the next draining entry in round-robin order. The interface gives
+       the bound 48 + 5k + 22 (D - 1) ceil(k / 4) cycles for D entries draining at once.
+     - Bench ``release_turns`` (both cases of two flows, the held count from 60 to 159,
+       one flow offered every cycle and every other cycle) and the unit bench's ``turns``,
+       ``turns_stream``, ``turns_many`` (every entry draining at 16, 24 and 30 entries)
+       and ``turns_random``. On the RTL before the change ``release_turns`` ends in
+       ``BENCH FAIL`` with 106 failures and each unit case fails at every size. After
+       it, every held packet is within the bound, worst margin 52 cycles in
+       ``release_turns`` and 36 in ``turns_random``.
+   * - K21
+     - minor
+     - A hit's pseudo-LRU use was lost when an install of the same set read the bits in
+       the next cycle. The install registered its victim at the end of its S2 cycle from
+       bits that did not yet hold the use that the hit in S3 wrote at the end of that
+       cycle, so the next install of the set evicted the flow just used, which then went
+       to inspection again. No verdict was wrong.
+     - A touch of the set being read is forwarded into the read.
+     - Bench ``lru_race`` and the unit bench's ``lru_race``, with the install swept around
+       the hit. Before the change the top bench ends in ``BENCH FAIL`` (F evicted B in all
+       five rounds at the install four cycles after the hit); after it every round picks
+       a victim that some order of the two events gives.
+   * - K22
+     - minor
+     - The SRAM models did not elaborate with ``SYNTHESIS`` defined, because the fault
+       statements used parameters declared only without it. Icarus and the slang front
+       end refused all five models, and Yosys's ``read_verilog`` made an implicit wire.
+     - The fault statements are inside the same guard as their parameters.
+     - CI step ``model_synthesis`` (``scripts/model_synthesis``) elaborates each model
+       with ``SYNTHESIS`` in Icarus, ``read_verilog`` and ``read_slang``.
+       ``make model-synthesis-bad`` sees each tool refuse the old text
+       (``tests/cases/macro_model_unguarded.v``). ``make formal`` reads the models as
+       they are.
+   * - K23
+     - moderate
+     - Nothing held the signed-off top to its floorplan targets (square outline, 2x2
+       slices, channels, pin sides). ``scripts/check_floorplan.py top`` was not in
+       ``make checks``, and CI reached it only through ``slice-check``, which printed
+       that the top was not placed and passed.
+     - ``make checks`` runs the top's floorplan check on the final top database, and a
+       missing database fails it. CI's step says that the top was not checked.
+     - ``make checks`` in the release run; ``make checks-bad`` gives the check a copy of
+       the final top with a pin moved, and it fails.
 
 Not reached
 -----------

@@ -324,7 +324,7 @@ module fvc_slice_miter (
       && `SAME(u_miss_queue.out_data));
     control_pending: assert (`SAME(u_pending.live) && `SAME(u_pending.draining) && `SAME(u_pending.current_valid)
       && `SAME(u_pending.current) && `SAME(u_pending.after_q) && `SAME(u_pending.pick_q) && `SAME(u_pending.read_q)
-      && `SAME(u_pending.freed_entry));
+      && `SAME(u_pending.freed_entry) && `SAME(u_pending.turn_count_q) && `SAME(u_pending.others_draining_q));
     control_free_map: assert (`SAME(u_free_map.free) && `SAME(u_free_map.staged) && `SAME(u_free_map.next_free));
     control_bist: assert (`SAME(u_tag0.mode_q) && `SAME(u_tag0.check_q) && `SAME(u_tag0.expect_q) && `SAME(u_tag0.bist_fail)
       && `SAME(u_tag1.mode_q) && `SAME(u_tag1.check_q) && `SAME(u_tag1.expect_q) && `SAME(u_tag1.bist_fail)
@@ -436,7 +436,8 @@ module fvc_slice_miter (
       copy_allocate_live: assert (!u_orig.s4_allocate || (u_orig.s4_select & ~u_orig.u_pending.live) == '0);
       copy_current: assert (!u_orig.u_pending.current_valid
         || ($countones(u_orig.u_pending.current) == 1 && (u_orig.u_pending.current & ~u_orig.u_pending.draining) == '0));
-      copy_read_current: assert (!u_orig.u_pending.read_q || u_orig.u_pending.current_valid);
+      copy_read_current: assert (!u_orig.u_pending.read_q
+        || ($countones(u_orig.u_pending.current) == 1 && (u_orig.u_pending.current & ~u_orig.u_pending.draining) == '0));
       copy_allocate_fresh: assert (!u_orig.s4_allocate || (u_orig.s4_select & u_orig.u_pending.draining) == '0);
       copy_install_order: assert (!(u_orig.s2_read && u_orig.s3_read) && !(u_orig.s2_write && u_orig.s3_write));
       copy_pick: assert ($countones(u_orig.u_pending.pick_q) <= 1);
