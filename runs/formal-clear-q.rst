@@ -13,7 +13,8 @@ Method
 ``tests/formal/clear_q_mutant.sh`` writes the mutant copy of the slice into the build
 folder by a checked substitution of that line and builds a miter of both copies on the same
 inputs (``tests/formal/fvc_slice_miter.sv``). Every output port is compared in every cycle.
-The SRAM models are read without their fault-injection code, and each clock gate becomes
+The SRAM models are read as they are with ``SYNTHESIS`` defined, which leaves out their
+fault injection, and each clock gate becomes
 an enable on the flops behind it. The proof is 1-step induction in SymbiYosys with z3, in
 eight groups of assertions. Each group assumes the others one cycle late, which is the
 same induction hypothesis. The memories are related at one symbolic row, a register that
@@ -45,6 +46,19 @@ Results
    group copy: PASS
    proof: 916 s
    FORMAL CLEAR_Q PROVED
+
+``make formal`` at commit e5ba1f4 (the release engine's turns and the pseudo-LRU
+forwarding in the RTL, the models read as they are), four jobs, beside the slice's
+detailed route::
+
+   group copy: PASS
+   proof: 1008 s
+   FORMAL CLEAR_Q PROVED
+
+The miter there also holds the engine's turn count and its flag for other draining
+entries equal in both copies, and asks of a release read in flight only that its entry is
+current and draining, since the end of a turn clears ``current_valid`` with the read in
+flight. ``make formal-bad`` at the same commit ended as below (77 s).
 
 ``make formal-bad`` runs the same harness with line 74 changed to
 ``bist_we_q <= ~bist_we;`` (sign-off mutant 102, which the ``mbist`` run catches). It ran

@@ -16,55 +16,30 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
 ## Status
 
-Both levels are **signed off** on the freeze outline. Release 1.4 is commit 66de3a2:
-one `make signoff` in a fresh clone of it with an empty `build/` (run rel-1.4, 2 h 53 min
-of wall time, part of it beside other runs) gave
+The design at this commit is **not signed off**. Two repairs in the slice's RTL (design
+review K20 and K21) need both levels laid out again, and that layout has not finished:
 
-- **SIGNOFF PASS fvc_slice** (29 checks passed) and **SIGNOFF PASS fvc_top** (30 checks
-  passed), each a whole `signoff run` on the flow's own final database;
-- `make checks` passing every check (four-state reset on RTL and netlists, SLVT share,
-  slice utilization, bump map, IR sum and maps, flat timing with every pin within its
-  library's slew and capacitance limits, scan flush);
+- The release engine now serves the draining entries in turns of at most four releases.
+  It used to stay on one entry until that entry was freed, so a flow that kept arriving
+  held it, and another draining flow's packets waited without bound (5,018 cycles in
+  bench run `release_turns` on the old RTL).
+- The pseudo-LRU forwards a hit's use into the read of an install of the same set in the
+  next cycle, so the install no longer evicts the flow just used.
 
-and `signoff run --release` on both levels of that build gave SIGNOFF PASS on each (see
-Release 1.4 below). The figures below are that run's.
+Run rel-1.5, one `make signoff` of commit ba81573 in a fresh clone with an empty
+`build/`, was started for release 1.5 and had not finished when this was written (see
+Release 1.5 below). Both repairs are bench-tested at this commit: each new case fails on
+the RTL before the repair and passes after it (design review K20, K21).
 
-Release 1.4 gives every output of the top a 200 ps transition limit at its load (design
-review K19). On release 1.3's layout 63 of the 843 outputs were over 200 ps at SS and two
-over 320 ps (`scan_out[3]` 436.7 ps, `fwd_verdict[30]` 314.3 ps), because port buffering
-left each output's buffer by its register, up to 144 um from the pin, and the library
-limits do not reach a port. Both modes' top constraints now set the limit, so the top's
-sign-off checks every output. The top's flow puts a BUFx2 of each output's own next to
-its pin where its buffer stands more than 20 um away, keeps the buffer by the register on
-the wire (a BUFx12f past 40 um), makes each bus output's buffer a BUFx6f for its M7 wire
-across a slice, and holds the bus inputs with 58 ps of hold margin at the tree. In
-release 1.4 no output is over 200 ps in either mode, the slowest `nbr_out_data[279]` at
-170.4 ps at SS. Three trials, each laid out on release 1.3's slice and read by the
-sign-off's timing, electrical and clock groups, led to it:
+Release 1.4 (commit 66de3a2, run rel-1.4) is the last build signed off on both levels:
+SIGNOFF PASS fvc_slice and fvc_top, `make checks` passing and `signoff run --release`
+passing on both. Its RTL has neither repair. The figures in the table below are release
+1.4's except where a row names another run, and stand until rel-1.5 replaces them.
 
-| trial | commit | change | result |
-|---|---|---|---|
-| top-19 | a9988f6 | the constraints' limit; each output's buffer moved to its pin, each bus output's buffer a BUFx6f | every output within the limit, worst 152.2 ps at SS; hold at FF missed by 0.3 ps at a bus input (`runs/top-19-output-edges.rst`) |
-| top-20 | 61ea602 | bus inputs' hold margin at the tree 58 ps in place of 46 | hold +10.0 ps at FF, setup +13.7 ps at SS; two pins over the 320 ps slew limit at SS (357.8 ps), the inputs of two moved `scan_out` buffers, whose wires from `u_slice2` the repair did not buffer (`runs/top-20-bus-hold-margin-58.rst`) |
-| top-21 | 1f71557 | a BUFx2 of each output's own by its pin, the buffer by the register kept on the wire (BUFx12f past 40 um) | the three groups pass: every output within the limit (worst 170.4 ps at SS, on the bus), setup +13.2 ps at SS, hold +8.5 ps at FF, worst slew 311.5 ps at SS (`runs/top-21-output-pin-buffers.rst`); flat timing passes |
-
-Release 1.4's top is trial top-21's netlist byte for byte, and its slice is release 1.3's
-byte for byte. Release 1.3 had given every data input of either level a 200 ps
-transition budget, which each Liberty view gives as the input's `max_transition`, with
-the input's setup and hold as tables over its transition (`flow/common/liberty_slew.py`),
-and made flat timing hold every pin to its library's slew and capacitance limits (design
-review K17 and K18, `runs/top-18-slice-input-slew.rst`). `make checks-bad` sees every
-project check refuse its bad input. The sign-off figures are recorded in
-`runs/signoff.csv`. The RTL was frozen at commit 97612f7 and changed once since, at commit
-ee41850 (see below).
-
-`make ci` passed 10 of 10 in a fresh clone of 66de3a2 with an empty HOME (9 minutes 36
-seconds, beside the release build), and again at 454cf00, which changes documents only
-(10 minutes 11 seconds). Earlier: 10 of 10 at 71be3b3 (release 1.3's flow
-files), and 9 of 9 at 9a177d7, which made the unit benches of the slice and of the top's
-units read the MBIST fail flags after a core reset (design review K3) and flat timing
-fail on hold at FF under the 6 ps aim (K16), and at 4648de1, which added the proof of the
-slice's `clear_q` mutant (`make formal`, PROVED in 916 s, runs/formal-clear-q.rst).
+Since release 1.4, `make checks` also runs `scripts/check_floorplan.py top` on the final
+top (K23), the SRAM models elaborate with `SYNTHESIS` defined and CI checks that (K22),
+and the documents state the AHB response bound, wait states and drain estimates as
+measured by the unit benches `registers` and `one_slice` (`tests/unit/fvc_top_run.sh`).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -91,12 +66,16 @@ slice's `clear_q` mutant (`make formal`, PROVED in 916 s, runs/formal-clear-q.rs
 | clock insertion and skew, flat | reported | SS: `clk` at the top's registers 360.5 to 484.5 ps (skew 124.1), at all 34,625 registers 323.3 to 484.5 ps (161.3), `hclk` 86.9 to 104.2 ps (17.3); FF: 222.9 to 298.7 ps (75.8), 197.4 to 298.7 ps (101.3), `hclk` 52.6 to 64.2 ps (11.6) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
 | scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.4 | 66de3a2 |
 | held packet's wait under hits at line rate | 48 + 5k cycles | every held packet within it; at k = 64, 260 of 368 cycles | bench `backpressure` (signoff) in rel-1.4 | 66de3a2 |
+| held packet's wait with D entries of the slice draining | 48 + 5k + 22 (D - 1) ceil(k / 4) cycles | every held packet within it; worst margin 52 cycles (D = 2, one flow appending every cycle or every other cycle) | bench `release_turns` at 23ce188 (fails with 106 misses on release 1.4's RTL) | 23ce188 |
+| the same at the slice's ports, 16, 24 and 30 entries | 46 + 5k + 22 (D - 1) ceil(k / 4) cycles | every held packet within it; worst margin 36 cycles (D up to 19, random traffic) | unit bench `turns_random`, `turns_many`, `turns_stream` at 23ce188 | 23ce188 |
+| install victim next to a hit of the set | a victim that some order of the two gives | every round legal, the install swept from 4 cycles before the hit to 8 after | bench `lru_race` and unit bench `lru_race` at 23ce188 (F evicts B on release 1.4's RTL) | 23ce188 |
 | MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 66de3a2 |
 | hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.4 | 66de3a2 |
 | neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
 | lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
 | mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
+| coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control, top 29 of 30 (survivor `turn_count_q[0]` inverted in `u_slice0`, see Open items) and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at ba81573's RTL and bench | ba81573 |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -113,38 +92,36 @@ neighbour's bus random every cycle. The run also reads every counter word over A
 throughout, which the definition does not ask for, so its power (194.5 mW for the whole
 block in release 1.4, of which 36.6 mW in each slice) is slightly high.
 
-## Release 1.4
+## Releases
 
-Release 1.4 is commit **66de3a2**, and both levels are **signed off** in it. Every figure
-of the targets table above comes from that commit, built once from a fresh clone with
-an empty `build/` (run rel-1.4, record `runs/release-1.4.rst`):
+Release 1.5 is to be commit ba81573, built once by `make signoff` from a fresh clone with
+an empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the
+hand-off and its checks, `make mbist-netlist` and `make checks-bad`. The run started at
+04:21 UTC on a 15-core machine with both flows at 8 threads. Where it stood when this
+was written:
 
 | step | result | wall time |
 |---|---|---|
-| `make signoff` | exit 0: SIGNOFF PASS fvc_slice (29 passed), SIGNOFF PASS fvc_top (30 passed), `make checks` every check passed | 2 h 53 min (both flows at 8 threads, the slice's sign-off beside the top's flow; other runs beside it, see the record) |
-| `signoff run signoff/fvc_slice.toml --release` | SIGNOFF PASS fvc_slice (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 27 min (4 threads, beside the top's flow) |
-| `signoff run signoff/fvc_top.toml --release` | SIGNOFF PASS fvc_top (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 55 min (4 threads, beside the top's sign-off, the checks, the hand-off and `make checks-bad`) |
-| `make handoff`, `make handoff-check` | every view of both levels written; the top's Liberty against flat timing at SS and FF: inputs within 0.05 ps, outputs other than the bus within 3.9 ps late, bus outputs up to 19.0 ps early at FF, within the margins that the integration notes now ask for (runs/handoff-liberty-check.rst) | 7.4 min, 7.9 min at SS and 6.2 min at FF |
-| `make mbist-netlist` | MBIST NETLIST CLEAN PASS, MBIST NETLIST FAULTS PASS: the planted faults read back as fail maps 05000031 and 06120400 (runs/mbist-netlist.rst) | 15 min |
-| `make checks-bad` | every project check refused its bad input | 20 min |
+| slice flow, synthesis to global route | setup +14.96 ps after global route, the same as a trial of the same RTL | 27 min |
+| slice detailed route and the rest of `make signoff` | not finished | |
 
-At release, peak power (the `workload` run, see Peak power) is 194.5 mW for the block,
-36.6 mW of it in each slice. Static IR at that power is VDD 1.604% and VSS 1.856% at the
-top (limit 2.0%) and 0.311% and 0.264% in a slice (0.4%); `scripts/ir_sum` gives
-2.393% and 2.651% for the two levels together at 1.25 times peak (3%). The open items
-below go out with the release.
+The slice's detailed route runs far slower on this machine than in rel-1.4 (its first
+two passes took 26 and 30 minutes at 8 threads in the trial, where the whole route took
+41 minutes in rel-1.4), so the run cannot end within the session that started it. A
+later run repeats it from the same commit.
 
-Release 1.4 replaces release 1.3 (commit c39c115, run rel-1.3, `runs/release-1.3.rst`),
-which the sign-off command passed on both levels, but which held no limit on the top's
-output edges: 63 of its 843 outputs read over 200 ps at SS, `scan_out[3]` 436.7 ps. Its
-slice is release 1.3's, byte for byte in its netlist and layout, and its top was laid out
-again with the output buffers (trial top-21, the same netlist byte for byte). Release 1.3
-had replaced release 1.2 (commit 6ae028a, `runs/release-1.2.rst`), in which 154 pins
-inside the slices are over the library's 320 ps slew at SS (run flat-1.2), a miss that
-only the flat check added at c39c115 sees. Release 1.2 had replaced release 1.1 (commit
-5c1d47f, `runs/release-1.1.rst`), whose slices' clock pins hung on leaves up to 41 um
-away (flat hold +4.1 ps inside `u_slice0`, run flat-1.1), and release 1.0 (commit
-c4b30a2, `runs/release-1.0.rst`) was signed off with the top's hold at FF at +1.9 ps.
+Earlier releases, each with its record:
+
+| release | commit | record | replaced because |
+|---|---|---|---|
+| 1.4 | 66de3a2 | `runs/release-1.4.rst` | a draining flow could starve another (K20), and a hit's LRU use was lost next to an install (K21) |
+| 1.3 | c39c115 | `runs/release-1.3.rst` | no limit held the top's output edges: 63 of 843 outputs over 200 ps at SS (K19) |
+| 1.2 | 6ae028a | `runs/release-1.2.rst` | 154 pins inside the slices over the library's 320 ps slew at SS, seen only by flat timing (K17) |
+| 1.1 | 5c1d47f | `runs/release-1.1.rst` | the slices' clock pins hung on leaves up to 41 um away (flat hold +4.1 ps inside `u_slice0`) |
+| 1.0 | c4b30a2 | `runs/release-1.0.rst` | the top's hold at FF was +1.9 ps against the design's 6 ps aim |
+
+No ECO or metal change was made for the repairs of release 1.5. Both levels are laid out
+again from the RTL by the committed flow, so no ECO script or patch is left outside it.
 
 ## RTL freeze
 
@@ -157,14 +134,28 @@ frozen outline of 143.01 x 128.97 um and a square die of 302.35 um (two slices, 
 the site grid the core keeps one row and five sites from each die edge (475 rows of
 2,638 sites), and the die rounds to 302.29 um.
 
-The RTL changed once since, at commit ee41850, for the release share in
-`rtl/fvc_slice.sv` (design review K2): with hits at line rate into a slice, a draining
-queue got a forward place only in the port's idle cycles, so a held packet's wait had no
-bound. The slice's cell count rose from 29,591 to 29,736. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL changed twice since, each time for a failing bench case:
+
+| commit | change | design review |
+|---|---|---|
+| ee41850 | the release share in `rtl/fvc_slice.sv`: with hits at line rate into a slice, a draining queue got a forward place only in the port's idle cycles | K2 |
+| 11f701c | the release engine's turns in `rtl/fvc_slice_pending.sv`, so that a flow that keeps arriving cannot hold the engine, and the pseudo-LRU's forwarding of a hit's use into an install's read in `rtl/fvc_slice_plru.sv` | K20, K21 |
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
+- Release 1.5 is not signed off: run rel-1.5 (`make signoff` of ba81573) had not ended
+  when this was written (see Releases).
+- The top's mutant run draws `turn_count_q[0]` inverted in `u_slice0`'s release engine,
+  and the bench did not catch it, since shorter turns still meet every held packet's
+  bound. The sign-off's mutant check passes with it (29 of 30). A bench check of the
+  turn's length is being added; until it lands the survivor stands.
+- The top-level bench fails any AHB transfer with more than 128 wait states, but the
+  interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
+  cut an access. No bench run makes that case, so nothing fails today.
+- `make checks` prints only the last line of the top's floorplan check. Its item lines,
+  failures included, are in its log under `build/checks/`.
 - A slow edge at a slice's clock pin is seen only by flat timing. The slice is signed
   off with a BUFx4 at its clk port, and its Liberty view gives its clock insertion as
   one figure (`min_clock_tree_path`), whatever the edge at the pin, so the top's
@@ -200,11 +191,12 @@ reason from a report, a review or a failing test.
   of M6 (read from the rel-1.4 database by an OpenROAD session of our own, not committed).
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   stays a survivor in the sign-off's record, since the top-level bench cannot see it.
-  `make formal` proves it changes no slice output while BIST reads only addresses
-  written since `bist_mode` rose, as March C- does. A BIST read before any write does
-  show it at the slice's ports, and the slice unit bench's case `clear_write` catches it
-  that way (design review K4). A hand-made mutant that drops a memory
-  wrapper's fail-flag reset term survives the top-level bench too, since a stale flag
+  `make formal` proves (at e5ba1f4, in 1008 s, runs/formal-clear-q.rst) that it changes
+  no slice output while BIST reads only addresses written since `bist_mode` rose, as
+  March C- does. A BIST read before any write does show it at the slice's ports, and the
+  slice unit bench's case `clear_write` catches it that way (design review K4). A
+  hand-made mutant that drops a memory wrapper's fail-flag reset term survives the
+  top-level bench too, since a stale flag
   clears when MBIST starts. It is not in the default draw, and the unit benches catch it
   in each of the five wrappers (K3).
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
