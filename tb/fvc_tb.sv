@@ -3104,12 +3104,126 @@ module fvc_tb;
              spacing, stream.size(), first_waits[1], turn_bound(1, 2), worst_margin, widest);
   endtask
 
+  // The held packets of the case's flows leave in runs of one flow. While two or more of them drain,
+  // each run is a whole turn of RELEASE_TURN_SIZE releases. The first run can be longer, because its
+  // flow drains alone until the next install lands, and a flow's last run can be shorter, because its
+  // queue empties. The final run drains alone after the others are freed.
+  task automatic judge_runs(input string what, input logic [319:0] keys[$], input longint opened, output int checked,
+                            output string shape);
+    int unsigned handles[$];
+    int run_flow[$];
+    int run_length[$];
+    int last_run[$];
+    int broken = 0;
+    int first_broken = -1;
+    checked = 0;
+    shape = "";
+
+    foreach (keys[f]) begin
+      int unsigned list[$];
+      flow_packets(keys[f], opened, list);
+      foreach (list[j])
+        if (fwd_seen_cycle.exists(list[j]))
+          handles.push_back(list[j]);
+      last_run.push_back(-1);
+    end
+    handles.sort with (fwd_seen_cycle[item]);
+
+    // runs in departure order
+    foreach (handles[i]) begin
+      int owner = -1;
+      foreach (keys[f])
+        if (accepted_key[handles[i]] == keys[f])
+          owner = f;
+      if (run_flow.size() > 0 && run_flow[run_flow.size() - 1] == owner) begin
+        run_length[run_length.size() - 1]++;
+      end else begin
+        run_flow.push_back(owner);
+        run_length.push_back(1);
+      end
+      last_run[owner] = run_flow.size() - 1;
+    end
+
+    foreach (run_length[r]) begin
+      bit whole;
+      shape = {shape, $sformatf(" %0d:%0d", run_flow[r] + 1, run_length[r])};
+      if (r == run_length.size() - 1)
+        whole = 1;
+      else if (r == last_run[run_flow[r]])
+        whole = run_length[r] <= RELEASE_TURN_SIZE;
+      else if (r == 0)
+        whole = run_length[r] >= RELEASE_TURN_SIZE;
+      else begin
+        whole = run_length[r] == RELEASE_TURN_SIZE;
+        checked++;
+      end
+      if (!whole) begin
+        broken++;
+        if (first_broken < 0)
+          first_broken = r;
+      end
+    end
+
+    if (broken > 0)
+      fail($sformatf("%s: %0d of %0d runs on the forward port are not turns of %0d, the first is run %0d of flow %0d with %0d releases (flow:releases%s)",
+                     what, broken, run_length.size(), RELEASE_TURN_SIZE, first_broken + 1, run_flow[first_broken] + 1,
+                     run_length[first_broken], shape));
+    if (checked == 0)
+      fail($sformatf("%s: the flows never drained together (flow:releases%s)", what, shape));
+  endtask
+
+  // Two flows of one slice hold first_count and second_count packets. The first is installed and the
+  // second offset cycles later, so both queues drain together for most of their length.
+  task automatic turns_pair(input int s, input int first_count, input int second_count, input int offset,
+                            output int checked);
+    logic [319:0] keys[$];
+    int unsigned list[$];
+    int first_waits[$];
+    int worst_margin;
+    int widest;
+    string shape;
+    longint opened = cycle;
+    longint due;
+    string what = $sformatf("slice %0d, %0d and %0d held, second install %0d cycles later", s, first_count,
+                            second_count, offset);
+    keys.push_back(random_key(s));
+    keys.push_back(random_key(s));
+
+    open_held_flow(keys[0]);
+    open_held_flow(keys[1]);
+    for (int i = 0; i < first_count; i++)
+      send(keys[0], 64);
+    for (int i = 0; i < second_count; i++)
+      send(keys[1], 64);
+    wait_lookups_sent();
+    wait_held(signature_of(keys[0]));
+    wait_held(signature_of(keys[1]));
+    wait_cycles(TURN_WAIT);
+
+    due = cycle + 2;
+    release_flow(signature_of(keys[0]), due);
+    release_flow(signature_of(keys[1]), due + offset);
+    drain();
+
+    foreach (keys[f]) begin
+      flow_packets(keys[f], opened, list);
+      if (inspections_since(keys[f], opened) != 1 || list.size() != (f == 0 ? first_count : second_count))
+        fail($sformatf("%s: flow %0d went to inspection %0d times and held %0d packets", what, f + 1,
+                       inspections_since(keys[f], opened), list.size()));
+    end
+    judge_turns(what, keys, opened, first_waits, worst_margin, widest);
+    judge_runs(what, keys, opened, checked, shape);
+    $display("release turns: %s: %0d runs checked as whole turns, runs (flow:releases)%s", what, checked, shape);
+  endtask
+
   task automatic test_release_turns();
     int second_wait;
     int worst_margin;
     int sweep_worst = 1000000;
     int sweep_count = 0;
     int sweep_second = 0;
+    int pair_runs;
+    int checked_runs = 0;
     fwd_ready_rate = 100;
 
     // case A at 74 held packets, second install 1 to 3 cycles after the first
@@ -3137,6 +3251,16 @@ module fvc_tb;
     // case B, the first flow offered every other cycle and every cycle
     turns_stream(1, 2);
     turns_stream(2, 1);
+
+    // case C, two long queues draining together in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      turns_pair(s, 40, 40, 1 + s % 3, pair_runs);
+      checked_runs += pair_runs;
+      turns_pair(s, 43 - 2 * s, 37 + 2 * s, 12, pair_runs);
+      checked_runs += pair_runs;
+    end
+    $display("release turns: two queues draining together, %0d runs checked as whole turns of %0d in %0d cases", checked_runs,
+             RELEASE_TURN_SIZE, 2 * SLICES);
 
     $display("release turns: %0d packets checked, worst margin %0d cycles, D up to %0d", turns_checked,
              turns_worst_margin, turns_widest);

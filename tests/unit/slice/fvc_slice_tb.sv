@@ -1518,11 +1518,119 @@ module fvc_slice_tb;
     check_idle_state();
   endtask
 
+  // The held packets of the flows leave in runs of one flow. While two or more of them drain, each run
+  // is a whole turn of RELEASE_TURN_SIZE releases. The first run can be longer, because its flow
+  // drains alone until the next install lands, and a flow's last run can be shorter, because its
+  // queue empties. The final run drains alone after the others are freed.
+  task automatic judge_runs(string what, key_t flows [$], int first_handle, output int checked, output string shape);
+    int index [key_t];
+    int handles [$];
+    int run_flow [$];
+    int run_length [$];
+    int last_run [$];
+    int broken;
+    int first_broken;
+    checked = 0;
+    shape = "";
+    broken = 0;
+    first_broken = -1;
+    foreach (flows[f]) begin
+      index[flows[f]] = f;
+      last_run.push_back(-1);
+    end
+    for (int h = first_handle; h < next_handle; h++) begin
+      if (handle_appended.exists(h) && index.exists(handle_signature[h]) && handle_out_cycle.exists(h)) begin
+        handles.push_back(h);
+      end
+    end
+    handles.sort with (handle_out_cycle[item]);
+
+    // runs in departure order
+    foreach (handles[i]) begin
+      int f;
+      f = index[handle_signature[handles[i]]];
+      if (run_flow.size() != 0 && run_flow[run_flow.size() - 1] == f) begin
+        run_length[run_length.size() - 1]++;
+      end else begin
+        run_flow.push_back(f);
+        run_length.push_back(1);
+      end
+      last_run[f] = run_flow.size() - 1;
+    end
+
+    foreach (run_length[r]) begin
+      bit whole;
+      shape = {shape, $sformatf(" %0d:%0d", run_flow[r] + 1, run_length[r])};
+      if (r == run_length.size() - 1) begin
+        whole = 1'b1;
+      end else if (r == last_run[run_flow[r]]) begin
+        whole = run_length[r] <= RELEASE_TURN_SIZE;
+      end else if (r == 0) begin
+        whole = run_length[r] >= RELEASE_TURN_SIZE;
+      end else begin
+        whole = run_length[r] == RELEASE_TURN_SIZE;
+        checked++;
+      end
+      if (!whole) begin
+        broken++;
+        if (first_broken < 0) first_broken = r;
+      end
+    end
+    if (broken != 0) begin
+      fail($sformatf("%s: %0d of %0d runs at the forward port are not turns of %0d, the first is run %0d of flow %0d with %0d releases (flow:releases%s)",
+                     what, broken, run_length.size(), RELEASE_TURN_SIZE, first_broken + 1, run_flow[first_broken] + 1, run_length[first_broken], shape));
+    end
+    if (checked == 0) begin
+      fail($sformatf("%s: the flows never drained together (flow:releases%s)", what, shape));
+    end
+  endtask
+
+  // Two new flows hold first_count and second_count packets. The first is installed and the second
+  // offset cycles later, so both queues drain together for most of their length.
+  task automatic turns_pair(int first_count, int second_count, int offset, output int checked);
+    key_t flows [$];
+    key_t flow;
+    int first_handle;
+    int due;
+    int worst;
+    int widest;
+    string what;
+    string shape;
+    what = $sformatf("%0d and %0d held, second install %0d cycles later", first_count, second_count, offset);
+    new_flow(flow, $urandom_range(255));
+    flows.push_back(flow);
+    do begin
+      new_flow(flow, $urandom_range(255));
+    end while (flow[9:2] == flows[0][9:2]);
+    flows.push_back(flow);
+    wait_ready();
+    first_handle = next_handle;
+    queue_lookup(flows[0]);
+    queue_lookup(flows[1]);
+    repeat (first_count) queue_lookup(flows[0]);
+    repeat (second_count) queue_lookup(flows[1]);
+    while (lookups.size() != 0) @(posedge clk);
+    clocks(400);
+    due = cycle + 2;
+    queue_install(flows[0], flow_verdict[flows[0]], due);
+    queue_install(flows[1], flow_verdict[flows[1]], due + offset);
+    wait_quiet(3000);
+    if (flow_misses[flows[0]] != 1 || flow_misses[flows[1]] != 1 || appended_since(flows[0], first_handle) != first_count || appended_since(flows[1], first_handle) != second_count) begin
+      fail($sformatf("%s: flows missed %0d and %0d times and held %0d and %0d packets", what, flow_misses[flows[0]], flow_misses[flows[1]], appended_since(flows[0], first_handle), appended_since(flows[1], first_handle)));
+    end
+    judge_release(what, flows, first_handle, worst, widest);
+    judge_runs(what, flows, first_handle, checked, shape);
+    $display("turns: %s: %0d runs checked as whole turns, runs (flow:releases)%s", what, checked, shape);
+    check_idle_state();
+  endtask
+
   task automatic test_turns();
     int second_wait;
     int worst;
     int sweep_worst;
     int sweep_second;
+    int pair_runs;
+    int checked_runs;
     for (int offset = 1; offset <= 3; offset++) begin
       turns_idle(74, offset, second_wait, worst);
       $display("turns: 74 held, second install %0d cycles later: its packet left %0d cycles after its install, bound %0d, worst margin %0d", offset, second_wait, release_bound(1, 2), worst);
@@ -1536,6 +1644,18 @@ module fvc_slice_tb;
     end
     $display("FIGURE turns_second_wait_worst %0d", sweep_second);
     $display("FIGURE turns_worst_margin %0d", sweep_worst);
+
+    // two long queues draining together
+    checked_runs = 0;
+    for (int offset = 1; offset <= 3; offset++) begin
+      turns_pair(40, 40, offset, pair_runs);
+      checked_runs += pair_runs;
+    end
+    turns_pair(43, 37, 12, pair_runs);
+    checked_runs += pair_runs;
+    turns_pair(37, 43, 12, pair_runs);
+    checked_runs += pair_runs;
+    $display("FIGURE turns_pair_checked_runs %0d", checked_runs);
   endtask
 
   // 12 packets of the first flow and 3 of the second are held. The first flow is then offered every
