@@ -616,7 +616,9 @@ followed, are below.
        and ``turns_random``. On the RTL before the change ``release_turns`` ends in
        ``BENCH FAIL`` with 106 failures and each unit case fails at every size. After
        it, every held packet is within the bound, worst margin 52 cycles in
-       ``release_turns`` and 36 in ``turns_random``.
+       ``release_turns`` and 36 in ``turns_random``. Both benches also hold two
+       flows draining at once to turns of exactly four releases, which catches a
+       mutant of the turn count that the bound alone let through.
    * - K21
      - minor
      - A hit's pseudo-LRU use was lost when an install of the same set read the bits in

@@ -147,10 +147,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 - Release 1.5 is not signed off: run rel-1.5 (`make signoff` of ba81573) had not ended
   when this was written (see Releases).
-- The top's mutant run draws `turn_count_q[0]` inverted in `u_slice0`'s release engine,
-  and the bench did not catch it, since shorter turns still meet every held packet's
-  bound. The sign-off's mutant check passes with it (29 of 30). A bench check of the
-  turn's length is being added; until it lands the survivor stands.
+- The top's mutant run at ba81573 drew `turn_count_q[0]` inverted in `u_slice0`'s release
+  engine, and the bench did not catch it, since shorter turns still meet every held
+  packet's bound (the check passed with 29 of 30). Since f8cdefc, `release_turns` holds
+  every slice to turns of exactly four, and it fails on a copy of the RTL with that
+  mutation in `u_slice0` only (`35 of 38 runs on the forward port are not turns of 4`).
+  Release 1.5's commit ba81573 predates that check.
 - The top-level bench fails any AHB transfer with more than 128 wait states, but the
   interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
   cut an access. No bench run makes that case, so nothing fails today.
