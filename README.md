@@ -28,7 +28,7 @@ review K20 and K21) need both levels laid out again, and that layout has not fin
 
 Run rel-1.5, one `make signoff` of commit ba81573 in a fresh clone with an empty
 `build/`, was started for release 1.5 and had not finished when this was written (see
-Release 1.5 below). Both repairs are bench-tested at this commit: each new case fails on
+Releases below). Both repairs are bench-tested at this commit: each new case fails on
 the RTL before the repair and passes after it (design review K20, K21).
 
 Release 1.4 (commit 66de3a2, run rel-1.4) is the last build signed off on both levels:
