@@ -65,7 +65,9 @@
       "+test=mbist +stuck=u_slice0.u_tag0,u_slice0.u_verdict,u_slice0.u_descriptor,gen_table[0],u_context +coupling=u_slice3.u_tag2,u_slice1.u_verdict,u_slice2.u_descriptor,gen_table[1],u_context",
       "+test=cache",
       "+test=resets +seed=2",
-      "+test=install_race +seed=2"
+      "+test=install_race +seed=2",
+      "+test=release_turns",
+      "+test=lru_race"
     ]
   },
   "spec": "doc/specification.rst",

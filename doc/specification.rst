@@ -853,7 +853,7 @@ Verification
 
 The specification and an SV transaction model (``tb/fvc_model.sv``) come before the RTL.
 The top-level testbench checks every output against that model, and the slice is tested in
-place by the same bench. Its runs are listed in ``tb/plusargs.txt``: ``workload``,
+place by the same bench. Its runs are listed in the bench's plusargs in ``design.json``: ``workload``,
 ``latency``, ``install_race``, ``single_flow``, ``overflow``, ``backpressure``,
 ``resets``, ``ahb``, ``mbist``, ``cache``, ``release_turns`` and ``lru_race``.
 ``make bench`` runs them all. The bench

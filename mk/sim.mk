@@ -1,6 +1,6 @@
 # RTL SIMULATION
-# The bench runs once per line of tb/plusargs.txt, with the core clock period appended as
-# the sign-off does. The ICG cell model comes from the platform by path.
+# The bench runs once for each entry of the bench's plusargs in design.json, with the core
+# clock period appended, as the sign-off does. The ICG cell model comes from the platform by path.
 SIM_DIR := $(BUILD)/sim
 SIM_PERIOD_NS := 0.8333
 SIM_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -24,6 +24,7 @@ $(SIM_BINARY): $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
 # Runs every entry, prints its verdict line and time, and fails when a run does not end in BENCH PASS.
 # Globbing is off, because run arguments name instances with brackets.
 bench: $(SIM_BINARY)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/plusargs.txt
 	@set -f; status=0; \
 	while read -r args; do \
 	  [ -z "$$args" ] && continue; \
@@ -35,7 +36,7 @@ bench: $(SIM_BINARY)
 	  printf '%-24s %6.2f s  %s\n' "$$name" "$$seconds" "$$verdict"; \
 	  grep '^FIGURE ' $(SIM_DIR)/run.$$name.log | sed 's/^/    /'; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done < tb/plusargs.txt; \
+	done < $(SIM_DIR)/plusargs.txt; \
 	exit $$status
 
 # SRAM MODELS UNDER SYNTHESIS

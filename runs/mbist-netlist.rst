@@ -149,7 +149,7 @@ The models compare the fault names with their own ``%m`` path after dropping
 escapes and spaces. In the netlist build Verilator gives the escaped macro names
 as plain paths (``fvc_tb.dut.u_counters.gen_table[0].u_store.u_macro``,
 ``fvc_tb.dut.u_slice0.u_tag0.u_macro``), so the names of the ``mbist`` line in
-``tb/plusargs.txt`` select the same macros as in the RTL, and the netlist run
+the bench list in ``design.json`` select the same macros as in the RTL, and the netlist run
 uses them unchanged.
 
 Results

@@ -230,7 +230,7 @@ package rumur.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: both levels' `signoff run --only lock,design,bench,coverage,mutants`, the `spef_join` and `liberty_slew` unit tests, the SRAM models elaborated with `SYNTHESIS` defined in Icarus, Yosys `read_verilog` and `read_slang` (`make model-synthesis`, which `make model-synthesis-bad` shows refusing an unguarded model), the unit benches of the slice and of the top's units, the slice flow through global placement with its checks, `signoff run --early` on each level. CI places no top, so its slice step prints that the top's floorplan was not checked |
-| `make bench` | the top-level testbench on the RTL, every run in `tb/plusargs.txt` |
+| `make bench` | the top-level testbench on the RTL, every run in the bench's plusargs in `design.json`, which the sign-off runs too (`designs/fvc_slice.json` holds the same list for the slice) |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow` | both levels to GDS, the top on the routed slice's views; `make slice-final`, `make top-route` and the other stages for one step |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then `make checks` |
