@@ -26,9 +26,8 @@ review K20 and K21) need both levels laid out again, and that layout has not fin
 - The pseudo-LRU forwards a hit's use into the read of an install of the same set in the
   next cycle, so the install no longer evicts the flow just used.
 
-Run rel-1.5, one `make signoff` of commit ba81573 in a fresh clone with an empty
-`build/`, was started for release 1.5 and had not finished when this was written (see
-Releases below). Both repairs are bench-tested at this commit: each new case fails on
+Run rel-1.5, one `make signoff` in a fresh clone with an empty `build/`, was started
+for release 1.5 and had not finished when this was written (see Releases below). Both repairs are bench-tested at this commit: each new case fails on
 the RTL before the repair and passes after it (design review K20, K21).
 
 Release 1.4 (commit 66de3a2, run rel-1.4) is the last build signed off on both levels:
@@ -94,21 +93,27 @@ block in release 1.4, of which 36.6 mW in each slice) is slightly high.
 
 ## Releases
 
-Release 1.5 is to be commit ba81573, built once by `make signoff` from a fresh clone with
-an empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the
-hand-off and its checks, `make mbist-netlist` and `make checks-bad`. The run started at
-04:21 UTC on a 15-core machine with both flows at 8 threads. Where it stood when this
-was written:
+Release 1.5 is to be commit f977a41, built by `make signoff` from a fresh clone with an
+empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the hand-off
+and its checks, `make mbist-netlist` and `make checks-bad`. The run started at 04:21 UTC
+from commit ba81573 on a 15-core machine, both flows at 8 threads. Its checkout was moved
+to f977a41 at 06:10 UTC, during the slice's detailed route and before any sign-off step.
+The two commits differ only in the sign-off's bench list (`design.json`,
+`designs/fvc_slice.json`), the benches, `mk/sim.mk`, the formal harness and documents,
+none of which the flow reads, so every stage of the layout is that of f977a41. Where the
+run stood when this was written:
 
 | step | result | wall time |
 |---|---|---|
 | slice flow, synthesis to global route | setup +14.96 ps after global route, the same as a trial of the same RTL | 27 min |
 | slice detailed route and the rest of `make signoff` | not finished | |
 
-The slice's detailed route runs far slower on this machine than in rel-1.4 (its first
-two passes took 26 and 30 minutes at 8 threads in the trial, where the whole route took
-41 minutes in rel-1.4), so the run cannot end within the session that started it. A
-later run repeats it from the same commit.
+The slice's detailed route runs far slower on this machine than in rel-1.4: its first
+two passes took 26 and 30 minutes at 8 threads, where the whole route took 41 minutes in
+rel-1.4. The run therefore cannot end within the session that started it. Every stage
+of the flow is kept by the content of its inputs, so a later `make signoff` of f977a41
+with the same `build/` takes up from the last stage that ended, and one with an empty
+`build/` repeats it all.
 
 Earlier releases, each with its record:
 
@@ -152,7 +157,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
   packet's bound (the check passed with 29 of 30). Since f8cdefc, `release_turns` holds
   every slice to turns of exactly four, and it fails on a copy of the RTL with that
   mutation in `u_slice0` only (`35 of 38 runs on the forward port are not turns of 4`).
-  Release 1.5's commit ba81573 predates that check.
+  The sign-off's bench runs `release_turns` from f977a41 on; before, only
+  `tb/plusargs.txt` listed it, which the sign-off does not read.
 - The top-level bench fails any AHB transfer with more than 128 wait states, but the
   interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
   cut an access. No bench run makes that case, so nothing fails today.
