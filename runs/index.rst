@@ -69,6 +69,7 @@ top-20    bus hold 58 ps; 2 pins > 320 ps  final (+)   +13.7    0        +10.0  
 top-21    trial: output pin buffers        final (+)   +13.2    0        +8.5      0        0   34,513 cells
 rel-1.4   slice, clean make signoff        final       +8.4     0        +6.7      0        0   52.7% util
 rel-1.4   top, clean make signoff          final       +13.2    0        +8.5      0        0   34,513 cells
+rel-1.5   slice, make signoff (unfinished) global rt.  +15.0    0        +10.0     0        n/a 33,790 insts
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
@@ -86,7 +87,7 @@ top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
 top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, flat-join
 (run flat-1.1), top-17-slice-clock-leaves, top-18-slice-input-slew (runs flat-1.2 and top-18), top-19-output-edges, top-20-bus-hold-margin-58, top-21-output-pin-buffers,
 release-1.0 (run rel-1.0), release-1.1 (run rel-1.1), release-1.2 (run rel-1.2),
-release-1.3 (run rel-1.3) and release-1.4 (run rel-1.4)
+release-1.3 (run rel-1.3), release-1.4 (run rel-1.4) and release-1.5 (run rel-1.5, unfinished)
 beside this file, with handoff-liberty-check, mbist-netlist and formal-clear-q (the proof of
 the slice's ``clear_q`` mutant, which made no layout). The sign-off
 command's recorded figures are in ``signoff.csv``.
