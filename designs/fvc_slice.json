@@ -59,15 +59,13 @@
       "+test=install_race",
       "+test=single_flow",
       "+test=overflow",
-      "+test=backpressure",
       "+test=resets",
       "+test=ahb",
       "+test=mbist +stuck=u_slice0.u_tag0,u_slice0.u_verdict,u_slice0.u_descriptor,gen_table[0],u_context +coupling=u_slice3.u_tag2,u_slice1.u_verdict,u_slice2.u_descriptor,gen_table[1],u_context",
-      "+test=cache",
+      "+test=cache +and=lru_race",
       "+test=resets +seed=2",
       "+test=install_race +seed=2",
-      "+test=release_turns",
-      "+test=lru_race"
+      "+test=backpressure +and=release_turns"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3428,27 +3428,42 @@ module fvc_tb;
 
   // MAIN
   longint watchdog_cycles = 400000;
+  string  and_name = "";
+
+  function automatic longint watchdog_for(input string name);
+    case (name)
+      "workload": return 120000;
+      "resets": return 200000;
+      "release_turns": return 300000;
+      default: return 150000;
+    endcase
+  endfunction
 
   initial begin
     next_handle = $urandom() & 32'h00FF_FFFF;
     check_signature_model();
     prepare_steering();
     scan_en = 0;
-    case (test_name)
-      "workload": watchdog_cycles = 120000;
-      "resets": watchdog_cycles = 200000;
-      "release_turns": watchdog_cycles = 300000;
-      default: watchdog_cycles = 150000;
-    endcase
+    void'($value$plusargs("and=%s", and_name));
+    watchdog_cycles = watchdog_for(test_name) + (and_name != "" ? watchdog_for(and_name) : 0);
     reset_both();
     wait_ready();
     run_test(test_name);
     drain();
+
+    // A second test after both resets again, so that two short tests share one run.
+    if (and_name != "") begin
+      reset_both();
+      wait_ready();
+      run_test(and_name);
+      drain();
+    end
     if (!ready_confirmed)
       wait_ready();
     check_counters_exact(0, TRAFFIC_CLASSES);
     if (model.errors > 0 || errors > 0)
-      $display("BENCH FAIL %s: %0d bench and %0d model check failures", test_name, errors, model.errors);
+      $display("BENCH FAIL %s%s: %0d bench and %0d model check failures", test_name,
+               and_name != "" ? {" and ", and_name} : "", errors, model.errors);
     else begin
       $display("test %s: %0d lookups, %0d forwarded, %0d inspected, %0d installs, %0d cycles, longest lookup stall %0d",
                test_name, lookups_accepted, forwarded, inspected_out, installs_done, cycle, longest_lookup_stall);
