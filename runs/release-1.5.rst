@@ -1,4 +1,4 @@
-Release 1.5 (run rel-1.5): ``make signoff`` of commit f977a41, unfinished
+Release 1.5 (run rel-1.5): ``make signoff`` of commit c43e3c6, unfinished
 =========================================================================
 
 Release 1.5 lays both levels out again for two repairs in the slice's RTL at commit
@@ -13,11 +13,11 @@ on a 15-core machine, both flows at 8 threads::
 
    make signoff      # started 04:21:19 UTC at commit ba81573
 
-At 06:10 UTC, during the slice's detailed route and before any sign-off step, the
-checkout was moved to f977a41. The two commits differ in the sign-off's bench list
-(``design.json`` and ``designs/fvc_slice.json`` now run ``release_turns`` and
-``lru_race``), the benches, ``mk/sim.mk``, the formal harness and documents, none of
-which a flow stage reads.
+During the slice's detailed route and before any sign-off step, the checkout was moved
+to f977a41 (06:10 UTC) and then to c43e3c6 (06:29 UTC). These differ from ba81573 in
+the sign-off's bench list (``design.json`` and ``designs/fvc_slice.json`` now run
+``release_turns`` after ``backpressure`` and ``lru_race`` after ``cache``), the benches,
+``mk/sim.mk``, the formal harness and documents, none of which a flow stage reads.
 
 Progress
 --------
@@ -43,5 +43,5 @@ Not run
 Everything after the slice's detailed route: the slice's ECO, finish and views, the top's
 flow, both sign-off runs, ``make checks``, the ``--release`` runs, the hand-off and its
 checks, ``make mbist-netlist`` and ``make checks-bad``. The layout stages are kept by the
-content of their inputs, so a later ``make signoff`` of f977a41 with the same
+content of their inputs, so a later ``make signoff`` of c43e3c6 with the same
 ``build/`` takes up from the last stage that ended.

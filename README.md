@@ -93,15 +93,14 @@ block in release 1.4, of which 36.6 mW in each slice) is slightly high.
 
 ## Releases
 
-Release 1.5 is to be commit f977a41, built by `make signoff` from a fresh clone with an
+Release 1.5 is to be commit c43e3c6, built by `make signoff` from a fresh clone with an
 empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the hand-off
 and its checks, `make mbist-netlist` and `make checks-bad`. The run started at 04:21 UTC
 from commit ba81573 on a 15-core machine, both flows at 8 threads. Its checkout was moved
-to f977a41 at 06:10 UTC, during the slice's detailed route and before any sign-off step.
-The two commits differ only in the sign-off's bench list (`design.json`,
-`designs/fvc_slice.json`), the benches, `mk/sim.mk`, the formal harness and documents,
-none of which the flow reads, so every stage of the layout is that of f977a41. Where the
-run stood when this was written:
+to c43e3c6 during the slice's detailed route and before any sign-off step. The two commits
+differ only in the sign-off's bench list (`design.json`, `designs/fvc_slice.json`), the
+benches, `mk/sim.mk`, the formal harness and documents, none of which the flow reads, so
+every stage of the layout is that of c43e3c6. Where the run stood when this was written:
 
 | step | result | wall time |
 |---|---|---|
@@ -111,7 +110,7 @@ run stood when this was written:
 The slice's detailed route runs far slower on this machine than in rel-1.4: its first
 two passes took 26 and 30 minutes at 8 threads, where the whole route took 41 minutes in
 rel-1.4. The run therefore cannot end within the session that started it. Every stage
-of the flow is kept by the content of its inputs, so a later `make signoff` of f977a41
+of the flow is kept by the content of its inputs, so a later `make signoff` of c43e3c6
 with the same `build/` takes up from the last stage that ended, and one with an empty
 `build/` repeats it all.
 
@@ -157,8 +156,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
   packet's bound (the check passed with 29 of 30). Since f8cdefc, `release_turns` holds
   every slice to turns of exactly four, and it fails on a copy of the RTL with that
   mutation in `u_slice0` only (`35 of 38 runs on the forward port are not turns of 4`).
-  The sign-off's bench runs `release_turns` from f977a41 on; before, only
-  `tb/plusargs.txt` listed it, which the sign-off does not read.
+  The sign-off's bench runs `release_turns` and `lru_race` from c43e3c6 on, after
+  `backpressure` and `cache` in one run each, since it takes at most 12 runs; before,
+  only `tb/plusargs.txt` listed them, which the sign-off does not read.
 - The top-level bench fails any AHB transfer with more than 128 wait states, but the
   interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
   cut an access. No bench run makes that case, so nothing fails today.
