@@ -6,9 +6,9 @@ only. Each case was worked step by step through the plan, and the budgets were c
 again. Only faults that could be shown with a failing case were kept. The plan was then
 fixed, and the specification contains every fix below.
 
-The last column names the bench run (an entry of the bench's plusargs in ``design.json``) and the directed case
-in ``tb/fvc_tb.sv`` that covers each finding, or the check or run record. Where a finding
-is covered only in part, or not yet, the row says so.
+The last column names the bench run (an entry of the bench's plusargs in ``design.json``)
+and the directed case in ``tb/fvc_tb.sv`` that covers each finding, or the check or run
+record. Where a finding is covered only in part, or not yet, the row says so.
 
 ``make bench`` ran all ten runs on the RTL and testbench of commit 3b1df12 (two Verilator
 threads), and every run ended in BENCH PASS:

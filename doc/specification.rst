@@ -853,9 +853,11 @@ Verification
 
 The specification and an SV transaction model (``tb/fvc_model.sv``) come before the RTL.
 The top-level testbench checks every output against that model, and the slice is tested in
-place by the same bench. Its runs are listed in the bench's plusargs in ``design.json``: ``workload``,
-``latency``, ``install_race``, ``single_flow``, ``overflow``, ``backpressure``,
-``resets``, ``ahb``, ``mbist``, ``cache``, ``release_turns`` and ``lru_race``. The last two run after ``backpressure`` and ``cache`` in one run each (``+and=``), after both resets again, because the sign-off takes at most 12 runs.
+place by the same bench. Its runs are listed in the bench's plusargs in ``design.json``:
+``workload``, ``latency``, ``install_race``, ``single_flow``, ``overflow``,
+``backpressure``, ``resets``, ``ahb``, ``mbist``, ``cache``, ``release_turns`` and
+``lru_race``. The last two run after ``backpressure`` and ``cache`` in one run each
+(``+and=``), after both resets again, because the sign-off takes at most 12 runs.
 ``make bench`` runs them all. The bench
 prints ``hit_latency_cycles`` (``latency`` run only), ``bus_latency_cycles``,
 ``lookups_per_cycle`` and ``results_per_cycle``. Two Murphi models, the install and
