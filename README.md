@@ -74,7 +74,7 @@ measured by the unit benches `registers` and `one_slice` (`tests/unit/fvc_top_ru
 | lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
 | mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
-| coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control, top 29 of 30 (survivor `turn_count_q[0]` inverted in `u_slice0`, see Open items) and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at ba81573's RTL and bench | ba81573 |
+| coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control (survivor `clear_q`, see Open items), top 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at c43e3c6 (bench: 12 runs, 69 s in all) | c43e3c6 |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -151,14 +151,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 - Release 1.5 is not signed off: run rel-1.5 (`make signoff` of ba81573) had not ended
   when this was written (see Releases).
-- The top's mutant run at ba81573 drew `turn_count_q[0]` inverted in `u_slice0`'s release
-  engine, and the bench did not catch it, since shorter turns still meet every held
-  packet's bound (the check passed with 29 of 30). Since f8cdefc, `release_turns` holds
-  every slice to turns of exactly four, and it fails on a copy of the RTL with that
-  mutation in `u_slice0` only (`35 of 38 runs on the forward port are not turns of 4`).
-  The sign-off's bench runs `release_turns` and `lru_race` from c43e3c6 on, after
-  `backpressure` and `cache` in one run each, since it takes at most 12 runs; before,
-  only `tb/plusargs.txt` listed them, which the sign-off does not read.
+- The sign-off's bench takes 12 runs at most, so `release_turns` and `lru_race` run after
+  `backpressure` and `cache` in one run each. All 12 runs take 69 s together, over the
+  sign-off's 40 s aim, which makes its gate-level and mutant runs slow. The whole
+  sign-off on gates has not run with them yet.
 - The top-level bench fails any AHB transfer with more than 128 wait states, but the
   interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
   cut an access. No bench run makes that case, so nothing fails today.
