@@ -40,6 +40,10 @@ top (K23), the SRAM models elaborate with `SYNTHESIS` defined and CI checks that
 and the documents state the AHB response bound, wait states and drain estimates as
 measured by the unit benches `registers` and `one_slice` (`tests/unit/fvc_top_run.sh`).
 
+`make ci` passed 11 of 11 at 99c7c79 in a fresh clone with an empty HOME (43 minutes,
+beside the release run and other checks), and the sign-off's function groups passed on
+both levels at c43e3c6 (see the table).
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.4 (signoff) | 66de3a2 |
