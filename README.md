@@ -79,6 +79,7 @@ both levels at c43e3c6 (see the table).
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
 | mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
 | coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control (survivor `clear_q`, see Open items), top 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at c43e3c6 (bench: 12 runs, 69 s in all) | c43e3c6 |
+| slice sign-off on this RTL (rel-1.5 layout) | as for release 1.4 | setup func +36.9 ps SS, +186.4 ps TT, +244.6 ps FF; setup shift +142.7 ps SS (`scan_en` to the pseudo-LRU bits); hold +6.6 ps FF, +12.9 ps TT, +14.8 ps SS; port registers within 15.5 ps of the mean, clock-pin slew 37.1 ps TT; worst slew 315.5 ps FF (limit 320); IR VDD 0.266%, VSS 0.264%; power 36.54 mW; 29,629 synthesized cells; 28 of 29 checks passed, `record` failed on the moved figures | rel-1.5 (`make signoff`'s slice sign-off) | c43e3c6 |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -97,26 +98,33 @@ block in release 1.4, of which 36.6 mW in each slice) is slightly high.
 
 ## Releases
 
-Release 1.5 is to be commit c43e3c6, built by `make signoff` from a fresh clone with an
-empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the hand-off
-and its checks, `make mbist-netlist` and `make checks-bad`. The run started at 04:21 UTC
-from commit ba81573 on a 15-core machine, both flows at 8 threads. Its checkout was moved
-to c43e3c6 during the slice's detailed route and before any sign-off step. The two commits
-differ only in the sign-off's bench list (`design.json`, `designs/fvc_slice.json`), the
-benches, `mk/sim.mk`, the formal harness and documents, none of which the flow reads, so
-every stage of the layout is that of c43e3c6. Where the run stood when this was written:
+Release 1.5 is to be commit 95b560e or later, built by `make signoff` from a fresh clone
+with an empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the
+hand-off and its checks, `make mbist-netlist` and `make checks-bad`. The run started at
+04:21 UTC from commit ba81573 on a 15-core machine, both flows at 8 threads. Its checkout
+was moved to c43e3c6 during the slice's detailed route and before any sign-off step, and
+to 95b560e after the slice's sign-off. ba81573 and c43e3c6 differ only in the sign-off's
+bench list (`design.json`, `designs/fvc_slice.json`), the benches, `mk/sim.mk`, the formal
+harness and documents, and 95b560e adds only the slice's recorded figures in
+`runs/signoff.csv`. The flow reads none of these, so every stage of the layout is that
+of 95b560e. Where the run stood when this was written:
 
 | step | result | wall time |
 |---|---|---|
-| slice flow, synthesis to global route | setup +14.96 ps after global route, the same as a trial of the same RTL | 27 min |
-| slice detailed route and the rest of `make signoff` | not finished | |
+| slice flow, synthesis to views | routed with no violation; ECO: nothing to mend, 4 threshold-voltage swaps (flow's view: setup +36.9 ps SS, hold +6.3 ps FF) | 2 h 28 min (detailed route about 2 h at 8 threads) |
+| slice sign-off (`make signoff`'s own run, at c43e3c6) | SIGNOFF FAIL fvc_slice: 28 passed, failed only `record`, because setup slack (+36.9 ps against the recorded +8.4) and wire length (207,100 um against 211,970) moved past its tolerance; every timing, electrical, clock, power, IR, DRC, LVS, equivalence, gate-simulation, coverage and mutant check passed | 49 min (6 threads, beside the top's flow) |
+| `signoff run signoff/fvc_slice.toml --record --only size,placement,routing,power,slack,constrained,exceptions` | 12 slice figures written to `runs/signoff.csv`, committed as 95b560e | 17 min |
+| slice sign-off and `--release` at 95b560e, same build | running when this was written | |
+| top flow | synthesis to global route done, no overflow (usage 23.4%); detailed route in its second pass when the session ended | |
+| top sign-off, `make checks`, top `--release`, hand-off, `make mbist-netlist`, `make checks-bad` | not run | |
 
-The slice's detailed route runs far slower on this machine than in rel-1.4: its first
-two passes took 26 and 30 minutes at 8 threads, where the whole route took 41 minutes in
-rel-1.4. The run therefore cannot end within the session that started it. Every stage
-of the flow is kept by the content of its inputs, so a later `make signoff` of c43e3c6
-with the same `build/` takes up from the last stage that ended, and one with an empty
-`build/` repeats it all.
+The detailed routes run far slower on this machine than in rel-1.4 (the slice's took
+about 2 hours at 8 threads against 41 minutes for its whole route then), so the run
+could not end within the session that started it. Every stage of the flow is kept by
+the content of its inputs, so a later `make signoff` of 95b560e with the same `build/`
+takes up from the last stage that ended, and one with an empty `build/` repeats it all.
+The top's figures will move too, so its sign-off will fail `record` in the same way until
+its figures are recorded.
 
 Earlier releases, each with its record:
 
@@ -153,8 +161,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.5 is not signed off: run rel-1.5 (`make signoff` of ba81573) had not ended
-  when this was written (see Releases).
+- Release 1.5 is not signed off. Run rel-1.5 had not ended when this was written: the
+  top's detailed route was running, and nothing of the top after it has run (see
+  Releases). The top's sign-off will fail `record` until its new figures are recorded.
 - The sign-off's bench takes 12 runs at most, so `release_turns` and `lru_race` run after
   `backpressure` and `cache` in one run each. All 12 runs take 69 s together, over the
   sign-off's 40 s aim, which makes its gate-level and mutant runs slow. The whole
