@@ -255,7 +255,7 @@ package rumur.
 | `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
 | `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
 | `make doc` | checks that every document parses |
-| `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png`, `fvc_top_routed.png`) |
+| `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png` of run rel-1.5, `fvc_top_routed.png` of run rel-1.4) |
 
 `build/` holds every generated file. The CI script is `.ci/run`, which installs what it
 needs and calls `make ci`.
