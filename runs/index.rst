@@ -71,6 +71,7 @@ rel-1.4   slice, clean make signoff        final       +8.4     0        +6.7   
 rel-1.4   top, clean make signoff          final       +13.2    0        +8.5      0        0   34,513 cells
 rel-1.5   slice, make signoff (unfinished) global rt.  +15.0    0        +10.0     0        n/a 33,790 insts
 rel-1.5   slice, sign-off (record failed)  final       +36.9    0        +6.6      0        0   29,629 cells
+rel-1.5   slice, sign-off at 95b560e       final       +36.9    0        +6.6      0        0   SIGNOFF PASS
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the

@@ -36,8 +36,9 @@ slice ECO, finish, views             15 min     nothing to mend, 4 threshold-vol
 slice sign-off, at c43e3c6           49 min     SIGNOFF FAIL, 28 passed, ``record``
                                                 failed
 slice ``--record --only ...``        17 min     12 figures written, commit 95b560e
-slice sign-off and ``--release`` at  running    not ended when this was written
-95b560e, same build
+slice sign-off at 95b560e, same      57 min     SIGNOFF PASS fvc_slice, 29 passed
+build
+slice ``--release`` at 95b560e       running    not ended when this was written
 top synthesis to global route        25 min     no overflow (usage 23.4%)
 top detailed route                   running    12,904 violations after pass 0
 ==================================== ========== ========================================
@@ -51,7 +52,12 @@ The slice's sign-off at c43e3c6 passed every check but ``record``::
 The layout is new, so both figures were expected to move. The slack is 28.5 ps better
 than release 1.4's, and the wire 2.3% shorter. ``signoff run signoff/fvc_slice.toml
 --record --only size,placement,routing,power,slack,constrained,exceptions`` wrote the
-slice's figures, which 95b560e commits. Its gate simulation ran all 12 bench runs on both
+slice's figures, which 95b560e commits. The whole sign-off on the same build at 95b560e
+then ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fvc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+ Its gate simulation ran all 12 bench runs on both
 netlists from four starts each, ``release_turns`` and ``lru_race`` among them, and passed.
 
 A trial of the same logic (one parameter named differently) in another folder, killed

@@ -17,7 +17,8 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 ## Status
 
 The design at this commit is **not signed off**. Two repairs in the slice's RTL (design
-review K20 and K21) need both levels laid out again, and that layout has not finished:
+review K20 and K21) need both levels laid out again. The slice is laid out and gives
+SIGNOFF PASS fvc_slice at 95b560e (run rel-1.5); the top's layout has not finished:
 
 - The release engine now serves the draining entries in turns of at most four releases.
   It used to stay on one entry until that entry was freed, so a flow that kept arriving
@@ -79,7 +80,7 @@ both levels at c43e3c6 (see the table).
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
 | mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
 | coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control (survivor `clear_q`, see Open items), top 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at c43e3c6 (bench: 12 runs, 69 s in all) | c43e3c6 |
-| slice sign-off on this RTL (rel-1.5 layout) | as for release 1.4 | setup func +36.9 ps SS, +186.4 ps TT, +244.6 ps FF; setup shift +142.7 ps SS (`scan_en` to the pseudo-LRU bits); hold +6.6 ps FF, +12.9 ps TT, +14.8 ps SS; port registers within 15.5 ps of the mean, clock-pin slew 37.1 ps TT; worst slew 315.5 ps FF (limit 320); IR VDD 0.266%, VSS 0.264%; power 36.54 mW; 29,629 synthesized cells; 28 of 29 checks passed, `record` failed on the moved figures | rel-1.5 (`make signoff`'s slice sign-off) | c43e3c6 |
+| slice sign-off on this RTL (rel-1.5 layout) | as for release 1.4 | setup func +36.9 ps SS, +186.4 ps TT, +244.6 ps FF; setup shift +142.7 ps SS (`scan_en` to the pseudo-LRU bits); hold +6.6 ps FF, +12.9 ps TT, +14.8 ps SS; port registers within 15.5 ps of the mean, clock-pin slew 37.1 ps TT; worst slew 315.5 ps FF (limit 320); IR VDD 0.266%, VSS 0.264%; power 36.54 mW; 29,629 synthesized cells; 28 of 29 checks passed, `record` failed on the moved figures | rel-1.5 (`make signoff`'s slice sign-off at c43e3c6; the same figures and SIGNOFF PASS at 95b560e) | 95b560e |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -114,7 +115,8 @@ of 95b560e. Where the run stood when this was written:
 | slice flow, synthesis to views | routed with no violation; ECO: nothing to mend, 4 threshold-voltage swaps (flow's view: setup +36.9 ps SS, hold +6.3 ps FF) | 2 h 28 min (detailed route about 2 h at 8 threads) |
 | slice sign-off (`make signoff`'s own run, at c43e3c6) | SIGNOFF FAIL fvc_slice: 28 passed, failed only `record`, because setup slack (+36.9 ps against the recorded +8.4) and wire length (207,100 um against 211,970) moved past its tolerance; every timing, electrical, clock, power, IR, DRC, LVS, equivalence, gate-simulation, coverage and mutant check passed | 49 min (6 threads, beside the top's flow) |
 | `signoff run signoff/fvc_slice.toml --record --only size,placement,routing,power,slack,constrained,exceptions` | 12 slice figures written to `runs/signoff.csv`, committed as 95b560e | 17 min |
-| slice sign-off and `--release` at 95b560e, same build | running when this was written | |
+| `signoff run signoff/fvc_slice.toml` at 95b560e, same build | **SIGNOFF PASS fvc_slice** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), `record` 18 of 18 | 57 min (6 threads, beside the top's route and the `--release` run) |
+| `signoff run signoff/fvc_slice.toml --release` at 95b560e | running when this was written | |
 | top flow | synthesis to global route done, no overflow (usage 23.4%); detailed route in its second pass when the session ended | |
 | top sign-off, `make checks`, top `--release`, hand-off, `make mbist-netlist`, `make checks-bad` | not run | |
 
