@@ -57,8 +57,8 @@ then ended::
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS fvc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
- Its gate simulation ran all 12 bench runs on both
-netlists from four starts each, ``release_turns`` and ``lru_race`` among them, and passed.
+
+Its gate simulation ran all 12 bench runs on both netlists from four starts each, ``release_turns`` and ``lru_race`` among them, and passed.
 
 A trial of the same logic (one parameter named differently) in another folder, killed
 during its fourth detailed-route pass to free the cores, gave the same figures through
