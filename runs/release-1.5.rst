@@ -38,7 +38,7 @@ slice sign-off, at c43e3c6           49 min     SIGNOFF FAIL, 28 passed, ``recor
 slice ``--record --only ...``        17 min     12 figures written, commit 95b560e
 slice sign-off at 95b560e, same      57 min     SIGNOFF PASS fvc_slice, 29 passed
 build
-slice ``--release`` at 95b560e       running    not ended when this was written
+slice ``--release`` at 95b560e       74 min     SIGNOFF PASS fvc_slice, 29 passed
 top synthesis to global route        25 min     no overflow (usage 23.4%)
 top detailed route                   running    12,904 violations after pass 0
 ==================================== ========== ========================================

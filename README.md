@@ -116,7 +116,7 @@ of 95b560e. Where the run stood when this was written:
 | slice sign-off (`make signoff`'s own run, at c43e3c6) | SIGNOFF FAIL fvc_slice: 28 passed, failed only `record`, because setup slack (+36.9 ps against the recorded +8.4) and wire length (207,100 um against 211,970) moved past its tolerance; every timing, electrical, clock, power, IR, DRC, LVS, equivalence, gate-simulation, coverage and mutant check passed | 49 min (6 threads, beside the top's flow) |
 | `signoff run signoff/fvc_slice.toml --record --only size,placement,routing,power,slack,constrained,exceptions` | 12 slice figures written to `runs/signoff.csv`, committed as 95b560e | 17 min |
 | `signoff run signoff/fvc_slice.toml` at 95b560e, same build | **SIGNOFF PASS fvc_slice** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), `record` 18 of 18 | 57 min (6 threads, beside the top's route and the `--release` run) |
-| `signoff run signoff/fvc_slice.toml --release` at 95b560e | running when this was written | |
+| `signoff run signoff/fvc_slice.toml --release` at 95b560e | **SIGNOFF PASS fvc_slice** (29 passed) | 74 min (4 threads) |
 | top flow | synthesis to global route done, no overflow (usage 23.4%); detailed route in its second pass when the session ended | |
 | top sign-off, `make checks`, top `--release`, hand-off, `make mbist-netlist`, `make checks-bad` | not run | |
 
