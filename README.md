@@ -18,7 +18,8 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
 The design at this commit is **not signed off**. Two repairs in the slice's RTL (design
 review K20 and K21) need both levels laid out again. The slice is laid out and gives
-SIGNOFF PASS fvc_slice at 95b560e (run rel-1.5); the top's layout has not finished:
+SIGNOFF PASS fvc_slice in `make signoff` at 145628a (run rel-1.5b) as it did at 95b560e
+(run rel-1.5), with the same figures; the top's layout has not finished:
 
 - The release engine now serves the draining entries in turns of at most four releases.
   It used to stay on one entry until that entry was freed, so a flow that kept arriving
@@ -27,9 +28,11 @@ SIGNOFF PASS fvc_slice at 95b560e (run rel-1.5); the top's layout has not finish
 - The pseudo-LRU forwards a hit's use into the read of an install of the same set in the
   next cycle, so the install no longer evicts the flow just used.
 
-Run rel-1.5, one `make signoff` in a fresh clone with an empty `build/`, was started
-for release 1.5 and had not finished when this was written (see Releases below). Both repairs are bench-tested at this commit: each new case fails on
-the RTL before the repair and passes after it (design review K20, K21).
+Run rel-1.5b, one `make signoff` in a fresh clone with an empty `build/`, had built the
+slice, signed it off and routed the top to global route when this was written; the
+top's detailed route was running (see Releases below). Both repairs are bench-tested at
+this commit: each new case fails on the RTL before the repair and passes after it
+(design review K20, K21).
 
 Release 1.4 (commit 66de3a2, run rel-1.4) is the last build signed off on both levels:
 SIGNOFF PASS fvc_slice and fvc_top, `make checks` passing and `signoff run --release`
@@ -80,7 +83,7 @@ both levels at c43e3c6 (see the table).
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
 | mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
 | coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control (survivor `clear_q`, see Open items), top 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at c43e3c6 (bench: 12 runs, 69 s in all) | c43e3c6 |
-| slice sign-off on this RTL (rel-1.5 layout) | as for release 1.4 | setup func +36.9 ps SS, +186.4 ps TT, +244.6 ps FF; setup shift +142.7 ps SS (`scan_en` to the pseudo-LRU bits); hold +6.6 ps FF, +12.9 ps TT, +14.8 ps SS; port registers within 15.5 ps of the mean, clock-pin slew 37.1 ps TT; worst slew 315.5 ps FF (limit 320); IR VDD 0.266%, VSS 0.264%; power 36.54 mW; 29,629 synthesized cells; 28 of 29 checks passed, `record` failed on the moved figures | rel-1.5 (`make signoff`'s slice sign-off at c43e3c6; the same figures and SIGNOFF PASS at 95b560e) | 95b560e |
+| slice sign-off on this RTL (rel-1.5 layout) | as for release 1.4 | setup func +36.9 ps SS, +186.4 ps TT, +244.6 ps FF; setup shift +142.7 ps SS (`scan_en` to the pseudo-LRU bits); hold +6.6 ps FF, +12.9 ps TT, +14.8 ps SS; port registers within 15.5 ps of the mean, clock-pin slew 37.1 ps TT; worst slew 315.5 ps FF (limit 320); IR VDD 0.266%, VSS 0.264%; power 36.54 mW; 29,629 synthesized cells; 28 of 29 checks passed, `record` failed on the moved figures | rel-1.5 (`make signoff`'s slice sign-off at c43e3c6; the same figures and SIGNOFF PASS at 95b560e); rel-1.5b (`make signoff`'s slice sign-off: SIGNOFF PASS, the same figures) | 145628a |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
@@ -99,34 +102,25 @@ block in release 1.4, of which 36.6 mW in each slice) is slightly high.
 
 ## Releases
 
-Release 1.5 is to be commit 95b560e or later, built by `make signoff` from a fresh clone
-with an empty `build/` (run rel-1.5), then `signoff run --release` on both levels, the
-hand-off and its checks, `make mbist-netlist` and `make checks-bad`. The run started at
-04:21 UTC from commit ba81573 on a 15-core machine, both flows at 8 threads. Its checkout
-was moved to c43e3c6 during the slice's detailed route and before any sign-off step, and
-to 95b560e after the slice's sign-off. ba81573 and c43e3c6 differ only in the sign-off's
-bench list (`design.json`, `designs/fvc_slice.json`), the benches, `mk/sim.mk`, the formal
-harness and documents, and 95b560e adds only the slice's recorded figures in
-`runs/signoff.csv`. The flow reads none of these, so every stage of the layout is that
-of 95b560e. Where the run stood when this was written:
+Release 1.5 is to be commit 145628a or later, built by `make signoff` from a fresh clone
+with an empty `build/`, then `signoff run --release` on both levels, the hand-off and its
+checks, `make mbist-netlist` and `make checks-bad`. Its record is
+`runs/release-1.5.rst`. Two runs were started on a 15-core machine, both flows at 8
+threads:
 
-| step | result | wall time |
+| run | commit | where it stands |
 |---|---|---|
-| slice flow, synthesis to views | routed with no violation; ECO: nothing to mend, 4 threshold-voltage swaps (flow's view: setup +36.9 ps SS, hold +6.3 ps FF) | 2 h 28 min (detailed route about 2 h at 8 threads) |
-| slice sign-off (`make signoff`'s own run, at c43e3c6) | SIGNOFF FAIL fvc_slice: 28 passed, failed only `record`, because setup slack (+36.9 ps against the recorded +8.4) and wire length (207,100 um against 211,970) moved past its tolerance; every timing, electrical, clock, power, IR, DRC, LVS, equivalence, gate-simulation, coverage and mutant check passed | 49 min (6 threads, beside the top's flow) |
-| `signoff run signoff/fvc_slice.toml --record --only size,placement,routing,power,slack,constrained,exceptions` | 12 slice figures written to `runs/signoff.csv`, committed as 95b560e | 17 min |
-| `signoff run signoff/fvc_slice.toml` at 95b560e, same build | **SIGNOFF PASS fvc_slice** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), `record` 18 of 18 | 57 min (6 threads, beside the top's route and the `--release` run) |
-| `signoff run signoff/fvc_slice.toml --release` at 95b560e | **SIGNOFF PASS fvc_slice** (29 passed) | 74 min (4 threads) |
-| top flow | synthesis to global route done, no overflow (usage 23.4%); detailed route in its second pass when the session ended | |
-| top sign-off, `make checks`, top `--release`, hand-off, `make mbist-netlist`, `make checks-bad` | not run | |
+| rel-1.5 | ba81573, the checkout moved to c43e3c6 and 95b560e (none of the moves changed a flow input) | slice routed; SIGNOFF PASS fvc_slice at 95b560e after its figures were recorded, and with `--release`; the top's detailed route ended with the machine, and the build was not kept |
+| rel-1.5b | 145628a (the same flow inputs as 95b560e) | slice routed again to the same figures; **SIGNOFF PASS fvc_slice** in `make signoff`, `record` 18 of 18; **SIGNOFF PASS fvc_slice** with `--release` (65 min at 4 threads); the top's detailed route running |
 
-The detailed routes run far slower on this machine than in rel-1.4 (the slice's took
-about 2 hours at 8 threads against 41 minutes for its whole route then), so the run
-could not end within the session that started it. Every stage of the flow is kept by
-the content of its inputs, so a later `make signoff` of 95b560e with the same `build/`
-takes up from the last stage that ended, and one with an empty `build/` repeats it all.
-The top's figures will move too, so its sign-off will fail `record` in the same way until
-its figures are recorded.
+In rel-1.5b a script of ours meant to stop `make signoff` as its top sign-off began
+matched its own pattern in the recipe's command line and stopped `make signoff` 90
+minutes into the top's detailed route; the route was started again by `make flow-top`
+on the same `build/`, so the top's sign-off and `make checks` are to be run by hand
+after it (see the record). The flow's stages are kept by the content of their inputs, so
+a later `make signoff` with the same `build/` takes up from the last stage that ended.
+The top's figures will move, so its sign-off will fail `record` until they are
+recorded.
 
 Earlier releases, each with its record:
 
@@ -163,7 +157,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.5 is not signed off. Run rel-1.5 had not ended when this was written: the
+- Release 1.5 is not signed off. Run rel-1.5b had not ended when this was written: the
   top's detailed route was running, and nothing of the top after it has run (see
   Releases). The top's sign-off will fail `record` until its new figures are recorded.
 - The sign-off's bench takes 12 runs at most, so `release_turns` and `lru_race` run after
@@ -257,7 +251,7 @@ package rumur.
 | `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
 | `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
 | `make doc` | checks that every document parses |
-| `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png` of run rel-1.5, `fvc_top_routed.png` of run rel-1.4) |
+| `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png` of run rel-1.5, whose slice rel-1.5b repeats, `fvc_top_routed.png` of run rel-1.4) |
 
 `build/` holds every generated file. The CI script is `.ci/run`, which installs what it
 needs and calls `make ci`.
