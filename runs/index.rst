@@ -74,6 +74,7 @@ rel-1.5   slice, sign-off (record failed)  final       +36.9    0        +6.6   
 rel-1.5   slice, sign-off at 95b560e       final       +36.9    0        +6.6      0        0   SIGNOFF PASS
 rel-1.5b  slice, make signoff at 145628a   final       +36.9    0        +6.6      0        0   SIGNOFF PASS
 rel-1.5b  top, make signoff (unfinished)   global rt.  +12.7    0        -24.3 (#) 0        n/a 34,810 insts
+rel-1.5b  top, detailed route              routed      n/a      n/a      n/a       0        1   511,688 um
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the

@@ -109,7 +109,12 @@ top synthesis to global route        26 min     no overflow (usage 23.40%); at g
                                                 them with 58 ps in hand)
 top detailed route, first start      stopped    12,904 violations after pass 0; stopped
                                      at 90 min  in pass 1, see below
-top detailed route, second start     running
+top detailed route, second start     2 h 57 min 12,904, 2,028, 1,284 and 64 violations after
+(``make flow-top``, 8 threads)                  passes 0 to 3, one M2 metal spacing left
+                                                after the last pass; wire 511,688 um
+top ECO, router check, finish        running    started 22:18 UTC; the router check
+                                                (``drc_repair.tcl``) routes the nets of
+                                                any marker again
 ==================================== ========== ========================================
 
 The slice's verdicts, in ``make signoff`` and with ``--release``::
@@ -131,10 +136,20 @@ top's ``--record`` run, which failed at once on the missing final database and w
 stopped; it wrote nothing to ``runs/signoff.csv`` (``git status`` clean). The top's
 sign-off and ``make checks`` will therefore be run by hand once the top's flow ends.
 
+The top's detailed route took as long alone as its first start had beside the slice's
+sign-off and ``--release`` runs (pass 0 about 55 minutes both times), and about three
+times rel-1.4's whole top route (58 minutes on the machine of that run). The route used
+the 8 threads it is pinned to; the other cores stood idle.
+
 Not run yet
 -----------
 
-The top after its detailed route: ECO, router check, finish, its sign-off (which will
-fail ``record`` until its new figures are recorded), ``make checks`` (the top's
-floorplan check among them), the top's ``--release`` run, the hand-off and its checks,
-``make mbist-netlist`` and ``make checks-bad``.
+The top's finish was running when this was written. Not run: the top's sign-off (which
+will fail ``record`` until its new figures are recorded, so the plan is ``signoff run
+signoff/fvc_top.toml --record --only size,placement,routing,power,slack,constrained,exceptions``
+with its own ``--out``, then the whole sign-off), ``make checks`` (the top's floorplan
+check among them; it reads the top's sign-off output, so it runs after it), the top's
+``--release`` run, the hand-off and its checks, ``make mbist-netlist`` and ``make
+checks-bad``. If the build is kept, these start from the finished top; if not, a
+``make signoff`` of this commit repeats both flows, which gave the same slice to the
+last digit twice.

@@ -29,8 +29,9 @@ SIGNOFF PASS fvc_slice in `make signoff` at 145628a (run rel-1.5b) as it did at 
   next cycle, so the install no longer evicts the flow just used.
 
 Run rel-1.5b, one `make signoff` in a fresh clone with an empty `build/`, had built the
-slice, signed it off and routed the top to global route when this was written; the
-top's detailed route was running (see Releases below). Both repairs are bench-tested at
+slice, signed it off (also with `--release`) and routed the top when this was written
+(one M2 spacing marker left by the router, which the flow's router check routes again);
+the top's finish was running and its sign-off had not started (see Releases below). Both repairs are bench-tested at
 this commit: each new case fails on the RTL before the repair and passes after it
 (design review K20, K21).
 
@@ -111,7 +112,7 @@ threads:
 | run | commit | where it stands |
 |---|---|---|
 | rel-1.5 | ba81573, the checkout moved to c43e3c6 and 95b560e (none of the moves changed a flow input) | slice routed; SIGNOFF PASS fvc_slice at 95b560e after its figures were recorded, and with `--release`; the top's detailed route ended with the machine, and the build was not kept |
-| rel-1.5b | 145628a (the same flow inputs as 95b560e) | slice routed again to the same figures; **SIGNOFF PASS fvc_slice** in `make signoff`, `record` 18 of 18; **SIGNOFF PASS fvc_slice** with `--release` (65 min at 4 threads); the top's detailed route running |
+| rel-1.5b | 145628a (the same flow inputs as 95b560e) | slice routed again to the same figures; **SIGNOFF PASS fvc_slice** in `make signoff`, `record` 18 of 18; **SIGNOFF PASS fvc_slice** with `--release` (65 min at 4 threads); the top routed (2 h 57 min, one M2 spacing marker left) and its ECO and finish running; the top's sign-off not started |
 
 In rel-1.5b a script of ours meant to stop `make signoff` as its top sign-off began
 matched its own pattern in the recipe's command line and stopped `make signoff` 90
@@ -158,8 +159,14 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## Open items
 
 - Release 1.5 is not signed off. Run rel-1.5b had not ended when this was written: the
-  top's detailed route was running, and nothing of the top after it has run (see
-  Releases). The top's sign-off will fail `record` until its new figures are recorded.
+  top was routed and its finish running, and its sign-off, `make checks`, the top's
+  `--release` run, the hand-off and its checks, `make mbist-netlist` and `make
+  checks-bad` had not run (see Releases). The top's sign-off will fail `record` until
+  its new figures are recorded.
+- The top's detailed route takes about 3 hours at its pinned 8 threads on the machine of
+  run rel-1.5b, and the slice's about 2 (2 h 57 min and 1 h 52 min there), so one
+  `make signoff` with an empty `build/` takes about 7 hours on such a machine by our
+  estimate from those steps; no such run has ended there yet.
 - The sign-off's bench takes 12 runs at most, so `release_turns` and `lru_race` run after
   `backpressure` and `cache` in one run each. All 12 runs take 69 s together, over the
   sign-off's 40 s aim, which makes its gate-level and mutant runs slow. The whole
