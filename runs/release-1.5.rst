@@ -112,9 +112,13 @@ top detailed route, first start      stopped    12,904 violations after pass 0; 
 top detailed route, second start     2 h 57 min 12,904, 2,028, 1,284 and 64 violations after
 (``make flow-top``, 8 threads)                  passes 0 to 3, one M2 metal spacing left
                                                 after the last pass; wire 511,688 um
-top ECO, router check, finish        running    started 22:18 UTC; the router check
-                                                (``drc_repair.tcl``) routes the nets of
-                                                any marker again
+top ECO                              2 min      before: setup -1.6 ps SS, hold +0.7 ps
+                                                FF; 98 threshold-voltage swaps, no cell
+                                                added or moved; after: setup +8.6 ps SS,
+                                                hold +9.7 ps FF, +28.6 ps SS, no slew
+                                                miss (the ECO's own two-corner view)
+top router check                     7 min      no router marker (``drc_repair.tcl``)
+top finish                           4 min      ended 22:31 UTC
 ==================================== ========== ========================================
 
 The slice's verdicts, in ``make signoff`` and with ``--release``::
@@ -144,7 +148,8 @@ the 8 threads it is pinned to; the other cores stood idle.
 Not run yet
 -----------
 
-The top's finish was running when this was written. Not run: the top's sign-off (which
+The top's flow ended at 22:31 UTC and the ``--record`` run had just started when this was
+written. Not run: the top's sign-off (which
 will fail ``record`` until its new figures are recorded, so the plan is ``signoff run
 signoff/fvc_top.toml --record --only size,placement,routing,power,slack,constrained,exceptions``
 with its own ``--out``, then the whole sign-off), ``make checks`` (the top's floorplan

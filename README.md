@@ -19,7 +19,7 @@ once and placed four times, and `fvc_top`. The specification is in `doc/`.
 The design at this commit is **not signed off**. Two repairs in the slice's RTL (design
 review K20 and K21) need both levels laid out again. The slice is laid out and gives
 SIGNOFF PASS fvc_slice in `make signoff` at 145628a (run rel-1.5b) as it did at 95b560e
-(run rel-1.5), with the same figures; the top's layout has not finished:
+(run rel-1.5), with the same figures; the top is laid out but not yet signed off:
 
 - The release engine now serves the draining entries in turns of at most four releases.
   It used to stay on one entry until that entry was freed, so a flow that kept arriving
@@ -30,8 +30,9 @@ SIGNOFF PASS fvc_slice in `make signoff` at 145628a (run rel-1.5b) as it did at 
 
 Run rel-1.5b, one `make signoff` in a fresh clone with an empty `build/`, had built the
 slice, signed it off (also with `--release`) and routed the top when this was written
-(one M2 spacing marker left by the router, which the flow's router check routes again);
-the top's finish was running and its sign-off had not started (see Releases below). Both repairs are bench-tested at
+(one M2 spacing marker left by the router; after the ECO's 98 threshold-voltage swaps
+the flow's router check found no marker); the top's flow ended at 22:31 UTC, and its
+sign-off had not started (see Releases below). Both repairs are bench-tested at
 this commit: each new case fails on the RTL before the repair and passes after it
 (design review K20, K21).
 
@@ -112,7 +113,7 @@ threads:
 | run | commit | where it stands |
 |---|---|---|
 | rel-1.5 | ba81573, the checkout moved to c43e3c6 and 95b560e (none of the moves changed a flow input) | slice routed; SIGNOFF PASS fvc_slice at 95b560e after its figures were recorded, and with `--release`; the top's detailed route ended with the machine, and the build was not kept |
-| rel-1.5b | 145628a (the same flow inputs as 95b560e) | slice routed again to the same figures; **SIGNOFF PASS fvc_slice** in `make signoff`, `record` 18 of 18; **SIGNOFF PASS fvc_slice** with `--release` (65 min at 4 threads); the top routed (2 h 57 min, one M2 spacing marker left) and its ECO and finish running; the top's sign-off not started |
+| rel-1.5b | 145628a (the same flow inputs as 95b560e) | slice routed again to the same figures; **SIGNOFF PASS fvc_slice** in `make signoff`, `record` 18 of 18; **SIGNOFF PASS fvc_slice** with `--release` (65 min at 4 threads); the top routed (2 h 57 min), ECO 98 threshold-voltage swaps (flow's view: setup +8.6 ps SS, hold +9.7 ps FF), router check clean, GDS written; the top's `--record` run started, its sign-off not |
 
 In rel-1.5b a script of ours meant to stop `make signoff` as its top sign-off began
 matched its own pattern in the recipe's command line and stopped `make signoff` 90
@@ -159,7 +160,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## Open items
 
 - Release 1.5 is not signed off. Run rel-1.5b had not ended when this was written: the
-  top was routed and its finish running, and its sign-off, `make checks`, the top's
+  top's flow had ended, and its sign-off, `make checks`, the top's
   `--release` run, the hand-off and its checks, `make mbist-netlist` and `make
   checks-bad` had not run (see Releases). The top's sign-off will fail `record` until
   its new figures are recorded.
