@@ -19,16 +19,16 @@ fvc_top,bench_bus_latency_cycles,2
 fvc_top,bench_hit_latency_cycles,11
 fvc_top,bench_lookups_per_cycle,0.9921
 fvc_top,bench_results_per_cycle,0.9921
-fvc_top,cell_area_um2,5420.35
+fvc_top,cell_area_um2,5434.53
 fvc_top,core_area_um2,88739
 fvc_top,die_area_um2,91380.5
 fvc_top,excepted_endpoints,261
 fvc_top,exceptions,8
-fvc_top,hold_slack_ns,0.008472
+fvc_top,hold_slack_ns,0.009748
 fvc_top,max_delays_ns,0.8333
 fvc_top,period_ns,0.8333
-fvc_top,power_mw,194.506
-fvc_top,setup_slack_ns,0.01322
+fvc_top,power_mw,194.278
+fvc_top,setup_slack_ns,0.008026
 fvc_top,synth_cells,25133
 fvc_top,timed_endpoints,36952
-fvc_top,wire_length_um,510306
+fvc_top,wire_length_um,511688
