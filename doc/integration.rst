@@ -72,7 +72,9 @@ the port budget below. The clocks must run while a reset is held.
   partners must accept that ``fwd_valid`` and ``insp_valid`` fall without a transfer.
 * ``hresetn`` alone leaves traffic running. An AHB access in progress is not answered. If
   the core had already taken it, it completes there, so a write may or may not have taken
-  effect.
+  effect. Transfers offered while ``hresetn`` is low are ignored only at the clock ratios
+  that the sentence on them in the interface (AHB reset alone) states; at other ratios
+  the master must drive ``htrans`` IDLE during the reset.
 * The slave answers ERROR from within 3 ``hclk`` cycles of a core reset until up to 3
   ``hclk`` cycles after it ends, and table accesses get ERROR until initialization ends.
 

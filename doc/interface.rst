@@ -746,7 +746,8 @@ Resets
      - Unaffected
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - Every transfer answered with ERROR while the slave sees the core in reset
-     - ``hreadyout`` high, ``hresp`` low, ``hrdata`` zero, transfers ignored
+     - ``hreadyout`` high, ``hresp`` low, ``hrdata`` zero, transfers ignored (see AHB
+       reset alone)
    * - ``nbr_out_*``
      - Unaffected
      - Unaffected
@@ -775,9 +776,12 @@ AHB reset alone
 ~~~~~~~~~~~~~~~
 
 Traffic, counting, initialization and MBIST go on untouched. The slave's side of the
-handshake is cleared and its request falls. An access in progress is not answered. If the
-core had already taken it, it runs to completion there and its result is dropped, so a
-write cut by ``hresetn`` may or may not take effect. It never takes effect twice, and its
+handshake is cleared and its request falls. An access in progress is not answered.
+Transfers offered while ``hresetn`` is low are ignored when ``clk`` runs more than twice as
+fast as ``hclk`` (three times at the stated clocks). At a slower ``clk`` the master must
+drive ``htrans`` IDLE while ``hresetn`` is low, as AHB-Lite requires of a master in reset.
+If the core had already taken the access in progress, it runs to completion there and its
+result is dropped, so a write cut by ``hresetn`` may or may not take effect. It never takes effect twice, and its
 result is never given to a later access. The first access after ``hresetn`` ends is served
 normally, once the core has finished the cut access (see Responses). The holding and
 sample registers keep their values.
