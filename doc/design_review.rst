@@ -650,8 +650,9 @@ followed, are below.
        that the top was not placed and passed.
      - ``make checks`` runs the top's floorplan check on the final top database, and a
        missing database fails it. CI's step says that the top was not checked.
-     - ``make checks`` in the release run; ``make checks-bad`` gives the check a copy of
-       the final top with a pin moved, and it fails.
+     - ``make checks`` in release 1.5's ``make signoff`` (run rel-1.5b) passes it on the
+       final top; ``make checks-bad`` gives the check a copy of the final top with a pin
+       moved, and it fails (``pin lkp_valid is on the east edge``).
 
 Not reached
 -----------

@@ -32,7 +32,7 @@ between them is inside the block, through two-flop synchronizers. The block's ti
 assumes 25 ps setup and 8 ps hold uncertainty on both clocks. The clock tree inside the
 block starts at the ``clk`` and ``hclk`` pins on the west edge. Its insertion delay is
 taken from the routed block and handed over with the Liberty view. Measured flat across
-both levels in release 1.4, run rel-1.4 (``scripts/flat_timing final``, one SPEF with the
+both levels in release 1.5, run rel-1.5b (``scripts/flat_timing final``, one SPEF with the
 nets across the slice edges joined), from the pin to the registers:
 
 .. list-table::
@@ -42,18 +42,18 @@ nets across the slice edges joined), from the pin to the registers:
      - SS: insertion (skew)
      - FF: insertion (skew)
    * - ``clk``, the top's 6,513
-     - 360.5 to 484.5 ps (124.1 ps), mean 420.3 ps
-     - 222.9 to 298.7 ps (75.8 ps), mean 258.7 ps
-   * - ``clk``, all 34,625 with the slices'
-     - 323.3 to 484.5 ps (161.3 ps)
-     - 197.4 to 298.7 ps (101.3 ps)
+     - 364.6 to 487.3 ps (122.6 ps), mean 420.4 ps
+     - 223.9 to 304.5 ps (80.6 ps), mean 258.9 ps
+   * - ``clk``, all 34,637 with the slices'
+     - 325.0 to 487.3 ps (162.2 ps)
+     - 199.8 to 304.5 ps (104.7 ps)
    * - ``hclk``, 93
-     - 86.9 to 104.2 ps (17.3 ps)
-     - 52.6 to 64.2 ps (11.6 ps)
+     - 88.7 to 107.3 ps (18.7 ps)
+     - 53.2 to 66.0 ps (12.7 ps)
 
 The port budgets count from the mean arrival at the top's own registers. The registers on
-port paths lie within 21.9 ps of that mean at SS (the sign-off's clock check, run
-rel-1.4).
+port paths lie within 23.0 ps of that mean at SS (the sign-off's clock check, run
+rel-1.5b).
 
 Resets
 ------
@@ -91,8 +91,9 @@ timing runs drive each input with a ``BUFx4_ASAP7_75t_L`` and load each output w
 capacitance below. Each input accepts an edge of up to 200 ps (10 to 90%) at its pin at
 every corner, which the Liberty views give as its ``max_transition``; their setup and hold
 constraints are tables over the input's transition from 0 to 200 ps. Each output's edge is
-held to 200 ps at its load at every corner, so the chip's receivers see at most that. In
-release 1.4 the slowest is ``nbr_out_data[279]`` with 170.4 ps at SS, 154.3 ps at TT and
+held to 200 ps at its load at every corner, so the chip's receivers see at most that;
+the sign-off of release 1.5 finds no output over it (run rel-1.5b). The slowest was last
+read on release 1.4: ``nbr_out_data[279]`` with 170.4 ps at SS, 154.3 ps at TT and
 145.9 ps at FF (run rel-1.4). Release 1.3 set no limit on the outputs, and its edges reach
 436.7 ps at SS on ``scan_out[3]`` (63 outputs over 200 ps).
 
@@ -160,11 +161,11 @@ input in the same cycle, so no path runs through the block from an input to an o
 Inside the block, the slices' ports are timed against the slice's own mean clock arrival,
 while the top's registers on the other side are clocked later. The table gives the hold
 each slice output needs after the slice's mean, from the top tree's arrivals measured
-flat in release 1.4 (run rel-1.4, ``scripts/flat_timing final``). The slice's inputs need
-none, because the top launches them at most 15.8 ps before the slice's mean (``req_*`` at
+flat in release 1.5 (run rel-1.5b, ``scripts/flat_timing final``). The slice's inputs need
+none, because the top launches them at most 16.2 ps before the slice's mean (``req_*`` at
 SS), well inside a flop's clock-to-output. The top's flow meets these budgets by hold
 repair on the top's side, and flat timing shows them met (hold at the top's registers
-+8.4 ps at FF, +27.6 ps at SS).
++9.7 ps at FF, +28.6 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +174,23 @@ repair on the top's side, and flat timing shows them met (hold at the top's regi
      - Top registers after the slice's clock pin (SS / FF)
      - Hold needed after the slice's mean (SS / FF)
    * - ``bist_fail``
-     - 253.6 to 270.3 ps / 157.8 to 172.4 ps
-     - 76.0 ps / 57.7 ps
+     - 253.5 to 275.4 ps / 157.6 to 177.5 ps
+     - 78.8 ps / 60.8 ps
    * - ``fwd_*``
-     - 123.5 to 277.5 ps / 77.7 to 178.0 ps
-     - 79.0 ps / 59.3 ps
+     - 124.3 to 274.8 ps / 78.3 to 177.0 ps
+     - 76.5 ps / 57.7 ps
    * - ``miss_*``
-     - 133.0 to 287.9 ps / 81.2 to 175.7 ps
-     - 75.8 ps / 59.4 ps
+     - 131.4 to 285.2 ps / 80.9 to 177.8 ps
+     - 70.7 ps / 61.4 ps
    * - ``req_space``
-     - 240.9 to 259.5 ps / 145.1 to 158.5 ps
-     - 56.3 ps / 41.0 ps
+     - 243.5 to 258.9 ps / 147.8 to 163.7 ps
+     - 60.9 ps / 46.2 ps
    * - ``ins_space``
-     - 252.5 to 259.5 ps / 155.0 to 161.5 ps
-     - 60.3 ps / 44.6 ps
+     - 250.3 to 258.9 ps / 152.8 to 163.7 ps
+     - 60.9 ps / 46.2 ps
    * - ``scan_out``
-     - 253.2 to 258.0 ps / 152.5 to 158.9 ps
-     - 55.8 ps / 36.8 ps
+     - 249.2 to 257.1 ps / 150.0 to 158.1 ps
+     - 53.4 ps / 34.1 ps
 
 Pins and layers
 ---------------
@@ -221,8 +222,8 @@ checkerboard. The bump map is handed over with the GDS. The block meets its stat
 limit (3% at 1.25 times peak power) from the bumps to its cells. Drop in the package and
 the bumps themselves is outside that budget.
 
-Peak power is the bench's ``workload`` run: 194.5 mW for the block at TT, of which
-36.6 mW in each slice (run rel-1.4). The limit is split
+Peak power is the bench's ``workload`` run: 194.3 mW for the block at TT, of which
+36.5 mW in each slice (run rel-1.5b). The limit is split
 between the levels as 2.0% from the bumps to the slices' pins and 0.4% inside a slice, at
 the workload's power, which is 3% at 1.25 times peak.
 
@@ -346,10 +347,10 @@ capacitance, and each arc's early figure comes from the late analysis. The chip 
 time the block's outputs flat, or keep 25 ps of setup margin on the bus outputs
 (``nbr_out_*``), 15 ps on the other outputs, 30 ps of hold margin on every output, and
 8 ps of setup and hold on the install inputs (``runs/handoff-liberty-check.rst``). On
-release 1.4 the bus outputs, whose buffers drive about 133 um of M7 to the pin, read up
-to 16.5 ps early at SS and 19.0 ps at FF; every other output reads within 3.9 ps on the
-late side, since its own buffer stands by its pin; the early side reads up to 25.1 ps
-late at SS (``insp_handle[15]``). The install inputs agree within 0.05 ps; the 8 ps on
+release 1.5 (run rel-1.5b) the bus outputs, whose buffers drive about 133 um of M7 to the
+pin, read up to 16.0 ps early at SS and 18.5 ps at FF; every other output reads within
+3.4 ps on the late side, since its own buffer stands by its pin; the early side reads up
+to 24.0 ps late at SS (``insp_signature[53]``). The install inputs agree within 0.05 ps; the 8 ps on
 them stay from release 1.1's reading. Neither Liberty carries the SRAMs' 10% derate.
 
 Software start-up
@@ -381,8 +382,8 @@ Not checked
 * The TT Liberty was written but not compared with flat timing. Inputs were compared at
   0, 100 and 150 ps of input transition at SS only, on release 1.2's layout with the
   joined views (runs/top-18-slice-input-slew.rst), at 0 and 150 ps on release 1.3's, and
-  at 0 ps at SS and FF on release 1.4's (runs/handoff-liberty-check.rst). Release 1.4's
-  inputs were not compared at a transition other than 0 ps.
+  at 0 ps at SS and FF on release 1.4's and release 1.5's (runs/handoff-liberty-check.rst).
+  Release 1.4's and 1.5's inputs were not compared at a transition other than 0 ps.
 * The SRAMs have typical views only, derated by 10% in the block's timing. The Liberty
   views leave that derate out.
 * The SRAM cells in the GDS are empty, because the PDK has no layout for them, so DRC and

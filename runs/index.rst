@@ -73,8 +73,10 @@ rel-1.5   slice, make signoff (unfinished) global rt.  +15.0    0        +10.0  
 rel-1.5   slice, sign-off (record failed)  final       +36.9    0        +6.6      0        0   29,629 cells
 rel-1.5   slice, sign-off at 95b560e       final       +36.9    0        +6.6      0        0   SIGNOFF PASS
 rel-1.5b  slice, make signoff at 145628a   final       +36.9    0        +6.6      0        0   SIGNOFF PASS
-rel-1.5b  top, make signoff (unfinished)   global rt.  +12.7    0        -24.3 (#) 0        n/a 34,810 insts
+rel-1.5b  top, make signoff at 145628a     global rt.  +12.7    0        -24.3 (#) 0        n/a 34,810 insts
 rel-1.5b  top, detailed route              routed      n/a      n/a      n/a       0        1   511,688 um
+rel-1.5b  top, make signoff at 4ca0ffc     final       +8.0     0        +9.7      0        0   SIGNOFF PASS
+rel-1.5b  flat timing, make checks         final (++)  +8.6     0        +6.6      n/a      n/a 34,810 cells
 ========= ================================ =========== ======== ======== ========= ======== === ============
 
 (*) top-10's and top-11a's figures are from ECO databases finished by hand, because the
@@ -85,17 +87,18 @@ DRC column is the router's check.
 (#) rel-1.5b's top at global route: hold at FF, worst at the bus input registers
 (``u_nbr_bus.first_data_q``), whose input wires this route holds back and reads as no
 length; hold at SS +4.1 ps.
-(++) flat-1.1 and flat-1.2 are ``scripts/flat_timing final`` on rel-1.1's and rel-1.2's
-layouts, both levels flat, with the paths inside the slices; they made no layout. flat-1.2
-adds the check of every pin against its library's slew and capacitance limits (commit
-c39c115) and fails it: its area column gives the pins over the slew limit at SS.
+(++) flat-1.1, flat-1.2 and rel-1.5b's flat row are ``scripts/flat_timing final`` on
+rel-1.1's, rel-1.2's and rel-1.5b's layouts, both levels flat, with the paths inside
+the slices; they made no layout. flat-1.2 adds the check of every pin against its
+library's slew and capacitance limits (commit c39c115) and fails it: its area column
+gives the pins over the slew limit at SS.
 
 The records: slice-01 to slice-12, top-01 to top-10, top-10-shift (run top-10s),
 top-11 (runs top-11a and top-11), top-12-hold-margin, top-13-eco-hold-margin,
 top-14-eco-reference, top-15-bus-hold-margin, top-16-slew-buffers, flat-join
 (run flat-1.1), top-17-slice-clock-leaves, top-18-slice-input-slew (runs flat-1.2 and top-18), top-19-output-edges, top-20-bus-hold-margin-58, top-21-output-pin-buffers,
 release-1.0 (run rel-1.0), release-1.1 (run rel-1.1), release-1.2 (run rel-1.2),
-release-1.3 (run rel-1.3), release-1.4 (run rel-1.4) and release-1.5 (runs rel-1.5 and rel-1.5b, unfinished)
+release-1.3 (run rel-1.3), release-1.4 (run rel-1.4) and release-1.5 (runs rel-1.5 and rel-1.5b)
 beside this file, with handoff-liberty-check, mbist-netlist and formal-clear-q (the proof of
 the slice's ``clear_q`` mutant, which made no layout). The sign-off
 command's recorded figures are in ``signoff.csv``.

@@ -1,5 +1,5 @@
-Release 1.5 (runs rel-1.5 and rel-1.5b): ``make signoff`` of 95b560e and of 145628a, unfinished
-===============================================================================================
+Release 1.5 (runs rel-1.5 and rel-1.5b): commit 4ca0ffc, signed off on both levels
+==================================================================================
 
 Release 1.5 lays both levels out again for two repairs in the slice's RTL at commit
 11f701c (design review K20 and K21). The release engine now leaves a draining entry
@@ -12,7 +12,10 @@ Two runs were started, each in a fresh clone with an empty ``build/`` (a link to
 folder), on a 15-core machine, both flows at 8 threads. The first, rel-1.5, ended with
 its machine before the top's detailed route had finished, and its ``build/`` was not
 kept. The second, rel-1.5b, is of commit 145628a, whose flow inputs are those of
-95b560e (the commits between them change documents only).
+95b560e (the commits between them change documents only). It laid out both levels,
+and a ``make signoff`` of commit 4ca0ffc (145628a with the top's recorded figures and
+documents) on the same ``build/`` signed both off, after which ``make checks`` passed
+and ``signoff run --release`` passed on both levels. Release 1.5 is commit 4ca0ffc.
 
 Run rel-1.5 (commit 95b560e)
 ----------------------------
@@ -138,23 +141,127 @@ minutes into the route. The route was started again by ``make flow-top`` on the 
 ``build/``, whose stages up to global route were kept. The script also started the
 top's ``--record`` run, which failed at once on the missing final database and was
 stopped; it wrote nothing to ``runs/signoff.csv`` (``git status`` clean). The top's
-sign-off and ``make checks`` will therefore be run by hand once the top's flow ends.
+sign-off and ``make checks`` therefore came from a later ``make signoff`` on the same
+``build/`` (next section).
 
 The top's detailed route took as long alone as its first start had beside the slice's
 sign-off and ``--release`` runs (pass 0 about 55 minutes both times), and about three
 times rel-1.4's whole top route (58 minutes on the machine of that run). The route used
 the 8 threads it is pinned to; the other cores stood idle.
 
-Not run yet
------------
+Sign-off at 4ca0ffc (run rel-1.5b, second part)
+-----------------------------------------------
 
-The top's flow ended at 22:31 UTC and the ``--record`` run had just started when this was
-written. Not run: the top's sign-off (which
-will fail ``record`` until its new figures are recorded, so the plan is ``signoff run
-signoff/fvc_top.toml --record --only size,placement,routing,power,slack,constrained,exceptions``
-with its own ``--out``, then the whole sign-off), ``make checks`` (the top's floorplan
-check among them; it reads the top's sign-off output, so it runs after it), the top's
-``--release`` run, the hand-off and its checks, ``make mbist-netlist`` and ``make
-checks-bad``. If the build is kept, these start from the finished top; if not, a
-``make signoff`` of this commit repeats both flows, which gave the same slice to the
-last digit twice.
+The top's figures were recorded on its final layout, which changed no design file::
+
+   signoff run signoff/fvc_top.toml --record --only size,placement,routing,power,slack,constrained,exceptions \
+     -j 8 --out build/signoff_record/fvc_top      # 22:32 to 22:46 UTC
+
+``runs/signoff.csv`` then took the top's new figures (setup +8.0 ps SS, hold +9.7 ps
+FF, 194.28 mW, wire 511,688 um), commit 4ca0ffc. A whole ``signoff run
+signoff/fvc_top.toml -j 8`` of that commit on the same ``build/`` (01:11 to 02:08 UTC)
+gave SIGNOFF PASS fvc_top with 30 passed. The machine restarted at about 02:30 UTC and
+ended the ``make checks``, hand-off and ``--release`` runs started after it, which left
+no result; ``build/`` was kept, the checkout was not. In a fresh clone of 4ca0ffc with
+``build/`` linked to the kept folder:
+
+::
+
+   make signoff      # 03:11 to 05:31 UTC (8,425 s), exit 0
+   signoff run signoff/fvc_top.toml --release -j 4 --out build/signoff_release/fvc_top
+                     # 03:12 to 05:13 UTC (7,247 s), beside make signoff
+   make handoff; make handoff-check; make handoff-check HANDOFF_CHECK_CORNER=fast
+                     # 03:12 UTC on, beside them
+   make mbist-netlist; make checks-bad    # after the sign-offs
+
+Every flow stage of both levels printed "inputs unchanged", so ``make signoff`` ran the
+slice's sign-off (6 threads) and the top's (8 threads) and then ``make checks``:
+
+==================================== ========== ========================================
+step                                 wall time  result
+==================================== ========== ========================================
+slice sign-off (``make signoff``)    55 min     **SIGNOFF PASS fvc_slice**, 29 passed,
+                                                ``record`` 18 of 18
+top sign-off (``make signoff``)      63 min     **SIGNOFF PASS fvc_top**, 30 passed,
+                                                ``record`` 19 of 19; ``drc`` ended last
+                                                at 3,766 s
+``make checks``                      22 min     14 of 14 passed, the top's floorplan
+                                                check among them
+top ``--release`` (4 threads)        2 h 1 min  **SIGNOFF PASS fvc_top**, 30 passed;
+                                                gate-level simulation 58 min, mutants
+                                                1 h 45 min, ``drc`` 2 h 1 min
+``make handoff``                     19 min     every view written
+``make handoff-check``, SS and FF    13, 10 min exit 0 both; the differences are below
+``make mbist-netlist``               40 min     clean run every macro clean; planted
+                                                stuck-at and coupling faults read back
+                                                as planted (05000031, 06120400); build
+                                                37 min beside the other runs
+``make checks-bad``                  34 min     18 bad inputs each refused for the
+                                                reason named, the top's floorplan check
+                                                among them; the scan flush's two small
+                                                good inputs pass
+==================================== ========== ========================================
+
+The verdicts::
+
+   SIGNOFF PASS fvc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
+
+With the slice's ``--release`` run of the first part (SIGNOFF PASS, 29 passed, on the
+same slice layout and the same flow inputs), ``signoff run --release`` has passed on
+both levels.
+
+The top's sign-off figures (``build/signoff/fvc_top/report.json``):
+
+==================================== ==================================================
+figure                               value
+==================================== ==================================================
+setup, func                          +8.0 ps SS (``inst_signature[1]`` to
+                                     ``u_dispatch.ins_valid[0]``), +121.9 ps TT,
+                                     +183.0 ps FF
+hold, func and shift                 +9.7 ps FF (``u_hash`` to ``u_insp_arbiter``),
+                                     +16.9 ps TT, +28.6 ps SS
+setup, shift                         +251.3 ps SS (``scan_en`` to ``u_slice3``),
+                                     +1,572.5 ps TT, +2,225.5 ps FF
+clock                                port registers within 23.0 ps of the mean at SS
+                                     (limit 41.7), clock-pin slew 27.8 ps at TT
+electrical                           0 pins over a Liberty or SDC limit; worst slew
+                                     317.3 ps at SS (limit 320), at
+                                     ``u_dispatch.gen_slice[1].handle_q[11]``
+IR at the workload's power           VDD 1.672%, VSS 1.854% (limit 2%)
+power                                194.3 mW (each slice 36.54 mW)
+size                                 34,810 placed cells, 25,133 synthesized cells,
+                                     131,751 cells at all levels
+==================================== ==================================================
+
+``make checks`` read:
+
+==================================== ==================================================
+check                                result
+==================================== ==================================================
+four-state reset, RTL and netlists   none of 26 control outputs X or Z after reset
+SLVT share                           slice 7.9%, top 5.4% (at most 25%)
+slice utilization                    52.65% (at most 53%)
+bump map                             6 x 6 bumps at 50 um, 396 feed points a rail
+IR sum at 1.25 times the workload    VDD 2.423%, VSS 2.648% (at most 3%)
+flat timing, func                    setup +8.6 ps SS, +181.9 ps FF; hold +6.6 ps FF
+                                     inside each slice, +9.7 ps at the top, +22.3 ps
+                                     SS; no pin over its slew or capacitance limit
+flat timing, shift                   setup +113.2 ps SS (``scan_en`` into
+                                     ``u_slice3``), +2,145.4 ps FF; hold +6.6 ps FF
+scan flush                           21 chains, 34,730 flops, longest 1,758
+top floorplan                        ``check_floorplan: top passes``
+==================================== ==================================================
+
+Flat hold inside the slices at FF, +6.6 ps, is 0.6 ps above the design's 6 ps aim; it
+is the slice's own hold (+6.588 ps in its sign-off), not a path across a slice edge.
+The flat shift setup, +113.2 ps at SS, ends at the same ``scan_en`` endpoint as the
+slice's own worst shift path (+142.7 ps there) and the top's (+251.3 ps to the slice
+pin); we have not split the difference between them.
+
+The hand-off check at SS and FF compared the top's Liberty view with the flat netlist
+(method in runs/handoff-liberty-check.rst): the bus outputs read up to 16.0 ps early at
+SS and 18.5 ps at FF (``nbr_out_data[286]``), the other outputs within 3.4 ps, every
+input within 0.05 ps; on the early side the view is up to 24.0 ps late at SS
+(``insp_signature[53]``). Each is within the margins that the integration notes ask.

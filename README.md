@@ -12,84 +12,81 @@ register slave on its own clock, and two register stages of a neighbour's 576-bi
 It is built in ASAP7 with OpenROAD-flow-scripts in two levels: `fvc_slice`, hardened
 once and placed four times, and `fvc_top`. The specification is in `doc/`.
 
-![Routed top of release 1.4 (run rel-1.4) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
+![Routed top of release 1.5 (run rel-1.5b) on the freeze outline: four slices around the arm, the counter tables in the channel; drawn by scripts/layout_png.py](runs/fvc_top_routed.png)
 
 ## Status
 
-The design at this commit is **not signed off**. Two repairs in the slice's RTL (design
-review K20 and K21) need both levels laid out again. The slice is laid out and gives
-SIGNOFF PASS fvc_slice in `make signoff` at 145628a (run rel-1.5b) as it did at 95b560e
-(run rel-1.5), with the same figures; the top is laid out but not yet signed off:
+The design is **signed off** as release 1.5, commit 4ca0ffc (run rel-1.5b): one
+`make signoff` of a clean checkout of that commit gave **SIGNOFF PASS fvc_slice** (29
+passed) and **SIGNOFF PASS fvc_top** (30 passed, `record` 19 of 19), and `make checks`
+passed all 14 checks, the top's floorplan check among them; `signoff run --release`
+passed on both levels. That `make signoff` took up the layout from the same `build/`,
+in which run rel-1.5b had built both levels from an empty folder at 145628a (the same
+flow inputs as 4ca0ffc; the commits between them change documents and recorded figures
+only), so every flow stage said "inputs unchanged" and it ran the two sign-offs and the
+checks. See Releases for how the layout was made.
 
-- The release engine now serves the draining entries in turns of at most four releases.
-  It used to stay on one entry until that entry was freed, so a flow that kept arriving
-  held it, and another draining flow's packets waited without bound (5,018 cycles in
-  bench run `release_turns` on the old RTL).
+Release 1.5 lays both levels out again for two repairs in the slice's RTL at 11f701c
+(design review K20 and K21):
+
+- The release engine serves the draining entries in turns of at most four releases, so
+  a flow that keeps arriving cannot hold it and every draining entry is served in
+  bounded time (the old RTL let another draining flow's packets wait 5,018 cycles in
+  bench run `release_turns`).
 - The pseudo-LRU forwards a hit's use into the read of an install of the same set in the
   next cycle, so the install no longer evicts the flow just used.
 
-Run rel-1.5b, one `make signoff` in a fresh clone with an empty `build/`, had built the
-slice, signed it off (also with `--release`) and routed the top when this was written
-(one M2 spacing marker left by the router; after the ECO's 98 threshold-voltage swaps
-the flow's router check found no marker); the top's flow ended at 22:31 UTC, and its
-sign-off had not started (see Releases below). Both repairs are bench-tested at
-this commit: each new case fails on the RTL before the repair and passes after it
-(design review K20, K21).
+Each repair has a bench case that fails on the RTL before it and passes after it
+(`release_turns`, `lru_race`), and both run in the sign-off's bench, gate-level
+simulation and mutant runs. Also since release 1.4: `make checks` runs
+`scripts/check_floorplan.py top` on the final top (K23), the SRAM models elaborate with
+`SYNTHESIS` defined and CI checks that (K22), and the documents state the AHB response
+bound, wait states and drain estimates as measured by the unit benches `registers` and
+`one_slice` (`tests/unit/fvc_top_run.sh`).
 
-Release 1.4 (commit 66de3a2, run rel-1.4) is the last build signed off on both levels:
-SIGNOFF PASS fvc_slice and fvc_top, `make checks` passing and `signoff run --release`
-passing on both. Its RTL has neither repair. The figures in the table below are release
-1.4's except where a row names another run, and stand until rel-1.5 replaces them.
-
-Since release 1.4, `make checks` also runs `scripts/check_floorplan.py top` on the final
-top (K23), the SRAM models elaborate with `SYNTHESIS` defined and CI checks that (K22),
-and the documents state the AHB response bound, wait states and drain estimates as
-measured by the unit benches `registers` and `one_slice` (`tests/unit/fvc_top_run.sh`).
-
-`make ci` passed 11 of 11 at 99c7c79 in a fresh clone with an empty HOME (43 minutes,
-beside the release run and other checks), and the sign-off's function groups passed on
-both levels at c43e3c6 (see the table).
+The table's figures are of release 1.5 (run rel-1.5b, commit 4ca0ffc) except where a
+row names another run. `make ci` passed 11 of 11 at 99c7c79 in a fresh clone with an
+empty HOME (43 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.4 (signoff) | 66de3a2 |
-| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +8.4 ps SS, +178.7 ps TT, +238.0 ps FF, TNS 0 | rel-1.4 (signoff) | 66de3a2 |
-| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +527.5 ps SS | rel-1.4 (signoff) | 66de3a2 |
-| slice hold, func and shift | WNS >= 0 | +6.7 ps FF, +12.4 ps TT, +20.3 ps SS | rel-1.4 (signoff) | 66de3a2 |
-| slice clock | signoff clocks check | port registers within 15.8 ps of the mean (limit 41.7), clock-pin slew 36.6 ps at TT (limit 60) | rel-1.4 (signoff) | 66de3a2 |
-| slice electrical | Liberty and SDC limits | worst slew 296.9 ps at FF (limit 320) | rel-1.4 (signoff) | 66de3a2 |
-| slice DRC, LVS, routing | clean | pass | rel-1.4 (signoff) | 66de3a2 |
-| slice static IR at workload power | 0.4% | VDD 0.311%, VSS 0.264%; power 36.6 mW | rel-1.4 (signoff) | 66de3a2 |
-| slice utilization | at most 53% (routed) | 52.69% (cells 5,062.3 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.4 | 66de3a2 |
-| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.4 (signoff) | 66de3a2 |
-| top setup, func | WNS >= 0 | +13.2 ps SS, +124.3 ps TT, +177.7 ps FF, TNS 0 | rel-1.4 (signoff) | 66de3a2 |
-| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +8.5 ps FF, +17.4 ps TT, +27.6 ps SS | rel-1.4 (signoff) | 66de3a2 |
-| top setup, shift | WNS >= 0 | +335.7 ps SS (`scan_en` to `u_slice3`), +1,715.4 ps TT, +2,380.0 ps FF | rel-1.4 (signoff) | 66de3a2 |
-| top clock | signoff clocks check | port registers within 21.9 ps of the mean (limit 41.7), clock-pin slew 27.9 ps at TT (limit 60) | rel-1.4 (signoff) | 66de3a2 |
-| top electrical | Liberty and SDC limits; each slice input within its 200 ps budget; each output within 200 ps at its load | worst slew 311.5 ps at SS (limit 320, an ICG enable in `u_dispatch`); no slice pin over its budget; no output over 200 ps, slowest `nbr_out_data[279]` 170.4 ps at SS, 154.3 ps TT, 145.9 ps FF | rel-1.4 (signoff; the SS output figure by our own OpenSTA session on its database) | 66de3a2 |
-| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.4 (signoff) | 66de3a2 |
-| top static IR at workload power | 2.0% | VDD 1.604%, VSS 1.856%; power 194.5 mW | rel-1.4 (signoff) | 66de3a2 |
-| IR of both levels at 1.25 times peak | 3% | VDD 2.393%, VSS 2.651% | scripts/ir_sum in rel-1.4 | 66de3a2 |
-| SLVT share | at most 25% of cells | slice 9.1%, top 5.4% | scripts/slvt_share in rel-1.4 | 66de3a2 |
-| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF; every pin within its library's limits | func: setup +10.8 ps SS (+13.8 at the top's own registers), +174.0 ps FF, hold +6.7 ps FF (each slice; +8.4 at the top), +27.6 ps SS; shift: setup +215.7 ps SS, +2,306.1 ps FF, hold +6.7 ps FF; TNS 0; no pin over its slew or capacitance limit (worst slew 311.5 ps SS, 296.9 ps FF) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
-| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 360.5 to 484.5 ps (skew 124.1), at all 34,625 registers 323.3 to 484.5 ps (161.3), `hclk` 86.9 to 104.2 ps (17.3); FF: 222.9 to 298.7 ps (75.8), 197.4 to 298.7 ps (101.3), `hclk` 52.6 to 64.2 ps (11.6) | scripts/flat_timing final in rel-1.4 | 66de3a2 |
-| scan chains | every chain shifts | 21 chains, 34,718 flops, longest 1,757 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.4 | 66de3a2 |
-| held packet's wait under hits at line rate | 48 + 5k cycles | every held packet within it; at k = 64, 260 of 368 cycles | bench `backpressure` (signoff) in rel-1.4 | 66de3a2 |
-| held packet's wait with D entries of the slice draining | 48 + 5k + 22 (D - 1) ceil(k / 4) cycles | every held packet within it; worst margin 52 cycles (D = 2, one flow appending every cycle or every other cycle) | bench `release_turns` at 23ce188 (fails with 106 misses on release 1.4's RTL) | 23ce188 |
+| slice outline | at most 18,450 um2 | 143.01 x 128.97 um (18,444 um2) | rel-1.5b (signoff) | 4ca0ffc |
+| slice setup, func (extracted, 5% OCV, 25 ps) | WNS >= 0 | +36.9 ps SS, +186.4 ps TT, +244.6 ps FF, TNS 0 | rel-1.5b (signoff) | 4ca0ffc |
+| slice setup, shift (`scan_en` timed, 7 ns outside) | WNS >= 0 | +142.7 ps SS (`scan_en` to the pseudo-LRU bits) | rel-1.5b (signoff) | 4ca0ffc |
+| slice hold, func and shift | WNS >= 0 | +6.6 ps FF, +12.9 ps TT, +14.8 ps SS | rel-1.5b (signoff) | 4ca0ffc |
+| slice clock | signoff clocks check | port registers within 15.5 ps of the mean (limit 41.7), clock-pin slew 37.1 ps at TT (limit 60) | rel-1.5b (signoff) | 4ca0ffc |
+| slice electrical | Liberty and SDC limits | worst slew 315.5 ps at FF (limit 320) | rel-1.5b (signoff) | 4ca0ffc |
+| slice DRC, LVS, routing | clean | pass | rel-1.5b (signoff) | 4ca0ffc |
+| slice static IR at workload power | 0.4% | VDD 0.266%, VSS 0.264%; power 36.54 mW | rel-1.5b (signoff) | 4ca0ffc |
+| slice utilization | at most 53% (routed) | 52.65% (cells 5,053.6 um2 with buffers and taps, SRAMs 4,564.6 um2, core 18,269.5 um2) | scripts/slice_utilization in rel-1.5b | 4ca0ffc |
+| top outline | at most 91,450 um2 | 302.29 um square (91,380 um2) | rel-1.5b (signoff) | 4ca0ffc |
+| top setup, func | WNS >= 0 | +8.0 ps SS (`inst_signature[1]` to `u_dispatch`), +121.9 ps TT, +183.0 ps FF, TNS 0 | rel-1.5b (signoff) | 4ca0ffc |
+| top hold, func and shift | WNS >= 0; the design's aim 6 ps at FF | +9.7 ps FF, +16.9 ps TT, +28.6 ps SS | rel-1.5b (signoff) | 4ca0ffc |
+| top setup, shift | WNS >= 0 | +251.3 ps SS (`scan_en` to `u_slice3`), +1,572.5 ps TT, +2,225.5 ps FF | rel-1.5b (signoff) | 4ca0ffc |
+| top clock | signoff clocks check | port registers within 23.0 ps of the mean (limit 41.7), clock-pin slew 27.8 ps at TT (limit 60) | rel-1.5b (signoff) | 4ca0ffc |
+| top electrical | Liberty and SDC limits; each slice input within its 200 ps budget; each output within 200 ps at its load | 0 pins over any limit; worst slew 317.3 ps at SS (limit 320, `u_dispatch.gen_slice[1].handle_q[11]`); the budgets are the slice view's and the SDC's limits, so no slice pin or output is over them | rel-1.5b (signoff) | 4ca0ffc |
+| top DRC, LVS, routing | clean | pass; the router's check before GDS finds no marker | rel-1.5b (signoff) | 4ca0ffc |
+| top static IR at workload power | 2.0% | VDD 1.672%, VSS 1.854%; power 194.3 mW | rel-1.5b (signoff) | 4ca0ffc |
+| IR of both levels at 1.25 times peak | 3% | VDD 2.423%, VSS 2.648% | scripts/ir_sum in rel-1.5b | 4ca0ffc |
+| SLVT share | at most 25% of cells | slice 7.9%, top 5.4% | scripts/slvt_share in rel-1.5b | 4ca0ffc |
+| flat timing across levels (one SPEF, nets across slice edges joined) | WNS >= 0; the design's aim 6 ps of hold at FF; every pin within its library's limits | func: setup +8.6 ps SS (at the top's registers; +39.5 inside the slices), +181.9 ps FF, hold +6.6 ps FF (each slice; +9.7 at the top), +22.3 ps SS; shift: setup +113.2 ps SS (`scan_en` into `u_slice3`), +2,145.4 ps FF, hold +6.6 ps FF; TNS 0; no pin over its slew or capacitance limit (worst slew 317.3 ps SS, 315.5 ps FF) | scripts/flat_timing final in rel-1.5b | 4ca0ffc |
+| clock insertion and skew, flat | reported | SS: `clk` at the top's registers 364.6 to 487.3 ps (skew 122.6), at all 34,637 registers 325.0 to 487.3 ps (162.2), `hclk` 88.7 to 107.3 ps (18.7); FF: 223.9 to 304.5 ps (80.6), 199.8 to 304.5 ps (104.7), `hclk` 53.2 to 66.0 ps (12.7) | scripts/flat_timing final in rel-1.5b | 4ca0ffc |
+| scan chains | every chain shifts | 21 chains, 34,730 flops, longest 1,758 (17.6 us a load at 100 MHz) | scripts/scan_flush in rel-1.5b | 4ca0ffc |
+| top floorplan | square outline, 2x2 slices, channels within 12 um, pins on their edges, bus south to north | passes on the final top: square die, slices fixed at the core's corners, channels, every pin on its edge, each bus pin straight across from its partner | scripts/check_floorplan.py top in rel-1.5b | 4ca0ffc |
+| held packet's wait under hits at line rate | 48 + 5k cycles | every held packet within it; at k = 64, 260 of 368 cycles | bench `backpressure` (signoff) in rel-1.5b | 4ca0ffc |
+| held packet's wait with D entries of the slice draining | 48 + 5k + 22 (D - 1) ceil(k / 4) cycles | every held packet within it; worst margin 52 cycles (D = 2, one flow appending every cycle or every other cycle) | bench `release_turns` (signoff) in rel-1.5b; fails with 106 misses on release 1.4's RTL | 4ca0ffc |
 | the same at the slice's ports, 16, 24 and 30 entries | 46 + 5k + 22 (D - 1) ceil(k / 4) cycles | every held packet within it; worst margin 36 cycles (D up to 19, random traffic) | unit bench `turns_random`, `turns_many`, `turns_stream` at 23ce188 | 23ce188 |
 | install victim next to a hit of the set | a victim that some order of the two gives | every round legal, the install swept from 4 cycles before the hit to 8 after | bench `lru_race` and unit bench `lru_race` at 23ce188 (F evicts B on release 1.4's RTL) | 23ce188 |
-| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim, `make mbist-netlist` (runs/mbist-netlist.rst) | 66de3a2 |
-| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.4 | 66de3a2 |
-| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
-| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.4 | 66de3a2 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.4 | 66de3a2 |
-| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | signoff mutants in rel-1.4 | 66de3a2 |
-| coverage and mutants on this RTL | as above | coverage: slice 100% and 100%, top 99.8% and 99.5%; mutants: slice 30 of 30 and 19 of 20 control (survivor `clear_q`, see Open items), top 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on both levels at c43e3c6 (bench: 12 runs, 69 s in all) | c43e3c6 |
-| slice sign-off on this RTL (rel-1.5 layout) | as for release 1.4 | setup func +36.9 ps SS, +186.4 ps TT, +244.6 ps FF; setup shift +142.7 ps SS (`scan_en` to the pseudo-LRU bits); hold +6.6 ps FF, +12.9 ps TT, +14.8 ps SS; port registers within 15.5 ps of the mean, clock-pin slew 37.1 ps TT; worst slew 315.5 ps FF (limit 320); IR VDD 0.266%, VSS 0.264%; power 36.54 mW; 29,629 synthesized cells; 28 of 29 checks passed, `record` failed on the moved figures | rel-1.5 (`make signoff`'s slice sign-off at c43e3c6; the same figures and SIGNOFF PASS at 95b560e); rel-1.5b (`make signoff`'s slice sign-off: SIGNOFF PASS, the same figures) | 145628a |
+| MBIST finds a planted fault | exact fail map | stuck-at and coupling faults in one macro of each kind, read back exactly, on the RTL and on the final netlists | bench `mbist`, signoff gatesim in rel-1.5b, `make mbist-netlist` in rel-1.5b (runs/mbist-netlist.rst for the method) | 4ca0ffc |
+| hit latency | at most 14 cycles | 11 cycles | bench `latency` (signoff) in rel-1.5b | 4ca0ffc |
+| neighbour bus latency | exactly 2 cycles | 2 cycles | bench `workload` (signoff) in rel-1.5b | 4ca0ffc |
+| lookups and results per cycle | at least 0.99 | 0.9921 each (offered 125/126) | bench `workload` (signoff) in rel-1.5b | 4ca0ffc |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | signoff coverage in rel-1.5b | 4ca0ffc |
+| mutants (default draw) | 85% of 30, 70% of 20 control | slice 30 of 30 and 19 of 20 (survivor `clear_q`, see Open items), top 30 of 30 and 20 of 20 | signoff mutants in rel-1.5b, also with `--release` | 4ca0ffc |
 
 The IR maps at 1.25 times peak power are `runs/fvc_slice_ir_VDD.png`,
 `runs/fvc_slice_ir_VSS.png`, `runs/fvc_top_ir_VDD.png` and `runs/fvc_top_ir_VSS.png`,
-drawn by `scripts/ir_map` from the sign-off's solution in `make checks`.
+drawn by `scripts/ir_map` from the sign-off's solution in `make checks` (run rel-1.5b).
 
 ### Peak power
 
@@ -99,30 +96,26 @@ rate (one idle cycle in 126, 1.19 Gpps at 1.2 GHz), a new flow in one packet of 
 at random, each new flow inspected and installed 16 to 48 cycles later with no
 backpressure, so installs follow the inspection engine's output, and all 576 bits of the
 neighbour's bus random every cycle. The run also reads every counter word over AHB
-throughout, which the definition does not ask for, so its power (194.5 mW for the whole
-block in release 1.4, of which 36.6 mW in each slice) is slightly high.
+throughout, which the definition does not ask for, so its power (194.3 mW for the whole
+block in release 1.5, run rel-1.5b, of which 36.5 mW in each slice) is slightly high.
 
 ## Releases
 
-Release 1.5 is to be commit 145628a or later, built by `make signoff` from a fresh clone
-with an empty `build/`, then `signoff run --release` on both levels, the hand-off and its
-checks, `make mbist-netlist` and `make checks-bad`. Its record is
-`runs/release-1.5.rst`. Two runs were started on a 15-core machine, both flows at 8
-threads:
+Release 1.5 is commit 4ca0ffc. Its record is `runs/release-1.5.rst`. It was made on a
+15-core machine, both flows pinned at 8 threads:
 
-| run | commit | where it stands |
-|---|---|---|
-| rel-1.5 | ba81573, the checkout moved to c43e3c6 and 95b560e (none of the moves changed a flow input) | slice routed; SIGNOFF PASS fvc_slice at 95b560e after its figures were recorded, and with `--release`; the top's detailed route ended with the machine, and the build was not kept |
-| rel-1.5b | 145628a (the same flow inputs as 95b560e) | slice routed again to the same figures; **SIGNOFF PASS fvc_slice** in `make signoff`, `record` 18 of 18; **SIGNOFF PASS fvc_slice** with `--release` (65 min at 4 threads); the top routed (2 h 57 min), ECO 98 threshold-voltage swaps (flow's view: setup +8.6 ps SS, hold +9.7 ps FF), router check clean, GDS written; the top's `--record` run started, its sign-off not |
+| run | commit | what ran | result |
+|---|---|---|---|
+| rel-1.5 | ba81573, the checkout moved to c43e3c6 and 95b560e (none of the moves changed a flow input) | `make signoff` from an empty `build/` | slice routed and signed off; the top's detailed route ended with the machine, and the build was not kept |
+| rel-1.5b | 145628a (the same flow inputs as 95b560e and 4ca0ffc) | `make signoff` from a fresh clone with an empty `build/`; the top's detailed route started again by `make flow-top` after a script of ours stopped `make signoff` | slice routed to rel-1.5's figures, **SIGNOFF PASS fvc_slice**, also with `--release`; the top routed, ECO 98 threshold-voltage swaps, GDS written; its figures recorded by `--record` (4ca0ffc) |
+| rel-1.5b | 4ca0ffc, fresh clone, rel-1.5b's `build/` | `make signoff` (every flow stage "inputs unchanged"), `signoff run --release` on the top, `make handoff`, `make handoff-check` at SS and FF, `make mbist-netlist`, `make checks-bad` | **SIGNOFF PASS fvc_slice** (29 passed) and **SIGNOFF PASS fvc_top** (30 passed) in one `make signoff`, `make checks` 14 of 14; **SIGNOFF PASS fvc_top** with `--release` (2 h 1 min at 4 threads); the hand-off written and compared with flat timing at SS and FF; `make mbist-netlist` clean and planted faults read back; `make checks-bad` every check refusing its bad input |
 
-In rel-1.5b a script of ours meant to stop `make signoff` as its top sign-off began
-matched its own pattern in the recipe's command line and stopped `make signoff` 90
-minutes into the top's detailed route; the route was started again by `make flow-top`
-on the same `build/`, so the top's sign-off and `make checks` are to be run by hand
-after it (see the record). The flow's stages are kept by the content of their inputs, so
-a later `make signoff` with the same `build/` takes up from the last stage that ended.
-The top's figures will move, so its sign-off will fail `record` until they are
-recorded.
+The stop in rel-1.5b came from a shell script of ours that was to stop `make signoff` as
+its top sign-off began: it matched its own search pattern in the recipe's command line
+and stopped `make signoff` 90 minutes into the top's detailed route. The flow's stages
+are kept by the content of their inputs, so `make flow-top` on the same `build/` took
+up from global route, and the later `make signoff` at 4ca0ffc from the finished layout.
+No single `make signoff` from an empty `build/` has run to its end on this machine.
 
 Earlier releases, each with its record:
 
@@ -135,7 +128,8 @@ Earlier releases, each with its record:
 | 1.0 | c4b30a2 | `runs/release-1.0.rst` | the top's hold at FF was +1.9 ps against the design's 6 ps aim |
 
 No ECO or metal change was made for the repairs of release 1.5. Both levels are laid out
-again from the RTL by the committed flow, so no ECO script or patch is left outside it.
+again from the RTL by the committed flow at 145628a, so no ECO script or patch is left
+outside it.
 
 ## RTL freeze
 
@@ -159,19 +153,17 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.5 is not signed off. Run rel-1.5b had not ended when this was written: the
-  top's flow had ended, and its sign-off, `make checks`, the top's
-  `--release` run, the hand-off and its checks, `make mbist-netlist` and `make
-  checks-bad` had not run (see Releases). The top's sign-off will fail `record` until
-  its new figures are recorded.
-- The top's detailed route takes about 3 hours at its pinned 8 threads on the machine of
-  run rel-1.5b, and the slice's about 2 (2 h 57 min and 1 h 52 min there), so one
-  `make signoff` with an empty `build/` takes about 7 hours on such a machine by our
-  estimate from those steps; no such run has ended there yet.
+- Release 1.5's `make signoff` that passed on both levels ran on a kept `build/` (see
+  Releases); no single `make signoff` from an empty `build/` has run to its end on the
+  machine of run rel-1.5b. There the top's detailed route took 2 h 57 min at its pinned
+  8 threads and the slice's 1 h 52 min, and the steps of rel-1.5b add up to about
+  7.5 hours for such a run (slice flow 2 h 20 min, top flow 3 h 36 min, the top's
+  sign-off 63 min, `make checks` about 25 min), by our sum of those steps.
 - The sign-off's bench takes 12 runs at most, so `release_turns` and `lru_race` run after
-  `backpressure` and `cache` in one run each. All 12 runs take 69 s together, over the
-  sign-off's 40 s aim, which makes its gate-level and mutant runs slow. The whole
-  sign-off on gates has not run with them yet.
+  `backpressure` and `cache` in one run each. All 12 runs take about 70 s together
+  (71.8 s for the slice's in rel-1.5b), over the sign-off's 40 s aim, which makes its
+  gate-level and mutant runs slow: the top's gate-level simulation took 32 min and its
+  mutants 19 min in rel-1.5b's sign-off at 8 threads.
 - The top-level bench fails any AHB transfer with more than 128 wait states, but the
   interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
   cut an access. No bench run makes that case, so nothing fails today.
@@ -183,8 +175,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
   sign-off reads no change when the top's wire to the pin grows. On release 1.1's
   layout the leaves of three slices stood 31 to 41 um from their pins and flat hold
   inside `u_slice0` was +4.1 ps at FF (run flat-1.1). The top's flow now keeps each
-  pin's leaf within 10 um (`flow/fvc_top/post_cts.tcl`), and flat timing reads +6.7 ps
-  inside each slice (run rel-1.4). Only flat timing would catch a regression. It now fails
+  pin's leaf within 10 um (`flow/fvc_top/post_cts.tcl`), and flat timing reads +6.6 ps
+  inside each slice (run rel-1.5b; +6.7 ps in rel-1.4). Only flat timing would catch a regression. It now fails
   when hold at FF falls under the 6 ps aim, so such a fall stops `make checks`.
 - A slice's inputs are held to their 200 ps transition budget by the top's sign-off
   through the slice's Liberty view, and the pins inside the slice to the library's limits
@@ -192,24 +184,27 @@ Later RTL changes need a reason from a report, a review or a failing test.
   still drives its inputs from a BUFx4, so its own figures for paths from its inputs are
   those at a fast edge; the top reads them at the real edge from the view's tables. The
   ECO mends slew misses by the driver's threshold voltage against each limit itself, with
-  no margin; the top's worst slew at SS is 311.5 ps against 320, at an ICG enable in
-  `u_dispatch` (run rel-1.4; 291.4 ps in release 1.3).
-- The top's Liberty view is optimistic at its outputs (run rel-1.4,
-  runs/handoff-liberty-check.rst). The bus outputs read up to 16.5 ps early at SS and
-  19.0 ps at FF (`nbr_out_data[286]`), because their BUFx6f drives the M7 wire to the
+  no margin; the top's worst slew at SS is 317.3 ps against 320, at
+  `u_dispatch.gen_slice[1].handle_q[11]` (run rel-1.5b; 311.5 ps in release 1.4).
+- The top's Liberty view is optimistic at its outputs (`make handoff-check` at SS and FF
+  in run rel-1.5b; method in runs/handoff-liberty-check.rst). The bus outputs read up to
+  16.0 ps early at SS and 18.5 ps at FF (`nbr_out_data[286]`; 16.5 and 19.0 ps in run
+  rel-1.4), because their BUFx6f drives the M7 wire to the
   north edge, over a slice or up the channel, and the view lumps that wire into the
   pin's load; the other outputs, whose own
-  buffer stands by the pin, read within 3.9 ps. On the early side the view is up to
-  25.1 ps late at SS (`insp_handle[15]`), since each arc's early figure comes from the
+  buffer stands by the pin, read within 3.4 ps. On the early side the view is up to
+  24.0 ps late at SS (`insp_signature[53]`), since each arc's early figure comes from the
   late analysis. The integration notes ask the chip for 25 ps of setup margin on the bus
   outputs, 15 ps on the others and 30 ps of hold margin on every output, or for flat
-  timing, and keep 8 ps on the install inputs, which read within 0.05 ps. A buffer of
+  timing, and keep 8 ps on the install inputs, which read within 0.05 ps (run rel-1.4;
+  within 0.05 ps at every input in rel-1.5b). A buffer of
   each bus output's own at the north edge would take the wire out of the arc, but the
   floorplan has no rows there: the slices reach 2.3 um from the die edge, and above
   y = 290 um rows exist only in the channel (x 146.2 to 156.1 um), so all but a few bus
   bits would need a new floorplan. Each bus output's wire is about 133 um of M7 from its
   buffer at the arm's edge to its pin; `nbr_out_data[286]`, the worst, also has 10.2 um
-  of M6 (read from the rel-1.4 database by an OpenROAD session of our own, not committed).
+  of M6 (read from the rel-1.4 database by an OpenROAD session of our own, not committed; not
+  read again on rel-1.5b's).
 - The slice's control-mutant survivor (`clear_q` in `running`, `rtl/fvc_slice.sv:188`)
   stays a survivor in the sign-off's record, since the top-level bench cannot see it.
   `make formal` proves (at e5ba1f4, in 1008 s, runs/formal-clear-q.rst) that it changes
@@ -223,17 +218,18 @@ Later RTL changes need a reason from a report, a review or a failing test.
 - `make top-ir`, the flow's own drop analysis, leaves the SRAM macros out and counts each
   slice at 17.8 mW (measured 36.6 mW), so it cannot see a grid gap over a macro. That is
   why it read 1.55% where the sign-off read 19.9% on top-10. The sign-off's `ir` check
-  is the one that counts, and it passes in rel-1.4.
+  is the one that counts, and it passes in rel-1.5b.
 - The bus inputs' 58 ps of hold margin at the tree (`flow/fvc_top/post_cts.tcl`) was
   chosen from two trials, not derived: at 46 ps trial top-19 missed hold at FF by 0.3 ps
-  at a bus input, and at 58 ps trial top-20 held +10.0 ps. Release 1.4 holds +8.5 ps at
-  FF at `nbr_in_data[461]` (run rel-1.4). Another placement may read a few picoseconds
+  at a bus input, and at 58 ps trial top-20 held +10.0 ps. Release 1.4 held +8.5 ps at
+  FF at `nbr_in_data[461]` (run rel-1.4); release 1.5's top holds +9.7 ps at FF, worst
+  inside `u_insp_arbiter` (run rel-1.5b). Another placement may read a few picoseconds
   less; flat timing's 6 ps aim would then stop `make checks`.
 - The sign-off's IR check counts each SRAM at its Liberty power plus the figure that the
   specification gives for IR (8.09 mW a counter table against 1.5 mW), which makes the
   drop figures somewhat high. We have not changed that.
-- The design is over the plan's size at both levels (slice 29,736 synthesized cells;
-  top 34,513 placed cells, fill left out), within the specification's limits of 46,000
+- The design is over the plan's size at both levels (slice 29,629 synthesized cells;
+  top 34,810 placed cells, fill left out; run rel-1.5b), within the specification's limits of 46,000
   and 36,000.
 
 ## Tools
@@ -259,7 +255,7 @@ package rumur.
 | `make formal` | the proof that the slice's `clear_q` mutant changes no output under March C-'s read-after-write rule (SymbiYosys, about 15 minutes at four jobs); `make formal-bad` shows a caught mutant giving a counterexample |
 | `make doc-bumps` | writes the bump table of the integration notes (`doc/bump_table.rst`) with `scripts/bump_map` |
 | `make doc` | checks that every document parses |
-| `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png` of run rel-1.5, whose slice rel-1.5b repeats, `fvc_top_routed.png` of run rel-1.4) |
+| `$PYTHON_EXE scripts/layout_png.py GDS $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp OUT.png 600` | draws a level's GDS as the small pictures in `runs/` (`fvc_slice_routed.png` of run rel-1.5, whose slice rel-1.5b repeats, `fvc_top_routed.png` of run rel-1.5b) |
 
 `build/` holds every generated file. The CI script is `.ci/run`, which installs what it
 needs and calls `make ci`.
