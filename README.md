@@ -45,8 +45,8 @@ bound, wait states and drain estimates as measured by the unit benches `register
 `one_slice` (`tests/unit/fvc_top_run.sh`).
 
 The table's figures are of release 1.5 (run rel-1.5b, commit 4ca0ffc) except where a
-row names another run. `make ci` passed 11 of 11 at 99c7c79 in a fresh clone with an
-empty HOME (43 minutes).
+row names another run. `.ci/run` (`make ci`) passed 11 of 11 at 199d97e in a fresh clone
+with an empty HOME (21 minutes).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
