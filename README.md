@@ -158,12 +158,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
   machine of run rel-1.5b. There the top's detailed route took 2 h 57 min at its pinned
   8 threads and the slice's 1 h 52 min, and the steps of rel-1.5b add up to about
   7.5 hours for such a run (slice flow 2 h 20 min, top flow 3 h 36 min, the top's
-  sign-off 63 min, `make checks` about 25 min), by our sum of those steps.
+  sign-off 63 min, `make checks` 22 min), by our sum of those steps.
 - The sign-off's bench takes 12 runs at most, so `release_turns` and `lru_race` run after
   `backpressure` and `cache` in one run each. All 12 runs take about 70 s together
   (71.8 s for the slice's in rel-1.5b), over the sign-off's 40 s aim, which makes its
-  gate-level and mutant runs slow: the top's gate-level simulation took 32 min and its
-  mutants 19 min in rel-1.5b's sign-off at 8 threads.
+  gate-level and mutant runs slow: in the top's sign-off of rel-1.5b at 8 threads the
+  gate-level simulation ended 32 minutes in and the mutant run 56 minutes in.
 - The top-level bench fails any AHB transfer with more than 128 wait states, but the
   interface allows up to 188 `hclk` cycles for the first access after an AHB reset that
   cut an access. No bench run makes that case, so nothing fails today.
